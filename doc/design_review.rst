@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it. Each row gives the failing case, its severity, the fix
+now in the plan, and the test or run that covers it. Rows R1 to R13 come
+from the first review of the architecture and rows S1 to S6 from a second
+review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A committed pointer that jumped by a whole packet changed several Gray
+       bits at once, so a ``link_clk`` sample between them decoded to a wrong
+       count and the link sent unwritten words.
+     - serious
+     - A Gray packet count crosses, one step per commit, and the link reads
+       the length from the header. The read pointer moves one word at a time.
+     - RTL assertions that every synchronized count and pointer moves at most
+       one Gray step; bench runs ``workload``, ``backpressure``, ``flat``;
+       signoff crossings.
+   * - R2
+     - The SRAM signal pins are on the LEF's y = 0 edge, so the first
+       orientation plan faced the level 1 pins at the boundary and the level 2
+       and 3 pins away from their registers.
+     - serious
+     - Level 1 buffers R0 on the north edge, level 2 and 3 MX on the south
+       corners, output buffer MX at the die edge with the inner pair R0.
+     - Floorplan check script in CI (orientation, pin edge facing logic).
+   * - R3
+     - Level 2 and 3 buffers side by side took most of the pin edge, so the
+       port registers could not sit at their pins.
+     - serious
+     - Level 2 and 3 in the two south corners, with a pin corridor of at
+       least 150 um between them.
+     - Floorplan check script (pins inside the corridor); partition global
+       route.
+   * - R4
+     - Plain line lifting keeps three values a column, more than the row
+       buffers hold, and the packed state exceeds 16 bits at level 3.
+     - serious
+     - Packed state (t, v), one word a column; the 17th bit of level 3 high
+       columns in 256 flip-flops; the model derives every width.
+     - Model width table; bench run ``worst`` with the worst-case patch of
+       each level.
+   * - R5
+     - With ``scan_en``, ``test_mode`` and the resets registered and scanned,
+       the first shift edges captured, and a zero shifted through the reset
+       synchronizer cleared flip-flops in mid-shift.
+     - serious
+     - Clocks, resets, ``scan_en`` and ``test_mode`` are neither registered
+       nor chained; in test mode the resets bypass their synchronizers.
+     - Scan shift simulation through every chain of the final netlist.
+   * - R6
+     - A core reset alone in mid-packet dropped ``out_valid`` without
+       ``out_last`` and zeroed a pointer across several Gray bits.
+     - serious
+     - Peer reset flags; the link finishes its packet; the writers wait for
+       the link to report idle; after a link reset the core side drops data
+       up to a frame boundary.
+     - Bench runs ``reset_core``, ``reset_link``, ``reset_both``.
+   * - R7
+     - One open packet for each writer blocked one plane behind the other for
+       thousands of cycles, or cost 11% of the link in short packets.
+     - serious
+     - Each writer keeps an open packet for both of its planes and shares one
+       CRC network.
+     - Bench ``workload`` with both planes of a half active; model high-water
+       marks.
+   * - R8
+     - Coding levels 2 and 3 in the row that planes 0 and 1 share loaded that
+       row to 139% of the link.
+     - serious
+     - Level 2 and 3 code in each plane's own even lines; every row codes
+       four coefficients a cycle, 93% of the link.
+     - Model high-water marks at the minimum line blanking; bench
+       ``workload`` prints ``row_cycles``.
+   * - R9
+     - A MBIST start with packets pending overwrote them with March data, and
+       the ``BIST_EN`` rule was checked nowhere.
+     - moderate
+     - MBIST waits for the buffer to drain, with a time-out; ``MEN`` and
+       ``BIST_MEN`` low around every ``BIST_EN`` change.
+     - Bench run ``mbist``; RTL assertion of the ``BIST_EN`` rule at every
+       SRAM.
+   * - R10
+     - At a real tree's slew the SRAM input hold is 0.85 to 1.06 ns at the
+       slow corner, and a 0.4 ns early SRAM clock left about 0.3 ns short.
+     - moderate
+     - SRAM clocks about 0.8 ns early at the slow corner and one hold delay
+       cell per SRAM input budgeted.
+     - Post-tree hold report at the SRAM pins (not yet run).
+   * - R11
+     - Four 256x32 in one row need 2,811 um, wider than the merge slot.
+     - moderate
+     - A 2 x 2 block, outer pair MX on the die edge, inner pair R0.
+     - Top floorplan check script.
+   * - R12
+     - At 14 um2 a cell, 16,000 cells allowed only about 1,300 flip-flops,
+       and a 1.5 mm partition was too small.
+     - moderate
+     - Side 1.68 mm from the first synthesis.
+     - First synthesis counts in runs.
+   * - R13
+     - A partition fed over TopMetal1 drops well under 1%, while the top could
+       exceed 1.1%.
+     - moderate
+     - IR split at the workload current: top 1.4%, partition 0.2%.
+     - signoff ir at both levels; own IR and EM script at 1.25 times (not yet
+       run).
+   * - S1
+     - Nothing in a plane's stream marked the end of a frame, so a writer
+       could not close the last packet, and after a link reset it could
+       resume on the old frame's tail.
+     - serious
+     - Each plane ends its frame with the end-of-frame word (tag 15). Writers
+       close packets on it and, after a link reset, resume only after it.
+       MBIST and configuration changes wait for the frame's end.
+     - Bench runs ``small``, ``reset_link``, ``mbist``.
+   * - S2
+     - A 128-word region can overflow at the peak under round-robin
+       arbitration, because paired planes commit packets together.
+     - serious
+     - Fullest-region-first arbitration, a 16-cycle hold of ``st_ready`` and
+       a 32-word output queue in each plane.
+     - Model high-water marks over packet phases; bench ``workload`` checks
+       no overflow.
+   * - S3
+     - A reset flag that asserts asynchronously in the receiving clock can be
+       seen by one register and missed by another, so the link's arbiter and
+       reader disagree.
+     - serious
+     - Both edges of each flag pass a two-flop synchronizer, and the counts
+       pass two more stages than the flag.
+     - Bench ``reset_both`` sweeps the reset over a transfer; signoff
+       crossings.
+   * - S4
+     - An asynchronous core reset reaching an SRAM's address register before
+       its write enable writes a wrong address during a packet that the link
+       is sending.
+     - serious
+     - Both edges of each reset pass a two-flop synchronizer before they
+       clear any other flip-flop.
+     - Bench ``reset_core`` checks the packet in flight; signoff crossings
+       (reset scheme).
+   * - S5
+     - Spreading level 3 over eight rows needs storage that the partition
+       does not have.
+     - serious
+     - Level 3 is coded as it arrives, in the lane that level 2 leaves free.
+     - Bench ``workload`` (no overflow of the lane queues, RTL assertion).
+   * - S6
+     - Restarting the buffer pointers after MBIST makes the link see phantom
+       packets.
+     - moderate
+     - Counts and pointers are not changed by MBIST.
+     - Bench ``mbist`` codes a frame after MBIST.
