@@ -72,7 +72,8 @@ A column keeps one 32-bit word between lines, in two signed 16-bit fields
 A high column uses the same two forms with the roles of even and odd lines
 swapped:
 
-* After line 0: ``a = X[0]``.
+* After line 0: ``a = X[0]`` and ``b = 0`` (``b`` is not read until line 1
+  writes it).
 * On line 1: ``HH[0] = X[0] - X[1]``.
 * After an odd line ``X[2k+1]``: ``a = X[2k+1]``, ``b = 4 X[2k+1] + HH[k] + 2``.
 * After an even line ``X[2k]`` (k > 0): ``a = t = 2 X[2k] - X[2k-1]``, ``b``
@@ -96,11 +97,14 @@ Coefficient order and frame end
 Within a band, coefficients are coded line by line, left to right. Bands
 are independent, so words of different bands may interleave in any order.
 
-After the last plane line a flush pass reads every column of level 1 once
-and gives the last LH1 and LL1 line (low columns) and the last HL1 line
-(high columns). The last LL1 line is the last line of level 2, which is
-then flushed in the same way, and level 3 after it. The flush passes read
-one column every two cycles, which keeps the lanes within their rate.
+The flush passes start when the top signals the end of the frame
+(``px_eof``), after the frame's last sensor row, so that all four planes
+flush together and never while planes 2 and 3 still receive their last
+line. A flush pass reads every column of level 1 once and gives the last
+LH1 and LL1 line (low columns) and the last HL1 line (high columns). The
+last LL1 line is the last line of level 2, which is then flushed in the
+same way, and level 3 after it. The flush passes read one column every
+three cycles, which keeps lane 1 within one coefficient a cycle.
 
 Bands
 -----
@@ -166,7 +170,8 @@ The coder then emits:
 * in run mode with ``c = 0``: ``run`` is incremented. When it reaches 8, a
   single one is emitted and ``run`` returns to 0. If ``j`` is the last
   column of the line and ``run`` is not 0, a zero and ``run`` in 3 bits are
-  emitted and ``run`` returns to 0. Otherwise nothing is emitted.
+  emitted and ``run`` returns to 0. A run that reaches 8 on the last column
+  emits only the single one. Otherwise nothing is emitted.
 * in run mode with ``c != 0``: a zero, ``run`` in 3 bits, then
   ``GR(u - 1, k)``, and ``run`` returns to 0. Such a code is at most 22
   bits.

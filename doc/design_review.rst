@@ -162,3 +162,15 @@ review of the plan.
      - moderate
      - Counts and pointers are not changed by MBIST.
      - Bench ``mbist`` codes a frame after MBIST.
+   * - S7
+     - The reference model's region run showed that planes 0 and 1, flushing
+       the tail of a frame right after their last line, overlapped the last
+       row of planes 2 and 3 at six to seven coefficients a cycle, and all
+       four regions overflowed at the peak. A flush at one column every two
+       cycles also put 1.5 coefficients a cycle on lane 1.
+     - serious
+     - A new partition input ``px_eof`` starts all four flushes together
+       after the frame's last row, and the flush reads one column every
+       three cycles. Peak high-water mark 115 of 128 words.
+     - Model region run over 62 packet phases; bench ``workload`` checks no
+       overflow.

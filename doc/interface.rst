@@ -141,7 +141,8 @@ bits     field
 47:44    type: 0 plane data, 1 status
 43:42    plane (0 for status)
 41:40    0
-39:32    sequence number of the region, one more for each packet
+39:32    sequence number of the region, 0 for the first packet after
+         reset, one more for each packet (status packets share region 0's)
 31:16    frame number, low 16 bits
 15:8     0
 7:0      ``n``, the number of payload words
@@ -217,6 +218,8 @@ port               dir    use
 ``px_valid``       in     sample pair valid
 ``px_sof``         in     first pair of a frame
 ``px_sol``         in     first pair of a plane line
+``px_eof``         in     the frame's last sensor row has ended (one
+                          cycle, to all four planes together)
 ``cfg_cols``       in     11 bits, ``W/4``
 ``cfg_lines``      in     12 bits, ``H/2``
 ``cfg_escape``     in     code every coefficient as an escape
@@ -230,7 +233,9 @@ port               dir    use
 
 The ``cfg_*`` inputs are static while a frame is coded. The top sends
 ``px_sof`` only to an idle plane, that is one that has sent its
-end-of-frame word.
+end-of-frame word. It pulses ``px_eof`` to all four planes in the cycle
+after the frame's last pixel word has been sent to planes 2 and 3, and the
+planes then start their flush passes together.
 
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
