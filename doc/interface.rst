@@ -185,8 +185,12 @@ each half, keep an open packet for each of their planes and share one CRC
 network. A writer reserves the header word, writes the payload, and then
 writes the CRC word and the header. Only then does it add one to the
 region's committed packet count, which crosses to ``link_clk`` in Gray
-code. The link reads the length from the header. Its read pointer, which
-moves one word at a time, crosses back in Gray code.
+code. The link reads the length from the header. It reads one word a
+``link_clk`` cycle, faster than ``core_clk`` can sample a pointer that
+moves a word at a time, so its read pointer crosses back in Gray code in
+units of two words, one step at most every other ``link_clk`` cycle. Every
+packet therefore starts at an even address, and a packet of odd length
+leaves one unused word behind it.
 
 The link serves the region with the most committed packets waiting. Among
 equals it takes the next one after the region it served last, in plane
@@ -230,6 +234,15 @@ port               dir    use
 ``bist_done``      out    MBIST finished (until ``bist_start`` falls)
 ``bist_fail[3:0]`` out    fail per SRAM, valid with ``bist_done``
 =================  =====  ================================================
+
+The ``st_`` stream has a delayed ready. The partition registers
+``st_ready`` at its pin and ``st_valid`` at its own pin, so a word that it
+sends in cycle ``n`` was allowed by ``st_ready`` in cycle ``n - 2``. The top
+takes every word that ``st_valid`` marks, and it lowers ``st_ready`` while
+it still has room for the words already in flight. The top holds
+``st_ready`` low for at most 16 cycles at a time, with at least 48 cycles
+high between two such holds, which the partition's 32-word queue covers at
+the peak rate.
 
 The ``cfg_*`` inputs are static while a frame is coded. The top sends
 ``px_sof`` only to an idle plane, that is one that has sent its
@@ -308,8 +321,8 @@ waits for the frame to end. Then:
    synchronized level handshakes.
 4. The result goes to MBIST_RESULT and a kind 3 status packet is queued.
 
-``MEN`` and ``BIST_MEN`` of a port are low in the cycle before and the
-cycle after every change of its ``BIST_EN``. The counts and pointers of the
+``MEN`` and ``BIST_MEN`` of a port are low at the clock edge where its
+``BIST_EN`` changes, at the edge before and at the edge after it. The counts and pointers of the
 buffer are not changed by MBIST. The buffer was empty before the test, so
 both sides still agree that it is empty, and the next packet is written at
 the current write pointer. The buffer's contents after MBIST are the March

@@ -76,4 +76,27 @@ module sram_2p #(
     );
   end
 
+  // BIST_EN RULE
+  // The datasheet allows no access in the cycle before and after a change of
+  // BIST_EN. These registers exist for the assertions only.
+  logic a_bist_en_q;
+  logic a_busy_q;
+  logic b_bist_en_q;
+  logic b_busy_q;
+
+  always_ff @(posedge a_clk) begin
+    a_bist_en_q <= a_bist_en;
+    a_busy_q    <= a_write || a_bist_men;
+  end
+
+  always_ff @(posedge b_clk) begin
+    b_bist_en_q <= b_bist_en;
+    b_busy_q    <= b_read || b_bist_men;
+  end
+
+  assert property (@(posedge a_clk) !((a_bist_en != a_bist_en_q) && (a_write || a_bist_men || a_busy_q)));
+  assert property (@(posedge a_clk) !((a_bist_en_q != $past(a_bist_en_q)) && (a_write || a_bist_men)));
+  assert property (@(posedge b_clk) !((b_bist_en != b_bist_en_q) && (b_read || b_bist_men || b_busy_q)));
+  assert property (@(posedge b_clk) !((b_bist_en_q != $past(b_bist_en_q)) && (b_read || b_bist_men)));
+
 endmodule

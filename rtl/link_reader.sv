@@ -1,0 +1,230 @@
+// Link side reads of whole packets from the output buffer, with the read pointers sent back.
+module link_reader (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // CORE SIDE
+  input  logic             core_down,   // core reset flag
+  input  logic [3:0][5:0]  count,       // committed packets per region
+  output logic [3:0][6:0]  read_gray,   // read position per region in word pairs, Gray
+  output logic             link_ack,    // pointers zeroed after the last core reset
+
+  // BUFFER PORT B
+  input  logic             hold,        // port B under test
+  output logic [7:0]       mem_addr,
+  output logic [1:0]       mem_read,    // per half
+  input  logic [3:0][31:0] mem_dout,
+  output logic [3:0][31:0] dout_q,
+
+  // OUTPUT STAGE
+  input  logic [2:0]       fill,
+  output logic             word_valid,
+  output logic             word_last,
+  output logic [63:0]      word_data
+);
+
+  // REGION POINTERS
+  logic [3:0][7:0] word_pointer;   // next word to read
+  logic [3:0][6:0] read_pair;      // pair pointer that crosses, at most one step per two cycles
+  logic [3:0]      pair_wait;
+  logic [3:0][5:0] started;
+
+  // PACKET IN PROGRESS
+  logic            reading;
+  logic [1:0]      region;
+  logic [5:0]      issued;          // words read after the header
+  logic            length_known;
+  logic [5:0]      length_q;        // payload words of the packet at the header stage
+  logic [5:0]      received;
+
+  // READ PIPELINE
+  logic            valid0;
+  logic            valid1;
+  logic            valid2;
+  logic            header0;
+  logic            header1;
+  logic            header2;
+  logic            half0;
+  logic            half1;
+  logic            half2;
+
+  // ARBITER
+  logic            grant_valid;
+  logic [1:0]      grant;
+  logic [1:0]      last_region;
+
+  link_arbiter u_arbiter (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .count      (count),
+    .started    (started),
+    .last       (last_region),
+    .grant_valid(grant_valid),
+    .grant      (grant)
+  );
+
+  // HEADER AT THE DOUT REGISTER
+  logic        header_here;
+  logic [5:0]  length_now;
+  logic        known_now;
+
+  assign word_data   = half2 ? {dout_q[3], dout_q[2]} : {dout_q[1], dout_q[0]};
+  assign word_valid  = valid2;
+  assign word_last   = valid2 && !header2 && received == length_q;
+  assign header_here = valid2 && header2;
+  assign length_now  = header_here ? word_data[5:0] : length_q;
+  assign known_now   = header_here || length_known;
+
+  // ISSUE
+  // The two words after a header are read before its length arrives, since
+  // every packet has at least a payload word and the CRC word.
+  logic       credit;
+  logic       start;
+  logic       more;
+  logic       next_word;
+  logic       finish;
+  logic       pad;
+  logic [1:0] issue_region;
+  logic       issue;
+  logic [1:0] settle;            // cycles since the pointers were zeroed
+
+  assign credit    = 3'(fill) + 3'(valid0) + 3'(valid1) + 3'(valid2) <= 3'd3;
+  assign start     = !reading && grant_valid && !core_down && link_ack && settle == 2'b00 && !hold
+                     && credit;
+  assign more      = issued < 6'd2 || (known_now && issued < length_now + 6'd1);
+  assign next_word = reading && !hold && credit && more;
+  assign finish    = reading && known_now
+                     && (issued == length_now + 6'd1 || (next_word && issued + 6'd1 == length_now + 6'd1));
+  assign issue     = start || next_word;
+
+  // Packets start on even words, so an odd packet leaves one word unused behind it.
+  logic [6:0] issue_offset;
+
+  assign pad           = length_now[0];
+  assign issue_region  = start ? grant : region;
+  assign issue_offset  = 7'(word_pointer[issue_region]);
+
+  // ZEROING AFTER A CORE RESET
+  // The packet in progress is whole in the buffer and is sent to its end.
+  // Only then do the pointers return to zero and the link reports it.
+  // The arbiter sees the zeroed counts two cycles later, so no packet starts
+  // before then.
+  logic zero;
+
+  assign zero = (core_down || !link_ack) && !reading;
+
+  function automatic logic [6:0] binary_to_gray(input logic [6:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_pointer <= '0;
+      read_pair    <= '0;
+      read_gray    <= '0;
+      pair_wait    <= '0;
+      started      <= '0;
+      reading      <= 1'b0;
+      region       <= '0;
+      issued       <= '0;
+      length_known <= 1'b0;
+      last_region  <= 2'd3;
+      link_ack     <= 1'b1;
+      settle       <= '0;
+    end else begin
+      settle <= {settle[0], zero};
+
+      if (start) begin
+        reading               <= 1'b1;
+        region                <= grant;
+        last_region           <= grant;
+        issued                <= '0;
+        length_known          <= 1'b0;
+        started[grant]        <= started[grant] + 6'd1;
+      end else begin
+        if (next_word) begin
+          issued <= issued + 6'd1;
+        end
+        if (header_here) begin
+          length_known <= 1'b1;
+        end
+        if (finish) begin
+          reading <= 1'b0;
+        end
+      end
+
+      // The core samples these pointers more slowly than the link reads, so
+      // they cross in word pairs and step at most every other cycle. Each
+      // synchronized value then moves by at most one Gray step.
+      for (int index = 0; index < 4; index++) begin
+        logic [7:0] pointer_now;
+        logic [7:0] pointer_next;
+        logic [6:0] pair_next;
+        pointer_now  = word_pointer[index];
+        pointer_next = pointer_now
+                       + 8'(issue && issue_region == 2'(index))
+                       + 8'(finish && pad && region == 2'(index));
+        pair_next    = read_pair[index];
+        if (read_pair[index] != pointer_now[7:1] && !pair_wait[index]) begin
+          pair_next = read_pair[index] + 7'd1;
+        end
+        pair_wait[index]    <= pair_next != read_pair[index];
+        word_pointer[index] <= pointer_next;
+        read_pair[index]    <= pair_next;
+        read_gray[index]    <= binary_to_gray(pair_next);
+      end
+
+      if (zero) begin
+        word_pointer <= '0;
+        read_pair    <= '0;
+        read_gray    <= '0;
+        pair_wait    <= '0;
+        started      <= '0;
+        link_ack     <= 1'b1;
+      end else if (core_down && reading) begin
+        link_ack <= 1'b0;
+      end
+    end
+  end
+
+  // BUFFER READ
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_addr <= '0;
+      mem_read <= '0;
+      valid0   <= 1'b0;
+      valid1   <= 1'b0;
+      valid2   <= 1'b0;
+      header0  <= 1'b0;
+      header1  <= 1'b0;
+      header2  <= 1'b0;
+      half0    <= 1'b0;
+      half1    <= 1'b0;
+      half2    <= 1'b0;
+      dout_q   <= '0;
+      length_q <= '0;
+      received <= '0;
+    end else begin
+      mem_addr <= {issue_region[1], issue_offset};
+      mem_read <= {issue && issue_region[0], issue && !issue_region[0]};
+      valid0   <= issue;
+      header0  <= start;
+      half0    <= issue_region[0];
+      valid1   <= valid0;
+      header1  <= header0;
+      half1    <= half0;
+      valid2   <= valid1;
+      header2  <= header1;
+      half2    <= half1;
+      dout_q   <= mem_dout;
+
+      if (header_here) begin
+        length_q <= word_data[5:0];
+        received <= '0;
+      end else if (valid2) begin
+        received <= received + 6'd1;
+      end
+    end
+  end
+
+endmodule
