@@ -1,7 +1,5 @@
 // Top level of the four-plane raw image encoder.
-module rawenc_top #(
-  parameter int NUM_SEGMENTS = 32
-) (
+module rawenc_top (
   input  logic        core_clk,
   input  logic        link_clk,
   input  logic        core_rst_n,
@@ -225,9 +223,7 @@ module rawenc_top #(
   logic [3:0]       st_valid;
   logic [3:0]       st_ready;
 
-  rawenc_plane #(
-    .NUM_SEGMENTS(NUM_SEGMENTS)
-  ) u_plane0 (
+  rawenc_plane u_plane0 (
     .core_clk  (core_clk),
     .core_rst_n(core_reset_n),
     .scan_en   (scan_en),
@@ -250,9 +246,7 @@ module rawenc_top #(
     .bist_fail (bist_fail[0])
   );
 
-  rawenc_plane #(
-    .NUM_SEGMENTS(NUM_SEGMENTS)
-  ) u_plane1 (
+  rawenc_plane u_plane1 (
     .core_clk  (core_clk),
     .core_rst_n(core_reset_n),
     .scan_en   (scan_en),
@@ -275,9 +269,7 @@ module rawenc_top #(
     .bist_fail (bist_fail[1])
   );
 
-  rawenc_plane #(
-    .NUM_SEGMENTS(NUM_SEGMENTS)
-  ) u_plane2 (
+  rawenc_plane u_plane2 (
     .core_clk  (core_clk),
     .core_rst_n(core_reset_n),
     .scan_en   (scan_en),
@@ -300,9 +292,7 @@ module rawenc_top #(
     .bist_fail (bist_fail[2])
   );
 
-  rawenc_plane #(
-    .NUM_SEGMENTS(NUM_SEGMENTS)
-  ) u_plane3 (
+  rawenc_plane u_plane3 (
     .core_clk  (core_clk),
     .core_rst_n(core_reset_n),
     .scan_en   (scan_en),
