@@ -200,6 +200,8 @@ When a plane's region has no free word, the writer holds that plane's
 ``st_ready`` low for up to 16 cycles. If the region is still full, the
 writer drops the open packet whole, sets the plane's overflow bit, and
 drops that plane's words up to and including its next end-of-frame word.
+The dropped packet still takes its sequence number, so the receiver sees
+the gap.
 The plane's output queue of 32 words covers the 16 cycles.
 
 Partition ports

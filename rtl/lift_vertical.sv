@@ -231,9 +231,11 @@ module lift_vertical #(
 
   // EVENT SPACING AND SAMPLE ALIGNMENT
   always @(posedge clk) begin
-    assert (!(event_any && high_pending));
-    assert (!(event_valid && flush_valid));
-    assert (!(access_valid && !access_flush && !access_high && !sample_valid));
+    if (rst_n) begin
+      assert (!(event_any && high_pending));
+      assert (!(event_valid && flush_valid));
+      assert (!(access_valid && !access_flush && !access_high && !sample_valid));
+    end
   end
 
 endmodule

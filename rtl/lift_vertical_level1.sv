@@ -229,8 +229,10 @@ module lift_vertical_level1 #(
 
   // EVENT SOURCES AND SAMPLE ALIGNMENT
   always @(posedge clk) begin
-    assert (!(event_valid && flush_valid));
-    assert (!(access_valid && !access_flush && !sample_valid));
+    if (rst_n) begin
+      assert (!(event_valid && flush_valid));
+      assert (!(access_valid && !access_flush && !sample_valid));
+    end
   end
 
 endmodule

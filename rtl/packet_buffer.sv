@@ -261,11 +261,13 @@ module packet_buffer (
     .DEPTH(256)
   ) u_obuf0 (
     .a_clk      (core_clk),
+    .a_rst_n    (core_rst_n),
     .a_write    (mem_write[0]),
     .a_addr     (mem_addr[0]),
     .a_data     (mem_data[0][31:0]),
     .a_dout     (a_dout[0]),
     .b_clk      (link_clk),
+    .b_rst_n    (link_rst_n),
     .b_read     (b_read[0]),
     .b_addr     (b_addr),
     .b_dout     (b_dout[0]),
@@ -287,11 +289,13 @@ module packet_buffer (
     .DEPTH(256)
   ) u_obuf1 (
     .a_clk      (core_clk),
+    .a_rst_n    (core_rst_n),
     .a_write    (mem_write[0]),
     .a_addr     (mem_addr[0]),
     .a_data     (mem_data[0][63:32]),
     .a_dout     (a_dout[1]),
     .b_clk      (link_clk),
+    .b_rst_n    (link_rst_n),
     .b_read     (b_read[0]),
     .b_addr     (b_addr),
     .b_dout     (b_dout[1]),
@@ -313,11 +317,13 @@ module packet_buffer (
     .DEPTH(256)
   ) u_obuf2 (
     .a_clk      (core_clk),
+    .a_rst_n    (core_rst_n),
     .a_write    (mem_write[1]),
     .a_addr     (mem_addr[1]),
     .a_data     (mem_data[1][31:0]),
     .a_dout     (a_dout[2]),
     .b_clk      (link_clk),
+    .b_rst_n    (link_rst_n),
     .b_read     (b_read[1]),
     .b_addr     (b_addr),
     .b_dout     (b_dout[2]),
@@ -339,11 +345,13 @@ module packet_buffer (
     .DEPTH(256)
   ) u_obuf3 (
     .a_clk      (core_clk),
+    .a_rst_n    (core_rst_n),
     .a_write    (mem_write[1]),
     .a_addr     (mem_addr[1]),
     .a_data     (mem_data[1][63:32]),
     .a_dout     (a_dout[3]),
     .b_clk      (link_clk),
+    .b_rst_n    (link_rst_n),
     .b_read     (b_read[1]),
     .b_addr     (b_addr),
     .b_dout     (b_dout[3]),

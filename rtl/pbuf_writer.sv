@@ -273,12 +273,15 @@ module pbuf_writer #(
         slot_state[grant]      <= SLOT_IDLE;
         status_packet[grant]   <= 1'b0;
         commit[grant]          <= commit[grant] + ((7'(grant_length) + 7'd3) >> 1);
-        sequence_number[grant] <= sequence_number[grant] + 8'd1;
         commit_pending[grant]  <= 1'b1;
       end
 
       // PER SLOT
       for (int slot = 0; slot < 2; slot++) begin
+        sequence_number[slot] <= sequence_number[slot]
+                                 + 8'(act_header && grant == 1'(slot))
+                                 + 8'(expire[slot] && !(slot == 0 && preempt));
+
         if (commit_pending[slot]) begin
           commit_pending[slot] <= 1'b0;
           count[slot]          <= count[slot] + 6'd1;
@@ -301,9 +304,11 @@ module pbuf_writer #(
           blocked_cycles[slot] <= '0;
         end
 
+        // A dropped packet still takes its sequence number, so the receiver
+        // sees the gap.
         if (expire[slot] && !(slot == 0 && preempt)) begin
-          overflow[slot] <= 1'b1;
-          dropping[slot] <= 1'b1;
+          overflow[slot]        <= 1'b1;
+          dropping[slot]        <= 1'b1;
           if (slot_state[slot] == SLOT_OPEN) begin
             slot_state[slot] <= SLOT_IDLE;
           end

@@ -54,8 +54,10 @@ module plane_coefficient_fifo #(
 
   // OVERFLOW
   always @(posedge clk) begin
-    assert (next_count <= (POINTER_WIDTH+2)'(DEPTH));
-    assert (!(pop && empty));
+    if (rst_n) begin
+      assert (next_count <= (POINTER_WIDTH+2)'(DEPTH));
+      assert (!(pop && empty));
+    end
   end
 
 endmodule

@@ -181,7 +181,9 @@ module plane_control (
   // The line count moves with the tail event, one cycle after the last pair,
   // so the next line must not start in that cycle.
   always @(posedge clk) begin
-    assert (!(pair_valid && line_done));
+    if (rst_n) begin
+      assert (!(pair_valid && line_done));
+    end
   end
 
 endmodule

@@ -147,7 +147,9 @@ module plane_scheduler #(
   // LANE 0 SOURCES
   // LH1 comes on even lines and HH1 on odd lines, never together.
   always @(posedge clk) begin
-    assert (!(lh1_valid && hh1_valid));
+    if (rst_n) begin
+      assert (!(lh1_valid && hh1_valid));
+    end
   end
 
 endmodule

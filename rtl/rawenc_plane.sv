@@ -518,11 +518,13 @@ module rawenc_plane #(
     .DEPTH(1024)
   ) u_l1_rowbuf0 (
     .a_clk      (core_clk),
+    .a_rst_n    (core_rst_n),
     .a_write    (l1_low_write_enable),
     .a_addr     (l1_low_write_addr),
     .a_data     (l1_low_data),
     .a_dout     (a_dout[0]),
     .b_clk      (core_clk),
+    .b_rst_n    (core_rst_n),
     .b_read     (l1_read_enable),
     .b_addr     (l1_read_addr),
     .b_dout     (l1_low_dout),
@@ -544,11 +546,13 @@ module rawenc_plane #(
     .DEPTH(1024)
   ) u_l1_rowbuf1 (
     .a_clk      (core_clk),
+    .a_rst_n    (core_rst_n),
     .a_write    (l1_high_write_enable),
     .a_addr     (l1_high_write_addr),
     .a_data     (l1_high_data),
     .a_dout     (a_dout[1]),
     .b_clk      (core_clk),
+    .b_rst_n    (core_rst_n),
     .b_read     (l1_read_enable),
     .b_addr     (l1_read_addr),
     .b_dout     (l1_high_dout),
@@ -570,11 +574,13 @@ module rawenc_plane #(
     .DEPTH(1024)
   ) u_l2_rowbuf (
     .a_clk      (core_clk),
+    .a_rst_n    (core_rst_n),
     .a_write    (l2_write_enable),
     .a_addr     (l2_write_addr),
     .a_data     (l2_data),
     .a_dout     (a_dout[2]),
     .b_clk      (core_clk),
+    .b_rst_n    (core_rst_n),
     .b_read     (l2_read_enable),
     .b_addr     (l2_read_addr),
     .b_dout     (l2_dout),
@@ -596,11 +602,13 @@ module rawenc_plane #(
     .DEPTH(512)
   ) u_l3_rowbuf (
     .a_clk      (core_clk),
+    .a_rst_n    (core_rst_n),
     .a_write    (l3_write_enable),
     .a_addr     (l3_write_addr),
     .a_data     (l3_data),
     .a_dout     (a_dout[3]),
     .b_clk      (core_clk),
+    .b_rst_n    (core_rst_n),
     .b_read     (l3_read_enable),
     .b_addr     (l3_read_addr),
     .b_dout     (l3_dout),
@@ -622,10 +630,12 @@ module rawenc_plane #(
   // The macros have no conflict handling. A column is written back four cycles
   // after its read, and the next line reads it a whole line later.
   always @(posedge core_clk) begin
+    if (core_rst_n) begin
     assert (!(l1_low_write_enable && l1_read_enable && (l1_low_write_addr == l1_read_addr)));
     assert (!(l1_high_write_enable && l1_read_enable && (l1_high_write_addr == l1_read_addr)));
     assert (!(l2_write_enable && l2_read_enable && (l2_write_addr == l2_read_addr)));
     assert (!(l3_write_enable && l3_read_enable && (l3_write_addr == l3_read_addr)));
+    end
   end
 
 endmodule

@@ -5,6 +5,7 @@ module sram_2p #(
 ) (
   // PORT A, WRITE
   input  logic                  a_clk,
+  input  logic                  a_rst_n,    // assertions only
   input  logic                  a_write,
   input  logic [ADDR_WIDTH-1:0] a_addr,
   input  logic [31:0]           a_data,
@@ -12,6 +13,7 @@ module sram_2p #(
 
   // PORT B, READ
   input  logic                  b_clk,
+  input  logic                  b_rst_n,    // assertions only
   input  logic                  b_read,
   input  logic [ADDR_WIDTH-1:0] b_addr,
   output logic [31:0]           b_dout,
@@ -84,19 +86,38 @@ module sram_2p #(
   logic b_bist_en_q;
   logic b_busy_q;
 
-  always_ff @(posedge a_clk) begin
-    a_bist_en_q <= a_bist_en;
-    a_busy_q    <= a_write || a_bist_men;
+  always_ff @(posedge a_clk or negedge a_rst_n) begin
+    if (!a_rst_n) begin
+      a_bist_en_q <= 1'b0;
+      a_busy_q    <= 1'b0;
+    end else begin
+      a_bist_en_q <= a_bist_en;
+      a_busy_q    <= a_write || a_bist_men;
+    end
   end
 
-  always_ff @(posedge b_clk) begin
-    b_bist_en_q <= b_bist_en;
-    b_busy_q    <= b_read || b_bist_men;
+  always_ff @(posedge b_clk or negedge b_rst_n) begin
+    if (!b_rst_n) begin
+      b_bist_en_q <= 1'b0;
+      b_busy_q    <= 1'b0;
+    end else begin
+      b_bist_en_q <= b_bist_en;
+      b_busy_q    <= b_read || b_bist_men;
+    end
   end
 
-  assert property (@(posedge a_clk) !((a_bist_en != a_bist_en_q) && (a_write || a_bist_men || a_busy_q)));
-  assert property (@(posedge a_clk) !((a_bist_en_q != $past(a_bist_en_q)) && (a_write || a_bist_men)));
-  assert property (@(posedge b_clk) !((b_bist_en != b_bist_en_q) && (b_read || b_bist_men || b_busy_q)));
-  assert property (@(posedge b_clk) !((b_bist_en_q != $past(b_bist_en_q)) && (b_read || b_bist_men)));
+  always @(posedge a_clk) begin
+    if (a_rst_n) begin
+      assert (!((a_bist_en != a_bist_en_q) && (a_write || a_bist_men || a_busy_q)));
+      assert (!((a_bist_en_q != $past(a_bist_en_q)) && (a_write || a_bist_men)));
+    end
+  end
+
+  always @(posedge b_clk) begin
+    if (b_rst_n) begin
+      assert (!((b_bist_en != b_bist_en_q) && (b_read || b_bist_men || b_busy_q)));
+      assert (!((b_bist_en_q != $past(b_bist_en_q)) && (b_read || b_bist_men)));
+    end
+  end
 
 endmodule
