@@ -2,7 +2,7 @@ include = "signoff/rawenc_plane.limits.toml"
 design = "designs/rawenc_plane.json"
 
 [files]
-synth = "build/plane/results/ihp-sg13g2/rawenc_plane/base/1_synth.v"
+synth = "build/plane/results/ihp-sg13g2/rawenc_plane/base/1_2_yosys.v"
 odb = "build/plane/results/ihp-sg13g2/rawenc_plane/base/6_final.odb"
 gds = "build/plane/results/ihp-sg13g2/rawenc_plane/base/6_final.gds"
 

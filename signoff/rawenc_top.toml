@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/top/results/ihp-sg13g2/rawenc_top/base/1_synth.v"
+synth = "build/top/results/ihp-sg13g2/rawenc_top/base/1_2_yosys.v"
 odb = "build/top/results/ihp-sg13g2/rawenc_top/base/6_final.odb"
 gds = "build/top/results/ihp-sg13g2/rawenc_top/base/6_final.gds"
 

@@ -456,11 +456,17 @@ module rawenc_tb;
   int          packets_completed = 0;
   int          packets_aborted = 0;
   int          data_words = 0;
-  int          reset_generation = 0;
   int          region_sequence [0:3];
-  int          region_generation [0:3];
+  bit          region_known [0:3];          // region_sequence holds the region's last number
+  bit          region_restart [0:3];        // a core reset came, the region starts again at 0
   int          region_gaps [0:3];
-  bit          region_gap_allowed [0:3];
+  bit          region_gap_allowed [0:3];    // a gap is counted, and judged at the end of the run
+  logic [3:0]  overflow_seen = 4'd0;        // overflow bits in any STATUS word of the run
+  bit          header_offered = 1'b0;
+  realtime     header_offer_time = 0.0;
+  realtime     core_reset_time = -1.0e9;
+  int          sequence_restarts = 0;
+  int          late_packets = 0;
 
   function automatic void accept_status_packet();
     logic [63:0] first;
@@ -497,6 +503,7 @@ module rawenc_tb;
       fail("MBIST result sent before the packets that were waiting in the buffer");
     last_status_word = status;
     last_read_value = value;
+    overflow_seen |= status[3:0];
 
     matched = 1'b0;
     settled = 1'b0;
@@ -602,6 +609,41 @@ module rawenc_tb;
     end
   endfunction
 
+  // After a core reset a region starts again at 0. Only a packet that the link had offered before the reset
+  // reached it may still come with the next old number. A gap is an error unless the run allows gaps in the region.
+  function automatic void check_sequence(input int region, input int sequence_number);
+    realtime late_limit;
+    bit      follows;
+    late_limit = core_reset_time + 4.0 * core_period + 6.0 * link_period;
+    follows = region_known[region] && sequence_number == (region_sequence[region] + 1) % 256;
+    if (region_restart[region] && sequence_number == 0) begin
+      region_restart[region] = 1'b0;
+      sequence_restarts++;
+    end else if (region_restart[region]) begin
+      late_packets++;
+      if (!header_offered || header_offer_time > late_limit || (region_known[region] && !follows))
+        fail($sformatf("region %0d: sequence number %0d after the core reset at %0.1f ns, expected 0 (header offered at %0.1f ns)",
+                       region, sequence_number, core_reset_time, header_offer_time));
+    end else if (region_known[region] && !follows) begin
+      if (region_gap_allowed[region])
+        region_gaps[region]++;
+      else
+        fail($sformatf("region %0d: sequence number %0d follows %0d", region, sequence_number, region_sequence[region]));
+    end
+    region_sequence[region] = sequence_number;
+    region_known[region] = 1'b1;
+    header_offered = 1'b0;
+  endfunction
+
+  function automatic void check_gaps();
+    for (int region = 0; region < 4; region++) begin
+      if (region_gaps[region] > 0 && !overflow_seen[region])
+        fail($sformatf("region %0d: %0d sequence gaps, but its overflow bit was never set", region, region_gaps[region]));
+      if (overflow_seen[region] && region_gaps[region] == 0)
+        fail($sformatf("region %0d overflowed, but its sequence numbers show no gap", region));
+    end
+  endfunction
+
   function automatic void accept_word(input logic [63:0] word, input logic last);
     int region;
     int sequence_number;
@@ -617,14 +659,7 @@ module rawenc_tb;
             fail("out_last is high on a header");
           region = word[47:44] == 4'd1 ? 0 : int'(word[43:42]);
           sequence_number = word[39:32];
-          if (region_generation[region] == reset_generation && sequence_number != (region_sequence[region] + 1) % 256) begin
-            if (region_gap_allowed[region])
-              region_gaps[region]++;
-            else
-              fail($sformatf("region %0d: sequence number %0d follows %0d", region, sequence_number, region_sequence[region]));
-          end
-          region_sequence[region] = sequence_number;
-          region_generation[region] = reset_generation;
+          check_sequence(region, sequence_number);
           packet_words[0] = word;
           parse_crc = crc_step(32'hFFFF_FFFF, word);
           parse_length = word[7:0];
@@ -681,6 +716,13 @@ module rawenc_tb;
         fail($sformatf("out_valid low inside a packet, after word %0d of %0d", parse_count, parse_length + 1));
         bubble_reported = 1'b1;
       end
+    end
+
+    if (in_reset)
+      header_offered = 1'b0;
+    else if (parse_state == 0 && out_valid === 1'b1 && !header_offered) begin
+      header_offered = 1'b1;
+      header_offer_time = $realtime;
     end
 
     if (in_reset) begin
@@ -745,6 +787,7 @@ module rawenc_tb;
   int          rows_driven;
   int          core_resets = 0;
   int          frame_mark = 0;              // core_resets when the current frame was started
+  bit          configuration_lost = 1'b0;   // a core reset came, so the next frame writes all its registers
   bit          driving = 1'b0;
   longint      last_word_cycle;
   int          row_cycles_max;
@@ -933,12 +976,14 @@ module rawenc_tb;
     load_case(bus_case);
     control = case_control | bus_control;
     if (accepted) begin
-      if (model_width != case_width && !frame_aborted())
+      if ((configuration_lost || model_width != case_width) && !frame_aborted())
         server_write(REG_WIDTH, case_width);
-      if (model_height != case_height && !frame_aborted())
+      if ((configuration_lost || model_height != case_height) && !frame_aborted())
         server_write(REG_HEIGHT, case_height);
-      if (model_control != control && !frame_aborted())
+      if ((configuration_lost || model_control != control) && !frame_aborted())
         server_write(REG_CONTROL, control);
+      if (!frame_aborted())
+        configuration_lost = 1'b0;
     end
     if (accepted || bus_blanking)
       wait_frame_blanking();
@@ -1109,8 +1154,11 @@ module rawenc_tb;
 
   // RESETS
   function automatic void note_core_reset();
-    reset_generation++;
     core_resets++;
+    configuration_lost = 1'b1;
+    core_reset_time = $realtime;
+    for (int region = 0; region < 4; region++)
+      region_restart[region] = 1'b1;
     mark_all_lossy();
     make_expectations_optional();
     reset_register_model();
@@ -1119,7 +1167,10 @@ module rawenc_tb;
   endfunction
 
   function automatic void note_link_reset();
-    reset_generation++;
+    for (int region = 0; region < 4; region++) begin
+      region_known[region] = 1'b0;
+      region_restart[region] = 1'b0;
+    end
     mark_all_lossy();
     make_expectations_optional();
     resync_needed = 1'b1;
@@ -1127,7 +1178,8 @@ module rawenc_tb;
 
   // A core reset of the minimum length. The pixel bus drops every word before the fifth rising edge after the
   // release. With probe 1 a pixel word that starts a frame is placed at edge 4, with probe 2 a READ; either
-  // must be dropped, and a READ at edge 5 must be answered.
+  // must be dropped, and a READ at edge 5 must be answered. Without a probe it returns after edge 4, so that the
+  // next word lands on edge 5 or later.
   task automatic pulse_core_reset(input int probe);
     if (verbose)
       note("core reset");
@@ -1137,6 +1189,8 @@ module rawenc_tb;
     #(reset_length);
     core_rst_n = 1'b1;
     repeat (3)
+      @(posedge core_clk);
+    if (probe == 0)
       @(posedge core_clk);
     if (probe != 0) begin
       @(negedge core_clk);
@@ -1551,7 +1605,9 @@ module rawenc_tb;
     wait_quiet(5000);
   endtask
 
-  // The link stops from row 4 of a frame until 3,000 cycles after it, far longer than the regions hold.
+  // The link stops from row 4 of a frame until 3,000 cycles after it, far longer than the regions hold. A dropped
+  // packet keeps its sequence number, so each overflowed region shows a gap by the end of the run, at the latest
+  // in the next frame, and check_gaps judges them.
   task automatic test_backpressure();
     bit overflow;
     for (int region = 0; region < 4; region++)
@@ -1577,8 +1633,6 @@ module rawenc_tb;
     for (int plane = 0; plane < 4; plane++) begin
       if (last_read_value[plane]) begin
         overflow = 1'b1;
-        if (region_gaps[plane] == 0)
-          fail($sformatf("region %0d overflowed but its sequence numbers show no gap", plane));
         if (slot_done[plane])
           fail($sformatf("region %0d overflowed but plane %0d's end-of-frame word was sent", plane, plane));
       end else if (!slot_done[plane]) begin
@@ -1587,18 +1641,16 @@ module rawenc_tb;
     end
     if (!overflow)
       fail($sformatf("no region overflow after the long stall, STATUS %08h", last_read_value));
-    note($sformatf("overflow STATUS %08h, sequence gaps %0d %0d %0d %0d", last_read_value, region_gaps[0], region_gaps[1],
-                   region_gaps[2], region_gaps[3]));
+    note($sformatf("overflow STATUS %08h", last_read_value));
     status_unknown = 32'd0;
     model_status = last_read_value & ST_OVERFLOW;
     check_status_cleared(ST_OVERFLOW);
-    for (int region = 0; region < 4; region++)
-      region_gap_allowed[region] = 1'b0;
 
     run_frame("small_c", 32'd0);
     wait_quiet(40000);
     read_register(REG_STATUS);
     wait_quiet(5000);
+    note($sformatf("sequence gaps %0d %0d %0d %0d", region_gaps[0], region_gaps[1], region_gaps[2], region_gaps[3]));
   endtask
 
   task automatic test_flat();
@@ -1648,8 +1700,10 @@ module rawenc_tb;
   task automatic finish_run();
     if (!frames_finished() || status_waiting() != 0)
       request_report();
-    note($sformatf("run %s: %0d packets, %0d data words, %0d status packets, %0d cut by link resets, %0d errors",
-                   test_name, packets_completed, data_words, status_packets, packets_aborted, error_count));
+    check_gaps();
+    note($sformatf("run %s: %0d packets, %0d data words, %0d status packets, %0d cut by link resets, %0d restarts at 0, %0d finished after a core reset, %0d errors",
+                   test_name, packets_completed, data_words, status_packets, packets_aborted, sequence_restarts, late_packets,
+                   error_count));
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -1670,7 +1724,8 @@ module rawenc_tb;
     end
     for (int region = 0; region < 4; region++) begin
       region_sequence[region] = 0;
-      region_generation[region] = -1;
+      region_known[region] = 1'b0;
+      region_restart[region] = 1'b1;
       region_gaps[region] = 0;
       region_gap_allowed[region] = 1'b0;
       plane_slot[region] = 0;

@@ -1,0 +1,83 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+SIGNOFF_JOBS ?= 8
+
+# Yosys's abc hangs under a long TMPDIR.
+export TMPDIR := /tmp
+
+ORFS_PLANE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/plane/config.mk \
+             WORK_HOME=$(CURDIR)/build/plane NUM_CORES=$(THREADS)
+ORFS_TOP   = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+             WORK_HOME=$(CURDIR)/build/top NUM_CORES=$(THREADS)
+
+PLANE_RESULTS = build/plane/results/ihp-sg13g2/rawenc_plane/base
+TOP_RESULTS   = build/top/results/ihp-sg13g2/rawenc_top/base
+
+.PHONY: help ci model-test function-plane function-top bench-plane bench-top \
+        plane-synth plane-gp plane-place check-floorplan-plane early-plane \
+        top-synth top-place check-floorplan-top early-top
+
+help:
+	@echo "make ci                 the landing checks (CI runs this)"
+	@echo "make model-test         reference model self-test"
+	@echo "make function-plane     signoff lock, design, bench and mutants of the partition"
+	@echo "make function-top       the same for the top"
+	@echo "make plane-gp           partition flow through global placement"
+	@echo "make plane-place        partition flow through detailed placement, with its checks"
+	@echo "make top-synth          top synthesis with the partitions as black boxes"
+	@echo "make top-place          top flow through detailed placement"
+
+build:
+	mkdir -p build
+
+# LANDING CHECKS
+ci: | build
+	scripts/ci.sh
+
+model-test:
+	python3 model/selftest.py
+
+# FUNCTION
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+function-plane: | build
+	signoff run signoff/rawenc_plane.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function-plane
+
+function-top: | build
+	signoff run signoff/rawenc_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function-top
+
+bench-plane:
+	$(MAKE) function-plane FUNCTION_CHECKS=lock,design,bench
+
+bench-top:
+	$(MAKE) function-top FUNCTION_CHECKS=lock,design,bench
+
+# PARTITION FLOW
+plane-synth: | build
+	$(ORFS_PLANE) synth
+
+plane-gp: | build
+	$(ORFS_PLANE) do-floorplan do-place-gp-skip-io do-place-iop do-place-gp 2>&1 | tail -n 40 ; test $${PIPESTATUS[0]} -eq 0
+	flow/scripts/check_plane_gp.sh
+
+plane-place: | build
+	flow/scripts/check_plane_place.sh
+
+check-floorplan-plane:
+	$(ORFS_PLANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+early-plane: | build
+	signoff run signoff/rawenc_plane.toml --early $(PLANE_RESULTS)/3_3_place_gp.odb --out build/signoff/early-plane
+
+# TOP FLOW
+top-synth: | build
+	$(ORFS_TOP) synth
+
+top-place: | build
+	$(ORFS_TOP) place
+
+early-top: | build
+	signoff run signoff/rawenc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early-top
