@@ -18,7 +18,7 @@ TOP_RESULTS   = build/top/results/ihp-sg13g2/rawenc_top/base
 
 .PHONY: help ci model-test function-plane function-top bench-plane bench-top \
         plane-synth plane-gp plane-place check-floorplan-plane early-plane \
-        top-synth top-place check-floorplan-top early-top
+        plane-abstract top-synth top-place top-image early-top
 
 help:
 	@echo "make ci                 the landing checks (CI runs this)"
@@ -60,11 +60,10 @@ plane-synth: | build
 	$(ORFS_PLANE) synth
 
 plane-gp: | build
-	$(ORFS_PLANE) do-floorplan do-place-gp-skip-io do-place-iop do-place-gp 2>&1 | tail -n 40 ; test $${PIPESTATUS[0]} -eq 0
-	flow/scripts/check_plane_gp.sh
+	flow/scripts/check_plane_place.sh gp
 
 plane-place: | build
-	flow/scripts/check_plane_place.sh
+	flow/scripts/check_plane_place.sh place
 
 check-floorplan-plane:
 	$(ORFS_PLANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
@@ -72,12 +71,26 @@ check-floorplan-plane:
 early-plane: | build
 	signoff run signoff/rawenc_plane.toml --early $(PLANE_RESULTS)/3_3_place_gp.odb --out build/signoff/early-plane
 
+# The top places against an abstract of the placed partition until the
+# routed one exists.
+plane-abstract: | build
+	ABSTRACT_ODB=$(PLANE_RESULTS)/3_place.odb ABSTRACT_LEF=$(PLANE_RESULTS)/rawenc_plane.lef \
+	  openroad -no_init -exit flow/scripts/plane_abstract.tcl
+
 # TOP FLOW
 top-synth: | build
 	$(ORFS_TOP) synth
 
 top-place: | build
-	$(ORFS_TOP) place
+	$(ORFS_TOP) synth
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top/pdn.tcl RUN_LOG_NAME_STEM=2_pdn
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top/place.tcl RUN_LOG_NAME_STEM=3_place
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_floorplan_check.tcl RUN_LOG_NAME_STEM=check
+
+top-image:
+	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_PNG=build/top/rawenc_top_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit flow/scripts/top_layout_image.tcl
 
 early-top: | build
 	signoff run signoff/rawenc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early-top

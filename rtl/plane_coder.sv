@@ -1,6 +1,6 @@
 // Two-lane Golomb-Rice coder with the subband packers and output stream of one plane.
 module plane_coder #(
-  parameter int NUM_SEGMENTS = 32   // segments of a level 1 line, 16 to 64
+  parameter int NUM_SEGMENTS = 16   // segments of a level 1 line, 16 to 64
 ) (
   input  logic               clk,
   input  logic               rst_n,

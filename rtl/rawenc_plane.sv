@@ -1,6 +1,6 @@
 // Plane partition: three-level 5/3 wavelet, two-lane coder and row buffer MBIST.
 module rawenc_plane #(
-  parameter int NUM_SEGMENTS = 32
+  parameter int NUM_SEGMENTS = 16
 ) (
   // CLOCK, RESET, TEST
   input  logic        core_clk,

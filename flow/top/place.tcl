@@ -1,0 +1,100 @@
+# DESIGN
+read_db $::env(RESULTS_DIR)/2_pdn.odb
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_sdc $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# ROUTING LAYERS
+# Metal2 and Metal3 keep more capacity in reserve than the upper layers.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+
+# GLOBAL PLACEMENT
+# Timing-driven placement stays off, since its resizing trips over the scan
+# flops on this kit.
+global_placement -density $::env(PLACE_DENSITY)
+
+# PORT REGISTERS
+# The registers on the pixel bus and on the output stream move next to their
+# pins and stay there. A second global placement then pulls the logic behind
+# them into place.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set depth [expr {round($::env(TOP_PORT_REGISTER_DEPTH) * $dbu)}]
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {![string match pix_* [$bterm getName]] && ![string match out_* [$bterm getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {[$pin dx] > [$pin dy]} {
+    set x [expr {$x < [$die xMax] / 2 ? $x + $depth : $x - $depth}]
+  } else {
+    set y [expr {$y < [$die yMax] / 2 ? $y + $depth : $y - $depth}]
+  }
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    if {$input ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend port_registers $inst
+    }
+  }
+}
+set port_registers [lsort -unique $port_registers]
+detailed_placement
+foreach inst $port_registers {
+  $inst setPlacementStatus FIRM
+}
+utl::info FLW 940 "[llength $port_registers] port registers fixed beside their pins."
+global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
+
+# REPAIR
+# Setup repair ahead of the clock tree shows what the floorplan allows. Hold
+# waits for the tree. The second electrical repair, with a margin for the
+# legalizer, is needed because setup repair takes out buffers that held the
+# slew at the SRAM pins (0.6 ns).
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_design -slew_margin 10 -cap_margin 10
+global_connect
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# SUPPLY
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# TIMING
+# The partitions have no timing view yet, so paths into and out of them are
+# not timed here.
+estimate_parasitics -placement
+set report $::env(REPORTS_DIR)/3_place_timing.rpt
+report_tns > $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_tns
+report_worst_slack -max
+report_checks -path_delay max -group_path_count 2 -digits 3
+report_design_area
+
+write_db $::env(RESULTS_DIR)/3_place.odb
