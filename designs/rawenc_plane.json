@@ -81,7 +81,8 @@
   "model": "model/rawenc_model.py",
   "macros": [
     "RM_IHPSG13_2P_1024x32_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

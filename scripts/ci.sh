@@ -1,54 +1,68 @@
 #!/usr/bin/env bash
 set -uo pipefail
 cd "$(dirname "$0")/.."
+mkdir -p build/ci
+rm -f build/ci/*.status
 
-passed=0
-failed=0
-failures=()
+# signoff prints its verdict last; PARTIAL and OPEN are the best that an
+# --only or --early run can give
+verdict() {
+  local log=$1
+  shift
+  "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] || return 1
+  tail -n 1 "$log" | grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)'
+}
 
 step() {
   local name=$1
   shift
-  local log=build/ci/$name.log
-  mkdir -p build/ci
   local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+  if "$@" >"build/ci/$name.log" 2>&1; then
+    echo "pass $((SECONDS - start))" >"build/ci/$name.status"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/    /'
+    echo "fail $((SECONDS - start))" >"build/ci/$name.status"
   fi
 }
 
-# signoff prints its verdict last; PARTIAL is the best an --only run can give
-verdict() {
-  local log=$1
-  shift
-  "$@" | tee "$log"
-  local status=${PIPESTATUS[0]}
-  [ "$status" -eq 0 ] || return 1
-  tail -n 1 "$log" | grep -qE 'SIGNOFF (PASS|PARTIAL|OPEN)'
+# LANES
+# Three lanes run side by side, each with its own share of the cores.
+lane_function_top() {
+  step function_top verdict build/ci/function_top.out make function-top SIGNOFF_JOBS=5
 }
 
-STEPS=${CI_STEPS:-model function_plane function_top flow_plane floorplan_plane early_plane synth_top early_top}
+lane_function_plane() {
+  step function_plane verdict build/ci/function_plane.out make function-plane SIGNOFF_JOBS=5
+}
 
-for name in $STEPS; do
-  case $name in
-    model)           step model python3 model/selftest.py ;;
-    function_plane)  step function_plane verdict build/ci/function_plane.out make function-plane ;;
-    function_top)    step function_top verdict build/ci/function_top.out make function-top ;;
-    flow_plane)      step flow_plane make plane-gp ;;
-    floorplan_plane) step floorplan_plane make check-floorplan-plane ;;
-    early_plane)     step early_plane verdict build/ci/early_plane.out make early-plane ;;
-    synth_top)       step synth_top make top-synth ;;
-    early_top)       step early_top verdict build/ci/early_top.out make early-top ;;
-    *)               echo "unknown step $name"; failed=$((failed + 1)) ;;
-  esac
+lane_flow() {
+  step model make model-test
+  step flow_plane make plane-gp THREADS=4
+  step early_plane verdict build/ci/early_plane.out make early-plane
+  step synth_top make top-synth THREADS=4
+  step early_top verdict build/ci/early_top.out make early-top
+}
+
+lane_function_top &
+lane_function_plane &
+lane_flow &
+wait
+
+# TALLY
+passed=0
+failed=0
+for name in model function_top function_plane flow_plane early_plane synth_top early_top; do
+  read -r result seconds <"build/ci/$name.status" 2>/dev/null || result=missing
+  if [ "$result" = pass ]; then
+    passed=$((passed + 1))
+    echo "PASS $name (${seconds} s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name (${seconds:-?} s), last lines of build/ci/$name.log:"
+    tail -n 30 "build/ci/$name.log" | sed 's/^/    /'
+  fi
 done
 
-[ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -27,6 +27,10 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The output buffer's macro is in the bench's view of the top only.
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -37,3 +41,23 @@ reason = "the flow swaps every flip-flop for a scan flip-flop and stitches four 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition takes its reset from a top register stage that the top already bypasses in test mode, so nothing inside reads test_mode"
+
+# PORT BUDGETS
+# The top registers every partition port next to its own logic, and each
+# side gets 4.0 ns of the 10 ns period (doc/interface.rst, port budgets of
+# the partition).
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20

@@ -84,8 +84,23 @@ export SCAN_MAX_LENGTH = 1600
 export SCAN_NEVER_LAST = *stage1*
 
 # CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too, which bounds the leaf
+# clusters and makes the root need buffers every 100 um.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(PLANE_DIR)/cts.tcl
+export POST_CTS_TCL = $(PLANE_DIR)/post_cts.tcl
+
+# Timing repair runs in post_cts.tcl, after the SDC is read again against
+# the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.05
+
+# The SRAM clock pins hang on a branch of their own, buffered every 300 um
+# and leading the registers by 0.8 ns at the slow corner.
+export PLANE_SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export PLANE_SRAM_CLOCK_STEP = 300
+export PLANE_SRAM_CLOCK_LEAD = 0.8
 
 # REPORTS AND CHECKS
 # The stock metrics cost half a minute a stage, and the project's own

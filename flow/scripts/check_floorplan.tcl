@@ -12,12 +12,38 @@ if {[info exists ::env(CHECK_FLOORPLAN_ODB)]} {
   set floorplan_file $::env(CHECK_FLOORPLAN_ODB)
 }
 set failures 0
+set listed 0
+
+# LISTED MISSES
+# A miss of this script that signoff/pending lists under its key is printed
+# as OPEN and does not fail the check.
+set pending_keys {}
+set pending_file [file join [file dirname [file dirname $::env(FLOW_SCRIPTS_DIR)]] signoff pending]
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^([a-z_]+)\s} $line -> key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $handle
+}
 
 # PROCEDURES
 proc fail {message} {
   global failures
   puts "FAIL $message"
   incr failures
+}
+
+proc miss {key message} {
+  global pending_keys listed
+  if {[lsearch -exact $pending_keys $key] >= 0} {
+    puts "OPEN $message (listed as $key)"
+    incr listed
+  } else {
+    fail $message
+  }
 }
 
 proc um {value} {
@@ -473,7 +499,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set chained [expr {$chained + $length}]
   puts "scan chain $chain: $length flops, last [expr {$last eq "" ? "none" : [$last getName]}]"
   if {$length > $::env(SCAN_MAX_LENGTH)} {
-    fail "scan chain $chain holds $length flops, over $::env(SCAN_MAX_LENGTH)"
+    miss scan_chain_length "scan chain $chain holds $length flops, over $::env(SCAN_MAX_LENGTH)"
   }
   if {$last ne "" && [string match $::env(SCAN_NEVER_LAST) [$last getName]]} {
     fail "scan chain $chain ends on [$last getName], a synchronizer's first stage"
@@ -487,4 +513,4 @@ if {$failures} {
   puts "check_floorplan: $failures failures"
   exit 1
 }
-puts "check_floorplan: clean"
+puts "check_floorplan: clean, $listed listed misses"

@@ -1,0 +1,124 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+usage() {
+  echo "usage: scripts/scan_shift.sh plane NETLIST" >&2
+  echo "       scripts/scan_shift.sh top NETLIST PLANE_NETLIST" >&2
+  echo "NETLIST is a .odb or a .v" >&2
+  exit 2
+}
+
+level=${1:-}
+case $level in
+  plane)
+    [ $# -eq 2 ] || usage
+    chains=4
+    design=rawenc_plane
+    ;;
+  top)
+    [ $# -eq 3 ] || usage
+    chains=19
+    design=rawenc_top
+    ;;
+  *)
+    usage
+    ;;
+esac
+shift
+
+work=${SCAN_WORK:-build/dft/scan_shift_$level}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+seconds=${SCAN_TIMEOUT:-1800}
+rm -rf "$work"
+mkdir -p "$work"
+start=$SECONDS
+
+fail() {
+  echo "$*"
+  echo "SCAN SHIFT $level FAIL"
+  exit 1
+}
+
+for tool in openroad yosys verilator timeout; do
+  command -v $tool >/dev/null || fail "$tool is not installed"
+done
+
+# NETLISTS
+netlists=()
+index=0
+for source in "$@"; do
+  [ -f "$source" ] || fail "$source not found"
+  case $source in
+    *.odb)
+      netlist=$work/netlist$index.v
+      NETLIST_ODB=$source NETLIST_V=$netlist openroad -no_init -exit scripts/write_netlist.tcl \
+        >"$work/netlist$index.log" 2>&1 || fail "openroad could not write $netlist, see $work/netlist$index.log"
+      ;;
+    *.v)
+      netlist=$source
+      ;;
+    *)
+      usage
+      ;;
+  esac
+  [ -s "$netlist" ] || fail "$netlist is empty"
+  netlists+=("$netlist")
+  index=$((index + 1))
+done
+echo "netlists: ${netlists[*]}"
+
+# CELL MODELS
+# Yosys builds the cells from the Liberty functions. It leaves out the clock
+# gate, whose model is in tests/models.
+yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells.v" \
+  >"$work/cells.log" 2>&1 || fail "yosys could not write the cell models, see $work/cells.log"
+
+# NETLIST COUNTS
+SCAN_NETLISTS="${netlists[*]}" SCAN_DESIGN=$design SCAN_CHAINS=$chains \
+  openroad -no_init -exit scripts/scan_chains.tcl >"$work/chains.log" 2>&1
+status=$?
+grep -E '^(chain|scan flops|plain flops|chained flops) ' "$work/chains.log"
+[ $status -eq 0 ] || fail "chain tracing stopped (status $status), see $work/chains.log"
+findings=0
+scan_flops=$(awk '/^scan flops /{print $3}' "$work/chains.log")
+plain_flops=$(awk '/^plain flops /{print $3}' "$work/chains.log")
+chained=$(awk '/^chained flops /{print $3}' "$work/chains.log")
+[ -n "$scan_flops" ] && [ -n "$plain_flops" ] && [ -n "$chained" ] || fail "no flop counts in $work/chains.log"
+if [ "$plain_flops" -ne 0 ]; then
+  echo "FAIL $plain_flops flops have no scan"
+  findings=$((findings + 1))
+fi
+if [ "$chained" -ne "$scan_flops" ]; then
+  echo "FAIL chains hold $chained of $scan_flops scan flops"
+  findings=$((findings + 1))
+fi
+broken=$(grep -c '^chain [0-9]* broken' "$work/chains.log")
+findings=$((findings + broken))
+plusargs=$(awk '$1 == "chain" && $3 ~ /^[0-9]+$/ && NF == 3 {printf " +chain%d=%d", $2, $3}' "$work/chains.log")
+
+# BUILD
+defines=+define+FUNCTIONAL
+[ "$level" = top ] && defines="$defines +define+LEVEL_TOP"
+sram=$kit/sg13g2_sram/verilog
+timeout "$seconds" verilator --binary --timing -j 4 --build-jobs 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+  --top-module scan_shift_tb --Mdir "$work/obj" $defines \
+  tests/scan/scan_shift_tb.sv "${netlists[@]}" "$work/cells.v" tests/models/sg13g2_slgcp_1.v \
+  $sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  >"$work/build.log" 2>&1 || fail "verilator build failed, see $work/build.log"
+echo "built in $((SECONDS - start)) s"
+
+# SIMULATE
+timeout "$seconds" "$work/obj/Vscan_shift_tb" $plusargs >"$work/sim.log" 2>&1
+status=$?
+grep -E '^(chain|FAIL|SCAN SHIFT|[0-9]+ shift edges)' "$work/sim.log"
+[ $status -eq 0 ] || fail "simulation stopped with status $status, see $work/sim.log"
+verdict=$(grep -E '^SCAN SHIFT (PASS|FAIL)' "$work/sim.log")
+[ -n "$verdict" ] || fail "no verdict in $work/sim.log"
+[ "$verdict" = "SCAN SHIFT PASS" ] || findings=$((findings + 1))
+
+echo "run time $((SECONDS - start)) s"
+[ $findings -eq 0 ] || fail "$findings findings"
+echo "SCAN SHIFT $level PASS"
