@@ -74,7 +74,7 @@ early-plane: | build
 # The top places against an abstract of the placed partition until the
 # routed one exists.
 plane-abstract: | build
-	ABSTRACT_ODB=$(PLANE_RESULTS)/3_place.odb ABSTRACT_LEF=$(PLANE_RESULTS)/rawenc_plane.lef \
+	ABSTRACT_ODB=$(PLANE_RESULTS)/3_3_place_gp.odb ABSTRACT_LEF=$(PLANE_RESULTS)/rawenc_plane.lef \
 	  openroad -no_init -exit flow/scripts/plane_abstract.tcl
 
 # TOP FLOW

@@ -358,3 +358,32 @@ Requests that meet
   given above. Committed packets are never overwritten.
 * READ and WRITE of one register in one cycle cannot happen, since one
   configuration word comes in a cycle.
+
+Further rules
+-------------
+
+* Bits 43:40 of a configuration word are ignored.
+* WIDTH and HEIGHT check all 32 data bits, so a value with any bit above
+  bit 12 is refused with CMD_ERROR. CONTROL keeps bits 1:0 and ignores the
+  rest.
+* A second MBIST word while one waits or runs is dropped and sets
+  CMD_ERROR.
+* A STATUS flag that is set in the same cycle as a write of one to it stays
+  set.
+* A status packet's STATUS word and frame number are taken when its request
+  enters the queue, so they include the request's own effect (a READ of an
+  unknown address already shows CMD_ERROR). The register value of a READ is
+  the one at the decode of the READ.
+* A frame summary or MBIST result that meets a READ in one cycle is queued
+  first. With one entry free the READ is dropped with CMD_ERROR.
+* A ``pix_sof`` inside a frame's word count counts as a word of that frame
+  and sets FRAME_DROP. The words left over when the count ends are dropped.
+* Status packets wait while MBIST runs, from the drain wait until every
+  MBIST done flag has fallen, and frames are refused for as long.
+* Sequence numbers restart at 0 only on a core reset. A link reset leaves a
+  gap where it dropped committed packets. Frame numbers count every
+  end-of-frame word, written or dropped.
+* After a core reset the writers start again only when the link has
+  answered the reset and every read pointer reads zero on the core side. If
+  ``out_ready`` stays low the link cannot finish its packet, so the writers
+  stay stopped and the planes' packets are dropped as above.

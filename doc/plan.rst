@@ -192,10 +192,16 @@ as the flow counts it with the macros in:
 
     side = sqrt((macro area + cell area) / 0.52)
 
-The four macros take 3 x 264,167 + 150,650 = 943,151 um2. With about
-500,000 um2 of cells the side is sqrt(1,443,151 / 0.52) = 1,666 um, and we
-plan for 1.68 mm. The partition side is fixed at RTL freeze from the
-synthesis then.
+The four macros take 3 x 264,167 + 150,650 = 943,151 um2. The architecture
+planned about 500,000 um2 of cells and a side of 1.68 mm. The first synthesis
+at 16 segments gave 34,047 cells and 597,370 um2 of cells, which with the
+growth of the scan flip-flops gives
+
+    side = sqrt(1,627,139 / 0.52) = 1,768.93 um,
+
+rounded up to a core of 1,784.16 um on the 30.24 um grid of sites and rows,
+and a die of 1,799.52 um. The utilization at the floorplan is then 51.1%.
+The side is fixed at RTL freeze from the synthesis then.
 
 In the partition's own frame, as placed in R0:
 
@@ -204,7 +210,7 @@ In the partition's own frame, as placed in R0:
 * the level 2 buffer sits in the southwest corner and the level 3 buffer in
   the southeast corner, both in MX with their pins up;
 * the pin corridor is the gap between them on the south edge. It is
-  1,680 - 2 x 685.5 = 309 um wide, about 230 um clear after 40 um halos,
+  1,784 - 2 x 685.5 = 413 um wide, about 353 um clear after the 30 um halos,
   and holds the pins, the port registers and the clock entry.
 
 Every SRAM signal pin lies on the macro's y = 0 edge, so R0 faces the pins
@@ -213,10 +219,11 @@ south and MX faces them north.
 Die
 ~~~
 
-Three columns of 1.68 mm with two 40 um channels and a 50 um margin on each
-side give W = 5.22 mm. Two rows with the 120 um spine between them and the
-margins give H = 3.58 mm, a ratio of 1.46. The notch is then 1.74 mm by
-1.43 mm.
+Three columns of partitions with two channels of 40 um and the margins for
+the rings give W = 3 x 1.80 + 0.08 + 0.16 = 5.64 mm, and two rows with the
+spine of 120 um give H = 2 x 1.80 + 0.12 + 0.16 = 3.88 mm, a ratio of 1.45.
+The notch is W/3 by 0.4 H. The flow draws the die as a polygon from the
+partition's side, so these figures follow the partition.
 
 * Planes 0, 1 and 2 fill the north row in R0. ``u_plane3`` sits in the
   southeast slot in MX, so every partition's pin corridor faces the top

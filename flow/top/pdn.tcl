@@ -66,7 +66,8 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $leg_width -spacing $leg_spacin
 set strap_width $::env(TOP_TM1_WIDTH)
 set strap_pair [expr {3 * $strap_width}]
 set strap_count [expr {round($column_pitch / $::env(TOP_TM1_PITCH))}]
-set strap_pitch [expr {round($column_pitch / $strap_count * $dbu) / double($dbu)}]
+set grid_dbu [[ord::get_db_tech] getManufacturingGrid]
+set strap_pitch [expr {round($column_pitch / $strap_count * $dbu / $grid_dbu) * $grid_dbu / double($dbu)}]
 set strap_offset [expr {round(($gap + $strap_pitch - $strap_pair) / 2 * 100) / 100.0}]
 add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -spacing $strap_width \
   -pitch $strap_pitch -offset [expr {$strap_offset + $strap_width / 2.0 - $core_x}] -starts_with POWER

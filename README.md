@@ -5,8 +5,8 @@ SG13G2. It takes a Bayer sensor stream of four 12-bit pixels a cycle at
 100 MHz, splits it into its four colour planes, codes each plane in a
 hardened partition (three-level reversible 5/3 wavelet, two-lane
 Golomb-Rice coder, ten subband packers) and sends length-tagged packets with
-a CRC-32 to the serializer on a 133 MHz link clock. The die is an L of about
-5.7 by 3.9 mm with four partitions and 20 SRAMs.
+a CRC-32 to the serializer on a 133 MHz link clock. The die is an L of 5.56 by
+3.81 mm with four partitions and 20 SRAMs.
 
 ![top level after placement](runs/rawenc_top_placed.png)
 
@@ -21,12 +21,13 @@ the open items are listed below and in `signoff/pending`.
 | row cycles, peak workload | 1,024 at most | 1,024, nothing lost | bench `workload` at `384f09c` |
 | bench runs | all pass | 11 of 11 | `make bench-top` at `384f09c` |
 | mutants caught, top | 85% of 30, 70% of 20 | 83% of 30 (25), control passed | `make function-top` at `f83f3e3` |
+| mutants caught, partition | 85% of 30, 70% of 20 | 80% of 30 (24), control passed | `make function-plane` at `700c6ba` |
 | partition size | about 16,000 cells | 34,047 cells, 7,299 flip-flops at 16 segments | `runs/01_first_synthesis.rst` at `384f09c` |
 | top size | about 9,000 cells | 22,938 cells | `runs/01_first_synthesis.rst` |
 | partition side | 52% starting utilization | 1,799.52 um die, 51.1% at the floorplan | partition floorplan at `384f09c` |
 | region high-water mark | under 128 words | 115 words at the peak | `runs/02_region_model.rst` |
 | placed setup, partition | within 0.5 ns of 10 ns | +0.049 ns (32 segments) | `runs/03_partition_placement.rst` |
-| placed setup, top | within 0.5 ns | -0.123 ns `link_clk`, -0.040 ns `core_clk` | `runs/04_top_placement.rst` |
+| placed setup, top | within 0.5 ns | -0.06 ns, TNS -0.28 ns | `runs/04_top_placement.rst` at `700c6ba` |
 | scan chains | about 1,600 flip-flops at most | about 1,825 (four chains a partition) | listed in `signoff/pending` |
 | setup and hold, slow and fast, OCV 5% | no negative slack | not run (no clock tree yet) | |
 | static IR drop at 1.25 times peak current | 2% | not run | |
