@@ -18,7 +18,8 @@ TOP_RESULTS   = build/top/results/ihp-sg13g2/rawenc_top/base
 
 .PHONY: help ci model-test function-plane function-top bench-plane bench-top \
         plane-synth plane-gp plane-place check-floorplan-plane early-plane \
-        plane-abstract top-synth top-place top-image early-top
+        plane-abstract top-synth top-place top-image early-top \
+        scan-shift-plane scan-shift-top four-state-rtl four-state-netlist
 
 help:
 	@echo "make ci                 the landing checks (CI runs this)"
@@ -94,3 +95,19 @@ top-image:
 
 early-top: | build
 	signoff run signoff/rawenc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early-top
+
+# OWN CHECKS
+PLANE_FINAL ?= $(PLANE_RESULTS)/6_final.odb
+TOP_FINAL   ?= $(TOP_RESULTS)/6_final.odb
+
+scan-shift-plane:
+	scripts/scan_shift.sh plane $(PLANE_FINAL)
+
+scan-shift-top:
+	scripts/scan_shift.sh top $(TOP_FINAL) $(PLANE_FINAL)
+
+four-state-rtl:
+	scripts/four_state.sh rtl
+
+four-state-netlist:
+	scripts/four_state.sh netlist $(TOP_RESULTS)/1_2_yosys.v

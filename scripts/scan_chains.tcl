@@ -112,8 +112,14 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
       incr chained $length
       break
     }
-    set names [lmap flop [lrange $flops 0 2] {$flop getName}]
-    puts "chain $chain broken: after $length flops it reaches [llength $flops] flops ($names) and ports {$ports}"
+    if {[llength $flops] + [llength $ports] > 1} {
+      set names [concat [lmap flop [lrange $flops 0 2] {$flop getName}] $ports]
+      puts "chain $chain broken: after $length flops it forks to [join $names ", "]"
+    } elseif {[llength $ports]} {
+      puts "chain $chain broken: after $length flops it reaches [join $ports ", "]"
+    } else {
+      puts "chain $chain broken: after $length flops it reaches no scan input"
+    }
     break
   }
 }

@@ -8,11 +8,16 @@ module rawenc_tb;
   localparam int EXPECT_DEPTH = 262144;
   localparam int SLOTS        = 32;
   localparam int QUEUE_DEPTH  = 64;
+  localparam int INSERTS      = 32;
   localparam int LINE_BLANK   = 32;
   localparam int FRAME_BLANK  = 8192;
   localparam int CONFIG_GAP   = 16;
   localparam int SHOWN_ERRORS = 20;
   localparam int MAX_ERRORS   = 200;
+
+  localparam real HELD_MARGIN_NS = 2000.0;   // how long before the MBIST result a held READ answer may leave
+  localparam int  BURST_DELAY_A  = 140;      // READ bursts after the last word of a frame, see test_small
+  localparam int  BURST_DELAY_B  = 150;
 
   localparam logic [3:0] OP_WRITE = 4'd1;
   localparam logic [3:0] OP_READ  = 4'd2;
@@ -214,6 +219,12 @@ module rawenc_tb;
   bit          expect_optional [0:3*QUEUE_DEPTH-1];
   int          status_packets;
   int          mbist_after_slot = -1;    // a frame whose packets must all leave ahead of the MBIST result
+  int          mbist_results = 0;
+  realtime     mbist_result_time = 0.0;
+  bit          held_reads = 1'b0;        // READs went out while MBIST ran, and their answers are awaited
+  int          held_answers = 0;
+  int          held_results = 0;         // MBIST results counted when the held READs began
+  realtime     held_first_answer = 0.0;
   logic [31:0] last_read_value;
   logic [31:0] last_status_word;
 
@@ -501,6 +512,18 @@ module rawenc_tb;
     status_packets++;
     if (kind == 3 && mbist_after_slot >= 0 && !slot_complete(mbist_after_slot))
       fail("MBIST result sent before the packets that were waiting in the buffer");
+    if (kind == 3) begin
+      mbist_results++;
+      mbist_result_time = $realtime;
+      if (held_reads && held_answers > 0 && held_first_answer < $realtime - HELD_MARGIN_NS)
+        fail($sformatf("a READ answer left at %0.1f ns while MBIST ran, %0.1f ns before the MBIST result",
+                       held_first_answer, $realtime - held_first_answer));
+    end
+    if (kind == 1 && held_reads) begin
+      if (held_answers == 0)
+        held_first_answer = $realtime;
+      held_answers++;
+    end
     last_status_word = status;
     last_read_value = value;
     overflow_seen |= status[3:0];
@@ -792,12 +815,14 @@ module rawenc_tb;
   longint      last_word_cycle;
   int          row_cycles_max;
   int          insert_total;
-  int          insert_row [0:7];
-  int          insert_word [0:7];
-  logic [47:0] insert_data [0:7];
+  int          insert_row [0:INSERTS-1];
+  int          insert_word [0:INSERTS-1];
+  logic [47:0] insert_data [0:INSERTS-1];
   int          missing_sol_row;
   int          extra_sol_row;
   int          extra_sol_word;
+  int          gap_percent = 0;             // chance of a gap in a row ahead of each word after the first
+  int          gap_longest = 4;
 
   function automatic logic [47:0] config_word(input logic [3:0] opcode, input logic [7:0] address, input logic [31:0] data);
     return {opcode, 4'h0, address, data};
@@ -817,6 +842,16 @@ module rawenc_tb;
       drive(1'b0, 1'b0, 1'b0, 1'b0, 48'd0);
   endtask
 
+  // A gap inside a row: pix_valid low for a few cycles, rarely for many, with random data on the bus.
+  task automatic row_gap();
+    int length;
+    length = $urandom_range(gap_longest, 1);
+    if ($urandom_range(49) == 0)
+      length = $urandom_range(48, 8);
+    repeat (length)
+      drive(1'b0, 1'b0, 1'b0, 1'b0, {$urandom, $urandom});
+  endtask
+
   function automatic void bus_idle_now();
     pix_valid = 1'b0;
     pix_type = 1'b0;
@@ -831,14 +866,18 @@ module rawenc_tb;
   endfunction
 
   function automatic void add_insert(input int row, input int word, input logic [47:0] data);
+    if (insert_total >= INSERTS) begin
+      fail("bench insert table is full");
+      return;
+    end
     insert_row[insert_total] = row;
     insert_word[insert_total] = word;
     insert_data[insert_total] = data;
     insert_total++;
   endfunction
 
-  // Rows of W/4 words back to back, 32 idle cycles between rows. Configuration words set up with add_insert
-  // take a cycle of their own ahead of the given pixel word.
+  // Rows of W/4 words, back to back unless gap_percent puts gaps into them, 32 idle cycles between rows.
+  // Configuration words set up with add_insert take a cycle of their own ahead of the given pixel word.
   task automatic drive_frame();
     int     words_per_row;
     longint row_start;
@@ -854,6 +893,8 @@ module rawenc_tb;
         for (int insert = 0; insert < insert_total; insert++)
           if (insert_row[insert] == row && insert_word[insert] == word && !frame_aborted())
             drive(1'b1, 1'b1, 1'b0, 1'b0, insert_data[insert]);
+        if (word > 0 && gap_percent > 0 && $urandom_range(99) < gap_percent && !frame_aborted())
+          row_gap();
         sol = word == 0;
         if (row == missing_sol_row && word == 0)
           sol = 1'b0;
@@ -879,6 +920,7 @@ module rawenc_tb;
     insert_total = 0;
     missing_sol_row = -1;
     extra_sol_row = -1;
+    gap_percent = 0;
     driving = 1'b0;
   endtask
 
@@ -1072,6 +1114,35 @@ module rawenc_tb;
     send_config(OP_READ, address, 32'd0);
   endtask
 
+  function automatic logic [7:0] burst_address(input int index);
+    case (index)
+      0:       return REG_ID;
+      1:       return REG_WIDTH;
+      2:       return REG_HEIGHT;
+      default: return REG_CONTROL;
+    endcase
+  endfunction
+
+  // Four READs on consecutive cycles, which may all wait, some cycles after the last word of a frame, so that
+  // their packets meet the planes' end-of-frame words in plane 0's region.
+  task automatic read_burst(input int delay);
+    bus_idle(delay);
+    for (int index = 0; index < 4; index++) begin
+      expect_read(burst_address(index), 1'b0);
+      send_word(1'b1, 1'b0, 1'b0, config_word(OP_READ, burst_address(index), 32'd0));
+    end
+    bus_idle(CONFIG_GAP);
+  endtask
+
+  // The same four READs inside a row of the next frame, ahead of the given pixel word. The frame's registers
+  // must already hold its size, since the answers are expected with the values of the moment.
+  function automatic void add_read_burst(input int row, input int word);
+    for (int index = 0; index < 4; index++) begin
+      expect_read(burst_address(index), 1'b0);
+      add_insert(row, word, config_word(OP_READ, burst_address(index), 32'd0));
+    end
+  endfunction
+
   task automatic check_status_cleared(input logic [31:0] bits);
     read_register(REG_STATUS);
     write_register(REG_STATUS, bits);
@@ -1150,6 +1221,26 @@ module rawenc_tb;
     wait (driving);
     while (rows_driven < rows && driving)
       @(negedge core_clk);
+  endtask
+
+  // out_ready low from the end of a given row of the frame being driven, counted from its last row, until some
+  // cycles after its last word, so that the frame's tail, its flush and its end-of-frame words wait in the
+  // buffer. The hold must stay short of a region overflow.
+  task automatic hold_link_over_frame_end(input int rows_before_end, input int delay, input int cycles_after);
+    int     saved_mode;
+    longint release_cycle;
+    wait (driving);
+    wait_rows(case_height - rows_before_end);
+    core_wait(delay);
+    saved_mode = ready_mode;
+    ready_mode = READY_LOW;
+    while (driving)
+      @(negedge core_clk);
+    release_cycle = last_word_cycle + cycles_after;
+    while (core_cycle < release_cycle)
+      @(negedge core_clk);
+    ready_mode = saved_mode;
+    ready_run = 0;
   endtask
 
   // RESETS
@@ -1414,23 +1505,61 @@ module rawenc_tb;
     wait_quiet(5000);
   endtask
 
+  // READs while MBIST runs, from its drain wait on. They wait until it ends and then come out whole, and none may
+  // leave while it runs.
+  function automatic void start_held_reads();
+    held_reads = 1'b1;
+    held_answers = 0;
+    held_results = mbist_results;
+  endfunction
+
+  task automatic reads_during_mbist(input int count);
+    for (int index = 0; index < count; index++) begin
+      bus_idle(index == 0 ? 200 : 3000);
+      read_register(burst_address(index));
+    end
+    if (mbist_results != held_results)
+      fail("MBIST result before the READs that were sent while MBIST ran");
+  endtask
+
+  task automatic check_held_reads(input int count);
+    if (held_answers != count)
+      fail($sformatf("%0d of %0d READs sent while MBIST ran were answered", held_answers, count));
+    else
+      note($sformatf("READs held by MBIST answered %0.1f ns before to %0.1f ns after the MBIST result",
+                     mbist_result_time - held_first_answer, $realtime - mbist_result_time));
+    held_reads = 1'b0;
+  endtask
+
   // MBIST asked for inside a frame whose packets cannot leave, since out_ready is low. It waits for the
   // frame's end and then for the buffer to drain, and a frame sent meanwhile is refused. out_ready is
-  // released long before the 65,536-cycle time-out.
+  // released long before the 65,536-cycle time-out. READs sent in the drain wait and in the test are answered
+  // after it. A second MBIST between frames passes as well, a MBIST word while one waits or runs is dropped
+  // with CMD_ERROR, and a frame after each test is coded exactly.
   task automatic test_mbist();
+    realtime started;
     ready_mode = READY_LOW;
     mbist_after_slot = 0;
     add_insert(8, 3, config_word(OP_MBIST, 8'h00, 32'd0));
-    expect_status_packet(3, 8'h00, MBIST_PASS, 32'hFFFF_FFFF, ST_FRAME_DROP, ~ST_FORMAT_ERROR, 1'b0);
+    expect_status_packet(3, 8'h00, MBIST_PASS, 32'hFFFF_FFFF, ST_FRAME_DROP | ST_CMD_ERROR, ~ST_FORMAT_ERROR, 1'b0);
     run_frame("small_b", 32'd0);
     run_dropped_frame("small_c", 1'b1);
     status_unknown = ST_FORMAT_ERROR;
+    start_held_reads();
+    read_register(REG_FRAME_COUNT);
+    send_config(OP_MBIST, 8'h00, 32'd0);
+    model_status |= ST_CMD_ERROR;
     bus_idle(1000);
     model_mbist = MBIST_PASS;
     ready_mode = READY_HIGH;
+    wait_link_idle(100, 20000);
+    started = $realtime;
+    reads_during_mbist(2);
     wait_quiet(300000);
+    note($sformatf("first MBIST result %0.1f ns after the buffer drained", mbist_result_time - started));
+    check_held_reads(3);
     read_register(REG_MBIST_RESULT);
-    check_status_cleared(ST_FRAME_DROP | ST_FORMAT_ERROR);
+    check_status_cleared(ST_FRAME_DROP | ST_FORMAT_ERROR | ST_CMD_ERROR);
     status_unknown = 32'd0;
     wait_quiet(5000);
 
@@ -1438,6 +1567,31 @@ module rawenc_tb;
     run_frame("small_c", 32'd0);
     wait_quiet(20000);
     read_register(REG_STATUS);
+    wait_quiet(5000);
+
+    // a second MBIST between frames, with READs and a further MBIST word while it runs
+    set_ready_random(70, 8);
+    mbist_after_slot = slot_total - 1;
+    expect_status_packet(3, 8'h00, MBIST_PASS, 32'hFFFF_FFFF, model_status | ST_CMD_ERROR, 32'hFFFF_FFFF, 1'b0);
+    started = $realtime;
+    send_config(OP_MBIST, 8'h00, 32'd0);
+    start_held_reads();
+    reads_during_mbist(3);
+    bus_idle(200);
+    send_config(OP_MBIST, 8'h00, 32'd0);
+    model_status |= ST_CMD_ERROR;
+    wait_quiet(300000);
+    note($sformatf("second MBIST result %0.1f ns after the MBIST word", mbist_result_time - started));
+    check_held_reads(3);
+    read_register(REG_MBIST_RESULT);
+    check_status_cleared(ST_CMD_ERROR);
+    wait_quiet(5000);
+
+    // a frame after the second test
+    run_frame("small_c", 32'd0);
+    wait_quiet(20000);
+    read_register(REG_STATUS);
+    read_register(REG_FRAME_COUNT);
     wait_quiet(5000);
   endtask
 
@@ -1653,17 +1807,25 @@ module rawenc_tb;
     note($sformatf("sequence gaps %0d %0d %0d %0d", region_gaps[0], region_gaps[1], region_gaps[2], region_gaps[3]));
   endtask
 
+  // Gaps inside the rows, and the link stopped from 150 to 650 cycles after the last word, across the
+  // end-of-frame words.
   task automatic test_flat();
     set_ready_random(50, 20);
-    run_frame("flat", 32'd0);
+    gap_percent = 25;
+    fork
+      run_frame("flat", 32'd0);
+      hold_link_over_frame_end(0, 150, 650);
+    join
     wait_quiet(40000);
     read_register(REG_STATUS);
     wait_quiet(5000);
   endtask
 
+  // Three frames back to back, the second with gaps inside its rows.
   task automatic test_worst();
     ready_mode = READY_HIGH;
     run_frame("worst_l1", 32'd0);
+    gap_percent = 20;
     run_frame("worst_l2", 32'd0);
     run_frame("worst_l3", 32'd0);
     wait_quiet(60000);
@@ -1672,15 +1834,23 @@ module rawenc_tb;
   endtask
 
   // Three frames at the minimum frame blanking, the last with pix_sol missing on row 5 and an extra one in
-  // row 9, which the word count overrules.
+  // row 9, which the word count overrules. The rows have gaps, and READ bursts meet the first two frames' ends.
   task automatic test_small();
     set_ready_random(80, 6);
+    gap_percent = 30;
     run_frame("small_a", 32'd0);
+    read_burst(BURST_DELAY_A);
+    gap_percent = 30;
     run_frame("small_b", 32'd0);
+    read_burst(BURST_DELAY_B);
+    gap_percent = 30;
     missing_sol_row = 5;
     extra_sol_row = 9;
     extra_sol_word = 3;
-    run_frame("small_c", 32'd0);
+    fork
+      run_frame("small_c", 32'd0);
+      hold_link_over_frame_end(2, 0, 400);
+    join
     model_status |= ST_FORMAT_ERROR;
     wait_quiet(20000);
     check_status_cleared(ST_FORMAT_ERROR);
@@ -1688,8 +1858,14 @@ module rawenc_tb;
     wait_quiet(5000);
   endtask
 
+  // READ bursts inside rows of planes 0 and 1 hold plane 0's stream while their packets are written.
   task automatic test_noise();
     ready_mode = READY_HIGH;
+    write_register(REG_HEIGHT, 32'd16);
+    add_read_burst(2, 300);
+    add_read_burst(6, 700);
+    add_read_burst(10, 1000);
+    add_read_burst(14, 20);
     run_frame("noise", 32'd0);
     wait_quiet(60000);
     read_register(REG_STATUS);
