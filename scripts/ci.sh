@@ -12,7 +12,7 @@ verdict() {
   "$@" 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] || return 1
-  tail -n 1 "$log" | grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)'
+  grep -E '^SIGNOFF ' "$log" | tail -n 1 | grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
 step() {
