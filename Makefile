@@ -97,7 +97,7 @@ early-top: | build
 	signoff run signoff/rawenc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early-top
 
 # OWN CHECKS
-PLANE_FINAL ?= $(PLANE_RESULTS)/6_final.odb
+PLANE_FINAL ?= build/plane/results/ihp-sg13g2/rawenc_plane/full/6_final.odb
 TOP_FINAL   ?= $(TOP_RESULTS)/6_final.odb
 
 scan-shift-plane:
@@ -111,3 +111,17 @@ four-state-rtl:
 
 four-state-netlist:
 	scripts/four_state.sh netlist $(TOP_RESULTS)/1_2_yosys.v
+
+# PARTITION BACK END
+# The routed partition is its own flow variant, so that CI's placement of
+# the base variant never meets it.
+ORFS_PLANE_FULL = $(ORFS_PLANE) FLOW_VARIANT=full
+
+plane-route: | build
+	$(ORFS_PLANE_FULL) finish
+
+plane-views: | build
+	flow/scripts/plane_views.sh full
+
+signoff-plane: | build
+	signoff run signoff/rawenc_plane.toml -j $(SIGNOFF_JOBS) --out build/signoff/rawenc_plane

@@ -2,9 +2,15 @@ include = "signoff/rawenc_plane.limits.toml"
 design = "designs/rawenc_plane.json"
 
 [files]
-synth = "build/plane/results/ihp-sg13g2/rawenc_plane/base/1_2_yosys.v"
-odb = "build/plane/results/ihp-sg13g2/rawenc_plane/base/6_final.odb"
-gds = "build/plane/results/ihp-sg13g2/rawenc_plane/base/6_final.gds"
+synth = "build/plane/results/ihp-sg13g2/rawenc_plane/full/1_2_yosys.v"
+odb = "build/plane/results/ihp-sg13g2/rawenc_plane/full/6_final.odb"
+gds = "build/plane/results/ihp-sg13g2/rawenc_plane/full/6_final.gds"
+
+# The partition is fed over its TopMetal1 straps, which are its supply pins,
+# so the drop is taken from them and no sources are named.
+[power]
+mode = "func"
+workload = "+test=workload"
 
 [[mode]]
 name = "func"

@@ -84,8 +84,8 @@ export SCAN_MAX_LENGTH = 1600
 export SCAN_NEVER_LAST = *stage1*
 
 # CLOCK TREE
-# The kit's fanout limit of 8 holds on clock nets too, which bounds the leaf
-# clusters and makes the root need buffers every 100 um.
+# The kit's fanout limit of 8 holds on clock nets too. It bounds the leaf
+# clusters, and the long wires near the root need buffers at a set distance.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(PLANE_DIR)/cts.tcl
@@ -96,11 +96,17 @@ export POST_CTS_TCL = $(PLANE_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
 
-# The SRAM clock pins hang on a branch of their own, buffered every 300 um
-# and leading the registers by 0.8 ns at the slow corner.
-export PLANE_SRAM_CLOCK_BUFFER = sg13g2_buf_8
-export PLANE_SRAM_CLOCK_STEP = 300
-export PLANE_SRAM_CLOCK_LEAD = 0.8
+# The SRAM clock pins hang on a branch of their own, buffered every 400 um
+# and leading the registers that drive each SRAM by 1.0 ns at the slow corner
+# as placement estimates it. Routing took about 0.2 ns off that lead, which
+# lands it near 0.8 ns.
+export PLANE_SRAM_CLOCK_BUFFER = sg13g2_buf_16
+export PLANE_SRAM_CLOCK_STEP = 400
+export PLANE_SRAM_CLOCK_LEAD = 1.0
+
+# FILL
+# Plain fill only. The kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # REPORTS AND CHECKS
 # The stock metrics cost half a minute a stage, and the project's own

@@ -66,14 +66,13 @@ dict for {inst iterms} $srams {
   dict set branches $inst [list $pin_x $branch_y]
 }
 
-# Trunk stops at every branch height, and no further apart than one step.
-set stops [list $trunk_start]
-foreach height [lsort -integer -unique [lmap {inst place} $branches {lindex $place 1}]] {
-  set last [lindex $stops end]
-  set count [expr {int(ceil(double($height - $last) / $step))}]
-  for {set index 1} {$index <= $count} {incr index} {
-    lappend stops [expr {$last + ($height - $last) * $index / $count}]
-  }
+# Trunk stops are evenly spaced up to the highest branch, at most one step
+# apart. A branch taps the trunk net that passes its height.
+set top [tcl::mathfunc::max {*}[lmap {inst place} $branches {lindex $place 1}]]
+set count [expr {max(1, int(ceil(double($top - $trunk_start) / $step)))}]
+set stops {}
+for {set index 0} {$index <= $count} {incr index} {
+  lappend stops [expr {$trunk_start + ($top - $trunk_start) * $index / $count}]
 }
 
 # BUFFERS
@@ -114,7 +113,13 @@ dict for {inst place} $branches {
   set name [lindex [split [$inst getName] /] 0]
   set distance [expr {abs($pin_x - $trunk_x)}]
   set count [expr {max(1, int(ceil(double($distance) / $step)))}]
-  set net [dict get $trunk_nets $branch_y]
+  set tap [lindex $stops 0]
+  foreach y $stops {
+    if {$y <= $branch_y} {
+      set tap $y
+    }
+  }
+  set net [dict get $trunk_nets $tap]
   for {set index 1} {$index <= $count} {incr index} {
     set x [expr {$trunk_x + ($pin_x - $trunk_x) * $index / $count}]
     set net [plane_clock_buffer ${name}_$index $x $branch_y $net]
@@ -131,13 +136,32 @@ detailed_placement
 estimate_parasitics -placement
 
 # SRAM CLOCK LEAD
-# The lead is the mean register arrival less the SRAM's clock arrival, both
-# taken midway between the early and the late clock at the slow corner.
-proc plane_sram_arrival {inst scene} {
+# The lead is taken against the registers that drive the SRAM's inputs, whose
+# hold it sets, and not against the mean of the whole tree. Every clock is
+# taken midway between its early and its late arrival. A register's clock
+# arrival is read as the target clock of the checks at its own pins.
+proc plane_clock_delay {pins scene} {
+  set sum 0.0
+  set count 0
+  foreach delay {min max} {
+    foreach end [find_timing_paths -path_delay $delay -to $pins -scenes $scene \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      set sum [expr {$sum + [$end target_clk_delay]}]
+      incr count
+    }
+  }
+  return [sta::time_sta_ui [expr {$sum / $count}]]
+}
+
+proc plane_sram_lead {inst scene} {
   set pins [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
-  set late [lindex [find_timing_paths -path_delay min -to $pins -scenes $scene] 0]
-  set early [lindex [find_timing_paths -path_delay max -to $pins -scenes $scene] 0]
-  return [expr {([$late target_clk_delay] + [$early target_clk_delay]) / 2}]
+  set drivers {}
+  foreach end [find_timing_paths -path_delay min -to $pins -scenes $scene \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    dict set drivers [get_full_name [[[[$end path] start_path] pin] instance]] 1
+  }
+  set register_pins [get_pins -of_objects [get_cells [dict keys $drivers]] -filter "direction == input"]
+  return [expr {[plane_clock_delay $register_pins $scene] - [plane_clock_delay $pins $scene]}]
 }
 
 # Branches that lead by too much get further buffers at their start, next to
@@ -147,8 +171,8 @@ set lead_tolerance 0.1
 set pads {}
 dict for {inst first} $branch_first {
   dict set pads $inst 0
-  for {set round 0} {$round < 12} {incr round} {
-    set lead [expr {[mean_clock_arrival core_clk slow] - [sta::time_sta_ui [plane_sram_arrival $inst slow]]}]
+  for {set round 0} {$round < 20} {incr round} {
+    set lead [plane_sram_lead $inst slow]
     if {$lead <= $lead_target + $lead_tolerance} {
       break
     }
@@ -164,24 +188,28 @@ dict for {inst first} $branch_first {
     detailed_placement
     estimate_parasitics -placement
   }
+  if {$lead < $lead_target - $lead_tolerance} {
+    utl::warn FLW 954 [format "%s leads the registers by %.3f ns only." [$inst getName] $lead]
+  }
 }
 
 # REPORT BEFORE REPAIR
 proc plane_sram_report {channel title} {
   puts $channel "$title"
-  puts $channel [format "%-28s %6s %9s %9s %9s %9s %9s" sram corner "sram ns" "regs ns" "lead ns" "hold ns" "failing"]
+  puts $channel [format "%-28s %6s %9s %9s %9s %9s" sram corner "lead ns" "mean ns" "hold ns" "failing"]
   foreach inst $::plane_sram_insts {
     foreach scene {slow fast} {
       set pins [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
-      set arrival [sta::time_sta_ui [plane_sram_arrival $inst $scene]]
-      set mean [mean_clock_arrival core_clk $scene]
-      set worst [lindex [find_timing_paths -path_delay min -to $pins -scenes $scene] 0]
+      set lead [plane_sram_lead $inst $scene]
+      set mean [expr {[mean_clock_arrival core_clk $scene] - [plane_clock_delay $pins $scene]}]
+      set worst [[lindex [find_timing_paths -path_delay min -to $pins -scenes $scene] 0] slack]
       set failing [llength [find_timing_paths -path_delay min -to $pins -scenes $scene \
         -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
-      puts $channel [format "%-28s %6s %9.3f %9.3f %9.3f %9.3f %9d" [$inst getName] $scene \
-        $arrival $mean [expr {$mean - $arrival}] [sta::time_sta_ui [$worst slack]] $failing]
+      puts $channel [format "%-28s %6s %9.3f %9.3f %9.3f %9d" [$inst getName] $scene \
+        $lead $mean [sta::time_sta_ui $worst] $failing]
     }
   }
+  puts $channel "The lead is over the registers that drive the SRAM, the mean over the tree's mean arrival."
   puts $channel ""
 }
 set ::plane_sram_insts [dict keys $srams]
@@ -208,3 +236,12 @@ foreach scene {slow fast} {
 }
 close $report
 utl::info FLW 952 "SRAM clock and hold report in $report_file."
+
+# SUMMARY
+foreach scene {slow fast} {
+  foreach delay {max min} {
+    set slack [[lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0] slack]
+    utl::info FLW 953 [format "Worst %s slack at the %s corner after the tree: %.3f ns." \
+      [dict get {max setup min hold} $delay] $scene [sta::time_sta_ui $slack]]
+  }
+}

@@ -1,0 +1,69 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``01_first_synthesis``, 32 segments
+     - partition
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,621,052 (SRAMs in)
+   * - ``01_first_synthesis``, 16 segments
+     - partition
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,540,522 (SRAMs in)
+   * - ``03_partition_placement``, 32 segments
+     - partition
+     - detailed placement
+     - +0.049
+     - 0
+     - -0.22 (ideal clocks)
+     - 
+     - 
+     - 839,198 cells
+   * - ``04_top_placement``, 32 segments
+     - top
+     - detailed placement
+     - -0.123
+     - -1.62
+     - -0.19 (ideal clocks)
+     - 
+     - 
+     - 
+   * - ``04_top_placement``, 16 segments
+     - top
+     - detailed placement
+     - -0.06
+     - -0.28
+     - -0.13 (ideal clocks)
+     - 
+     - 
+     - 418,294 cells
+   * - ``05_partition_route``, run 1
+     - partition
+     - GDS, whole sign-off
+     - -0.214
+     - -11.59
+     - -0.005
+     - 0
+     - 0 (router)
+     - 57% utilization
