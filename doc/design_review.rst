@@ -57,7 +57,9 @@ review of the plan.
      - serious
      - Clocks, resets, ``scan_en`` and ``test_mode`` are neither registered
        nor chained; in test mode the resets bypass their synchronizers.
-     - Scan shift simulation through every chain of the final netlist.
+     - Scan shift simulation through every chain (``scripts/scan_shift.sh``),
+       passed on the placed partition; it fails when ``scan_en`` is
+       registered or the reset bypass is removed.
    * - R6
      - A core reset alone in mid-packet dropped ``out_valid`` without
        ``out_last`` and zeroed a pointer across several Gray bits.
@@ -96,7 +98,8 @@ review of the plan.
      - moderate
      - SRAM clocks about 0.8 ns early at the slow corner and one hold delay
        cell per SRAM input budgeted.
-     - Post-tree hold report at the SRAM pins (not yet run).
+     - Post-tree hold at the SRAM pins +0.17 ns at slow and fast; after
+       routing -0.005 ns at one input (runs, partition route).
    * - R11
      - Four 256x32 in one row need 2,811 um, wider than the merge slot.
      - moderate
@@ -113,8 +116,8 @@ review of the plan.
        exceed 1.1%.
      - moderate
      - IR split at the workload current: top 1.4%, partition 0.2%.
-     - signoff ir at both levels; own IR and EM script at 1.25 times (not yet
-       run).
+     - signoff ir of the partition: 0.07% at the workload current. The top's
+       run and the own IR and EM script at 1.25 times are not run.
    * - S1
      - Nothing in a plane's stream marked the end of a frame, so a writer
        could not close the last packet, and after a link reset it could

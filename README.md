@@ -11,8 +11,10 @@ a CRC-32 to the serializer on a 133 MHz link clock. The die is an L of 5.56 by
 ![top level after placement](runs/rawenc_top_placed.png)
 
 **Status: not signed off.** Both levels are placed on the designed floorplan.
-Clock trees, routing, GDS and the full sign-off runs are not done yet, and
-the open items are listed below and in `signoff/pending`.
+The partition has been routed to GDS once and run through the whole
+sign-off, which it failed on slack and on clock fanout
+(`runs/05_partition_route.rst`). The top has no clock tree or routing yet.
+The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,11 +31,15 @@ the open items are listed below and in `signoff/pending`.
 | placed setup, partition | within 0.5 ns of 10 ns | +0.049 ns (32 segments) | `runs/03_partition_placement.rst` |
 | placed setup, top | within 0.5 ns | -0.06 ns, TNS -0.28 ns | `runs/04_top_placement.rst` at `700c6ba` |
 | scan chains | about 1,600 flip-flops at most | about 1,825 (four chains a partition) | listed in `signoff/pending` |
-| setup and hold, slow and fast, OCV 5% | no negative slack | not run (no clock tree yet) | |
-| static IR drop at 1.25 times peak current | 2% | not run | |
+| setup, partition routed, slow, OCV 5% | no negative slack | -0.214 ns (packer loop), recovery -0.086 ns | `runs/05_partition_route.rst` at `7e7d417` |
+| hold, partition routed, slow and fast | no negative slack | -0.005 ns at one SRAM input, slow | `runs/05_partition_route.rst` |
+| hold at SRAM pins after the tree | no negative slack | +0.17 ns slow and fast | `runs/05_partition_route.rst` |
+| static IR drop, partition, workload current | 0.2% | 0.07% VDD and VSS | `runs/05_partition_route.rst` |
+| partition DRC (router), LVS, antennas | clean | 0 router violations, lvs passed, antenna passed | `runs/05_partition_route.rst` |
+| static IR drop at 1.25 times peak current, both levels | 2% | not run (top not routed) | |
 | EM at 1.25 times peak current | 0.35 of the LEF DC limit | not run | |
 | clock trunk width | twice minimum | not run | |
-| DRC and LVS | clean | not run | |
+| DRC (KLayout deck) | clean | run not finished | |
 
 ## Layout of the repository
 
@@ -74,4 +80,14 @@ folder outside the checkout.
 - Mutants at the top: 25 of 30 caught against 26 needed.
 - `out_ready` selects the output registers' next state directly instead of
   through a register at the pin.
-- Clock trees, routing, GDS, views, IR drop, EM, DRC and LVS are not done.
+- The routed partition misses setup by 0.214 ns in the packer loop, recovery
+  by 0.086 ns and hold by 0.005 ns, and three gated clock roots drive 16
+  sinks against a fanout limit of 8.
+- The top has no clock tree, routing, GDS or sign-off run. Its chains 16 to
+  18 are not stitched.
+- The own checks for flat timing, IR and EM at 1.25 times the current, the
+  clock trunk width and the clock slew are not written. The scan shift and
+  four-state simulations are (`make scan-shift-plane`, `make four-state-rtl`).
+- A burst of four status packets can hold plane 0's `st_ready` low for about
+  40 cycles, more than the 16 that the interface allows; the 32-word queue
+  absorbed it in the bench.
