@@ -79,7 +79,10 @@ plane-abstract: | build
 	  openroad -no_init -exit flow/scripts/plane_abstract.tcl
 
 # TOP FLOW
+# The top's synthesis database reads the partition's abstract, so the
+# placed partition gives one first.
 top-synth: | build
+	test -f $(PLANE_RESULTS)/rawenc_plane.lef || $(MAKE) plane-abstract
 	$(ORFS_TOP) synth
 
 top-place: | build
