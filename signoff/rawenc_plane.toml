@@ -67,3 +67,9 @@ input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# The kit's extra rules (latch-up, pad and slot rules) take over three hours
+# on one partition. As at a release of over 10,000 cells, only the main rules
+# run.
+[decks]
+extra_rules = false

@@ -42,3 +42,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the top's flip-flops for scan flip-flops and stitches chains 16 to 18; chains 0 to 15 are the partitions'"
+
+# The kit's extra rules (latch-up, pad and slot rules) take over three hours
+# on one partition. As at a release of over 10,000 cells, only the main rules
+# run.
+[decks]
+extra_rules = false

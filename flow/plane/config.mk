@@ -96,6 +96,11 @@ export POST_CTS_TCL = $(PLANE_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
 
+# Sign-off times the slow corner with 12% more capacitance than the flow's
+# extraction, which cost 0.44 ns of setup in the first routed run. Setup is
+# therefore repaired to a margin after the tree and at global routing.
+export SETUP_SLACK_MARGIN = 0.3
+
 # The SRAM clock pins hang on a branch of their own, buffered every 400 um
 # and leading the registers that drive each SRAM by 1.0 ns at the slow corner
 # as placement estimates it. Routing took about 0.2 ns off that lead, which
@@ -105,8 +110,9 @@ export PLANE_SRAM_CLOCK_STEP = 400
 export PLANE_SRAM_CLOCK_LEAD = 1.0
 
 # FILL
-# Plain fill only. The kit's decap cells break rule M1.b.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Plain fill only, widest first. The kit's decap cells break rule M1.b, and
+# the DRC run time grows with the number of fill cells.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # REPORTS AND CHECKS
 # The stock metrics cost half a minute a stage, and the project's own

@@ -193,6 +193,62 @@ dict for {inst first} $branch_first {
   }
 }
 
+# CLOCK FANOUT
+# The tree builder gives the root buffer of some gated branches 16 sinks, over
+# the kit's fanout limit of 8, which also holds on clock nets. Their sinks are
+# split by position onto new buffers of the same size.
+set fanout_limit 8
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads [list {*}[[$iterm getInst] getLocation] $iterm]
+    } else {
+      set driver $iterm
+    }
+  }
+  if {[llength $loads] <= $fanout_limit || $driver eq "NULL"} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  set groups [expr {int(ceil(double([llength $loads]) / $fanout_limit))}]
+  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+  set loads [lsort -integer -index 0 $loads]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set inst [odb::dbInst_create $block $master clock_split_buffer_${split_count}_$group]
+    set split_net [odb::dbNet_create $block clock_split_${split_count}_$group]
+    $split_net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member x y iterm
+      $iterm disconnect
+      $iterm connect $split_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    foreach mterm [$master getMTerms] {
+      switch [$mterm getIoType] {
+        INPUT  { [$inst findITerm [$mterm getName]] connect $net }
+        OUTPUT { [$inst findITerm [$mterm getName]] connect $split_net }
+      }
+    }
+    $inst setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 955 "[$net getName]: [llength $loads] sinks split onto $groups buffers."
+  incr split_count
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # REPORT BEFORE REPAIR
 proc plane_sram_report {channel title} {
   puts $channel "$title"
