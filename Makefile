@@ -42,7 +42,7 @@ model-test:
 	python3 model/selftest.py
 
 # FUNCTION
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 function-plane: | build
 	signoff run signoff/rawenc_plane.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function-plane
@@ -128,3 +128,25 @@ plane-views: | build
 
 signoff-plane: | build
 	signoff run signoff/rawenc_plane.toml -j $(SIGNOFF_JOBS) --out build/signoff/rawenc_plane
+
+# OWN SIGN-OFF CHECKS
+# Each reads the sign-off output folders build/signoff/rawenc_top and
+# build/signoff/rawenc_plane of a whole run.
+.PHONY: flat-timing ir-em clock-trunk utilization signoff
+
+flat-timing:
+	scripts/flat_timing.sh top
+
+ir-em:
+	python3 scripts/ir_em.py
+
+clock-trunk:
+	scripts/clock_trunk.sh
+
+utilization:
+	scripts/utilization.sh
+
+# Rebuilds both levels to GDS, runs the whole sign-off at each level and the
+# checks above. It takes hours.
+signoff: | build
+	scripts/signoff.sh

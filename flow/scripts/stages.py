@@ -1,0 +1,159 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import hashlib
+import json
+import os
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+RECORD = "stage_inputs.json"
+
+
+def design_files(path):
+    with open(os.path.join(ROOT, path)) as handle:
+        return json.load(handle)["files"]
+
+
+# STAGES
+# Each stage lists the files that it reads beyond the stage before it. A
+# stage also depends on every stage before it.
+def plane_stages():
+    return [
+        ("synth", ["1_*"], design_files("designs/rawenc_plane.json") + [
+            "designs/rawenc_plane.json", "flow/sdc/rawenc_plane.sdc", "flow/plane/config.mk"]),
+        ("floorplan", ["2_*"], [
+            "flow/plane/floorplan_size.tcl", "flow/plane/macro_place.tcl", "flow/plane/tapcell.tcl",
+            "flow/plane/pdn.tcl", "flow/plane/make_tracks.tcl", "flow/plane/pin_place.tcl",
+            "flow/scripts/scan_swap.tcl"]),
+        ("place", ["3_*"], [
+            "flow/plane/place_scan.tcl", "flow/plane/place_repair.tcl", "flow/plane/global_connect.tcl",
+            "flow/plane/fastroute.tcl", "flow/scripts/scan_stitch.tcl"]),
+        ("cts", ["4_*"], ["flow/plane/cts.tcl", "flow/plane/post_cts.tcl"]),
+        ("route", ["5_*", "route.guide", "updated_clks.sdc"], []),
+        ("finish", ["6_*"], []),
+    ]
+
+
+def top_stages():
+    plane_views = sorted(os.path.relpath(path, ROOT)
+                         for path in glob.glob(os.path.join(ROOT, "build/plane/views/*")))
+    return [
+        ("synth", ["1_*"], design_files("design.json") + plane_views + [
+            "design.json", "flow/sdc/rawenc_top.sdc", "flow/top/config.mk",
+            "flow/top/synth_blackbox.tcl"]),
+        ("floorplan", ["2_floorplan.*", "2_pdn.*", "power_taps.toml"], [
+            "flow/top/floorplan.tcl", "flow/top/pdn.tcl", "flow/scripts/scan_swap.tcl"]),
+        ("place", ["3_*"], ["flow/top/place.tcl", "flow/scripts/scan_stitch.tcl"]),
+        ("cts", ["4_*"], ["flow/top/cts.tcl"]),
+        ("route", ["5_*", "route.guide"], ["flow/top/route.tcl"]),
+        ("finish", ["6_*"], ["flow/top/finish.tcl"]),
+    ]
+
+
+LEVELS = {
+    "plane": ("build/plane/results/ihp-sg13g2/rawenc_plane", plane_stages),
+    "top": ("build/top/results/ihp-sg13g2/rawenc_top", top_stages),
+}
+
+
+def digest(previous, inputs):
+    hasher = hashlib.sha256(previous.encode())
+    for name in sorted(inputs):
+        hasher.update(name.encode() + b"\0")
+        path = os.path.join(ROOT, name)
+        if os.path.isfile(path):
+            with open(path, "rb") as handle:
+                hasher.update(handle.read())
+        else:
+            hasher.update(b"missing\0")
+    return hasher.hexdigest()
+
+
+def stage_results(results, patterns):
+    files = set()
+    for pattern in patterns:
+        files.update(path for path in glob.glob(os.path.join(results, pattern)) if os.path.isfile(path))
+    return sorted(files)
+
+
+def digests(stages):
+    values = []
+    previous = ""
+    for name, _, inputs in stages:
+        previous = digest(previous, inputs)
+        values.append((name, previous))
+    return values
+
+
+def newest_input(stages):
+    newest = 0.0
+    for _, _, inputs in stages:
+        for name in inputs:
+            path = os.path.join(ROOT, name)
+            if os.path.isfile(path):
+                newest = max(newest, os.path.getmtime(path))
+    return newest
+
+
+# make judges a result by its date, and a fresh checkout dates every input
+# now. Results of unchanged stages are therefore dated after their inputs, in
+# stage order, and results from the first changed stage on are removed.
+def sync(results, stages):
+    record_path = os.path.join(results, RECORD)
+    recorded = {}
+    if os.path.isfile(record_path):
+        with open(record_path) as handle:
+            recorded = json.load(handle)
+    stamp = newest_input(stages) + 1.0
+    stale = False
+    for (name, patterns, _), (_, value) in zip(stages, digests(stages)):
+        files = stage_results(results, patterns)
+        if not stale and files and recorded.get(name) == value:
+            for path in files:
+                os.utime(path, (stamp, stamp))
+            stamp += 1.0
+            print(f"stages: {name} unchanged, {len(files)} results kept")
+            continue
+        if not stale:
+            reason = "no results" if not files else "inputs changed"
+            print(f"stages: {name} to be redone ({reason}), with every stage after it")
+        stale = True
+        for path in files:
+            os.remove(path)
+        recorded.pop(name, None)
+    if os.path.isdir(results):
+        with open(record_path, "w") as handle:
+            json.dump(recorded, handle, indent=1)
+
+
+def record(results, stages):
+    values = {}
+    for (name, patterns, _), (_, value) in zip(stages, digests(stages)):
+        if not stage_results(results, patterns):
+            break
+        values[name] = value
+    with open(os.path.join(results, RECORD), "w") as handle:
+        json.dump(values, handle, indent=1)
+    print(f"stages: recorded {', '.join(values) or 'nothing'}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("action", choices=["sync", "record"])
+    parser.add_argument("level", choices=sorted(LEVELS))
+    parser.add_argument("variant")
+    arguments = parser.parse_args()
+    base, stage_table = LEVELS[arguments.level]
+    results = os.path.join(ROOT, base, arguments.variant)
+    stages = stage_table()
+    if arguments.action == "sync":
+        sync(results, stages)
+    else:
+        os.makedirs(results, exist_ok=True)
+        record(results, stages)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
