@@ -84,7 +84,8 @@
       "+test=flat",
       "+test=worst",
       "+test=small",
-      "+test=noise"
+      "+test=noise",
+      "+test=wide"
     ],
     "timescale": "1ns/1ps"
   },

@@ -72,7 +72,8 @@
       "+test=flat",
       "+test=worst",
       "+test=small",
-      "+test=noise"
+      "+test=noise",
+      "+test=wide"
     ],
     "instance": "dut.u_plane0",
     "timescale": "1ns/1ps"

@@ -98,6 +98,7 @@ def case_list():
         ("small_a", 64, 16, 0, lambda: constant_frame(64, 16, 0)),
         ("small_b", 64, 16, 0, lambda: constant_frame(64, 16, 4095)),
         ("small_c", 64, 16, 0, lambda: noise_frame(64, 16, 0x5EED0005)),
+        ("wide", 1984, 32, 0, lambda: noise_frame(1984, 32, 0x5EED0006)),
     ]
     for level in (1, 2, 3):
         width, height, build = widths.worst_case(level)
@@ -179,6 +180,7 @@ DESCRIPTIONS = {
     "small_a": "all 0, minimum frame",
     "small_b": "all 4095, minimum frame",
     "small_c": "uniform noise, minimum frame",
+    "wide": "uniform noise, every level ends its lines in a partial segment, two level 3 lines",
     "worst_l1": "patches that drive every level 1 field and band to its derived limit",
     "worst_l2": "patches that drive every level 2 field and band to its derived limit",
     "worst_l3": "patches that drive every level 3 field and band to its derived limit",

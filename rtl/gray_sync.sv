@@ -40,8 +40,16 @@ module gray_sync #(
     end
   end
 
+  logic reset_seen = 1'b0;   // the synchronized reset can read released at power-up
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ONE GRAY STEP PER CYCLE
-  assert property (@(posedge clk) disable iff (!check) $countones(synced ^ $past(synced)) <= 1)
+  assert property (@(posedge clk) disable iff (!check || !reset_seen) $countones(synced ^ $past(synced)) <= 1)
     else $error("gray_sync: synchronized value moved more than one step");
 
 endmodule

@@ -229,9 +229,13 @@ module lift_vertical #(
 
   assign busy = high_pending || rowbuf_read || access_valid || operand_valid || column_busy;
 
+  logic reset_seen = 1'b0;   // the synchronized reset can read released at power-up
+
   // EVENT SPACING AND SAMPLE ALIGNMENT
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(event_any && high_pending));
       assert (!(event_valid && flush_valid));
       assert (!(access_valid && !access_flush && !access_high && !sample_valid));

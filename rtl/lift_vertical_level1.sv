@@ -227,9 +227,13 @@ module lift_vertical_level1 #(
 
   assign busy = rowbuf_read || access_valid || operand_valid || low_busy || high_busy;
 
+  logic reset_seen = 1'b0;   // the synchronized reset can read released at power-up
+
   // EVENT SOURCES AND SAMPLE ALIGNMENT
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(event_valid && flush_valid));
       assert (!(access_valid && !access_flush && !sample_valid));
     end

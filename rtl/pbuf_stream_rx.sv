@@ -47,9 +47,13 @@ module pbuf_stream_rx (
     end
   end
 
+  logic reset_seen = 1'b0;   // the synchronized reset can read released at power-up
+
   // QUEUE BOUNDS
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(st_valid && !head_pop && count == 3'd4));
       assert (!(head_pop && count == 3'd0));
     end

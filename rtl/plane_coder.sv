@@ -214,11 +214,19 @@ module plane_coder #(
     end
   end
 
+  logic reset_seen = 1'b0;   // the synchronized reset can read released at power-up
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !lane0_valid || lane0_band == 4'd0 || lane0_band == 4'd2)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !lane0_valid || lane0_band == 4'd0 || lane0_band == 4'd2)
     else $error("lane 0 band %0d", lane0_band);
 
-  assert property (@(posedge clk) disable iff (!rst_n) !lane1_valid || lane1_band == 4'd1 || (lane1_band >= 4'd3 && lane1_band <= 4'd9))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !lane1_valid || lane1_band == 4'd1 || (lane1_band >= 4'd3 && lane1_band <= 4'd9))
     else $error("lane 1 band %0d", lane1_band);
 
 endmodule

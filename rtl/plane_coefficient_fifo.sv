@@ -52,9 +52,13 @@ module plane_coefficient_fifo #(
   assign head  = entry[read_pointer];
   assign empty = (count == '0);
 
+  logic reset_seen = 1'b0;   // the synchronized reset can read released at power-up
+
   // OVERFLOW
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (next_count <= (POINTER_WIDTH+2)'(DEPTH));
       assert (!(pop && empty));
     end

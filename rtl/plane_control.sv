@@ -177,11 +177,15 @@ module plane_control (
     end
   end
 
+  logic reset_seen = 1'b0;   // the synchronized reset can read released at power-up
+
   // LINE START
   // The line count moves with the tail event, one cycle after the last pair,
   // so the next line must not start in that cycle.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(pair_valid && line_done));
     end
   end

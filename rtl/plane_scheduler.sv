@@ -144,10 +144,14 @@ module plane_scheduler #(
 
   assign busy = !level2_empty || !level3_empty || lane0_valid || lane1_valid;
 
+  logic reset_seen = 1'b0;   // the synchronized reset can read released at power-up
+
   // LANE 0 SOURCES
   // LH1 comes on even lines and HH1 on odd lines, never together.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(lh1_valid && hh1_valid));
     end
   end

@@ -626,11 +626,15 @@ module rawenc_plane #(
     .b_bist_din (bist_din)
   );
 
+  logic reset_seen = 1'b0;   // the synchronized reset can read released at power-up
+
   // SAME-ADDRESS ACCESS
   // The macros have no conflict handling. A column is written back four cycles
   // after its read, and the next line reads it a whole line later.
   always @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
     assert (!(l1_low_write_enable && l1_read_enable && (l1_low_write_addr == l1_read_addr)));
     assert (!(l1_high_write_enable && l1_read_enable && (l1_high_write_addr == l1_read_addr)));
     assert (!(l2_write_enable && l2_read_enable && (l2_write_addr == l2_read_addr)));

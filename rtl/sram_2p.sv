@@ -106,15 +106,25 @@ module sram_2p #(
     end
   end
 
+  // The port resets come from synchronizers that assert on a clock edge, so
+  // from a random power-up state they can read released before the reset has
+  // reached them. The checks therefore start only after a reset has been seen.
+  logic a_reset_seen = 1'b0;
+  logic b_reset_seen = 1'b0;
+
   always @(posedge a_clk) begin
-    if (a_rst_n) begin
+    if (!a_rst_n) begin
+      a_reset_seen <= 1'b1;
+    end else if (a_reset_seen) begin
       assert (!((a_bist_en != a_bist_en_q) && (a_write || a_bist_men || a_busy_q)));
       assert (!((a_bist_en_q != $past(a_bist_en_q)) && (a_write || a_bist_men)));
     end
   end
 
   always @(posedge b_clk) begin
-    if (b_rst_n) begin
+    if (!b_rst_n) begin
+      b_reset_seen <= 1'b1;
+    end else if (b_reset_seen) begin
       assert (!((b_bist_en != b_bist_en_q) && (b_read || b_bist_men || b_busy_q)));
       assert (!((b_bist_en_q != $past(b_bist_en_q)) && (b_read || b_bist_men)));
     end

@@ -80,11 +80,19 @@ module word_queue #(
   assign head  = entry[read_ptr];
   assign empty = count == '0;
 
+  logic reset_seen = 1'b0;   // the synchronized reset can read released at power-up
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) 32'(count) + 32'(push0) + 32'(push1) <= DEPTH)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) 32'(count) + 32'(push0) + 32'(push1) <= DEPTH)
     else $error("word queue overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && empty))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && empty))
     else $error("word queue read while empty");
 
 endmodule

@@ -1,10 +1,14 @@
 include = "signoff/rawenc_plane.limits.toml"
 design = "designs/rawenc_plane.json"
 
+# The mutants' set-aside analysis ran out of time on a loaded machine (25 of
+# 30 caught against 26 on a quiet one).
+patience = 2
+
 [files]
 synth = "build/plane/results/ihp-sg13g2/rawenc_plane/full/1_2_yosys.v"
-odb = "build/plane/results/ihp-sg13g2/rawenc_plane/full/6_final.odb"
-gds = "build/plane/results/ihp-sg13g2/rawenc_plane/full/6_final.gds"
+odb = "build/plane/results/ihp-sg13g2/rawenc_plane/eco/6_final.odb"
+gds = "build/plane/results/ihp-sg13g2/rawenc_plane/eco/6_final.gds"
 
 # The partition is fed over its TopMetal1 straps, which are its supply pins,
 # so the drop is taken from them and no sources are named.
@@ -27,15 +31,20 @@ name = "mbist"
 sdc = ["flow/sdc/rawenc_plane.sdc"]
 vars = { SIGNOFF_MODE = "mbist" }
 
+# The SRAM models are the kit's behavioural core inside wrappers of our own,
+# whose stuck-at cells the bench sets to see MBIST fail.
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tests/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tests/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 
 # The output buffer's macro is in the bench's view of the top only.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tests/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

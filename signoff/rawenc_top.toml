@@ -7,6 +7,15 @@ synth = "build/top/results/ihp-sg13g2/rawenc_top/base/1_2_yosys.v"
 odb = "build/top/results/ihp-sg13g2/rawenc_top/base/6_final.odb"
 gds = "build/top/results/ihp-sg13g2/rawenc_top/base/6_final.gds"
 
+# The grid is fed only where the chip's rings cross its TopMetal2, five taps a
+# rail, three on the north side and two on the east side. pdn.tcl places
+# them and lists them in power_taps.toml beside the database.
+[power]
+mode = "func"
+workload = "+test=workload"
+sources.VDD = [["TopMetal2", 939.60, 3774.68], ["TopMetal2", 2778.96, 3774.68], ["TopMetal2", 4618.32, 3774.68], ["TopMetal2", 5530.00, 935.26], ["TopMetal2", 5530.00, 2855.26]]
+sources.VSS = [["TopMetal2", 939.60, 3790.68], ["TopMetal2", 2778.96, 3790.68], ["TopMetal2", 4618.32, 3790.68], ["TopMetal2", 5546.00, 951.26], ["TopMetal2", 5546.00, 2871.26]]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/rawenc_top.sdc"]
@@ -22,14 +31,19 @@ name = "mbist"
 sdc = ["flow/sdc/rawenc_top.sdc"]
 vars = { SIGNOFF_MODE = "mbist" }
 
+# The SRAM models are the kit's behavioural core inside wrappers of our own,
+# whose stuck-at cells the bench sets to see MBIST fail.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tests/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tests/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tests/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "rawenc_plane"

@@ -1,5 +1,7 @@
 `timescale 1ns/1ps
 
+`include "tests/models/sram_fault_pkg.sv"
+
 // Top-level testbench of rawenc_top, matched word for word against the reference model's streams.
 module rawenc_tb;
 
@@ -37,6 +39,7 @@ module rawenc_tb;
   localparam logic [31:0] ST_FORMAT_ERROR  = 32'h0000_0020;
   localparam logic [31:0] ST_CMD_ERROR     = 32'h0000_0040;
   localparam logic [31:0] MBIST_PASS       = 32'h8000_0000;
+  localparam logic [31:0] MBIST_FAULTS     = 32'h0004_8040;   // u_plane1 u_l2_rowbuf, u_plane3 u_l3_rowbuf, u_obuf2
   localparam logic [31:0] CONTROL_SUMMARY  = 32'h0000_0002;
 
   localparam int READY_HIGH   = 0;
@@ -1534,14 +1537,18 @@ module rawenc_tb;
   // MBIST asked for inside a frame whose packets cannot leave, since out_ready is low. It waits for the
   // frame's end and then for the buffer to drain, and a frame sent meanwhile is refused. out_ready is
   // released long before the 65,536-cycle time-out. READs sent in the drain wait and in the test are answered
-  // after it. A second MBIST between frames passes as well, a MBIST word while one waits or runs is dropped
-  // with CMD_ERROR, and a frame after each test is coded exactly.
+  // after it. The first test runs with a stuck cell in three macros, which its result must name. A second
+  // MBIST between frames, with the faults gone, passes, a MBIST word while one waits or runs is dropped with
+  // CMD_ERROR, and a frame after each test is coded exactly.
   task automatic test_mbist();
     realtime started;
+    if (sram_fault_pkg::models != 20)
+      fatal($sformatf("the bench needs the SRAM models of tests/models on all 20 macros, %0d found", sram_fault_pkg::models));
     ready_mode = READY_LOW;
     mbist_after_slot = 0;
     add_insert(8, 3, config_word(OP_MBIST, 8'h00, 32'd0));
-    expect_status_packet(3, 8'h00, MBIST_PASS, 32'hFFFF_FFFF, ST_FRAME_DROP | ST_CMD_ERROR, ~ST_FORMAT_ERROR, 1'b0);
+    expect_status_packet(3, 8'h00, MBIST_PASS | MBIST_FAULTS, 32'hFFFF_FFFF, ST_FRAME_DROP | ST_CMD_ERROR, ~ST_FORMAT_ERROR,
+                         1'b0);
     run_frame("small_b", 32'd0);
     run_dropped_frame("small_c", 1'b1);
     status_unknown = ST_FORMAT_ERROR;
@@ -1550,12 +1557,17 @@ module rawenc_tb;
     send_config(OP_MBIST, 8'h00, 32'd0);
     model_status |= ST_CMD_ERROR;
     bus_idle(1000);
-    model_mbist = MBIST_PASS;
+    model_mbist = MBIST_PASS | MBIST_FAULTS;
     ready_mode = READY_HIGH;
     wait_link_idle(100, 20000);
+
+    // The faults go in once the buffer has drained, so that no packet meets them. Each sits in the last word of its
+    // macro, which March C- reaches long after this point.
+    sram_fault_pkg::stuck = MBIST_FAULTS[19:0];
     started = $realtime;
     reads_during_mbist(2);
     wait_quiet(300000);
+    sram_fault_pkg::stuck = '0;
     note($sformatf("first MBIST result %0.1f ns after the buffer drained", mbist_result_time - started));
     check_held_reads(3);
     read_register(REG_MBIST_RESULT);
@@ -1581,6 +1593,7 @@ module rawenc_tb;
     send_config(OP_MBIST, 8'h00, 32'd0);
     model_status |= ST_CMD_ERROR;
     wait_quiet(300000);
+    model_mbist = MBIST_PASS;
     note($sformatf("second MBIST result %0.1f ns after the MBIST word", mbist_result_time - started));
     check_held_reads(3);
     read_register(REG_MBIST_RESULT);
@@ -1872,6 +1885,17 @@ module rawenc_tb;
     wait_quiet(5000);
   endtask
 
+  // A frame 1,984 columns wide ends the lines of every level in a partial context segment, and its level 3 has two
+  // lines, so the second takes its context from the segment means of the first.
+  task automatic test_wide();
+    set_ready_random(90, 4);
+    run_frame("wide", 32'd0);
+    wait_quiet(40000);
+    read_register(REG_STATUS);
+    read_register(REG_FRAME_COUNT);
+    wait_quiet(5000);
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     if (!frames_finished() || status_waiting() != 0)
@@ -1955,6 +1979,8 @@ module rawenc_tb;
       test_small();
     else if (test_name == "noise")
       test_noise();
+    else if (test_name == "wide")
+      test_wide();
     else
       fail($sformatf("unknown run %s", test_name));
     finish_run();
