@@ -292,3 +292,20 @@ Sizing parameter
 ``NUM_SEGMENTS`` (context segments per level 1 line) is 32 as planned, and
 is set between 16 and 64 after the first synthesis to bring the partition
 nearest 16,000 cells.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. A later change
+to ``rtl/`` needs a reason from a report, a review finding or a failing
+test, and its commit names that reason. Frozen with it are:
+
+* the partition outline, a square die of 1,799.52 um (core 1,784.16 um),
+  sized at 52% starting utilization from the synthesis at 16 segments and
+  at 51.1% at the floorplan;
+* the die, an L-shaped polygon in a bounding box of 5,557.92 by 3,806.46 um
+  (21.16 mm2, a ratio of 1.46) with a southwest notch of 1,839.36 by
+  1,523.34 um, so the polygon covers 18.35 mm2.
+
+From the freeze on, CI also runs sign-off's coverage at both levels, which
+needs 90% of lines and of branches.
