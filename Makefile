@@ -120,11 +120,30 @@ four-state-netlist:
 # the base variant never meets it.
 ORFS_PLANE_FULL = $(ORFS_PLANE) FLOW_VARIANT=full
 
-plane-route: | build
-	$(ORFS_PLANE_FULL) finish
+STAGES = python3 flow/scripts/stages.py
+ECO_PARASITICS = build/plane/eco_parasitics
 
-plane-views: | build
-	flow/scripts/plane_views.sh full
+plane-route: | build
+	$(STAGES) sync plane full
+	$(ORFS_PLANE_FULL) finish
+	$(STAGES) record plane full
+
+# The ECO repairs the routed partition against sign-off's own extraction of
+# it, so sign-off's parasitics of the full variant come first.
+plane-eco: plane-route
+	$(STAGES) sync plane-eco eco
+	if [ ! -f build/plane/results/ihp-sg13g2/rawenc_plane/eco/6_final.gds ]; then \
+	  signoff run signoff/rawenc_plane.toml -D variant=full --only parasitics --out $(ECO_PARASITICS) && \
+	  flow/plane/eco.sh full $(ECO_PARASITICS)/parasitics; \
+	fi
+	$(STAGES) record plane-eco eco
+
+plane-views: plane-eco
+	$(STAGES) sync plane-views views
+	test -f build/plane/views/rawenc_plane_slow.lib || flow/scripts/plane_views.sh eco
+	$(STAGES) record plane-views views
+
+plane-final: plane-views
 
 signoff-plane: | build
 	signoff run signoff/rawenc_plane.toml -j $(SIGNOFF_JOBS) --out build/signoff/rawenc_plane

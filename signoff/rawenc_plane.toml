@@ -5,10 +5,23 @@ design = "designs/rawenc_plane.json"
 # 30 caught against 26 on a quiet one).
 patience = 2
 
+# The routed run is the full variant, and the ECO on it the eco variant. The
+# ECO reads sign-off's own parasitics of the full variant (-D variant=full).
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/plane/results/ihp-sg13g2/rawenc_plane/full/1_2_yosys.v"
-odb = "build/plane/results/ihp-sg13g2/rawenc_plane/eco/6_final.odb"
-gds = "build/plane/results/ihp-sg13g2/rawenc_plane/eco/6_final.gds"
+odb = "build/plane/results/ihp-sg13g2/rawenc_plane/$variant/6_final.odb"
+gds = "build/plane/results/ihp-sg13g2/rawenc_plane/$variant/6_final.gds"
+
+# The ECO adds hold buffers and resizes cells on the routed database, and
+# changes nothing else.
+[frozen]
+start = "build/plane/results/ihp-sg13g2/rawenc_plane/full/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["fanout6369"]
+reason = "the reset buffer fanout6369 was resized from buf_1 to buf_2 for recovery, and legalization moved it 30 um"
 
 # The partition is fed over its TopMetal1 straps, which are its supply pins,
 # so the drop is taken from them and no sources are named.

@@ -36,8 +36,7 @@ def plane_stages():
 
 
 def top_stages():
-    plane_views = sorted(os.path.relpath(path, ROOT)
-                         for path in glob.glob(os.path.join(ROOT, "build/plane/views/*")))
+    plane_views = ["build/plane/views/" + RECORD]
     return [
         ("synth", ["1_*"], design_files("design.json") + plane_views + [
             "design.json", "flow/sdc/rawenc_top.sdc", "flow/top/config.mk",
@@ -51,8 +50,28 @@ def top_stages():
     ]
 
 
+# The ECO and the views follow the routed partition through its own record.
+def plane_eco_stages():
+    return [
+        ("eco", ["6_*"], [
+            "build/plane/results/ihp-sg13g2/rawenc_plane/full/" + RECORD,
+            "flow/plane/eco.tcl", "flow/plane/eco.sh"]),
+    ]
+
+
+def plane_views_stages():
+    return [
+        ("views", ["rawenc_plane*"], [
+            "build/plane/results/ihp-sg13g2/rawenc_plane/eco/" + RECORD,
+            "flow/plane/views.tcl", "flow/scripts/plane_views.sh", "flow/scripts/plane_abstract.tcl",
+            "flow/sdc/rawenc_plane.sdc"]),
+    ]
+
+
 LEVELS = {
     "plane": ("build/plane/results/ihp-sg13g2/rawenc_plane", plane_stages),
+    "plane-eco": ("build/plane/results/ihp-sg13g2/rawenc_plane", plane_eco_stages),
+    "plane-views": ("build/plane", plane_views_stages),
     "top": ("build/top/results/ihp-sg13g2/rawenc_top", top_stages),
 }
 

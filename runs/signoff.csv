@@ -1,0 +1,14 @@
+name,figure,value
+rawenc_plane,bench_row_cycles,1024
+rawenc_plane,cell_area_um2,866492
+rawenc_plane,core_area_um2,3.18323e+06
+rawenc_plane,die_area_um2,3.23827e+06
+rawenc_plane,excepted_endpoints,0
+rawenc_plane,exceptions,4
+rawenc_plane,hold_slack_ns,0.049145
+rawenc_plane,period_ns,10
+rawenc_plane,power_mw,38.6384
+rawenc_plane,setup_slack_ns,0.296547
+rawenc_plane,synth_cells,34043
+rawenc_plane,timed_endpoints,67992
+rawenc_plane,wire_length_um,2.43672e+06
