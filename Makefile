@@ -81,9 +81,17 @@ plane-abstract: | build
 # TOP FLOW
 # The top's synthesis database reads the partition's abstract, so the
 # placed partition gives one first.
+# Without the routed partition's views (as in CI), the top reads the abstract
+# of the placed partition.
+PLANE_VIEW_LEF = build/plane/views/rawenc_plane.lef
+
 top-synth: | build
-	test -f $(PLANE_RESULTS)/rawenc_plane.lef || $(MAKE) plane-abstract
-	$(ORFS_TOP) synth
+	if [ -f $(PLANE_VIEW_LEF) ]; then \
+	  $(ORFS_TOP) synth; \
+	else \
+	  test -f $(PLANE_RESULTS)/rawenc_plane.lef || $(MAKE) plane-abstract; \
+	  $(ORFS_TOP) synth PLANE_LEF=$(CURDIR)/$(PLANE_RESULTS)/rawenc_plane.lef; \
+	fi
 
 top-place: | build
 	$(ORFS_TOP) synth
@@ -100,8 +108,9 @@ early-top: | build
 	signoff run signoff/rawenc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early-top
 
 # OWN CHECKS
-PLANE_FINAL ?= build/plane/results/ihp-sg13g2/rawenc_plane/full/6_final.odb
+PLANE_FINAL ?= build/plane/results/ihp-sg13g2/rawenc_plane/eco/6_final.odb
 TOP_FINAL   ?= $(TOP_RESULTS)/6_final.odb
+TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 
 scan-shift-plane:
 	scripts/scan_shift.sh plane $(PLANE_FINAL)
@@ -113,7 +122,7 @@ four-state-rtl:
 	scripts/four_state.sh rtl
 
 four-state-netlist:
-	scripts/four_state.sh netlist $(TOP_RESULTS)/1_2_yosys.v
+	scripts/four_state.sh netlist $(TOP_NETLIST)
 
 # PARTITION BACK END
 # The routed partition is its own flow variant, so that CI's placement of

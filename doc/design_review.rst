@@ -98,8 +98,10 @@ review of the plan.
      - moderate
      - SRAM clocks about 0.8 ns early at the slow corner and one hold delay
        cell per SRAM input budgeted.
-     - Post-tree hold at the SRAM pins +0.17 ns at slow and fast; after
-       routing -0.005 ns at one input (runs, partition route).
+     - Hold at the SRAM pins in the routed partition: run 1 missed by
+       0.005 ns at one input; in run 3 the lead is 0.86 to 0.92 ns at the
+       slow corner and the SRAM inputs hold by +0.162 to +0.252 ns at slow
+       and +0.135 to +0.163 ns at fast (run record *Partition run 3*).
    * - R11
      - Four 256x32 in one row need 2,811 um, wider than the merge slot.
      - moderate
@@ -116,8 +118,10 @@ review of the plan.
        exceed 1.1%.
      - moderate
      - IR split at the workload current: top 1.4%, partition 0.2%.
-     - signoff ir of the partition: 0.07% at the workload current. The top's
-       run and the own IR and EM script at 1.25 times are not run.
+     - signoff ir of the partition (ECO run): 0.074% at the workload
+       current; ``scripts/ir_em.py`` on run 3: 0.092% VDD and 0.090% VSS at
+       1.25 times, worst EM ratio 0.666 of the limit (Metal1). The top's
+       figures are in the README's table of targets.
    * - S1
      - Nothing in a plane's stream marked the end of a frame, so a writer
        could not close the last packet, and after a link reset it could
