@@ -67,3 +67,21 @@ Runs
      - 0
      - 0 (router)
      - 57% utilization
+   * - ``06_partition_run3``
+     - partition
+     - GDS, whole sign-off
+     - +0.046 (recovery), +0.294 (setup)
+     - 0
+     - +0.035
+     - 0
+     - 0 (router and DRC)
+     - 866,180 cells, 57% utilization
+   * - ``07_partition_eco``
+     - partition
+     - ECO on run 3 to GDS, whole sign-off
+     - +0.297 (setup), +0.436 (recovery)
+     - 0
+     - +0.049
+     - 0
+     - 0 (router and DRC)
+     - 866,492 cells, 57% utilization

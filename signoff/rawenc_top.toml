@@ -48,7 +48,7 @@ model = ["tests/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 [[macro]]
 name = "rawenc_plane"
 lef = "build/plane/views/rawenc_plane.lef"
-gds = "build/plane/results/ihp-sg13g2/rawenc_plane/full/6_final.gds"
+gds = "build/plane/results/ihp-sg13g2/rawenc_plane/eco/6_final.gds"
 lib = { slow = "build/plane/views/rawenc_plane_slow.lib", typical = "build/plane/views/rawenc_plane_typ.lib", fast = "build/plane/views/rawenc_plane_fast.lib" }
 
 [[inserted]]

@@ -79,10 +79,13 @@ set_output_delay {*}$outside -max $stream_max $stream_outputs
 set_output_delay {*}$outside -min 0.0 $stream_outputs
 
 # SCAN AND TEST PORTS
-# Scan and test ports have a budget only in shift mode, 40% of the period, and
-# the flow gives the scan ports the same share at the functional periods.
+# Scan and test ports have a budget only in shift mode, 40% of the period.
 # Chains 0 to 17 and both test controls are core_clk ports, chain 18 is the
-# link_clk chain.
+# link_clk chain. The flow runs at the functional periods, where 40% of
+# 10 ns can't be met by chains 0 to 15, which run from a partition's scan
+# output straight to a pin on the west edge. It therefore gives the scan
+# ports no external delay for setup, which leaves the inside 10 ns against
+# the 24 ns of shift mode, and keeps their hold.
 set core_chains {}
 for {set chain 0} {$chain < 18} {incr chain} {
   lappend core_chains $chain
@@ -93,7 +96,7 @@ set link_scan_input [get_ports {scan_in[18]}]
 set link_scan_output [get_ports {scan_out[18]}]
 if {$mode in {shift implement}} {
   set outside [at_mean_arrival core_clk]
-  set test_max [expr {0.4 * $core_period}]
+  set test_max [expr {$mode eq "shift" ? 0.4 * $core_period : 0.0}]
   if {$mode eq "shift"} {
     set_input_delay {*}$outside -max $test_max [get_ports {scan_en test_mode}]
     set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
@@ -104,7 +107,7 @@ if {$mode in {shift implement}} {
   set_output_delay {*}$outside -min 0.0 $core_scan_outputs
 
   set outside [at_mean_arrival link_clk]
-  set test_max [expr {0.4 * $link_period}]
+  set test_max [expr {$mode eq "shift" ? 0.4 * $link_period : 0.0}]
   set_input_delay {*}$outside -max $test_max $link_scan_input
   set_input_delay {*}$outside -min 0.0 $link_scan_input
   set_output_delay {*}$outside -max $test_max $link_scan_output

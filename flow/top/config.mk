@@ -3,7 +3,7 @@ export DESIGN_NAME = rawenc_top
 export DESIGN_NICKNAME = rawenc_top
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TOP_DIR := $(PROJECT_ROOT)/flow/top
+export TOP_DIR := $(PROJECT_ROOT)/flow/top
 
 # SOURCES
 # The file list of designs/rawenc_top.json wins once it exists. Until then every
@@ -24,13 +24,19 @@ export TOP_SDC := $(SDC_FILE)
 export SIGNOFF_MODE = implement
 
 # PARTITIONS
-# The partition is a hard block: a black box in synthesis, its abstract in the
-# layout. Its Liberty joins the timing once the partition flow has written it.
-PLANE_VARIANT ?= base
+# The partition is a hard block: a black box in synthesis, and its routed
+# views (abstract, Liberty of each corner, GDS) in the layout. Its Liberty
+# stays out of the platform's lists, because Yosys would then take the black
+# box for a library cell without the NUM_SEGMENTS parameter. The stages from
+# the floorplan on read it by these names.
+PLANE_VIEWS ?= $(PROJECT_ROOT)/build/plane/views
+PLANE_VARIANT ?= eco
 PLANE_RESULTS ?= $(PROJECT_ROOT)/build/plane/results/ihp-sg13g2/rawenc_plane/$(PLANE_VARIANT)
-export PLANE_LEF ?= $(PLANE_RESULTS)/rawenc_plane.lef
-PLANE_SLOW_LIB ?= $(wildcard $(PLANE_RESULTS)/rawenc_plane_slow.lib)
-PLANE_FAST_LIB ?= $(wildcard $(PLANE_RESULTS)/rawenc_plane_fast.lib)
+export PLANE_LEF ?= $(PLANE_VIEWS)/rawenc_plane.lef
+export PLANE_SLOW_LIB ?= $(PLANE_VIEWS)/rawenc_plane_slow.lib
+export PLANE_FAST_LIB ?= $(PLANE_VIEWS)/rawenc_plane_fast.lib
+export PLANE_TYP_LIB ?= $(PLANE_VIEWS)/rawenc_plane_typ.lib
+PLANE_GDS ?= $(PLANE_RESULTS)/6_final.gds
 export SYNTH_BLACKBOXES = rawenc_plane
 export SYNTH_CANONICALIZE_TCL = $(TOP_DIR)/synth_blackbox.tcl
 
@@ -40,12 +46,12 @@ SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 export TOP_PLANE_MASTER = rawenc_plane
 export TOP_BUFFER_MASTER = $(SRAM)
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PLANE_LEF)
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(PLANE_GDS)
 # slang elaborates the partition's RTL even as a black box, so the views of
 # the partition's own SRAMs are read as well. Nothing at the top uses them.
 SRAMS := $(SRAM) RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
-export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(PLANE_SLOW_LIB)
-export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) $(PLANE_FAST_LIB)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
@@ -76,8 +82,18 @@ export TOP_PIN_LAYER_VERTICAL = Metal4
 export TOP_PIN_LAYER_HORIZONTAL = Metal3
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# SCAN
+# Chains 0 to 15 are the partitions'. The top's core_clk flops take chains 16
+# and 17, its link_clk flops chain 18.
 export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_GROUPS = core_clk 16 2 link_clk 18 1
+export SCAN_MAX_LENGTH = 1600
+export SCAN_NEVER_LAST = *stage1*
 export SCAN_SWAP_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+export SCAN_STITCH_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 
 # POWER GRID
 export TOP_RING_WIDTH = 12
@@ -91,3 +107,36 @@ export TOP_M5_PITCH = 20
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too. It bounds the leaf
+# clusters, and the long wires near the root need buffers at a set distance.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+# The trunks and branches to the partitions, the output buffer and the roots
+# of the register trees are built by cts.tcl from these cells, with a buffer
+# at least every TOP_CLOCK_STEP um and the first one TOP_CLOCK_SPREAD um from
+# the branch's start. Registers are grouped in regions of at most
+# TOP_CLOCK_REGION um, each with a tree of its own.
+export TOP_CLOCK_BUFFER = sg13g2_buf_16
+export TOP_CLOCK_DELAY_BUFFER = sg13g2_buf_2
+export TOP_CLOCK_STEP = 400
+export TOP_CLOCK_PIN_OFFSET = 15
+export TOP_CLOCK_SPREAD = 40
+export TOP_CLOCK_TOLERANCE = 0.03
+export TOP_CLOCK_REGION = 800
+# The output buffer's macros need about 1 ns of input hold at the slow corner,
+# so their clock pins lead the registers by that much.
+export TOP_SRAM_CLOCK_LEAD = 1.0
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.2
+
+# ROUTING
+# A diode beside every partition pin and every gate that a partition drives,
+# this far outside the partition's edge.
+export TOP_DIODE_CELL = sg13g2_antennanp
+export TOP_DIODE_OFFSET = 5
+
+# FILL
+# Plain fill only, widest first. The kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -8,7 +8,7 @@ proc snap_down {value grid} {
 
 # DESIGN
 read_db $::env(RESULTS_DIR)/1_synth.odb
-foreach lib $::env(SLOW_LIB_FILES) {
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(PLANE_SLOW_LIB)] {
   read_liberty $lib
 }
 read_sdc $::env(TOP_SDC)

@@ -1,6 +1,6 @@
 # DESIGN
 read_db $::env(RESULTS_DIR)/2_pdn.odb
-foreach lib $::env(SLOW_LIB_FILES) {
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(PLANE_SLOW_LIB)] {
   read_liberty $lib
 }
 read_sdc $::env(TOP_SDC)
@@ -62,6 +62,11 @@ foreach inst $port_registers {
 utl::info FLW 940 "[llength $port_registers] port registers fixed beside their pins."
 global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
 
+# SCAN CHAINS
+# The top's own chains are stitched by flop position, before repair buffers
+# the chain nets.
+source $::env(SCAN_STITCH_TCL)
+
 # REPAIR
 # Setup repair ahead of the clock tree shows what the floorplan allows. Hold
 # waits for the tree. The second electrical repair, with a margin for the
@@ -74,7 +79,15 @@ repair_design -slew_margin 10 -cap_margin 10
 global_connect
 
 # DETAILED PLACEMENT
+# Repair resizes some port registers, which can then overhang their row at
+# the core's edge. They are legalized with the rest and fixed again.
+foreach inst $port_registers {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
+foreach inst $port_registers {
+  $inst setPlacementStatus FIRM
+}
 optimize_mirroring
 check_placement -verbose
 
@@ -83,8 +96,8 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # TIMING
-# The partitions have no timing view yet, so paths into and out of them are
-# not timed here.
+# Clocks are still ideal, so paths into and out of the partitions are timed
+# without the partitions' internal clock latency.
 estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/3_place_timing.rpt
 report_tns > $report

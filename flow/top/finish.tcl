@@ -1,0 +1,45 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# DESIGN
+set ::clock_tree_built 1
+set top_input 5_2_route.odb
+set top_parasitics none
+source $::env(TOP_DIR)/read_design.tcl
+set block [ord::get_db_block]
+
+# FILL
+# Plain fill only. The kit's decap cells break rule M1.b.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# DATABASE, DEF AND NETLIST
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# REPORT
+set report_file $::env(REPORTS_DIR)/6_final_timing.rpt
+set report [open $report_file w]
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    set check [dict get {max setup min hold} $delay]
+    set paths [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack]
+    set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+    utl::info FLW 980 [format "Worst %s slack at the %s corner, extracted: %.3f ns." $check $corner $slack]
+    puts $report [format "worst %s slack %s %.3f ns" $check $corner $slack]
+  }
+}
+close $report
+report_tns >> $report_file
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded >> $report_file
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+report_design_area

@@ -1,0 +1,140 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# DESIGN
+set ::clock_tree_built 1
+set top_input 4_cts.odb
+set top_parasitics none
+source $::env(TOP_DIR)/read_design.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# ROUTING LAYERS
+# Metal2 and Metal3 keep more capacity in reserve than the upper layers.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+
+# PARTITION ANTENNAS
+# The partition's abstract states no antenna values, so check_antennas can't
+# see a long top wire on a gate inside the partition, nor one that the
+# partition's own wiring adds to a top gate. A diode goes beside every
+# partition input, just outside the partition, and beside every gate that a
+# partition output drives.
+set diode_master [$db findMaster $::env(TOP_DIODE_CELL)]
+foreach mterm [$diode_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set diode_pin [$mterm getName]
+  }
+}
+set diode_count 0
+
+proc top_diode {net x y} {
+  global block diode_master diode_pin diode_count
+  set inst [odb::dbInst_create $block $diode_master partition_antenna_$diode_count]
+  [$inst findITerm $diode_pin] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  incr diode_count
+}
+
+set offset [expr {round($::env(TOP_DIODE_OFFSET) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(TOP_PLANE_MASTER)} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      if {[$pin yMin] <= [$box yMin]} {
+        set y [expr {[$box yMin] - $offset}]
+      } else {
+        set y [expr {[$box yMax] + $offset}]
+      }
+      top_diode $net $x $y
+    } else {
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if {$load_inst eq $inst || ![$load isInputSignal] || [[$load_inst getMaster] isBlock]} {
+          continue
+        }
+        lassign [$load_inst getLocation] x y
+        top_diode $net $x $y
+      }
+    }
+  }
+}
+utl::info FLW 970 "$diode_count antenna diodes beside the partitions' pins and the gates they drive."
+global_connect
+detailed_placement
+check_placement -verbose
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+
+# REPAIR
+# Slew, capacitance and timing are repaired again with the routes' parasitics.
+# Setup reads worse here than after extraction, and repair at this stage is
+# slow, so it only mends real misses, without the margin of the tree stage.
+# Detailed placement then moves cells, so their nets are routed again.
+estimate_parasitics -global_routing
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design
+repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+# ANTENNAS
+# The top's own nets are repaired from the technology LEF's rules.
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+global_connect
+
+# CLOCK RULE
+# The router drops the trunk rule of a net where it finds the spot crowded.
+# Such nets are listed, since the trunks must keep it.
+set dropped {}
+foreach net [$block getNets] {
+  if {[string match clock_trunk_* [$net getName]] && ![string match *_pad_* [$net getName]] \
+      && [$net getNonDefaultRule] eq "NULL"} {
+    lappend dropped [$net getName]
+  }
+}
+utl::info FLW 972 "[llength $dropped] clock trunk nets without their rule: $dropped"
+
+# REPORT
+estimate_parasitics -global_routing
+set report_file $::env(REPORTS_DIR)/5_1_grt_timing.rpt
+set report [open $report_file w]
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    set check [dict get {max setup min hold} $delay]
+    set paths [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack]
+    set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+    utl::info FLW 971 [format "Worst %s slack at the %s corner at global route: %.3f ns." $check $corner $slack]
+    puts $report [format "worst %s slack %s %.3f ns" $check $corner $slack]
+  }
+}
+close $report
+report_tns >> $report_file
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded >> $report_file
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+report_design_area
+
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
