@@ -110,13 +110,28 @@ The testbench in the checkout at the time required the SRAM fault models of
 macros' models, so the failure does not concern the layout. Every other test
 passed on the RTL and on both netlists.
 
+Whole sign-off with the SRAM models named
+-----------------------------------------
+
+With the models named under each macro, the ``[frozen]`` table in the
+configuration and the ``[files]`` on the ``eco`` variant, the whole run was
+repeated at commit ``c57780f`` (``build/signoff/rawenc_plane``,
+``--record``)::
+
+    PASS  frozen       8 of 8 items passed
+    PASS  slack        63 of 63 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS rawenc_plane: 29 passed; not applicable: rebuilt, levels, goals, faults, record
+
+Mutants were 26 of 30 (86.7%) and control mutants 17 of 20, coverage 99.7%
+of lines and 96.7% of branches, power 38.6 mW and static IR drop 0.074% at
+the workload current.
+
 What is still open
 ------------------
 
-- The ECO needs sign-off's SPEF of its source, and ``eco.sh`` takes that
-  folder as an argument. ``make`` has no target for the ECO yet. It would run
-  ``signoff run --only parasitics`` with ``[files]`` on the ``full`` variant,
-  into a folder of its own, and then ``flow/plane/eco.sh full FOLDER``.
-- The ``[frozen]`` table above is not yet in the sign-off configuration.
+- ``make plane-final`` now runs the ECO after sign-off's parasitics of the
+  ``full`` variant, but that sequence has not been run from a clean build.
 - The antenna branch of the stage (repair and route again) was not exercised,
   since the first route after the ECO had no antenna violation.
