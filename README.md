@@ -8,38 +8,39 @@ Golomb-Rice coder, ten subband packers) and sends length-tagged packets with
 a CRC-32 to the serializer on a 133 MHz link clock. The die is an L of 5.56 by
 3.81 mm with four partitions and 20 SRAMs.
 
-![top level after placement](runs/rawenc_top_placed.png)
+![top level after routing](runs/rawenc_top_routed.png)
 
-**Status: not signed off.** Both levels are placed on the designed floorplan.
-The partition has been routed to GDS once and run through the whole
-sign-off, which it failed on slack and on clock fanout
-(`runs/05_partition_route.rst`). The top has no clock tree or routing yet.
-The open items are listed below and in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen (see the plan, *RTL freeze*).
+The partition `rawenc_plane` gives SIGNOFF PASS on its routed and ECO-repaired
+layout. The top `rawenc_top` is routed to GDS, and its whole sign-off run
+still fails on the items listed under *Open items* and in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| row cycles, peak workload | 1,024 at most | 1,024, nothing lost | bench `workload` at `384f09c` |
-| bench runs | all pass | 11 of 11 | `make bench-top` at `384f09c` |
-| mutants caught, top | 85% of 30, 70% of 20 | 83% of 30 (25), control passed | `make function-top` at `f83f3e3` |
-| mutants caught, partition | 85% of 30, 70% of 20 | 80% of 30 (24), control passed | `make function-plane` at `700c6ba` |
-| partition size | about 16,000 cells | 34,047 cells, 7,299 flip-flops at 16 segments | `runs/01_first_synthesis.rst` at `384f09c` |
-| top size | about 9,000 cells | 22,938 cells | `runs/01_first_synthesis.rst` |
-| partition side | 52% starting utilization | 1,799.52 um die, 51.1% at the floorplan | partition floorplan at `384f09c` |
-| region high-water mark | under 128 words | 115 words at the peak | `runs/02_region_model.rst` |
-| placed setup, partition | within 0.5 ns of 10 ns | +0.049 ns (32 segments) | `runs/03_partition_placement.rst` |
-| placed setup, top | within 0.5 ns | -0.06 ns, TNS -0.28 ns | `runs/04_top_placement.rst` at `700c6ba` |
-| scan chains | about 1,600 flip-flops at most | about 1,825 (four chains a partition) | listed in `signoff/pending` |
-| setup, partition routed, slow, OCV 5% | no negative slack | -0.214 ns (packer loop), recovery -0.086 ns | `runs/05_partition_route.rst` at `7e7d417` |
-| hold, partition routed, slow and fast | no negative slack | -0.005 ns at one SRAM input, slow | `runs/05_partition_route.rst` |
-| hold at SRAM pins after the tree | no negative slack | +0.17 ns slow and fast | `runs/05_partition_route.rst` |
-| static IR drop, partition, workload current | 0.2% | 0.07% VDD and VSS | `runs/05_partition_route.rst` |
-| partition DRC (router), LVS, antennas | clean | 0 router violations, lvs passed, antenna passed | `runs/05_partition_route.rst` |
-| static IR drop at 1.25 times peak current, both levels | 2% | not run (top not routed) | |
-| EM at 1.25 times peak current | 0.35 of the LEF DC limit | not run | |
-| clock trunk width | twice minimum | not run | |
-| DRC (KLayout deck) | clean | run not finished | |
+| row cycles, peak workload | 1,024 at most | 1,024, nothing lost | partition sign-off at `ec04658` |
+| bench runs | all pass | 12 of 12 on RTL, synthesized and final netlists | partition sign-off at `ec04658` |
+| mutants caught | 85% of 30, 70% of control | partition 86.7% (control 85%), top passed | partition sign-off at `ec04658`; `make function-top` at `51807af` |
+| coverage | 90% of lines and branches | partition 99.7% and 96.7%, top 98.5% and 97.4% | partition sign-off at `ec04658`; `make function-top` at `35797af` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | *Partition ECO* record at `ec04658` |
+| partition setup, slow, 5% OCV | no negative slack | +0.297 ns (recovery +0.436 ns) | *Partition ECO* record |
+| partition hold, slow and fast | no negative slack | +0.164 ns slow, +0.049 ns fast | *Partition ECO* record |
+| SRAM clock lead and hold at SRAM pins | about 0.8 ns early, no hold miss | 0.86 to 0.92 ns; hold +0.162 ns slow, +0.135 ns fast at worst | *Partition run 3* record |
+| partition size | about 16,000 cells | 34,043 cells, 7,299 flip-flops at 16 segments | partition sign-off |
+| partition outline | 52% starting utilization | 1,799.52 um, 51.26% at the floorplan, 56.8% routed | `scripts/utilization.sh` on run 3 |
+| partition IR drop, workload current | 0.2% | 0.074% | partition sign-off |
+| partition DRC, LVS, antennas | clean | 0 DRC (main rules), LVS passed, antennas passed | partition sign-off |
+| top size | about 9,000 cells | 22,938 cells | top synthesis at `c94e2f6` |
+| top routing | no violation | 0 router violations, 0 antennas; 8 Metal1 shorts at sign-off | *Top to GDS* record at `c94e2f6` |
+| top setup, slow, 5% OCV | no negative slack | -0.185 ns (one MBIST path) | *Top to GDS* record |
+| top hold, fast | no negative slack | -0.020 ns (one scan path) | *Top to GDS* record |
+| static IR drop at 1.25 times peak current, both levels | 2% per rail | partition 0.092%; top not measured yet | `scripts/ir_em.py` |
+| EM at 1.25 times peak current | 0.35 of the LEF DC limit | partition 0.666 of it (Metal1); top not measured yet | `scripts/ir_em.py` |
+| clock trunk width | twice minimum | top trunks routed with a double-width rule; `scripts/clock_trunk.sh` not run on the final top | |
+| flat timing across the hierarchy | no negative slack | partition alone matches sign-off; top not run | `scripts/flat_timing.sh` |
+| scan chains | about 1,600 flip-flops at most | 1,822 to 1,823 in a partition chain, 783 to 1,309 at the top | listed in `signoff/pending` |
+| scan shift on final netlists | every bit through | partition passed (ECO netlist), top passed (first final netlist) | `make scan-shift-plane`, `make scan-shift-top` |
 
 ## Layout of the repository
 
@@ -49,45 +50,64 @@ The open items are listed below and in `signoff/pending`.
 | `rtl/` | SystemVerilog of both levels, one module a file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model, decoder, width derivation and region model |
-| `tests/cases/` | test frames and expected streams written by `model/gen_cases.py` |
+| `tests/` | test frames and expected streams written by `model/gen_cases.py` (`cases/`), SRAM fault models and the scan and four-state benches |
 | `flow/` | constraints by mode (`flow/sdc`), the partition flow (`flow/plane`), the top flow (`flow/top`) and shared scripts |
+| `scripts/` | CI, `make signoff` and the own sign-off checks |
 | `signoff/` | sign-off configuration of both levels, the locked limits and the open items |
-| `runs/` | records of the runs that decided something |
+| `runs/` | the run table and records of the runs that decided something |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off,
-and OpenROAD with OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog,
-KLayout, the IHP SG13G2 PDK in `$PDK_ROOT`, and Python 3 with NumPy.
+and OpenROAD with OpenROAD-flow-scripts, Yosys, OpenSTA, Verilator, Icarus
+Verilog, KLayout, the IHP SG13G2 PDK in `$PDK_ROOT`, and Python 3 with NumPy.
 
 ## Test command
 
     make ci
 
-It runs the model's self-test, `signoff run --only lock,design,bench,mutants`
-at both levels, the partition flow through global placement with its
-constraint, macro, supply, floorplan and scan checks, the top's synthesis,
-and `signoff run --early` at both levels. `build/` should be a link to a
-folder outside the checkout.
+It runs the model's self-test, `signoff run --only
+lock,design,bench,mutants,coverage` at both levels, the partition flow
+through global placement with its constraint, macro, supply, floorplan and
+scan checks, the top's synthesis, and `signoff run --early` at both levels.
+A clean clone took 24 minutes with all seven steps passing. `build/` should
+be a link to a folder outside the checkout.
+
+## Sign-off and hand-off
+
+`make signoff` rebuilds both levels to GDS (partition route, ECO and views,
+then the top), runs `signoff run` whole at each level and the own checks,
+and fails unless every level gives SIGNOFF PASS and every check passes. It
+takes hours. A stage is redone only when the content of its inputs changes
+(`flow/scripts/stages.py`). The own checks are:
+
+| check | command | limit |
+|---|---|---|
+| flat timing across the hierarchy, every mode, slow and fast | `make flat-timing` | no negative slack |
+| IR drop and EM at 1.25 times the peak-workload current | `make ir-em` | 2% per rail, top and partition added; 0.35 of `DCCURRENTDENSITY` |
+| clock trunk width | `make clock-trunk` | twice the layer's minimum width |
+| utilization | `make utilization` | 52% within one point at the floorplan |
+| scan shift through every chain of the final netlists | `make scan-shift-plane scan-shift-top` | every bit through |
+| four-state simulation, no unknown control output after reset | `make four-state-rtl four-state-netlist` | none unknown |
+
+No clock-path slew is measured by an own script, because neither SDC limits
+clock-path slew.
 
 ## Open items
 
+- The top's first whole sign-off run failed on crossings (no `[[crossing]]`
+  entries), electrical (slew on partition outputs into the stream receivers
+  and SRAM inputs, three capacitances, three clock roots at fanout 32),
+  slack, routing (Metal1 rails running into the partitions) and clock slew at
+  three clock pins.
 - Scan chains hold about 1,825 flip-flops against about 1,600, because a
   partition holds 7,299 flip-flops and the architecture fixes four chains a
   partition.
 - The partition is about twice its planned 16,000 cells at the lowest
   `NUM_SEGMENTS`, and the top about 2.4 times its 9,000 cells.
-- Mutants at the top: 25 of 30 caught against 26 needed.
 - `out_ready` selects the output registers' next state directly instead of
   through a register at the pin.
-- The routed partition misses setup by 0.214 ns in the packer loop, recovery
-  by 0.086 ns and hold by 0.005 ns, and three gated clock roots drive 16
-  sinks against a fanout limit of 8.
-- The top has no clock tree, routing, GDS or sign-off run. Its chains 16 to
-  18 are not stitched.
-- The own checks for flat timing, IR and EM at 1.25 times the current, the
-  clock trunk width and the clock slew are not written. The scan shift and
-  four-state simulations are (`make scan-shift-plane`, `make four-state-rtl`).
 - A burst of four status packets can hold plane 0's `st_ready` low for about
   40 cycles, more than the 16 that the interface allows; the 32-word queue
   absorbed it in the bench.
+- `make signoff` has not yet run end to end from a clean build.
