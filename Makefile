@@ -107,6 +107,26 @@ top-image:
 early-top: | build
 	signoff run signoff/rawenc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early-top
 
+# The top's own stages run in sequence. After the stage sync, a stage whose
+# database is missing is run, with every stage after it.
+TOP_RESULTS_DIR = build/top/results/ihp-sg13g2/rawenc_top/base
+top_stage = test -f $(TOP_RESULTS_DIR)/$(1) || \
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(1))
+
+top-final: plane-final | build
+	$(STAGES) sync top base
+	$(MAKE) top-synth
+	$(call top_stage,2_floorplan.odb,flow/top/floorplan.tcl)
+	$(call top_stage,2_pdn.odb,flow/top/pdn.tcl)
+	$(call top_stage,3_place.odb,flow/top/place.tcl)
+	$(call top_stage,4_cts.odb,flow/top/cts.tcl)
+	$(call top_stage,5_1_grt.odb,flow/top/global_route.tcl)
+	$(call top_stage,5_2_route.odb,flow/top/detail_route.tcl)
+	$(call top_stage,5_3_repair.odb,flow/top/post_route.tcl)
+	$(call top_stage,6_final.odb,flow/top/finish.tcl)
+	test -f $(TOP_RESULTS_DIR)/6_final.gds || $(ORFS_TOP) do-gds
+	$(STAGES) record top base
+
 # OWN CHECKS
 PLANE_FINAL ?= build/plane/results/ihp-sg13g2/rawenc_plane/eco/6_final.odb
 TOP_FINAL   ?= $(TOP_RESULTS)/6_final.odb

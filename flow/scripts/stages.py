@@ -42,10 +42,12 @@ def top_stages():
             "design.json", "flow/sdc/rawenc_top.sdc", "flow/top/config.mk",
             "flow/top/synth_blackbox.tcl"]),
         ("floorplan", ["2_floorplan.*", "2_pdn.*", "power_taps.toml"], [
-            "flow/top/floorplan.tcl", "flow/top/pdn.tcl", "flow/scripts/scan_swap.tcl"]),
+            "flow/top/floorplan.tcl", "flow/top/pdn.tcl", "flow/top/cut_rails.tcl",
+            "flow/scripts/scan_swap.tcl"]),
         ("place", ["3_*"], ["flow/top/place.tcl", "flow/scripts/scan_stitch.tcl"]),
-        ("cts", ["4_*"], ["flow/top/cts.tcl"]),
-        ("route", ["5_*", "route.guide"], ["flow/top/route.tcl"]),
+        ("cts", ["4_cts.*"], ["flow/top/cts.tcl", "flow/top/read_design.tcl"]),
+        ("route", ["5_*", "route.guide"], [
+            "flow/top/global_route.tcl", "flow/top/detail_route.tcl", "flow/top/post_route.tcl"]),
         ("finish", ["6_*"], ["flow/top/finish.tcl"]),
     ]
 
