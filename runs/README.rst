@@ -85,3 +85,21 @@ Runs
      - 0
      - 0 (router and DRC)
      - 866,492 cells, 57% utilization
+   * - ``08_top_route``, first database
+     - top
+     - GDS, whole sign-off
+     - -0.185
+     - -0.185
+     - -0.020
+     - 0
+     - 0 (router), 8 shorts
+     - 66% utilization
+   * - ``08_top_route``, after the post-route repair
+     - top
+     - GDS, whole sign-off running
+     - +0.309 (flow extraction)
+     - 
+     - -0.046 (flow extraction)
+     - 0
+     - 0 (router)
+     - 66% utilization

@@ -51,6 +51,36 @@ lef = "build/plane/views/rawenc_plane.lef"
 gds = "build/plane/results/ihp-sg13g2/rawenc_plane/eco/6_final.gds"
 lib = { slow = "build/plane/views/rawenc_plane_slow.lib", typical = "build/plane/views/rawenc_plane_typ.lib", fast = "build/plane/views/rawenc_plane_fast.lib" }
 
+# CLOCK CROSSINGS
+# core_clk and link_clk meet only at the output buffer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pbuf.u_bist_ctrl.b_start", "u_pbuf.u_march_b.done", "u_pbuf.u_march_b.fail", "u_pbuf.u_reader.link_ack", "u_pbuf.u_reader.read_gray", "u_pbuf.u_writer0.count", "u_pbuf.u_writer0.count_gray", "u_pbuf.u_writer1.count", "u_pbuf.u_writer1.count_gray"]
+reason = "Gray packet counts and read pointers, the port B MBIST start, done and fail levels and the link's acknowledge, each through a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+reason = "the core reset pin asserts asynchronously and is released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_link_reset.u_sync.stage1"]
+reason = "the link reset pin asserts asynchronously and is released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage_n[1]", "u_link_reset.stage_n"]
+reason = "each side's reset flag asserts at once on the other side and is released through a synchronizer there"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_plane*.scan_in"]
+reason = "scan_in[0] to scan_in[15] feed the partitions' chains, whose flops take their functional input while scan_en is held at 0 in func and mbist"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -140,3 +140,12 @@ export TOP_DIODE_OFFSET = 5
 # FILL
 # Plain fill only, widest first. The kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# POST-ROUTE REPAIR
+# The routed database is repaired on placement estimates, which read less
+# than sign-off's extraction (12% more capacitance at the slow corner), so
+# every repair there keeps a margin.
+export TOP_POST_ROUTE_SLEW_MARGIN = 40
+export TOP_POST_ROUTE_CAP_MARGIN = 25
+export TOP_POST_ROUTE_SETUP_MARGIN = 0.3
+export TOP_POST_ROUTE_HOLD_MARGIN = 0.08

@@ -2,10 +2,15 @@ source $::env(SCRIPTS_DIR)/util.tcl
 
 # DESIGN
 set ::clock_tree_built 1
-set top_input 5_2_route.odb
+set top_input 5_3_repair.odb
 set top_parasitics none
 source $::env(TOP_DIR)/read_design.tcl
 set block [ord::get_db_block]
+
+# GRID
+# A database whose grid was built before the rails were cut gets the cuts
+# here.
+source $::env(TOP_DIR)/cut_rails.tcl
 
 # FILL
 # Plain fill only. The kit's decap cells break rule M1.b.

@@ -116,6 +116,7 @@ define_pdn_grid -name plane -macro -cells $::env(TOP_PLANE_MASTER) -grid_over_bo
 add_pdn_connect -grid plane -layers {TopMetal1 TopMetal2}
 
 pdngen
+source $::env(TOP_DIR)/cut_rails.tcl
 
 # SUPPLY TAPS
 # The chip rings cross our TopMetal2 three times on the north side, over the
