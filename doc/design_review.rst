@@ -58,8 +58,9 @@ review of the plan.
      - Clocks, resets, ``scan_en`` and ``test_mode`` are neither registered
        nor chained; in test mode the resets bypass their synchronizers.
      - Scan shift simulation through every chain (``scripts/scan_shift.sh``),
-       passed on the placed partition; it fails when ``scan_en`` is
-       registered or the reset bypass is removed.
+       passed on the final netlists of the ECO partition (four chains) and
+       of the top's first routed database (19 chains); it fails when
+       ``scan_en`` is registered or the reset bypass is removed.
    * - R6
      - A core reset alone in mid-packet dropped ``out_valid`` without
        ``out_last`` and zeroed a pointer across several Gray bits.

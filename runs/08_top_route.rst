@@ -1,11 +1,13 @@
 Top to GDS and its first whole sign-off run
 ===========================================
 
-The top went from synthesis to GDS on the partition's routed views of run 3
-(``build/plane/views``, abstract, Liberty of each corner, GDS), with the
-stages ``flow/top/floorplan.tcl``, ``pdn.tcl``, ``place.tcl``, ``cts.tcl``,
-``global_route.tcl``, ``detail_route.tcl``, ``post_route.tcl`` and ``finish.tcl`` and ORFS's
-GDS merge. The whole sign-off then ran on it.
+The top went from synthesis to GDS on the partition's routed views
+(``build/plane/views``): those of run 3 through placement, and those of its
+ECO, with the same abstract, from the clock tree on. The GDS holds the ECO
+partition's GDS, which is the one that the partition signs off. The stages
+are ``flow/top/floorplan.tcl``, ``pdn.tcl``, ``place.tcl``, ``cts.tcl``,
+``global_route.tcl``, ``detail_route.tcl``, ``post_route.tcl`` and
+``finish.tcl``, then ORFS's GDS merge. The whole sign-off then ran on it.
 
 Scan
 ----
@@ -176,11 +178,17 @@ diodes, 0 antenna nets.
      - +0.009 ns (-0.020 in a second extraction)
      - -0.046 ns
    * - setup at sign-off, slow
-     - -0.185 ns
-     - not read yet
+     - -0.185 ns (1 endpoint)
+     - -0.200 ns (2 endpoints)
    * - hold at sign-off, fast
      - -0.020 ns
-     - not read yet
+     - -0.045 ns
+   * - pins over slew at sign-off, slow
+     - 33 (worst 3.43 ns)
+     - 45 (worst 5.30 ns)
+   * - nets without full parasitics at sign-off
+     - 0
+     - 65 (``core_clk``, ``link_clk``, trunk nets)
    * - router violations
      - 0
      - 0
@@ -203,7 +211,15 @@ Failed or not checked
 ---------------------
 
 * The whole sign-off on the final database was started at the end of this
-  work and had not finished when this record was written.
+  work. When this record was written it had failed parasitics (65 nets,
+  among them both clock ports and the trunk nets, without full
+  parasitics after the post-route reroute), electrical (45 pins over slew at
+  slow, the worst at ``partition_antenna_467``, 3 over capacitance) and slack
+  (setup -0.200 ns from ``u_pbuf/u_reader/half2`` to
+  ``u_pbuf/u_output/out_data[63]``, hold -0.045 ns), and its crossings check
+  failed only on the pending row that it no longer needs. drc, lvs, routing,
+  clocks, ir and the rest had not reported. The post-route repair on
+  placement estimates made slew and setup worse than in the first database.
 * Hold from ``u_pbuf/u_writer1/overflow[1]`` to
   ``u_status/status_word0[39]/SCD`` at the fast corner (-0.046 ns in the
   flow's extraction, -0.020 ns at the first sign-off).

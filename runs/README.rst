@@ -96,10 +96,10 @@ Runs
      - 66% utilization
    * - ``08_top_route``, after the post-route repair
      - top
-     - GDS, whole sign-off running
-     - +0.309 (flow extraction)
-     - 
-     - -0.046 (flow extraction)
+     - GDS, whole sign-off stopped before drc and lvs
+     - -0.200 (sign-off), +0.309 (flow extraction)
+     - -0.327
+     - -0.045 (sign-off), -0.046 (flow extraction)
      - 0
      - 0 (router)
      - 66% utilization

@@ -32,13 +32,14 @@ still fails on the items listed under *Open items* and in `signoff/pending`.
 | partition IR drop, workload current | 0.2% | 0.074% | partition sign-off |
 | partition DRC, LVS, antennas | clean | 0 DRC (main rules), LVS passed, antennas passed | partition sign-off |
 | top size | about 9,000 cells | 22,938 cells | top synthesis at `c94e2f6` |
-| top routing | no violation | 0 router violations, 0 antennas; 8 Metal1 shorts at sign-off | *Top to GDS* record at `c94e2f6` |
-| top setup, slow, 5% OCV | no negative slack | -0.185 ns (one MBIST path) | *Top to GDS* record |
-| top hold, fast | no negative slack | -0.020 ns (one scan path) | *Top to GDS* record |
-| static IR drop at 1.25 times peak current, both levels | 2% per rail | partition 0.092%; top not measured yet | `scripts/ir_em.py` |
-| EM at 1.25 times peak current | 0.35 of the LEF DC limit | partition 0.666 of it (Metal1); top not measured yet | `scripts/ir_em.py` |
-| clock trunk width | twice minimum | top trunks routed with a double-width rule; `scripts/clock_trunk.sh` not run on the final top | |
-| flat timing across the hierarchy | no negative slack | partition alone matches sign-off; top not run | `scripts/flat_timing.sh` |
+| top routing | no violation | 0 router violations, 0 antennas; first database 8 Metal1 shorts at sign-off (rails now cut) | *Top to GDS* record at `2534758` |
+| top setup, slow, 5% OCV | no negative slack | -0.200 ns (2 endpoints, link output path); first database -0.185 ns | top sign-off at `2534758` |
+| top hold, fast | no negative slack | -0.045 ns (one scan path); first database -0.020 ns | top sign-off at `2534758` |
+| top IR drop, workload current | 1.4% | 1.09% VDD, 1.05% VSS, five taps a rail on TopMetal2 | top sign-off, first database at `c94e2f6` |
+| static IR drop at 1.25 times peak current, both levels | 2% per rail | 1.46% VDD, 1.40% VSS (top 1.37% and partition 0.09%) | `scripts/ir_em.py`, first top database |
+| EM at 1.25 times peak current | 0.35 of the LEF DC limit | 1.35 of it on TopMetal1 at the east VDD tap (partition at most 0.666) | `scripts/ir_em.py`, first top database |
+| clock trunk width | twice minimum | trunk wires 0.4 um, but 116 segments (344 um) at 0.2 um | `scripts/clock_trunk.sh`, first top database |
+| flat timing across the hierarchy | no negative slack | -0.185 ns setup, -0.020 ns hold, the top's own two paths; no boundary path misses | `scripts/flat_timing.sh`, first top database |
 | scan chains | about 1,600 flip-flops at most | 1,822 to 1,823 in a partition chain, 783 to 1,309 at the top | listed in `signoff/pending` |
 | scan shift on final netlists | every bit through | partition passed (ECO netlist), top passed (first final netlist) | `make scan-shift-plane`, `make scan-shift-top` |
 
@@ -95,11 +96,15 @@ clock-path slew.
 
 ## Open items
 
-- The top's first whole sign-off run failed on crossings (no `[[crossing]]`
-  entries), electrical (slew on partition outputs into the stream receivers
-  and SRAM inputs, three capacitances, three clock roots at fanout 32),
-  slack, routing (Metal1 rails running into the partitions) and clock slew at
-  three clock pins.
+- The top does not sign off. On its final database (with the post-route
+  repair) 65 nets lack parasitics, among them the clock trunks, 45 pins
+  exceed the slew limit on partition outputs, setup misses by 0.200 ns and
+  hold by 0.045 ns. The repair ran on placement estimates and made slew and
+  setup worse than on the first database. drc, lvs, routing, clocks and
+  mutants had not reported when the run was stopped. The first database's
+  run passed ir, gatesim, rtl, equiv, bench, coverage and power.
+- EM at 1.25 times the current is over its limit on the top's TopMetal1 at
+  the east taps (1.35), and 116 clock trunk segments are at minimum width.
 - Scan chains hold about 1,825 flip-flops against about 1,600, because a
   partition holds 7,299 flip-flops and the architecture fixes four chains a
   partition.
