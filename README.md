@@ -71,7 +71,7 @@ It runs the model's self-test, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the partition flow
 through global placement with its constraint, macro, supply, floorplan and
 scan checks, the top's synthesis, and `signoff run --early` at both levels.
-A clean clone took 24 minutes with all seven steps passing. `build/` should
+A clean clone took 24 minutes with all seven steps passing at `d436202`. At `2534758`, with a whole top sign-off running on the same machine, the partition's mutants reached only 25 of 30 (mutant 27, a register without reset, is set aside only when its analysis finishes in time) and passed on a rerun of that step alone, while the other six steps passed. `build/` should
 be a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
@@ -116,3 +116,5 @@ clock-path slew.
   40 cycles, more than the 16 that the interface allows; the 32-word queue
   absorbed it in the bench.
 - `make signoff` has not yet run end to end from a clean build.
+- The partition's mutant score sits at the 85% bar (26 of 30) and drops to 25
+  when the machine is loaded.
