@@ -122,10 +122,21 @@ top-final: plane-final | build
 	$(call top_stage,4_cts.odb,flow/top/cts.tcl)
 	$(call top_stage,5_1_grt.odb,flow/top/global_route.tcl)
 	$(call top_stage,5_2_route.odb,flow/top/detail_route.tcl)
-	$(call top_stage,5_3_repair.odb,flow/top/post_route.tcl)
+	test -f $(TOP_RESULTS_DIR)/5_4_eco.odb || $(MAKE) top-eco
 	$(call top_stage,6_final.odb,flow/top/finish.tcl)
 	test -f $(TOP_RESULTS_DIR)/6_final.gds || $(ORFS_TOP) do-gds
 	$(STAGES) record top base
+
+# The ECO repairs the routed top against sign-off's own extraction of the
+# routed database, which is finished and extracted first.
+TOP_ECO_PARASITICS = build/top/eco_parasitics
+top-eco: | build
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top/finish.tcl RUN_LOG_NAME_STEM=6_final_pre_eco \
+	  TOP_FINISH_INPUT=5_2_route.odb TOP_FINISH_OUTPUT=6_final_pre_eco
+	signoff run signoff/rawenc_top.toml -D final=6_final_pre_eco --only parasitics --out $(TOP_ECO_PARASITICS)
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_OUTPUT=5_4_eco.odb \
+	  ECO_SOURCE_ODB=$(CURDIR)/$(TOP_RESULTS_DIR)/6_final_pre_eco.odb \
+	  ECO_PARASITICS=$(CURDIR)/$(TOP_ECO_PARASITICS)/parasitics
 
 # OWN CHECKS
 PLANE_FINAL ?= build/plane/results/ihp-sg13g2/rawenc_plane/eco/6_final.odb

@@ -2,10 +2,15 @@ include = "signoff/rawenc_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final database is 6_final, from the ECO. The ECO reads sign-off's own
+# parasitics of the database before it (-D final=6_final_pre_eco).
+[vars]
+final = "6_final"
+
 [files]
 synth = "build/top/results/ihp-sg13g2/rawenc_top/base/1_2_yosys.v"
-odb = "build/top/results/ihp-sg13g2/rawenc_top/base/6_final.odb"
-gds = "build/top/results/ihp-sg13g2/rawenc_top/base/6_final.gds"
+odb = "build/top/results/ihp-sg13g2/rawenc_top/base/$final.odb"
+gds = "build/top/results/ihp-sg13g2/rawenc_top/base/$final.gds"
 
 # The grid is fed only where the chip's rings cross its TopMetal2, five taps a
 # rail, three on the north side and two on the east side. pdn.tcl places

@@ -46,9 +46,11 @@ def top_stages():
             "flow/scripts/scan_swap.tcl"]),
         ("place", ["3_*"], ["flow/top/place.tcl", "flow/scripts/scan_stitch.tcl"]),
         ("cts", ["4_cts.*"], ["flow/top/cts.tcl", "flow/top/read_design.tcl"]),
-        ("route", ["5_*", "route.guide"], [
-            "flow/top/global_route.tcl", "flow/top/detail_route.tcl", "flow/top/post_route.tcl"]),
-        ("finish", ["6_*"], ["flow/top/finish.tcl"]),
+        ("route", ["5_1_*", "5_2_*", "route.guide"], [
+            "flow/top/global_route.tcl", "flow/top/detail_route.tcl"]),
+        ("eco", ["6_final_pre_eco*", "5_4_*"], [
+            "flow/top/finish.tcl", "flow/top/eco.tcl"]),
+        ("finish", ["6_final.*", "6_1_*"], []),
     ]
 
 

@@ -141,11 +141,19 @@ export TOP_DIODE_OFFSET = 5
 # Plain fill only, widest first. The kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
-# POST-ROUTE REPAIR
-# The routed database is repaired on placement estimates, which read less
-# than sign-off's extraction (12% more capacitance at the slow corner), so
-# every repair there keeps a margin.
-export TOP_POST_ROUTE_SLEW_MARGIN = 40
-export TOP_POST_ROUTE_CAP_MARGIN = 25
-export TOP_POST_ROUTE_SETUP_MARGIN = 0.3
-export TOP_POST_ROUTE_HOLD_MARGIN = 0.08
+# ECO
+# The routed database is repaired against sign-off's own extraction of it
+# (eco.tcl), and the final database is finished from the ECO's result.
+export TOP_FINISH_INPUT ?= 5_4_eco.odb
+export TOP_FINISH_OUTPUT ?= 6_final
+
+# Nets over their slew or capacitance limit in the extraction are cut by
+# buffers until they would reach this fraction of the limit. Only the nets
+# that the ECO adds are estimated, from placement, and only they need the
+# margins of repair_design.
+export TOP_ECO_SLEW_TARGET = 0.6
+export TOP_ECO_SLEW_BUFFER = sg13g2_buf_8
+export TOP_ECO_SLEW_MARGIN = 20
+export TOP_ECO_CAP_MARGIN = 20
+export TOP_ECO_SETUP_MARGIN = 0.1
+export TOP_ECO_HOLD_MARGIN = 0.05

@@ -1,8 +1,12 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # DESIGN
+# The final database comes from the ECO. Before it, the routed database is
+# finished as well (TOP_FINISH_INPUT and TOP_FINISH_OUTPUT), since the ECO
+# reads sign-off's extraction of it.
 set ::clock_tree_built 1
-set top_input 5_3_repair.odb
+set top_input $::env(TOP_FINISH_INPUT)
+set top_output $::env(TOP_FINISH_OUTPUT)
 set top_parasitics none
 source $::env(TOP_DIR)/read_design.tcl
 set block [ord::get_db_block]
@@ -19,19 +23,19 @@ global_connect
 check_placement
 
 # DATABASE, DEF AND NETLIST
-write_db $::env(RESULTS_DIR)/6_final.odb
-write_def $::env(RESULTS_DIR)/6_final.def
-write_verilog $::env(RESULTS_DIR)/6_final.v
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
+write_db $::env(RESULTS_DIR)/$top_output.odb
+write_def $::env(RESULTS_DIR)/$top_output.def
+write_verilog $::env(RESULTS_DIR)/$top_output.v
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$top_output.sdc
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_final.spef
-read_spef $::env(RESULTS_DIR)/6_final.spef
+write_spef $::env(RESULTS_DIR)/$top_output.spef
+read_spef $::env(RESULTS_DIR)/$top_output.spef
 
 # REPORT
-set report_file $::env(REPORTS_DIR)/6_final_timing.rpt
+set report_file $::env(REPORTS_DIR)/${top_output}_timing.rpt
 set report [open $report_file w]
 foreach corner {slow fast} {
   foreach delay {max min} {

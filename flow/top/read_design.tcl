@@ -9,7 +9,7 @@ foreach lib [concat $::env(FAST_LIB_FILES) $::env(PLANE_FAST_LIB)] {
 }
 
 # DESIGN
-read_db $::env(RESULTS_DIR)/$top_input
+read_db [file join $::env(RESULTS_DIR) $top_input]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$top_parasitics eq "placement"} {
   estimate_parasitics -placement
