@@ -121,8 +121,12 @@ review of the plan.
      - IR split at the workload current: top 1.4%, partition 0.2%.
      - signoff ir of the partition (ECO run): 0.074% at the workload
        current; ``scripts/ir_em.py`` on run 3: 0.092% VDD and 0.090% VSS at
-       1.25 times, worst EM ratio 0.666 of the limit (Metal1). The top's
-       figures are in the README's table of targets.
+       1.25 times, worst EM ratio 0.666 of the limit (Metal1). signoff ir of
+       the top after its ECO passes (1.10% VDD, 1.05% VSS at the workload
+       current), and both levels add to 1.47% VDD and 1.40% VSS at 1.25
+       times. EM at the top misses on the partitions' easternmost TopMetal1
+       pins (1.36 of the limit, run record *Top ECO against sign-off's
+       extraction*).
    * - S1
      - Nothing in a plane's stream marked the end of a frame, so a writer
        could not close the last packet, and after a link reset it could

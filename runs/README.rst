@@ -103,3 +103,12 @@ Runs
      - 0
      - 0 (router)
      - 66% utilization
+   * - ``09_top_eco``, ECO against sign-off's extraction
+     - top
+     - GDS, whole sign-off
+     - +0.209
+     - 0
+     - +0.045
+     - 0
+     - DRCROW
+     - 66% utilization

@@ -12,8 +12,10 @@ a CRC-32 to the serializer on a 133 MHz link clock. The die is an L of 5.56 by
 
 **Status: not signed off.** The RTL is frozen (see the plan, *RTL freeze*).
 The partition `rawenc_plane` gives SIGNOFF PASS on its routed and ECO-repaired
-layout. The top `rawenc_top` is routed to GDS, and its whole sign-off run
-still fails on the items listed under *Open items* and in `signoff/pending`.
+layout. The top `rawenc_top` is routed to GDS and repaired by an ECO against
+sign-off's own extraction. It meets setup and hold in every mode, and its
+whole sign-off run still fails on the items listed under *Open items* and in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -32,14 +34,16 @@ still fails on the items listed under *Open items* and in `signoff/pending`.
 | partition IR drop, workload current | 0.2% | 0.074% | partition sign-off |
 | partition DRC, LVS, antennas | clean | 0 DRC (main rules), LVS passed, antennas passed | partition sign-off |
 | top size | about 9,000 cells | 22,938 cells | top synthesis at `c94e2f6` |
-| top routing | no violation | 0 router violations, 0 antennas; first database 8 Metal1 shorts at sign-off (rails now cut) | *Top to GDS* record at `2534758` |
-| top setup, slow, 5% OCV | no negative slack | -0.200 ns (2 endpoints, link output path); first database -0.185 ns | top sign-off at `2534758` |
-| top hold, fast | no negative slack | -0.045 ns (one scan path); first database -0.020 ns | top sign-off at `2534758` |
-| top IR drop, workload current | 1.4% | 1.09% VDD, 1.05% VSS, five taps a rail on TopMetal2 | top sign-off, first database at `c94e2f6` |
-| static IR drop at 1.25 times peak current, both levels | 2% per rail | 1.46% VDD, 1.40% VSS (top 1.37% and partition 0.09%) | `scripts/ir_em.py`, first top database |
-| EM at 1.25 times peak current | 0.35 of the LEF DC limit | 1.35 of it on TopMetal1 at the east VDD tap (partition at most 0.666) | `scripts/ir_em.py`, first top database |
-| clock trunk width | twice minimum | trunk wires 0.4 um, but 116 segments (344 um) at 0.2 um | `scripts/clock_trunk.sh`, first top database |
-| flat timing across the hierarchy | no negative slack | -0.185 ns setup, -0.020 ns hold, the top's own two paths; no boundary path misses | `scripts/flat_timing.sh`, first top database |
+| top routing | no violation | 0 router violations, 0 antennas after the ECO, no net without parasitics | *Top ECO* record, top sign-off on the database of `6c97ef6` |
+| top setup, slow, 5% OCV | no negative slack | +0.209 ns in every mode (before the ECO -0.185 ns) | top sign-off on the database of `6c97ef6` |
+| top hold, fast | no negative slack | +0.045 ns in every mode (before the ECO -0.020 ns) | top sign-off on the database of `6c97ef6` |
+| top slew and capacitance | within the Liberty limits | 3 pins over slew (2.569 ns against 2.507), 3 over 300 fF (398.1 fF) | top sign-off on the database of `6c97ef6` |
+| top clock slew, typical | 150 ps | 170.8 ps at 3 of 3,400 clock pins | top sign-off on the database of `6c97ef6` |
+| top IR drop, workload current | 1.4% | 1.10% VDD, 1.05% VSS, five taps a rail on TopMetal2 | top sign-off on the database of `6c97ef6` |
+| static IR drop at 1.25 times peak current, both levels | 2% per rail | 1.47% VDD, 1.40% VSS (top 1.37% and partition 0.09%) | `scripts/ir_em.py` on that sign-off |
+| EM at 1.25 times peak current | 0.35 of the LEF DC limit | 1.36 of it on the easternmost partition TopMetal1 pin at the east VDD tap, Metal1 1.20 (partition at most 0.666) | `scripts/ir_em.py` on that sign-off |
+| clock trunk width | twice minimum | trunk wires 0.4 um, but 109 segments (325 um) at 0.2 um | `scripts/clock_trunk.sh` on that sign-off |
+| flat timing across the hierarchy | no negative slack | +0.214 ns setup (slow), +0.045 ns hold (fast) in every mode; all partition boundary paths met | `scripts/flat_timing.sh` on that sign-off |
 | scan chains | about 1,600 flip-flops at most | 1,822 to 1,823 in a partition chain, 783 to 1,309 at the top | listed in `signoff/pending` |
 | scan shift on final netlists | every bit through | partition passed (ECO netlist), top passed (first final netlist) | `make scan-shift-plane`, `make scan-shift-top` |
 
@@ -77,7 +81,7 @@ be a link to a folder outside the checkout.
 ## Sign-off and hand-off
 
 `make signoff` rebuilds both levels to GDS (partition route, ECO and views,
-then the top), runs `signoff run` whole at each level and the own checks,
+then the top and its ECO), runs `signoff run` whole at each level and the own checks,
 and fails unless every level gives SIGNOFF PASS and every check passes. It
 takes hours. A stage is redone only when the content of its inputs changes
 (`flow/scripts/stages.py`). The own checks are:
@@ -96,15 +100,15 @@ clock-path slew.
 
 ## Open items
 
-- The top does not sign off. On its final database (with the post-route
-  repair) 65 nets lack parasitics, among them the clock trunks, 45 pins
-  exceed the slew limit on partition outputs, setup misses by 0.200 ns and
-  hold by 0.045 ns. The repair ran on placement estimates and made slew and
-  setup worse than on the first database. drc, lvs, routing, clocks and
-  mutants had not reported when the run was stopped. The first database's
-  run passed ir, gatesim, rtl, equiv, bench, coverage and power.
-- EM at 1.25 times the current is over its limit on the top's TopMetal1 at
-  the east taps (1.35), and 116 clock trunk segments are at minimum width.
+- The top does not sign off. After the ECO it misses on 3 pins over slew
+  (2.569 ns against 2.507) and 3 over capacitance (398 fF against 300),
+  all on buffers that the ECO added, and on 3 clock pins at 170.8 ps
+  against 150 at the typical corner. A second ECO round stopped in the
+  router (DRT-1010 on the first round's wiring). DRCDRC
+- EM at 1.25 times the current is over its limit on the partitions'
+  easternmost TopMetal1 pins at the east taps (1.36), where the top's
+  analysis ties each partition's pins to one node, and on one Metal1 stub
+  (1.20). 109 clock trunk segments are at minimum width.
 - Scan chains hold about 1,825 flip-flops against about 1,600, because a
   partition holds 7,299 flip-flops and the architecture fixes four chains a
   partition.
