@@ -59,7 +59,7 @@ review of the plan.
        nor chained; in test mode the resets bypass their synchronizers.
      - Scan shift simulation through every chain (``scripts/scan_shift.sh``),
        passed on the final netlists of the ECO partition (four chains) and
-       of the top's first routed database (19 chains); it fails when
+       of the top after its ECO (19 chains, 54,091 shift edges); it fails when
        ``scan_en`` is registered or the reset bypass is removed.
    * - R6
      - A core reset alone in mid-packet dropped ``out_valid`` without

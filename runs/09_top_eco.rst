@@ -119,6 +119,19 @@ on one leaf net that a ``sg13g2_buf_16`` drives 235 um across to the
 registers past the output buffer's SRAMs, with 0.217 pF of wire (0.211 ns
 at the slow corner).
 
+Own checks on the final database
+--------------------------------
+
+* Flat timing across the hierarchy (``make flat-timing``) passed: setup
+  +0.214 ns at slow and hold +0.045 ns at fast in every mode, with every
+  path through the partitions' pins met.
+* IR and EM at 1.25 times the current (``make ir-em``): drop 1.47% VDD and
+  1.40% VSS summed over both levels (limit 2%), EM over its limit as below.
+* Scan shift (``make scan-shift-top``) passed through all 19 chains of the
+  final netlist, 54,091 shift edges from functional operation (602 s).
+* Clock trunk width (``make clock-trunk``): 109 segments of 0.2 um, 325 um
+  in all, the longest 18 um, against 0.4 um.
+
 Grid electromigration
 ---------------------
 
@@ -162,4 +175,18 @@ Failed or not checked
   ``pdn.tcl`` cut the Metal1 rails. ``finish.tcl`` cuts them on each
   finished database, so the results are the same, but a rebuild on another
   machine cuts them at the grid stage.
+* Sign-off's routing check (the router's own checker) found 19,384 rule
+  violations on the final database: 15,770 Min_Area on Metal2, 2,703 on
+  Metal3, 902 on Metal4, 3 Metal2 spacing and 6 NS_Metal. The routed
+  database before the ECO had none of them. The ECO's detailed route wrote
+  every net's wires back in another form, as longer paths with stacked vias
+  and bends on one layer: the DEF's NETS section shrank from 500,254 to
+  127,006 lines, and 13,770 nets now bend on one layer against none before.
+  Net ``_01_``, the first one listed, has the same via stack at
+  (1,896.00, 1,441.02) um in both forms. Whether the checker misreads the
+  new form, as the router did in the second round (DRT-1010), or the
+  layout lost its patches, was not settled. KLayout's DRC on the GDS would
+  settle it and had not reported.
+* drc, lvs and mutants of the whole run on the final database had not
+  reported when this record was written.
 * The strict antenna deck of the kit was not run on the top's GDS.

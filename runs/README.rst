@@ -110,5 +110,5 @@ Runs
      - 0
      - +0.045
      - 0
-     - DRCROW
+     - 0 (router), 19,384 at the sign-off routing check
      - 66% utilization

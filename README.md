@@ -34,7 +34,7 @@ whole sign-off run still fails on the items listed under *Open items* and in
 | partition IR drop, workload current | 0.2% | 0.074% | partition sign-off |
 | partition DRC, LVS, antennas | clean | 0 DRC (main rules), LVS passed, antennas passed | partition sign-off |
 | top size | about 9,000 cells | 22,938 cells | top synthesis at `c94e2f6` |
-| top routing | no violation | 0 router violations, 0 antennas after the ECO, no net without parasitics | *Top ECO* record, top sign-off on the database of `6c97ef6` |
+| top routing | no violation | router 0 violations and 0 antennas after the ECO, no net without parasitics, but sign-off's routing check finds 19,384 (15,770 Min_Area on Metal2) | *Top ECO* record, top sign-off on the database of `6c97ef6` |
 | top setup, slow, 5% OCV | no negative slack | +0.209 ns in every mode (before the ECO -0.185 ns) | top sign-off on the database of `6c97ef6` |
 | top hold, fast | no negative slack | +0.045 ns in every mode (before the ECO -0.020 ns) | top sign-off on the database of `6c97ef6` |
 | top slew and capacitance | within the Liberty limits | 3 pins over slew (2.569 ns against 2.507), 3 over 300 fF (398.1 fF) | top sign-off on the database of `6c97ef6` |
@@ -45,7 +45,7 @@ whole sign-off run still fails on the items listed under *Open items* and in
 | clock trunk width | twice minimum | trunk wires 0.4 um, but 109 segments (325 um) at 0.2 um | `scripts/clock_trunk.sh` on that sign-off |
 | flat timing across the hierarchy | no negative slack | +0.214 ns setup (slow), +0.045 ns hold (fast) in every mode; all partition boundary paths met | `scripts/flat_timing.sh` on that sign-off |
 | scan chains | about 1,600 flip-flops at most | 1,822 to 1,823 in a partition chain, 783 to 1,309 at the top | listed in `signoff/pending` |
-| scan shift on final netlists | every bit through | partition passed (ECO netlist), top passed (first final netlist) | `make scan-shift-plane`, `make scan-shift-top` |
+| scan shift on final netlists | every bit through | partition passed (ECO netlist), top passed (netlist after its ECO, 19 chains) | `make scan-shift-plane`, `make scan-shift-top` on the database of `6c97ef6` |
 
 ## Layout of the repository
 
@@ -104,7 +104,12 @@ clock-path slew.
   (2.569 ns against 2.507) and 3 over capacitance (398 fF against 300),
   all on buffers that the ECO added, and on 3 clock pins at 170.8 ps
   against 150 at the typical corner. A second ECO round stopped in the
-  router (DRT-1010 on the first round's wiring). DRCDRC
+  router (DRT-1010 on the first round's wiring). The ECO's incremental
+  detailed route also wrote every net's wires back in another form, and
+  sign-off's routing check finds 19,384 rule violations (mostly Min_Area on
+  Metal2) that the routed database before the ECO did not have. Whether the
+  checker misreads the new form or the layout is wrong is not settled. drc, lvs
+  and mutants of that run had not reported when this revision was made.
 - EM at 1.25 times the current is over its limit on the partitions'
   easternmost TopMetal1 pins at the east taps (1.36), where the top's
   analysis ties each partition's pins to one node, and on one Metal1 stub
