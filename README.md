@@ -75,7 +75,7 @@ It runs the model's self-test, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the partition flow
 through global placement with its constraint, macro, supply, floorplan and
 scan checks, the top's synthesis, and `signoff run --early` at both levels.
-A clean clone took 24 minutes with all seven steps passing at `d436202`. At `2534758`, with a whole top sign-off running on the same machine, the partition's mutants reached only 25 of 30 (mutant 27, a register without reset, is set aside only when its analysis finishes in time) and passed on a rerun of that step alone, while the other six steps passed. `build/` should
+A clean clone took 24 minutes with all seven steps passing at `d436202`. At `4edbbc8` it took 26 minutes while a whole top sign-off ran on the same machine: six steps passed, and the partition's mutants reached only 25 of 30 (mutant 27, a register without reset, is set aside only when its analysis finishes in time). That step alone, rerun in the same clone, passed with 26 of 30. `build/` should
 be a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
