@@ -28,7 +28,7 @@ see. From the final database of the previous record (DEF of ``6_final``):
      - slew, slow (ns)
    * - ``net5332`` (to ``u_plane3/scan_in[2]``)
      - 1,479 x 76
-     - 6,952
+     - 6,908
      - 1.53
      - 5.30
    * - ``u_pbuf/u_output/net5226``
@@ -45,7 +45,7 @@ see. From the final database of the previous record (DEF of ``6_final``):
 ``repair_design`` with sign-off's SPEF loaded still judges a net by its
 Steiner tree, so in a first trial it left all of these. The ECO therefore
 cuts each net over its slew or capacitance limit in the extraction itself:
-a buffer 8 um outside the macro edge where the pin's own limit is below
+a buffer at the nearest free place 8 um or more outside the macro edge where the pin's own limit is below
 1 ns (the SRAM inputs), else buffers spaced evenly from the driver towards
 the loads, as many as reach 60% of the limit when slew grows with the square
 of the length. It also splits the three region roots of 16 and 32 sinks onto
