@@ -187,6 +187,19 @@ Failed or not checked
   new form, as the router did in the second round (DRT-1010), or the
   layout lost its patches, was not settled. KLayout's DRC on the GDS would
   settle it and had not reported.
-* drc, lvs and mutants of the whole run on the final database had not
-  reported when this record was written.
+* The whole run's drc (590 KLayout rules, main rules only) found 66,877
+  violations: 60,524 M1.b and 6,336 M1.e at the output buffer's SRAMs, and
+  3 M2.a, 4 M2.b and 10 M3.a at a few wires near the SRAM pins, one clock
+  net of the split region 7 and the east edge's ``out_data`` pins. No
+  Min_Area rule fired, so the routing check's 19,384 Min_Area counts come
+  from how its reader takes the new wire form. lvs matched the top (294,087
+  instances, 28,727 nets, 0 opens, 0 shorts) but found 125,398 faults where
+  wires touch the SRAMs' inner Metal1. Both come from the top's Metal1
+  rails, which ran across the SRAMs: ``cut_rails.tcl`` cut them only at the
+  partitions. It now cuts every rail 1 um outside every macro
+  (``TOP_RAIL_CUT_MARGIN``), 2,869 rails on the final database, and
+  ``finish.tcl`` applies it. drc and lvs on the database with these cuts
+  had not reported when this record was written, and the 17 Metal2 and
+  Metal3 violations are not mended.
+* mutants of the top passed in the whole run.
 * The strict antenna deck of the kit was not run on the top's GDS.

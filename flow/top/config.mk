@@ -104,6 +104,7 @@ export TOP_TM2_WIDTH = 12
 export TOP_TM2_PITCH = 60
 export TOP_M5_WIDTH = 2
 export TOP_M5_PITCH = 20
+export TOP_RAIL_CUT_MARGIN = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
