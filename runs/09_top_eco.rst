@@ -198,8 +198,9 @@ Failed or not checked
   rails, which ran across the SRAMs: ``cut_rails.tcl`` cut them only at the
   partitions. It now cuts every rail 1 um outside every macro
   (``TOP_RAIL_CUT_MARGIN``), 2,869 rails on the final database, and
-  ``finish.tcl`` applies it. drc and lvs on the database with these cuts
-  had not reported when this record was written, and the 17 Metal2 and
-  Metal3 violations are not mended.
+  ``finish.tcl`` applies it. On the database with these cuts
+  (``signoff run --only drc,lvs``, ``build/signoff/top-drc-lvs``) lvs
+  passed and drc left only the 17 Metal2 and Metal3 violations, which are
+  not mended.
 * mutants of the top passed in the whole run.
 * The strict antenna deck of the kit was not run on the top's GDS.

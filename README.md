@@ -35,7 +35,7 @@ whole sign-off run still fails on the items listed under *Open items* and in
 | partition DRC, LVS, antennas | clean | 0 DRC (main rules), LVS passed, antennas passed | partition sign-off |
 | top size | about 9,000 cells | 22,938 cells | top synthesis at `c94e2f6` |
 | top routing | no violation | router 0 violations and 0 antennas after the ECO, no net without parasitics, but sign-off's routing check finds 19,384 (15,770 Min_Area on Metal2) | *Top ECO* record, top sign-off on the database of `6c97ef6` |
-| top DRC and LVS | clean | drc 66,877 (66,860 Metal1 from rails across the SRAMs, now cut; 17 Metal2 and Metal3); lvs matched, 0 opens and shorts, 125,398 SRAM edge faults from the same rails | top sign-off on the database of `6c97ef6` |
+| top DRC and LVS | clean | with the rails cut at every macro: lvs passed, drc 17 (3 M2.a, 4 M2.b, 10 M3.a); before the cut drc 66,877 and 125,398 SRAM edge faults, all from rails across the SRAMs | `signoff run --only drc,lvs` at `533c708`; top sign-off on the database of `6c97ef6` |
 | top setup, slow, 5% OCV | no negative slack | +0.209 ns in every mode (before the ECO -0.185 ns) | top sign-off on the database of `6c97ef6` |
 | top hold, fast | no negative slack | +0.045 ns in every mode (before the ECO -0.020 ns) | top sign-off on the database of `6c97ef6` |
 | top slew and capacitance | within the Liberty limits | 3 pins over slew (2.569 ns against 2.507), 3 over 300 fF (398.1 fF) | top sign-off on the database of `6c97ef6` |
@@ -112,8 +112,8 @@ clock-path slew.
   no Min_Area rule on it, so the checker misreads the new form. drc found
   66,860 Metal1 spacing violations and lvs 125,398 edge faults, all from the
   top's Metal1 rails running across the output buffer's SRAMs; the rails are
-  now cut at every macro, and drc and lvs on the cut database have not
-  reported. 17 Metal2 and Metal3 width and spacing violations remain.
+  now cut at every macro, and on the cut database lvs passes and drc finds
+  only 17 Metal2 and Metal3 width and spacing violations, which remain.
 - EM at 1.25 times the current is over its limit on the partitions'
   easternmost TopMetal1 pins at the east taps (1.36), where the top's
   analysis ties each partition's pins to one node, and on one Metal1 stub
