@@ -154,6 +154,14 @@ export TOP_FINISH_OUTPUT ?= 6_final
 # margins of repair_design.
 export TOP_ECO_SLEW_TARGET = 0.6
 export TOP_ECO_SLEW_BUFFER = sg13g2_buf_8
+# A net is cut from this fraction of its limit on, since nets that are
+# routed again can come out longer.
+export TOP_ECO_LIMIT_FRACTION = 0.9
+# Sign-off limits clock slew to 150 ps at the typical corner, which is about
+# 190 ps at the slow corner.
+export TOP_ECO_CLOCK_SLEW = 0.18
+# Passes of edits, routing and extraction; the last one only reads.
+export TOP_ECO_PASSES = 3
 export TOP_ECO_SLEW_MARGIN = 20
 export TOP_ECO_CAP_MARGIN = 20
 export TOP_ECO_SETUP_MARGIN = 0.1
