@@ -20,7 +20,7 @@ def design_files(path):
 # stage also depends on every stage before it.
 def plane_stages():
     return [
-        ("synth", ["1_*"], design_files("designs/rawenc_plane.json") + [
+        ("synth", ["1_*", "clock_period.txt"], design_files("designs/rawenc_plane.json") + [
             "designs/rawenc_plane.json", "flow/sdc/rawenc_plane.sdc", "flow/plane/config.mk"]),
         ("floorplan", ["2_*"], [
             "flow/plane/floorplan_size.tcl", "flow/plane/macro_place.tcl", "flow/plane/tapcell.tcl",
@@ -38,7 +38,7 @@ def plane_stages():
 def top_stages():
     plane_views = ["build/plane/views/" + RECORD]
     return [
-        ("synth", ["1_*"], design_files("design.json") + plane_views + [
+        ("synth", ["1_*", "clock_period.txt", "mem.json"], design_files("design.json") + plane_views + [
             "design.json", "flow/sdc/rawenc_top.sdc", "flow/top/config.mk",
             "flow/top/synth_blackbox.tcl"]),
         ("floorplan", ["2_floorplan.*", "2_pdn.*", "power_taps.toml"], [
@@ -130,11 +130,14 @@ def sync(results, stages):
         with open(record_path) as handle:
             recorded = json.load(handle)
     stamp = newest_input(stages) + 1.0
+    # ORFS takes some of its logs as targets (6_report.log), so a kept
+    # stage's logs get the same date as its results.
+    logs = results.replace(os.sep + "results" + os.sep, os.sep + "logs" + os.sep)
     stale = False
     for (name, patterns, _), (_, value) in zip(stages, digests(stages)):
         files = stage_results(results, patterns)
         if not stale and files and recorded.get(name) == value:
-            for path in files:
+            for path in files + stage_results(logs, patterns):
                 os.utime(path, (stamp, stamp))
             stamp += 1.0
             print(f"stages: {name} unchanged, {len(files)} results kept")
