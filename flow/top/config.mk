@@ -154,6 +154,7 @@ export TOP_FINISH_OUTPUT ?= 6_final
 # margins of repair_design.
 export TOP_ECO_SLEW_TARGET = 0.6
 export TOP_ECO_SLEW_BUFFER = sg13g2_buf_8
+export TOP_ECO_PORT_BUFFER = sg13g2_buf_4
 # A net is cut from this fraction of its limit on, since nets that are
 # routed again can come out longer.
 export TOP_ECO_LIMIT_FRACTION = 0.9

@@ -96,13 +96,14 @@ proc eco_place_ok {x y} {
 }
 
 # The point at a fraction of the way from one point to another, first along
-# x and then along y, or the other way round. The nearest fraction with a
-# free place wins, a point up to 20 um to the side of the path too.
+# x and then along y, or the other way round. The fraction itself is tried
+# first, then every twentieth of the way from the nearest on, each also up
+# to 20 um to the side of the path.
 proc eco_path_place {from to fraction} {
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set fractions {}
+  set fractions [list [list 0.0 $fraction]]
   for {set k 1} {$k <= 19} {incr k} {
     set f [expr {$k * 0.05}]
     lappend fractions [list [expr {abs($f - $fraction)}] $f]
@@ -289,6 +290,60 @@ proc eco_clock_buffers {clock_nets pass} {
   }
 }
 
+# PORT BUFFERS
+# Every signal port gets a buffer of its own between it and the logic, the
+# partitions' pins included, unless only buffers, delay cells and diodes sit
+# on its net. Clock ports feed their trunks and are left alone.
+proc eco_port_buffers {pass} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    set logic 0
+    set sum_x 0.0
+    set sum_y 0.0
+    set cells 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
+      if {[$master isBlock] || ![get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
+        set logic 1
+      }
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      incr cells
+    }
+    if {!$logic || !$cells} {
+      continue
+    }
+    set port [get_ports [$bterm getName]]
+    set from [eco_pin_centre $port]
+    set to [list [expr {$sum_x / $cells}] [expr {$sum_y / $cells}]]
+    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    set place [eco_path_place $from $to [expr {min(0.5, 20.0 / max($length, 1.0))}]]
+    if {![llength $place]} {
+      utl::error FLW 975 "No place for a buffer at port [$bterm getName]."
+    }
+    set name eco_port_${pass}_$count
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell $::env(TOP_ECO_PORT_BUFFER) -net [$net getName] \
+        -location $place -buffer_name $name -net_name ${name}_net
+    } else {
+      insert_buffer -buffer_cell $::env(TOP_ECO_PORT_BUFFER) -load_pins $port \
+        -location $place -buffer_name $name -net_name ${name}_net
+    }
+    incr count
+  }
+  utl::info FLW 974 "Pass $pass: $count ports given a buffer."
+}
+
 proc eco_destroy_wires {names} {
   set block [ord::get_db_block]
   foreach name $names {
@@ -386,6 +441,7 @@ for {set pass 1} {1} {incr pass} {
   }
   global_connect
 
+  eco_port_buffers $pass
   eco_cut_nets $violators $pass
 
   # The split roots are judged again, now with their new loads.
