@@ -148,10 +148,8 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export TOP_FINISH_INPUT ?= 5_4_eco.odb
 export TOP_FINISH_OUTPUT ?= 6_final
 
-# Nets over their slew or capacitance limit in the extraction are cut by
-# buffers until they would reach this fraction of the limit. Only the nets
-# that the ECO adds are estimated, from placement, and only they need the
-# margins of repair_design.
+# Nets near their slew or capacitance limit in the extraction are cut by
+# buffers until they would reach this fraction of the limit.
 export TOP_ECO_SLEW_TARGET = 0.6
 export TOP_ECO_SLEW_BUFFER = sg13g2_buf_8
 export TOP_ECO_PORT_BUFFER = sg13g2_buf_4
@@ -162,8 +160,12 @@ export TOP_ECO_LIMIT_FRACTION = 0.9
 # 190 ps at the slow corner.
 export TOP_ECO_CLOCK_SLEW = 0.18
 # Passes of edits, routing and extraction; the last one only reads.
-export TOP_ECO_PASSES = 3
-export TOP_ECO_SLEW_MARGIN = 20
-export TOP_ECO_CAP_MARGIN = 20
+export TOP_ECO_PASSES = 4
+# repair_design judges new nets by wire load models, and with a margin of
+# 20% it buffered nets between 80% and 90% of their limits, whose new wires
+# then routed far over them. The cuts above take what is near a limit, so
+# repair_design keeps a small margin and mends fanout and what is left.
+export TOP_ECO_SLEW_MARGIN = 5
+export TOP_ECO_CAP_MARGIN = 5
 export TOP_ECO_SETUP_MARGIN = 0.1
 export TOP_ECO_HOLD_MARGIN = 0.05
