@@ -112,3 +112,12 @@ Runs
      - 0
      - 0 (router), 19,384 at the sign-off routing check
      - 66% utilization
+   * - ``10_top_eco_passes``, first run
+     - top
+     - GDS, whole sign-off
+     - +0.203
+     - 0
+     - +0.044
+     - 0
+     - 0 (router), 1 at the sign-off routing check, 2 M2.b
+     - 66% utilization

@@ -12,9 +12,10 @@ a CRC-32 to the serializer on a 133 MHz link clock. The die is an L of 5.56 by
 
 **Status: not signed off.** The RTL is frozen (see the plan, *RTL freeze*).
 The partition `rawenc_plane` gives SIGNOFF PASS on its routed and ECO-repaired
-layout. The top `rawenc_top` is routed to GDS and repaired by an ECO against
-sign-off's own extraction. It meets setup and hold in every mode, and its
-whole sign-off run still fails on the items listed under *Open items* and in
+layout. The top `rawenc_top` is routed to GDS and repaired by an ECO in
+passes against sign-off's own extraction. It meets setup, hold, slew,
+capacitance and clock slew in every mode, passes lvs, and its whole sign-off
+run still fails on the items listed under *Open items* and in
 `signoff/pending`.
 
 ## Targets and results
@@ -34,19 +35,20 @@ whole sign-off run still fails on the items listed under *Open items* and in
 | partition IR drop, workload current | 0.2% | 0.074% | partition sign-off |
 | partition DRC, LVS, antennas | clean | 0 DRC (main rules), LVS passed, antennas passed | partition sign-off |
 | top size | about 9,000 cells | 22,938 cells | top synthesis at `c94e2f6` |
-| top routing | no violation | router 0 violations and 0 antennas after the ECO, no net without parasitics, but sign-off's routing check finds 19,384 (15,770 Min_Area on Metal2) | *Top ECO* record, top sign-off on the database of `6c97ef6` |
-| top DRC and LVS | clean | with the rails cut at every macro: lvs passed, drc 17 (3 M2.a, 4 M2.b, 10 M3.a); before the cut drc 66,877 and 125,398 SRAM edge faults, all from rails across the SRAMs | `signoff run --only drc,lvs` at `533c708`; top sign-off on the database of `6c97ef6` |
-| top setup, slow, 5% OCV | no negative slack | +0.209 ns in every mode (before the ECO -0.185 ns) | top sign-off on the database of `6c97ef6` |
-| top hold, fast | no negative slack | +0.045 ns in every mode (before the ECO -0.020 ns) | top sign-off on the database of `6c97ef6` |
-| top slew and capacitance | within the Liberty limits | 3 pins over slew (2.569 ns against 2.507), 3 over 300 fF (398.1 fF) | top sign-off on the database of `6c97ef6` |
-| top clock slew, typical | 150 ps | 170.8 ps at 3 of 3,400 clock pins | top sign-off on the database of `6c97ef6` |
-| top IR drop, workload current | 1.4% | 1.10% VDD, 1.05% VSS, five taps a rail on TopMetal2 | top sign-off on the database of `6c97ef6` |
-| static IR drop at 1.25 times peak current, both levels | 2% per rail | 1.47% VDD, 1.40% VSS (top 1.37% and partition 0.09%) | `scripts/ir_em.py` on that sign-off |
-| EM at 1.25 times peak current | 0.35 of the LEF DC limit | 1.36 of it on the easternmost partition TopMetal1 pin at the east VDD tap, Metal1 1.20 (partition at most 0.666) | `scripts/ir_em.py` on that sign-off |
-| clock trunk width | twice minimum | trunk wires 0.4 um, but 109 segments (325 um) at 0.2 um | `scripts/clock_trunk.sh` on that sign-off |
-| flat timing across the hierarchy | no negative slack | +0.214 ns setup (slow), +0.045 ns hold (fast) in every mode; all partition boundary paths met | `scripts/flat_timing.sh` on that sign-off |
+| top routing | no violation | router 0 violations and 0 antennas, no net without parasitics; sign-off's routing check 1 Metal2 spacing on one double-width trunk (19,384 before the ECO was mended) | *Top ECO in passes* record, top sign-off at `5824c44` |
+| top DRC and LVS | clean | lvs passed, drc 2 M2.b at that trunk | top sign-off at `5824c44` |
+| top setup, slow, 5% OCV | no negative slack | +0.203 ns in every mode | top sign-off at `5824c44` |
+| top hold, fast | no negative slack | +0.044 ns in every mode | top sign-off at `5824c44` |
+| top slew, capacitance and fanout | within the Liberty limits | none over | top sign-off at `5824c44` |
+| top port buffers | a buffer at every digital port | 32 ports meet logic directly | top sign-off at `5824c44` |
+| top clock slew, typical | 150 ps | passed (`clocks`) | top sign-off at `5824c44` |
+| top IR drop, workload current | 1.4% | 1.10% VDD, 1.05% VSS, five taps a rail on TopMetal2 | top sign-off at `5824c44` |
+| static IR drop at 1.25 times peak current, both levels | 2% per rail | 1.47% VDD, 1.40% VSS (top 1.37% and partition 0.09%) | `make ir-em` on that sign-off |
+| EM at 1.25 times peak current | 0.35 of the LEF DC limit | 1.36 of it on the easternmost partition TopMetal1 pin at the east VDD tap, Metal1 1.20 (partition at most 0.666) | `make ir-em` on that sign-off |
+| clock trunk width | twice minimum | trunk wires 0.4 um, but 109 segments (325 um) at 0.2 um, 78 of them 2.5 um long or less at cell pins | `make clock-trunk` on that sign-off |
+| flat timing across the hierarchy | no negative slack | +0.207 ns setup (slow), +0.044 ns hold (fast) in every mode; all partition boundary paths met | `make flat-timing` on that sign-off |
 | scan chains | about 1,600 flip-flops at most | 1,822 to 1,823 in a partition chain, 783 to 1,309 at the top | listed in `signoff/pending` |
-| scan shift on final netlists | every bit through | partition passed (ECO netlist), top passed (netlist after its ECO, 19 chains) | `make scan-shift-plane`, `make scan-shift-top` on the database of `6c97ef6` |
+| scan shift on final netlists | every bit through | partition passed (ECO netlist), top passed (19 chains, 54,091 shift edges) | `make scan-shift-plane` at `ec04658`, `make scan-shift-top` on the database of `5824c44` |
 
 ## Layout of the repository
 
@@ -76,7 +78,12 @@ It runs the model's self-test, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the partition flow
 through global placement with its constraint, macro, supply, floorplan and
 scan checks, the top's synthesis, and `signoff run --early` at both levels.
-A clean clone took 24 minutes with all seven steps passing at `d436202`. At `4edbbc8` it took 26 minutes while a whole top sign-off ran on the same machine: six steps passed, and the partition's mutants reached only 25 of 30 (mutant 27, a register without reset, is set aside only when its analysis finishes in time). That step alone, rerun in the same clone, passed with 26 of 30. `build/` should
+A clean clone took 25 minutes with all seven steps passing at `e8e9b6b`,
+while an ECO and a top rebuild ran on the same machine (load about 16 on
+15 cores). At `4edbbc8`, under a concurrent whole top sign-off, the
+partition's mutants once reached only 25 of 30 (mutant 27, a register
+without reset, is set aside only when its analysis finishes in time), and
+26 on a rerun. `build/` should
 be a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
@@ -101,23 +108,16 @@ clock-path slew.
 
 ## Open items
 
-- The top does not sign off. After the ECO it misses on 3 pins over slew
-  (2.569 ns against 2.507) and 3 over capacitance (398 fF against 300),
-  all on buffers that the ECO added, and on 3 clock pins at 170.8 ps
-  against 150 at the typical corner. A second ECO round stopped in the
-  router (DRT-1010 on the first round's wiring). The ECO's incremental
-  detailed route also wrote every net's wires back in another form, and
-  sign-off's routing check finds 19,384 rule violations (mostly Min_Area on
-  Metal2) that the routed database before the ECO did not have. KLayout's drc fired
-  no Min_Area rule on it, so the checker misreads the new form. drc found
-  66,860 Metal1 spacing violations and lvs 125,398 edge faults, all from the
-  top's Metal1 rails running across the output buffer's SRAMs; the rails are
-  now cut at every macro, and on the cut database lvs passes and drc finds
-  only 17 Metal2 and Metal3 width and spacing violations, which remain.
+- The top does not sign off. On the database of the ECO in passes it misses
+  on one Metal2 spacing of a double-width clock trunk (the routing check
+  and 2 M2.b in drc at the same place) and on 32 ports that meet logic with
+  no buffer between. The ECO now gives those ports buffers; that database
+  has not yet been through a whole sign-off run.
 - EM at 1.25 times the current is over its limit on the partitions'
   easternmost TopMetal1 pins at the east taps (1.36), where the top's
   analysis ties each partition's pins to one node, and on one Metal1 stub
-  (1.20). 109 clock trunk segments are at minimum width.
+  (1.20). 109 clock trunk segments are at minimum width, most of them short
+  pieces where the router meets a cell pin with the default width.
 - Scan chains hold about 1,825 flip-flops against about 1,600, because a
   partition holds 7,299 flip-flops and the architecture fixes four chains a
   partition.
@@ -128,6 +128,9 @@ clock-path slew.
 - A burst of four status packets can hold plane 0's `st_ready` low for about
   40 cycles, more than the 16 that the interface allows; the 32-word queue
   absorbed it in the bench.
-- `make signoff` has not yet run end to end from a clean build.
+- `make signoff` has not yet run end to end from a clean build. In a fresh
+  clone the partition's stages were first rebuilt from synthesis, because
+  the stage sync left `clock_period.txt` and the stage logs older than the
+  checkout; that is mended, and the partition's results were then kept.
 - The partition's mutant score sits at the 85% bar (26 of 30) and drops to 25
   when the machine is loaded.
