@@ -147,3 +147,20 @@ that run's pending row for the slew misses. The top's flow never ran
 ``buffer_ports``. The ECO now gives each signal port whose net holds any
 cell other than a buffer, a delay cell or a diode a ``sg13g2_buf_4`` about
 20 um inside the die edge, before the other edits of pass 1.
+
+Own checks on the first run's database
+--------------------------------------
+
+* Flat timing (``make flat-timing``) passed: setup +0.207 ns at slow and
+  hold +0.044 ns at fast in every mode, every path through the partitions'
+  pins met.
+* Scan shift (``make scan-shift-top``) passed through all 19 chains of the
+  final netlist, 54,091 shift edges from functional operation.
+* IR and EM (``make ir-em``): drop 1.47% VDD and 1.40% VSS summed at 1.25
+  times the current (limit 2%); EM unchanged from the previous record
+  (TopMetal1 1.36 and 1.27, Metal1 1.20), since the grid is the same.
+* Clock trunk width (``make clock-trunk``): 109 segments at 0.2 um, 325 um
+  in all, as before. 78 of them are 2.5 um long or less; the longest is
+  18 um. They are where the router leaves the trunk's rule to reach a
+  buffer pin, and every trunk passed the ECO's reroute of its open nets with
+  the same figures.
