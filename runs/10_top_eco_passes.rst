@@ -162,5 +162,5 @@ Own checks on the first run's database
 * Clock trunk width (``make clock-trunk``): 109 segments at 0.2 um, 325 um
   in all, as before. 78 of them are 2.5 um long or less; the longest is
   18 um. They are where the router leaves the trunk's rule to reach a
-  buffer pin, and every trunk passed the ECO's reroute of its open nets with
-  the same figures.
+  buffer pin. The 66 trunk nets that the ECO routed again came out with the
+  same figures.
