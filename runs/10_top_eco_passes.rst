@@ -164,3 +164,44 @@ Own checks on the first run's database
   18 um. They are where the router leaves the trunk's rule to reach a
   buffer pin. The 66 trunk nets that the ECO routed again came out with the
   same figures.
+
+Second run: port buffers and small repair margins
+-------------------------------------------------
+
+A run with the port buffers and ``repair_design`` at its old margins of
+20% ended its last pass with two buffers that ``repair_design`` had placed
+in pass 2 by wire load models routed to 3.40 ns and 540 fF
+(``wire5307/X``). At 20% it buffers nets between 80% and 90% of their
+limits, which the cuts leave alone. The margins are now 5%
+(``TOP_ECO_SLEW_MARGIN``, ``TOP_ECO_CAP_MARGIN``), so that it mends fanout
+and true misses only, and ``TOP_ECO_PASSES`` is 4.
+
+The run at ``c31d937`` (8 threads, 41 minutes, from the same
+``6_final_pre_eco`` and sign-off extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - found before the edits
+     - edits
+     - routed again
+   * - 1
+     - 132 pins near a limit, 3 clock nets over 0.18 ns
+     - 38 port buffers, 3 roots split onto 10 buffers, 59 nets cut, one
+       clock leaf buffered, ``repair_design`` 44 buffers and 2 resized,
+       hold 27 buffers: 182 cells
+     - 315 nets
+   * - 2
+     - 67 open nets (the trunks and ``link_clk``), 9 pins near a limit
+     - 5 nets cut, ``repair_design`` 2 buffers and 2 resized, hold 6
+       buffers: 15 cells
+     - 95 nets
+   * - 3
+     - 0 open nets, no pin near a limit, no clock net over the target
+     - none, the ECO ends
+     -
+
+The check session after pass 2 gave setup +0.084 ns at slow (the path from
+``out_ready``, now one buffer longer, into ``out_data[52]``) and hold
++0.027 ns at fast.
