@@ -205,3 +205,66 @@ The run at ``c31d937`` (8 threads, 41 minutes, from the same
 The check session after pass 2 gave setup +0.084 ns at slow (the path from
 ``out_ready``, now one buffer longer, into ``out_data[52]``) and hold
 +0.027 ns at fast.
+
+Top rebuilt in a fresh clone
+----------------------------
+
+``make top-final THREADS=6`` ran in a fresh clone of ``e8e9b6b`` whose
+``build/`` held a copy of the partition's results. A first start rebuilt
+the partition from synthesis: ORFS's ``clock_period.txt`` and the stage
+logs (``6_report.log`` is a target) were older than the checkout, and the
+stage sync did not date them. With both dated (``5824c44``) the
+partition's stages were kept, only its GDS was merged again, and the top
+was rebuilt from synthesis to GDS in about 2 hours 25 minutes, ECO
+included. That ECO still had the 20% margins: its last pass left two
+``repair_design`` buffers over their limits (2.58 ns slew, 402 fF), so it
+is no candidate for sign-off, though the flow's own extraction of its
+final database read setup +0.216 ns at slow and hold +0.053 ns at fast
+(before its ECO, hold -0.016 ns). It was not signed off. It shows that the top's
+stages run in sequence from a clean checkout; ``make signoff`` as a whole
+has still not run.
+
+Sign-off of the second run
+--------------------------
+
+Whole top sign-off at ``c31d937`` (``build/signoff/rawenc_top``,
+``--record``): 27 checks passed, among them slack, electrical (slew,
+capacitance, fanout and every port buffered), clocks, parasitics, ir, lvs,
+equiv, gatesim, bench and mutants. ``electrical`` failed only because its
+pending row had nothing left to hold, and the row is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first run
+     - second run
+   * - setup, slow, every mode
+     - +0.203 ns
+     - +0.093 ns (``out_ready`` through its port buffer)
+   * - hold, fast, every mode
+     - +0.044 ns
+     - +0.027 ns
+   * - electrical
+     - 32 ports without a buffer
+     - passed
+   * - routing check
+     - 1 Metal2 spacing
+     - the same one
+   * - drc (main rules)
+     - 2 M2.b
+     - the same two
+   * - lvs
+     - passed
+     - passed
+
+Own checks on this database: flat timing passed (+0.099 ns setup at slow,
++0.027 ns hold at fast, every mode, no boundary path missed), scan shift
+passed through all 19 chains, IR 1.47% VDD and 1.40% VSS summed at 1.25
+times the current; EM as before (TopMetal1 1.36 and 1.27, Metal1 1.19), and
+117 trunk segments at 0.2 um (329 um, 86 of them 2.5 um or shorter).
+
+The one spot left is where ``clock_trunk_core_clk_region_7_1`` leaves its
+0.4 um rule (``TAPER``) for the last 0.42 um to a ``Via2_YX`` at
+(2,329.92, 1,763.58) um. The router counts it clean, and both ECO runs
+routed it the same way. It was not mended in this run.

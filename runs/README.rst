@@ -121,3 +121,12 @@ Runs
      - 0
      - 0 (router), 1 at the sign-off routing check, 2 M2.b
      - 66% utilization
+   * - ``10_top_eco_passes``, second run (port buffers)
+     - top
+     - GDS, whole sign-off
+     - +0.093
+     - 0
+     - +0.027
+     - 0
+     - 0 (router), 1 at the sign-off routing check, 2 M2.b
+     - 66% utilization

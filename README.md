@@ -35,20 +35,19 @@ run still fails on the items listed under *Open items* and in
 | partition IR drop, workload current | 0.2% | 0.074% | partition sign-off |
 | partition DRC, LVS, antennas | clean | 0 DRC (main rules), LVS passed, antennas passed | partition sign-off |
 | top size | about 9,000 cells | 22,938 cells | top synthesis at `c94e2f6` |
-| top routing | no violation | router 0 violations and 0 antennas, no net without parasitics; sign-off's routing check 1 Metal2 spacing on one double-width trunk (19,384 before the ECO was mended) | *Top ECO in passes* record, top sign-off at `5824c44` |
-| top DRC and LVS | clean | lvs passed, drc 2 M2.b at that trunk | top sign-off at `5824c44` |
-| top setup, slow, 5% OCV | no negative slack | +0.203 ns in every mode | top sign-off at `5824c44` |
-| top hold, fast | no negative slack | +0.044 ns in every mode | top sign-off at `5824c44` |
-| top slew, capacitance and fanout | within the Liberty limits | none over | top sign-off at `5824c44` |
-| top port buffers | a buffer at every digital port | 32 ports meet logic directly | top sign-off at `5824c44` |
-| top clock slew, typical | 150 ps | passed (`clocks`) | top sign-off at `5824c44` |
-| top IR drop, workload current | 1.4% | 1.10% VDD, 1.05% VSS, five taps a rail on TopMetal2 | top sign-off at `5824c44` |
+| top routing | no violation | router 0 violations and 0 antennas, no net without parasitics; sign-off's routing check 1 Metal2 spacing where one double-width trunk tapers to a via (19,384 before the ECO was mended) | *Top ECO in passes* record, top sign-off at `c31d937` |
+| top DRC and LVS | clean | lvs passed, drc 2 M2.b at that spot (17 before the ECO in passes) | top sign-off at `c31d937` |
+| top setup, slow, 5% OCV | no negative slack | +0.093 ns in every mode | top sign-off at `c31d937` |
+| top hold, fast | no negative slack | +0.027 ns in every mode | top sign-off at `c31d937` |
+| top slew, capacitance, fanout, port buffers | within the Liberty limits, a buffer at every port | passed (`electrical`) | top sign-off at `c31d937` |
+| top clock slew, typical | 150 ps | passed (`clocks`) | top sign-off at `c31d937` |
+| top IR drop, workload current | 1.4% | 1.10% VDD, 1.05% VSS, five taps a rail on TopMetal2 | top sign-off at `c31d937` |
 | static IR drop at 1.25 times peak current, both levels | 2% per rail | 1.47% VDD, 1.40% VSS (top 1.37% and partition 0.09%) | `make ir-em` on that sign-off |
-| EM at 1.25 times peak current | 0.35 of the LEF DC limit | 1.36 of it on the easternmost partition TopMetal1 pin at the east VDD tap, Metal1 1.20 (partition at most 0.666) | `make ir-em` on that sign-off |
-| clock trunk width | twice minimum | trunk wires 0.4 um, but 109 segments (325 um) at 0.2 um, 78 of them 2.5 um long or less at cell pins | `make clock-trunk` on that sign-off |
-| flat timing across the hierarchy | no negative slack | +0.207 ns setup (slow), +0.044 ns hold (fast) in every mode; all partition boundary paths met | `make flat-timing` on that sign-off |
+| EM at 1.25 times peak current | 0.35 of the LEF DC limit | 1.36 of it on the easternmost partition TopMetal1 pin at the east VDD tap, Metal1 1.19 (partition at most 0.666) | `make ir-em` on that sign-off |
+| clock trunk width | twice minimum | trunk wires 0.4 um, but 117 segments (329 um) at 0.2 um, 86 of them 2.5 um long or less, where the router tapers to a cell pin | `make clock-trunk` on that sign-off |
+| flat timing across the hierarchy | no negative slack | +0.099 ns setup (slow), +0.027 ns hold (fast) in every mode; all partition boundary paths met | `make flat-timing` on that sign-off |
 | scan chains | about 1,600 flip-flops at most | 1,822 to 1,823 in a partition chain, 783 to 1,309 at the top | listed in `signoff/pending` |
-| scan shift on final netlists | every bit through | partition passed (ECO netlist), top passed (19 chains, 54,091 shift edges) | `make scan-shift-plane` at `ec04658`, `make scan-shift-top` on the database of `5824c44` |
+| scan shift on final netlists | every bit through | partition passed (ECO netlist), top passed (19 chains, 54,091 shift edges) | `make scan-shift-plane` at `ec04658`, `make scan-shift-top` on the database of `c31d937` |
 
 ## Layout of the repository
 
@@ -108,15 +107,14 @@ clock-path slew.
 
 ## Open items
 
-- The top does not sign off. On the database of the ECO in passes it misses
-  on one Metal2 spacing of a double-width clock trunk (the routing check
-  and 2 M2.b in drc at the same place) and on 32 ports that meet logic with
-  no buffer between. The ECO now gives those ports buffers; that database
-  has not yet been through a whole sign-off run.
+- The top does not sign off. On its final database (ECO in passes) it misses
+  only on one Metal2 spacing where a double-width clock trunk tapers to a
+  via, seen by the routing check and as 2 M2.b in drc. The router reports
+  that spot clean, and it came out of two ECO runs alike.
 - EM at 1.25 times the current is over its limit on the partitions'
   easternmost TopMetal1 pins at the east taps (1.36), where the top's
   analysis ties each partition's pins to one node, and on one Metal1 stub
-  (1.20). 109 clock trunk segments are at minimum width, most of them short
+  (1.19). 117 clock trunk segments are at minimum width, most of them short
   pieces where the router meets a cell pin with the default width.
 - Scan chains hold about 1,825 flip-flops against about 1,600, because a
   partition holds 7,299 flip-flops and the architecture fixes four chains a
@@ -132,5 +130,7 @@ clock-path slew.
   clone the partition's stages were first rebuilt from synthesis, because
   the stage sync left `clock_period.txt` and the stage logs older than the
   checkout; that is mended, and the partition's results were then kept.
+  `make top-final` then rebuilt the top from synthesis to GDS in that clone
+  (run record *Top ECO in passes*), with the ECO settings of that commit.
 - The partition's mutant score sits at the 85% bar (26 of 30) and drops to 25
   when the machine is loaded.
