@@ -132,5 +132,9 @@ clock-path slew.
   checkout; that is mended, and the partition's results were then kept.
   `make top-final` then rebuilt the top from synthesis to GDS in that clone
   (run record *Top ECO in passes*), with the ECO settings of that commit.
+  The top database in the table above came from the commands of `make
+  top-eco` run at 8 threads on base stages built before `pdn.tcl` cut the
+  rails, so `make signoff` will rebuild the top, and its figures can
+  differ.
 - The partition's mutant score sits at the 85% bar (26 of 30) and drops to 25
   when the machine is loaded.
