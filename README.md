@@ -77,12 +77,11 @@ It runs the model's self-test, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the partition flow
 through global placement with its constraint, macro, supply, floorplan and
 scan checks, the top's synthesis, and `signoff run --early` at both levels.
-A clean clone took 21 minutes with all seven steps passing at `0ce0e77`
-on an idle machine, and 25 minutes at `e8e9b6b` while an ECO and a top
-rebuild ran on the same machine (load about 16 on 15 cores). At `4edbbc8`, under a concurrent whole top sign-off, the
-partition's mutants once reached only 25 of 30 (mutant 27, a register
-without reset, is set aside only when its analysis finishes in time), and
-26 on a rerun. `build/` should
+The partition's mutants run first in their lane and the flow after them,
+because the set-aside proof of mutant 27 (a register without reset) has a
+processor-time limit. With all three lanes side by side it missed that
+limit once on a loaded machine, so the partition caught only 25 of 30.
+`build/` should
 be a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
