@@ -16,6 +16,9 @@ set block [ord::get_db_block]
 # here.
 source $::env(TOP_DIR)/cut_rails.tcl
 
+# TRUNK NOTCHES
+source $::env(TOP_DIR)/mend_tapers.tcl
+
 # FILL
 # Plain fill only. The kit's decap cells break rule M1.b.
 filler_placement $::env(FILL_CELLS)
