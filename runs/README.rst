@@ -130,3 +130,12 @@ Runs
      - 0
      - 0 (router), 1 at the sign-off routing check, 2 M2.b
      - 66% utilization
+   * - ``11_trunk_notch``, patch at one trunk taper
+     - top
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.093
+     - 0
+     - +0.027
+     - 0
+     - 0 (router), 0 at the sign-off routing check, 0 in drc
+     - 66% utilization

@@ -11,12 +11,13 @@ a CRC-32 to the serializer on a 133 MHz link clock. The die is an L of 5.56 by
 ![top level after routing](runs/rawenc_top_routed.png)
 
 **Status: not signed off.** The RTL is frozen (see the plan, *RTL freeze*).
-The partition `rawenc_plane` gives SIGNOFF PASS on its routed and ECO-repaired
-layout. The top `rawenc_top` is routed to GDS and repaired by an ECO in
-passes against sign-off's own extraction. It meets setup, hold, slew,
-capacitance and clock slew in every mode, passes lvs, and its whole sign-off
-run still fails on the items listed under *Open items* and in
-`signoff/pending`.
+Both levels give SIGNOFF PASS: the partition `rawenc_plane` on its routed
+and ECO-repaired layout, and the top `rawenc_top` on its layout after an ECO
+in passes against sign-off's own extraction and a patch at one trunk taper.
+Three of the project's own checks still fail or miss their targets: EM at
+1.25 times the peak-workload current, the clock trunk width at tapers, and
+the scan chain length (see *Open items* and `signoff/pending`). `make
+signoff` has not run end to end.
 
 ## Targets and results
 
@@ -24,7 +25,7 @@ run still fails on the items listed under *Open items* and in
 |---|---|---|---|
 | row cycles, peak workload | 1,024 at most | 1,024, nothing lost | partition sign-off at `ec04658` |
 | bench runs | all pass | 12 of 12 on RTL, synthesized and final netlists | partition sign-off at `ec04658` |
-| mutants caught | 85% of 30, 70% of control | partition 86.7% (control 85%), top passed | partition sign-off at `ec04658`; `make function-top` at `51807af` |
+| mutants caught | 85% of 30, 70% of control | partition 86.7% (control 85%), top 86.7% (control 90%) | partition sign-off at `ec04658`, top sign-off at `049782f` |
 | coverage | 90% of lines and branches | partition 99.7% and 96.7%, top 98.5% and 97.4% | partition sign-off at `ec04658`; `make function-top` at `35797af` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | *Partition ECO* record at `ec04658` |
 | partition setup, slow, 5% OCV | no negative slack | +0.297 ns (recovery +0.436 ns) | *Partition ECO* record |
@@ -35,19 +36,20 @@ run still fails on the items listed under *Open items* and in
 | partition IR drop, workload current | 0.2% | 0.074% | partition sign-off |
 | partition DRC, LVS, antennas | clean | 0 DRC (main rules), LVS passed, antennas passed | partition sign-off |
 | top size | about 9,000 cells | 22,938 cells | top synthesis at `c94e2f6` |
-| top routing | no violation | router 0 violations and 0 antennas, no net without parasitics; sign-off's routing check 1 Metal2 spacing where one double-width trunk tapers to a via (19,384 before the ECO was mended) | *Top ECO in passes* record, top sign-off at `c31d937` |
-| top DRC and LVS | clean | lvs passed, drc 2 M2.b at that spot (17 before the ECO in passes) | top sign-off at `c31d937` |
-| top setup, slow, 5% OCV | no negative slack | +0.093 ns in every mode | top sign-off at `c31d937` |
-| top hold, fast | no negative slack | +0.027 ns in every mode | top sign-off at `c31d937` |
-| top slew, capacitance, fanout, port buffers | within the Liberty limits, a buffer at every port | passed (`electrical`) | top sign-off at `c31d937` |
-| top clock slew, typical | 150 ps | passed (`clocks`) | top sign-off at `c31d937` |
-| top IR drop, workload current | 1.4% | 1.10% VDD, 1.05% VSS, five taps a rail on TopMetal2 | top sign-off at `c31d937` |
-| static IR drop at 1.25 times peak current, both levels | 2% per rail | 1.47% VDD, 1.40% VSS (top 1.37% and partition 0.09%) | `make ir-em` on that sign-off |
-| EM at 1.25 times peak current | 0.35 of the LEF DC limit | 1.36 of it on the easternmost partition TopMetal1 pin at the east VDD tap, Metal1 1.19 (partition at most 0.666) | `make ir-em` on that sign-off |
-| clock trunk width | twice minimum | trunk wires 0.4 um, but 117 segments (329 um) at 0.2 um, 86 of them 2.5 um long or less, where the router tapers to a cell pin | `make clock-trunk` on that sign-off |
-| flat timing across the hierarchy | no negative slack | +0.099 ns setup (slow), +0.027 ns hold (fast) in every mode; all partition boundary paths met | `make flat-timing` on that sign-off |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | *Trunk notch at a taper* record, top sign-off at `049782f` |
+| top routing | no violation | router 0 violations and 0 antennas, sign-off's routing check passed (1 Metal2 spacing at a trunk taper before the patch) | top sign-off at `049782f` |
+| top DRC and LVS | clean | drc (main rules) and lvs passed | top sign-off at `049782f` |
+| top setup, slow, 5% OCV | no negative slack | +0.093 ns in every mode | top sign-off at `049782f` |
+| top hold, fast | no negative slack | +0.027 ns in every mode | top sign-off at `049782f` |
+| top slew, capacitance, fanout, port buffers | within the Liberty limits, a buffer at every port | passed (`electrical`) | top sign-off at `049782f` |
+| top clock slew, typical | 150 ps | passed (`clocks`) | top sign-off at `049782f` |
+| top IR drop, workload current | 1.4% | 1.10% VDD, 1.05% VSS, five taps a rail on TopMetal2 | top sign-off at `049782f` |
+| static IR drop at 1.25 times peak current, both levels | 2% per rail | 1.47% VDD, 1.40% VSS (top 1.37% and partition 0.09%) | `make ir-em` on the sign-off at `049782f` |
+| EM at 1.25 times peak current | 0.35 of the LEF DC limit | 1.36 of it on the easternmost partition TopMetal1 pin at the east VDD tap, Metal1 1.19 (partition at most 0.666) | `make ir-em` on the sign-off at `049782f` |
+| clock trunk width | twice minimum | trunk wires 0.4 um, but 117 segments (329 um) at 0.2 um, 86 of them 2.5 um long or less, where the router tapers to a cell pin | `make clock-trunk` on the sign-off at `049782f` |
+| flat timing across the hierarchy | no negative slack | +0.099 ns setup (slow), +0.027 ns hold (fast) in every mode; all partition boundary paths met | `make flat-timing` on the sign-off at `049782f` |
 | scan chains | about 1,600 flip-flops at most | 1,822 to 1,823 in a partition chain, 783 to 1,309 at the top | listed in `signoff/pending` |
-| scan shift on final netlists | every bit through | partition passed (ECO netlist), top passed (19 chains, 54,091 shift edges) | `make scan-shift-plane` at `ec04658`, `make scan-shift-top` on the database of `c31d937` |
+| scan shift on final netlists | every bit through | partition passed (ECO netlist), top passed (19 chains, 54,091 shift edges) | `make scan-shift-plane` at `ec04658`, `make scan-shift-top` on the netlist of `c31d937`, which the patch at `049782f` left unchanged |
 
 ## Layout of the repository
 
@@ -81,8 +83,8 @@ The partition's mutants run first in their lane and the flow after them,
 because the set-aside proof of mutant 27 (a register without reset) has a
 processor-time limit. With all three lanes side by side it missed that
 limit once on a loaded machine, so the partition caught only 25 of 30.
-`build/` should
-be a link to a folder outside the checkout.
+A clean clone at `0425762` passed all seven steps in 22 minutes. `build/`
+should be a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
 
@@ -106,10 +108,6 @@ clock-path slew.
 
 ## Open items
 
-- The top does not sign off. On its final database (ECO in passes) it misses
-  only on one Metal2 spacing where a double-width clock trunk tapers to a
-  via, seen by the routing check and as 2 M2.b in drc. The router reports
-  that spot clean, and it came out of two ECO runs alike.
 - EM at 1.25 times the current is over its limit on the partitions'
   easternmost TopMetal1 pins at the east taps (1.36), where the top's
   analysis ties each partition's pins to one node, and on one Metal1 stub
@@ -133,7 +131,12 @@ clock-path slew.
   (run record *Top ECO in passes*), with the ECO settings of that commit.
   The top database in the table above came from the commands of `make
   top-eco` run at 8 threads on base stages built before `pdn.tcl` cut the
-  rails, so `make signoff` will rebuild the top, and its figures can
+  rails, followed by the finish stage with the trunk notch patch, so `make signoff` will rebuild the top, and its figures can
   differ.
 - The partition's mutant score sits at the 85% bar (26 of 30) and drops to 25
-  when the machine is loaded.
+  when the machine is loaded, because the set-aside proof of mutant 27 has
+  a processor-time limit (11.4 s of its 18 s in a clean-clone CI run at
+  `0425762`, 9.6 s on a quieter machine). The other four survivors are
+  registers without reset that the frame start clears before any output
+  depends on them, and a queue entry that is overwritten only while the
+  queue is full, which no legal input reaches.
