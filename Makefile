@@ -30,6 +30,8 @@ help:
 	@echo "make plane-place        partition flow through detailed placement, with its checks"
 	@echo "make top-synth          top synthesis with the partitions as black boxes"
 	@echo "make top-place          top flow through detailed placement"
+	@echo "make signoff            both levels to GDS, whole sign-off and own checks (hours)"
+	@echo "make handoff            hand-off views of both levels in build/handoff"
 
 build:
 	mkdir -p build
@@ -204,6 +206,14 @@ clock-trunk:
 
 utilization:
 	scripts/utilization.sh
+
+# HAND-OFF
+# GDS, netlist, LEF, Liberty and SPEF of each corner and SDC of each mode of
+# the top, the partition's views, and the IR and EM figures of make ir-em,
+# in build/handoff.
+.PHONY: handoff
+handoff: | build
+	flow/scripts/handoff.sh
 
 # Rebuilds both levels to GDS, runs the whole sign-off at each level and the
 # checks above. It takes hours.

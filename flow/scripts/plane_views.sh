@@ -33,8 +33,8 @@ export TMPDIR=/tmp
 for corner in slow typ fast; do
   (cd "$views" && make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/plane/config.mk" \
     WORK_HOME="$root/build/plane" FLOW_VARIANT="$variant" NUM_CORES=4 \
-    CORNERS="$corner" PLANE_VIEWS_DIR="$views" PLANE_VIEWS_SDC="$views/rawenc_plane_views.sdc" \
-    run RUN_SCRIPT="$root/flow/plane/views.tcl" RUN_LOG_NAME_STEM="views_$corner")
+    CORNERS="$corner" VIEWS_DESIGN=rawenc_plane VIEWS_DIR="$views" VIEWS_SDC="$views/rawenc_plane_views.sdc" \
+    run RUN_SCRIPT="$root/flow/scripts/views.tcl" RUN_LOG_NAME_STEM="views_$corner")
   if [ ! -s "$views/rawenc_plane_$corner.lib" ]; then
     echo "plane_views: no Liberty view was written for $corner" >&2
     exit 1

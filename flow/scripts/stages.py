@@ -68,7 +68,7 @@ def plane_views_stages():
     return [
         ("views", ["rawenc_plane*"], [
             "build/plane/results/ihp-sg13g2/rawenc_plane/eco/" + RECORD,
-            "flow/plane/views.tcl", "flow/scripts/plane_views.sh", "flow/scripts/plane_abstract.tcl",
+            "flow/scripts/views.tcl", "flow/scripts/plane_views.sh", "flow/scripts/plane_abstract.tcl",
             "flow/sdc/rawenc_plane.sdc"]),
     ]
 

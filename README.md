@@ -55,7 +55,7 @@ signoff` has not run end to end.
 
 | folder | content |
 |---|---|
-| `doc/` | the plan (`plan.rst`), the coded stream (`coding.rst`), the interface (`interface.rst`) and the review table (`design_review.rst`) |
+| `doc/` | the plan (`plan.rst`), the coded stream (`coding.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`) and the review table (`design_review.rst`) |
 | `rtl/` | SystemVerilog of both levels, one module a file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model, decoder, width derivation and region model |
@@ -105,6 +105,12 @@ takes hours. A stage is redone only when the content of its inputs changes
 
 No clock-path slew is measured by an own script, because neither SDC limits
 clock-path slew.
+
+`make handoff` writes the hand-off views of the final databases to
+`build/handoff`: the top's GDS, LEF abstract, netlist, Liberty and SPEF of
+each corner and SDC of each mode, the partition's views, and the IR and EM
+report of `make ir-em`. The integration notes (`doc/integration.rst`) say
+how they are made and what the chip must provide.
 
 ## Open items
 
