@@ -137,8 +137,8 @@ how they are made and what the chip must provide.
   (run record *Top ECO in passes*), with the ECO settings of that commit.
   The top database in the table above came from the commands of `make
   top-eco` run at 8 threads on base stages built before `pdn.tcl` cut the
-  rails, followed by the finish stage with the trunk notch patch, so `make signoff` will rebuild the top, and its figures can
-  differ.
+  rails, followed by the finish stage with the trunk notch patch, so `make
+  signoff` will rebuild the top, and its figures can differ.
 - The partition's mutant score sits at the 85% bar (26 of 30) and drops to 25
   when the machine is loaded, because the set-aside proof of mutant 27 has
   a processor-time limit (11.4 s of its 18 s in a clean-clone CI run at
