@@ -27,26 +27,25 @@ step() {
 }
 
 # LANES
-# The partition's function checks run first and alone. The set-aside proof of
-# one partition mutant runs under a processor-time limit, and its time grew
-# from 9.6 s to over the 18 s limit with other lanes busy beside it. The top's
-# function checks and the flow then run side by side, each with its own share
-# of the cores.
+# Two lanes run side by side, each with its own share of the cores. The
+# partition's mutants come first in their lane, with the flow after them:
+# the set-aside proof of one partition mutant has a processor-time limit that
+# it missed once with every lane busy.
 lane_function_top() {
-  step function_top verdict build/ci/function_top.out make function-top SIGNOFF_JOBS=6
+  step function_top verdict build/ci/function_top.out make function-top SIGNOFF_JOBS=5
 }
 
-lane_flow() {
+lane_plane_and_flow() {
+  step function_plane verdict build/ci/function_plane.out make function-plane SIGNOFF_JOBS=5
   step model make model-test
-  step flow_plane make plane-gp THREADS=6
+  step flow_plane make plane-gp THREADS=5
   step early_plane verdict build/ci/early_plane.out make early-plane
-  step synth_top make top-synth THREADS=6
+  step synth_top make top-synth THREADS=5
   step early_top verdict build/ci/early_top.out make early-top
 }
 
-step function_plane verdict build/ci/function_plane.out make function-plane SIGNOFF_JOBS=5
 lane_function_top &
-lane_flow &
+lane_plane_and_flow &
 wait
 
 # TALLY

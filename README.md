@@ -81,8 +81,7 @@ through global placement with its constraint, macro, supply, floorplan and
 scan checks, the top's synthesis, and `signoff run --early` at both levels.
 The partition's mutants run first in their lane and the flow after them,
 because the set-aside proof of mutant 27 (a register without reset) has a
-processor-time limit. With all three lanes side by side it missed that
-limit once on a loaded machine, so the partition caught only 25 of 30.
+processor-time limit that a loaded machine can exceed (see *Open items*).
 A clean clone at `0425762` passed all seven steps in 22 minutes. `build/`
 should be a link to a folder outside the checkout.
 
@@ -139,10 +138,13 @@ how they are made and what the chip must provide.
   top-eco` run at 8 threads on base stages built before `pdn.tcl` cut the
   rails, followed by the finish stage with the trunk notch patch, so `make
   signoff` will rebuild the top, and its figures can differ.
-- The partition's mutant score sits at the 85% bar (26 of 30) and drops to 25
-  when the machine is loaded, because the set-aside proof of mutant 27 has
-  a processor-time limit (11.4 s of its 18 s in a clean-clone CI run at
-  `0425762`, 9.6 s on a quieter machine). The other four survivors are
-  registers without reset that the frame start clears before any output
-  depends on them, and a queue entry that is overwritten only while the
-  queue is full, which no legal input reaches.
+- The partition's mutant score sits at the 85% bar (26 of 30) only when
+  sign-off sets mutant 27 aside. Its proof runs under a fixed processor-time
+  limit of 18 s and took 9.6 to 12.3 s of it in four runs, and was stopped
+  at the limit in two CI runs, which then count 25 of 30. This stands in
+  `signoff/pending` as a `tool:` row (`rawenc_plane:mutants:all`), with no
+  own check in its place, since a second run of that proof would copy
+  sign-off's check. The other four survivors are registers without reset
+  that the frame start clears before any output depends on them, and a
+  queue entry that is overwritten only while the queue is full, which no
+  legal input reaches.
