@@ -109,12 +109,33 @@ Own checks on this sign-off:
   1.27 (VSS) at the east taps and Metal1 1.19 at (2,877.43, 1,875.05) um.
 * ``make clock-trunk`` fails as before, 117 segments at 0.2 um.
 
-Not changed
------------
+Trunk width, tried and not adopted
+----------------------------------
 
 The patch adds no path shape, so the trunk width check still counts the
-same 117 segments at 0.2 um. They are tapers where the router meets a cell
-pin, 41 trunk nets in all, 18 of them on ``clock_trunk_core_clk_hub_2``
-alone. Widening them needs each wire encoded again with the rule on those
-segments, and a spacing check against every neighbor at the hubs. This was
-not tried.
+same 117 segments at 0.2 um. Two causes lie behind them: the router's
+tapers where a ruled net meets a cell pin, and the delay buffers that pad
+the partitions' clock branches, whose short nets ``cts.tcl`` leaves at the
+default rule (55 of the 117 segments, on 21 ``clock_trunk_u_plane*_clock_pad_*``
+nets).
+
+A scratch script on a copy of the final database gave those pad nets the
+trunk rule and encoded the wire of every ruled net again with the rule on
+each path that holds a wire segment (the RECT patches taken from a DEF of
+the block). It drew 350 paths on 145 nets again, and ``make clock-trunk``
+then passed on that copy. Sign-off's routing check on it
+(``--only routing``, ``build/signoff/top-wide-routing``) failed:
+
+.. code-block:: text
+
+   fail rules/Metal_Spacing/Metal2: 117 ... VSS and clock_trunk_u_plane0_clock_pad_1 at 2724.960 1901.097 um ...
+   fail rules/Metal_Spacing/Metal3: 31 ... clknet_5_29__leaf_clock_core_clk_region_10 and clock_trunk_u_plane3_clock_pad_2 ...
+   fail rules/Short/Metal4: 8 ... clock_trunk_u_plane0_clock_5 and inst:u_plane0 at 939.210 1962.150 um ...
+
+The widened tapers run into the neighbours that the router had placed at
+the default spacing, the pad nets into the rails and leaves beside their
+side-by-side buffers, and the last segment into each partition's clock pin
+into the partition's obstruction. The change was not adopted. Meeting the
+target needs the pad nets routed with the rule from the start and pin
+access that keeps the rule, which is work for the clock tree and routing
+stages.

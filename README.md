@@ -46,7 +46,7 @@ signoff` has not run end to end.
 | top IR drop, workload current | 1.4% | 1.10% VDD, 1.05% VSS, five taps a rail on TopMetal2 | top sign-off at `049782f` |
 | static IR drop at 1.25 times peak current, both levels | 2% per rail | 1.47% VDD, 1.40% VSS (top 1.37% and partition 0.09%) | `make ir-em` on the sign-off at `049782f` |
 | EM at 1.25 times peak current | 0.35 of the LEF DC limit | 1.36 of it on the easternmost partition TopMetal1 pin at the east VDD tap, Metal1 1.19 (partition at most 0.666) | `make ir-em` on the sign-off at `049782f` |
-| clock trunk width | twice minimum | trunk wires 0.4 um, but 117 segments (329 um) at 0.2 um, 86 of them 2.5 um long or less, where the router tapers to a cell pin | `make clock-trunk` on the sign-off at `049782f` |
+| clock trunk width | twice minimum | trunk wires 0.4 um, but 117 segments (329 um) at 0.2 um, 86 of them 2.5 um long or less: router tapers at cell pins, and the nets between the partitions' clock pad buffers | `make clock-trunk` on the sign-off at `049782f` |
 | flat timing across the hierarchy | no negative slack | +0.099 ns setup (slow), +0.027 ns hold (fast) in every mode; all partition boundary paths met | `make flat-timing` on the sign-off at `049782f` |
 | scan chains | about 1,600 flip-flops at most | 1,822 to 1,823 in a partition chain, 783 to 1,309 at the top | listed in `signoff/pending` |
 | scan shift on final netlists | every bit through | partition passed (ECO netlist), top passed (19 chains, 54,091 shift edges) | `make scan-shift-plane` at `ec04658`, `make scan-shift-top` on the netlist of `c31d937`, which the patch at `049782f` left unchanged |
@@ -116,8 +116,13 @@ how they are made and what the chip must provide.
 - EM at 1.25 times the current is over its limit on the partitions'
   easternmost TopMetal1 pins at the east taps (1.36), where the top's
   analysis ties each partition's pins to one node, and on one Metal1 stub
-  (1.19). 117 clock trunk segments are at minimum width, most of them short
-  pieces where the router meets a cell pin with the default width.
+  (1.19).
+- 117 clock trunk segments are at minimum width: 62 where the router
+  tapers a ruled net to a cell pin, and 55 on the nets between the delay
+  buffers that pad the partitions' clock branches, which the clock tree
+  stage leaves at the default rule. Drawing them again at the trunk width
+  after routing met the width but broke spacing in 148 places and shorted
+  8 times into the partitions (run record *Trunk notch at a taper*).
 - Scan chains hold about 1,825 flip-flops against about 1,600, because a
   partition holds 7,299 flip-flops and the architecture fixes four chains a
   partition.
