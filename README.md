@@ -27,7 +27,7 @@ signoff` has not run end to end.
 | bench runs | all pass | 12 of 12 on RTL, synthesized and final netlists | partition sign-off at `ec04658` |
 | mutants caught | 85% of 30, 70% of control | partition 86.7% (control 85%), top 86.7% (control 90%) | partition sign-off at `ec04658`, top sign-off at `049782f` |
 | coverage | 90% of lines and branches | partition 99.7% and 96.7%, top 98.5% and 97.4% | partition sign-off at `ec04658`; `make function-top` at `35797af` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | *Partition ECO* record at `ec04658` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (29 at `ec04658`), figures within 2% of the record | partition sign-off at `e079645`; *Partition ECO* record |
 | partition setup, slow, 5% OCV | no negative slack | +0.297 ns (recovery +0.436 ns) | *Partition ECO* record |
 | partition hold, slow and fast | no negative slack | +0.164 ns slow, +0.049 ns fast | *Partition ECO* record |
 | SRAM clock lead and hold at SRAM pins | about 0.8 ns early, no hold miss | 0.86 to 0.92 ns; hold +0.162 ns slow, +0.135 ns fast at worst | *Partition run 3* record |
