@@ -82,7 +82,7 @@ scan checks, the top's synthesis, and `signoff run --early` at both levels.
 The partition's mutants run first in their lane and the flow after them,
 because the set-aside proof of mutant 27 (a register without reset) has a
 processor-time limit that a loaded machine can exceed (see *Open items*).
-A clean clone at `0425762` passed all seven steps in 22 minutes. `build/`
+A clean clone at `04cc2ca` passed all seven steps in 21 minutes. `build/`
 should be a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
