@@ -145,7 +145,7 @@ how they are made and what the chip must provide.
   signoff` will rebuild the top, and its figures can differ.
 - The partition's mutant score sits at the 85% bar (26 of 30) only when
   sign-off sets mutant 27 aside. Its proof runs under a fixed processor-time
-  limit of 18 s. Its last step took 9.6 to 12.3 s in four runs here, and
+  limit of 18 s. Its last step took 9.6 to 12.3 s in five runs here, and
   in two CI runs (one here, stopped at the limit after 14.1 s) it was left a
   survivor, so those runs counted 25 of 30. This stands in
   `signoff/pending` as a `tool:` row (`rawenc_plane:mutants:all`), with no
