@@ -1,4 +1,4 @@
-// Four-word link queue behind the output registers at the pins.
+// Four-word link queue and a two-word pin stage in front of the output pins.
 module link_output (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,45 +16,40 @@ module link_output (
   input  logic        out_ready
 );
 
+  // LINK QUEUE
   logic [3:0][64:0] entry;
   logic [1:0]       head;
   logic [1:0]       tail;
-  logic [64:0]      next_word;
   logic             queued;
 
+  // PIN STAGE
+  // out_ready arrives late in the cycle, so it only moves the read pointer
+  // and clears the full flag of the word that left. Every other decision
+  // is taken from registers.
+  logic [1:0][64:0] pin_word;
+  logic [1:0]       pin_full;
+  logic             pin_read;
+  logic             pin_write;
+  logic             taken;
+  logic             space;
+  logic             load;
+  logic             push;
+  logic             pop;
+  logic [64:0]      load_word;
+
+  assign out_data  = pin_word[pin_read][63:0];
+  assign out_last  = pin_word[pin_read][64];
+  assign out_valid = pin_full[pin_read];
+  assign taken     = out_valid && out_ready;
+
+  // A word goes straight to the pin stage when the queue is empty and the
+  // stage has room, and to the queue otherwise.
   assign queued    = fill != 3'd0;
-  assign next_word = queued ? entry[head] : {word_last, word_data};
-
-  // NEXT STATE WITH AND WITHOUT READY
-  // The pin's ready arrives late, so both outcomes are prepared from
-  // registers and the ready only selects between them, at the output
-  // registers and the queue pointers.
-  logic        take_idle;     // the output register is empty and takes a word anyway
-  logic [64:0] word_ready;
-  logic [64:0] word_idle;
-  logic        valid_idle;
-  logic        valid_ready;
-  logic [1:0]  head_idle;
-  logic [1:0]  head_ready;
-  logic [1:0]  tail_idle;
-  logic [1:0]  tail_ready;
-  logic [2:0]  fill_idle;
-  logic [2:0]  fill_ready;
-
-  assign take_idle   = !out_valid;
-  assign valid_ready = queued || word_valid;
-  assign valid_idle  = take_idle ? valid_ready : 1'b1;
-  assign word_ready  = valid_ready ? next_word : {out_last, out_data};
-  assign word_idle   = (take_idle && valid_ready) ? next_word : {out_last, out_data};
-
-  // A word is written at the tail in every valid cycle. The tail moves only
-  // when the word did not go straight to the pins.
-  assign head_ready = head + 2'(queued);
-  assign head_idle  = head + 2'(take_idle && queued);
-  assign tail_ready = tail + 2'(word_valid && queued);
-  assign tail_idle  = tail + 2'(word_valid && !(take_idle && !queued));
-  assign fill_ready = fill + 3'(word_valid && queued) - 3'(queued);
-  assign fill_idle  = fill + 3'(word_valid && !(take_idle && !queued)) - 3'(take_idle && queued);
+  assign space     = !pin_full[pin_write];
+  assign load      = space && (queued || word_valid);
+  assign load_word = queued ? entry[head] : {word_last, word_data};
+  assign pop       = space && queued;
+  assign push      = word_valid && !(space && !queued);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -62,18 +57,27 @@ module link_output (
       head      <= '0;
       tail      <= '0;
       fill      <= '0;
-      out_data  <= '0;
-      out_valid <= 1'b0;
-      out_last  <= 1'b0;
+      pin_word  <= '0;
+      pin_full  <= '0;
+      pin_read  <= 1'b0;
+      pin_write <= 1'b0;
     end else begin
-      if (word_valid) begin
+      if (push) begin
         entry[tail] <= {word_last, word_data};
       end
-      {out_last, out_data} <= out_ready ? word_ready : word_idle;
-      out_valid            <= out_ready ? valid_ready : valid_idle;
-      head                 <= out_ready ? head_ready : head_idle;
-      tail                 <= out_ready ? tail_ready : tail_idle;
-      fill                 <= out_ready ? fill_ready : fill_idle;
+      tail <= tail + 2'(push);
+      head <= head + 2'(pop);
+      fill <= fill + 3'(push) - 3'(pop);
+
+      if (load) begin
+        pin_word[pin_write] <= load_word;
+      end
+      pin_write <= pin_write ^ load;
+      pin_read  <= pin_read ^ taken;
+      for (int index = 0; index < 2; index++) begin
+        pin_full[index] <= (pin_full[index] && !(taken && pin_read == 1'(index)))
+                           || (load && pin_write == 1'(index));
+      end
     end
   end
 

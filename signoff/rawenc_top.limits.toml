@@ -70,3 +70,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_row_cycles"
 max = 1024
+
+[[goal]]
+figure = "die_area_um2"
+max = 21156001

@@ -12,38 +12,12 @@ if {[info exists ::env(CHECK_FLOORPLAN_ODB)]} {
   set floorplan_file $::env(CHECK_FLOORPLAN_ODB)
 }
 set failures 0
-set listed 0
-
-# LISTED MISSES
-# A miss of this script that signoff/pending lists under its key is printed
-# as OPEN and does not fail the check.
-set pending_keys {}
-set pending_file [file join [file dirname [file dirname $::env(FLOW_SCRIPTS_DIR)]] signoff pending]
-if {[file exists $pending_file]} {
-  set handle [open $pending_file]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^([a-z_]+)\s} $line -> key]} {
-      lappend pending_keys $key
-    }
-  }
-  close $handle
-}
 
 # PROCEDURES
 proc fail {message} {
   global failures
   puts "FAIL $message"
   incr failures
-}
-
-proc miss {key message} {
-  global pending_keys listed
-  if {[lsearch -exact $pending_keys $key] >= 0} {
-    puts "OPEN $message (listed as $key)"
-    incr listed
-  } else {
-    fail $message
-  }
 }
 
 proc um {value} {
@@ -468,6 +442,7 @@ if {$plain_flops} {
   fail "$plain_flops flops have no scan"
 }
 set chained 0
+set lengths {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set in_port [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
   set out_name "$::env(SCAN_OUT_PORT)\[$chain\]"
@@ -498,9 +473,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   }
   set chained [expr {$chained + $length}]
   puts "scan chain $chain: $length flops, last [expr {$last eq "" ? "none" : [$last getName]}]"
-  if {$length > $::env(SCAN_MAX_LENGTH)} {
-    miss scan_chain_length "scan chain $chain holds $length flops, over $::env(SCAN_MAX_LENGTH)"
-  }
+  lappend lengths $length
   if {$last ne "" && [string match $::env(SCAN_NEVER_LAST) [$last getName]]} {
     fail "scan chain $chain ends on [$last getName], a synchronizer's first stage"
   }
@@ -509,8 +482,21 @@ if {$chained != $scan_flops} {
   fail "chains hold $chained of $scan_flops scan flops"
 }
 
+# The chain count is fixed by the ports, so the chains are balanced within
+# one flop and none is longer than the flops divided by the chains, rounded up.
+set longest_allowed [expr {($scan_flops + $::env(SCAN_CHAINS) - 1) / $::env(SCAN_CHAINS)}]
+if {[llength $lengths]} {
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  if {$longest > $longest_allowed || $longest - $shortest > 1} {
+    fail "scan chains hold $shortest to $longest flops, against at most $longest_allowed and within one flop"
+  } else {
+    puts "scan chains hold $shortest to $longest flops, at most $longest_allowed allowed"
+  }
+}
+
 if {$failures} {
   puts "check_floorplan: $failures failures"
   exit 1
 }
-puts "check_floorplan: clean, $listed listed misses"
+puts "check_floorplan: clean"

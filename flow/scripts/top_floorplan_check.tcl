@@ -342,8 +342,34 @@ foreach bterm [$block getBTerms] {
   set registers {}
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isSequential] && ($input ? [$iterm isInputSignal] : [$iterm isOutputSignal])} {
+    if {!($input ? [$iterm isInputSignal] : [$iterm isOutputSignal])} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential]} {
       lappend registers $inst
+      continue
+    }
+    # An output driven by a 2:1 mux counts the registers whose only load is
+    # that mux, apart from the scan input of the next flop in the chain.
+    if {$input} {
+      continue
+    }
+    foreach mux_input [$inst getITerms] {
+      if {![$mux_input isInputSignal] || [$mux_input getNet] eq "NULL"} {
+        continue
+      }
+      set loads 0
+      set register ""
+      foreach other [[$mux_input getNet] getITerms] {
+        if {[$other isInputSignal] && [[$other getMTerm] getName] ne "SCD"} {
+          incr loads
+        } elseif {[$other isOutputSignal] && [[[$other getInst] getMaster] isSequential]} {
+          set register [$other getInst]
+        }
+      }
+      if {$register ne "" && $loads == 1} {
+        lappend registers $register
+      }
     }
   }
   set found [llength $registers]

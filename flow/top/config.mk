@@ -85,12 +85,13 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # SCAN
 # Chains 0 to 15 are the partitions'. The top's core_clk flops take chains 16
-# and 17, its link_clk flops chain 18.
+# and 17, its link_clk flops chain 18. None may be longer than a partition
+# chain, 1,825 flops at 7,299 flops in four chains.
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 export SCAN_GROUPS = core_clk 16 2 link_clk 18 1
-export SCAN_MAX_LENGTH = 1600
+export SCAN_MAX_LENGTH = 1825
 export SCAN_NEVER_LAST = *stage1*
 export SCAN_SWAP_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
 export SCAN_STITCH_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl

@@ -225,7 +225,11 @@ proc top_arrival {clock pin_name corner} {
   return [sta::time_sta_ui [dict get $times $clock $corner]]
 }
 
+# Trunk buffers keep two sites clear on each side, so that the router can
+# reach their pins with the trunk rule instead of tapering to the default.
 proc top_update {} {
+  set trunk_buffers [lmap net $::top_clock_nets {[[$net getFirstOutput] getInst] getName}]
+  set_placement_padding -instances $trunk_buffers -left 2 -right 2
   detailed_placement
   estimate_parasitics -placement
 }
@@ -541,14 +545,11 @@ foreach clock $clocks {
 
 # TRUNK RULE
 # Every net from the clock ports to the partitions, the macros and the roots
-# of the register trees is routed at twice the minimum width and spacing.
-# The delay buffers at the start of a branch sit side by side, so the short
-# nets between them keep the default rule.
+# of the register trees is routed at twice the minimum width and spacing,
+# the short nets between the delay buffers at the start of a branch too.
 create_ndr -name clock_trunk -spacing *2 -width *2
 foreach net $::top_clock_nets {
-  if {![string match *_pad_* [$net getName]]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
+  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 foreach clock $clocks {
   assign_ndr -ndr clock_trunk -net [[[$block findBTerm $clock] getNet] getName]

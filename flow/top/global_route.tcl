@@ -110,8 +110,7 @@ global_connect
 # Such nets are listed, since the trunks must keep it.
 set dropped {}
 foreach net [$block getNets] {
-  if {[string match clock_trunk_* [$net getName]] && ![string match *_pad_* [$net getName]] \
-      && [$net getNonDefaultRule] eq "NULL"} {
+  if {[string match clock_trunk_* [$net getName]] && [$net getNonDefaultRule] eq "NULL"} {
     lappend dropped [$net getName]
   }
 }

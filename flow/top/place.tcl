@@ -44,13 +44,42 @@ foreach bterm [$block getBTerms] {
   set input [expr {[$bterm getIoType] eq "INPUT"}]
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
-    if {![[$inst getMaster] isSequential]} {
+    if {!($input ? [$iterm isInputSignal] : [$iterm isOutputSignal])} {
       continue
     }
-    if {$input ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+    if {[[$inst getMaster] isSequential]} {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       lappend port_registers $inst
+      continue
+    }
+    if {$input} {
+      continue
+    }
+    # An output behind a 2:1 mux of registers (the output stream's pin
+    # stage) takes the mux and the registers whose only load is that mux.
+    # The select register serves every pin and is left to the placer.
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend port_registers $inst
+    foreach mux_input [$inst getITerms] {
+      if {![$mux_input isInputSignal] || [$mux_input getNet] eq "NULL"} {
+        continue
+      }
+      set loads 0
+      set register ""
+      foreach other [[$mux_input getNet] getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+        } elseif {[$other isOutputSignal] && [[[$other getInst] getMaster] isSequential]} {
+          set register [$other getInst]
+        }
+      }
+      if {$register ne "" && $loads == 1} {
+        $register setLocation $x $y
+        $register setPlacementStatus PLACED
+        lappend port_registers $register
+      }
     }
   }
 }
