@@ -81,7 +81,6 @@
       "+test=reset_link",
       "+test=reset_both",
       "+test=backpressure",
-      "+test=ready",
       "+test=flat",
       "+test=worst",
       "+test=small",

@@ -27,6 +27,7 @@ module link_output (
   // and clears the full flag of the word that left. Every other decision
   // is taken from registers.
   logic [1:0][64:0] pin_word;
+  logic [64:0]      pin_shown;
   logic [1:0]       pin_full;
   logic             pin_read;
   logic             pin_write;
@@ -37,8 +38,9 @@ module link_output (
   logic             pop;
   logic [64:0]      load_word;
 
-  assign out_data  = pin_word[pin_read][63:0];
-  assign out_last  = pin_word[pin_read][64];
+  assign pin_shown = pin_word[pin_read];
+  assign out_data  = pin_shown[63:0];
+  assign out_last  = pin_shown[64];
   assign out_valid = pin_full[pin_read];
   assign taken     = out_valid && out_ready;
 

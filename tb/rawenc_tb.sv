@@ -45,6 +45,12 @@ module rawenc_tb;
   localparam int READY_HIGH   = 0;
   localparam int READY_LOW    = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_TOGGLE = 3;
+
+  localparam int TOGGLE_STRETCH     = 1024;   // link cycles between two phase changes of a toggling out_ready
+  localparam int TOGGLE_PHASE_WORDS = 300;    // words that each phase must carry
+  localparam int STALL_LINK_CYCLES  = 4000;
+  localparam int FULL_PACKET        = 62;
 
   // CLOCKS
   real  core_period;
@@ -481,6 +487,14 @@ module rawenc_tb;
   realtime     core_reset_time = -1.0e9;
   int          sequence_restarts = 0;
   int          late_packets = 0;
+  bit          region_dropped [0:3];        // a gap since the region's last data packet
+  int          region_data_frame [0:3];     // frame number of the region's last data packet, -1 for none
+  bit          plane0_full_packets = 1'b0;  // no status packet can close a plane 0 packet early
+  logic [63:0] completed_header = 64'd0;
+  realtime     completed_header_time = -1.0;
+  int          toggle_count = 0;
+  bit          toggle_phase = 1'b0;
+  int          toggle_words [0:1];          // words moved in each phase of a toggling out_ready
 
   function automatic void accept_status_packet();
     logic [63:0] first;
@@ -633,6 +647,11 @@ module rawenc_tb;
         end
       end
     end
+
+    // A plane packet is closed early only by its end-of-frame word or by a status packet in plane 0's region.
+    if (length < FULL_PACKET && !ended && (plane != 0 || plane0_full_packets))
+      fail($sformatf("case %s plane %0d: packet %0d closed after %0d words without an end-of-frame word",
+                     slot_name[slot], plane, packet_words[0][39:32], length));
   endfunction
 
   // After a core reset a region starts again at 0. Only a packet that the link had offered before the reset
@@ -651,14 +670,24 @@ module rawenc_tb;
         fail($sformatf("region %0d: sequence number %0d after the core reset at %0.1f ns, expected 0 (header offered at %0.1f ns)",
                        region, sequence_number, core_reset_time, header_offer_time));
     end else if (region_known[region] && !follows) begin
-      if (region_gap_allowed[region])
+      if (region_gap_allowed[region]) begin
         region_gaps[region]++;
-      else
+        region_dropped[region] = 1'b1;
+      end else
         fail($sformatf("region %0d: sequence number %0d follows %0d", region, sequence_number, region_sequence[region]));
     end
     region_sequence[region] = sequence_number;
     region_known[region] = 1'b1;
     header_offered = 1'b0;
+  endfunction
+
+  // An overflow drops the plane's open packet and its words up to its next end-of-frame word, so the region's next
+  // data packet after the gap belongs to a later frame.
+  function automatic void check_after_drop(input int plane, input int frame);
+    if (region_dropped[plane] && frame == region_data_frame[plane])
+      fail($sformatf("plane %0d: a packet of frame %0d follows the packet that its overflow dropped", plane, frame));
+    region_dropped[plane] = 1'b0;
+    region_data_frame[plane] = frame;
   endfunction
 
   function automatic void check_gaps();
@@ -686,6 +715,8 @@ module rawenc_tb;
           region = word[47:44] == 4'd1 ? 0 : int'(word[43:42]);
           sequence_number = word[39:32];
           check_sequence(region, sequence_number);
+          if (word[47:44] == 4'd0)
+            check_after_drop(region, word[31:16]);
           packet_words[0] = word;
           parse_crc = crc_step(32'hFFFF_FFFF, word);
           parse_length = word[7:0];
@@ -707,6 +738,8 @@ module rawenc_tb;
       default: begin
         parse_state = 0;
         packets_completed++;
+        completed_header = packet_words[0];
+        completed_header_time = parse_header_time;
         if (!last)
           fail("out_last is low on the CRC word");
         if (word[63:32] != 32'd0 || word[31:0] != ~parse_crc)
@@ -757,6 +790,8 @@ module rawenc_tb;
       parse_state = 0;
     end else if (out_valid === 1'b1 && out_ready === 1'b1) begin
       accept_word(out_data, out_last);
+      if (ready_mode == READY_TOGGLE)
+        toggle_words[toggle_phase]++;
     end
 
     if (out_valid === 1'b1)
@@ -783,6 +818,16 @@ module rawenc_tb;
         ready_level = 1'b1;
       READY_LOW:
         ready_level = 1'b0;
+      READY_TOGGLE: begin
+        // Repeating one level moves the high cycles to the other parity.
+        toggle_count++;
+        if (toggle_count >= TOGGLE_STRETCH) begin
+          toggle_count = 0;
+          toggle_phase = !toggle_phase;
+        end else begin
+          ready_level = !ready_level;
+        end
+      end
       default: begin
         if (ready_run <= 0) begin
           ready_level = $urandom_range(99) < ready_percent;
@@ -801,6 +846,12 @@ module rawenc_tb;
     previous_last = out_last;
     previous_data = out_data;
   end
+
+  function automatic void set_ready_toggle();
+    toggle_count = 0;
+    toggle_phase = 1'b0;
+    ready_mode = READY_TOGGLE;
+  endfunction
 
   function automatic void set_ready_random(input int percent, input int max_run);
     ready_percent = percent;
@@ -1251,8 +1302,11 @@ module rawenc_tb;
     core_resets++;
     configuration_lost = 1'b1;
     core_reset_time = $realtime;
-    for (int region = 0; region < 4; region++)
+    for (int region = 0; region < 4; region++) begin
       region_restart[region] = 1'b1;
+      region_dropped[region] = 1'b0;
+      region_data_frame[region] = -1;
+    end
     mark_all_lossy();
     make_expectations_optional();
     reset_register_model();
@@ -1264,6 +1318,8 @@ module rawenc_tb;
     for (int region = 0; region < 4; region++) begin
       region_known[region] = 1'b0;
       region_restart[region] = 1'b0;
+      region_dropped[region] = 1'b0;
+      region_data_frame[region] = -1;
     end
     mark_all_lossy();
     make_expectations_optional();
@@ -1339,6 +1395,62 @@ module rawenc_tb;
           pulse_core_reset(0);
         end
         pulse_link_reset();
+      join
+  endtask
+
+  // Resets with out_ready low while they are asserted and high from the first link cycle after they end.
+  function automatic void raise_ready();
+    if (ready_mode == READY_LOW)
+      ready_mode = READY_HIGH;
+  endfunction
+
+  task automatic link_reset_ready_after();
+    if (verbose)
+      note("link reset, out_ready high from the first link cycle after it");
+    ready_mode = READY_LOW;
+    link_rst_n = 1'b0;
+    note_link_reset();
+    #(reset_length);
+    link_rst_n = 1'b1;
+    repeat (3)
+      @(posedge link_clk);
+    raise_ready();
+  endtask
+
+  task automatic core_reset_ready_after();
+    if (verbose)
+      note("core reset, out_ready high from the first link cycle after it");
+    ready_mode = READY_LOW;
+    core_rst_n = 1'b0;
+    note_core_reset();
+    bus_idle_now();
+    #(reset_length);
+    core_rst_n = 1'b1;
+    repeat (3)
+      @(posedge core_clk);
+    // Raised one core cycle before the reset ends at the fourth edge, since the link negedge that applies it may
+    // fall in that cycle.
+    raise_ready();
+    @(posedge core_clk);
+  endtask
+
+  // The two resets overlap, so out_ready rises once, after the first of them ends.
+  task automatic both_resets_ready_after(input real link_delay);
+    if (link_delay >= 0.0)
+      fork
+        core_reset_ready_after();
+        begin
+          #(link_delay);
+          link_reset_ready_after();
+        end
+      join
+    else
+      fork
+        begin
+          #(-link_delay);
+          core_reset_ready_after();
+        end
+        link_reset_ready_after();
       join
   endtask
 
@@ -1772,11 +1884,23 @@ module rawenc_tb;
     wait_quiet(5000);
   endtask
 
+  // An overflowed plane loses the rest of its frame, end-of-frame word included, and every other plane sends all of it.
+  function automatic void check_overflow_planes(input int slot, input logic [31:0] status);
+    for (int plane = 0; plane < 4; plane++) begin
+      if (status[plane] && slot_done[slot * 4 + plane])
+        fail($sformatf("region %0d overflowed but plane %0d's end-of-frame word was sent", plane, plane));
+      if (!status[plane] && !slot_done[slot * 4 + plane])
+        fail($sformatf("plane %0d lost words without its overflow bit", plane));
+    end
+    if ((status & ST_OVERFLOW) == 0)
+      fail($sformatf("no region overflow after the long stall, STATUS %08h", status));
+    note($sformatf("overflow STATUS %08h", status));
+  endfunction
+
   // The link stops from row 4 of a frame until 3,000 cycles after it, far longer than the regions hold. A dropped
   // packet keeps its sequence number, so each overflowed region shows a gap by the end of the run, at the latest
   // in the next frame, and check_gaps judges them.
   task automatic test_backpressure();
-    bit overflow;
     for (int region = 0; region < 4; region++)
       region_gap_allowed[region] = 1'b1;
     set_ready_random(50, 16);
@@ -1796,19 +1920,7 @@ module rawenc_tb;
     read_register(REG_STATUS);
     wait_quiet(20000);
 
-    overflow = 1'b0;
-    for (int plane = 0; plane < 4; plane++) begin
-      if (last_read_value[plane]) begin
-        overflow = 1'b1;
-        if (slot_done[plane])
-          fail($sformatf("region %0d overflowed but plane %0d's end-of-frame word was sent", plane, plane));
-      end else if (!slot_done[plane]) begin
-        fail($sformatf("plane %0d lost words without its overflow bit", plane));
-      end
-    end
-    if (!overflow)
-      fail($sformatf("no region overflow after the long stall, STATUS %08h", last_read_value));
-    note($sformatf("overflow STATUS %08h", last_read_value));
+    check_overflow_planes(0, last_read_value);
     status_unknown = 32'd0;
     model_status = last_read_value & ST_OVERFLOW;
     check_status_cleared(ST_OVERFLOW);
@@ -1818,6 +1930,137 @@ module rawenc_tb;
     read_register(REG_STATUS);
     wait_quiet(5000);
     note($sformatf("sequence gaps %0d %0d %0d %0d", region_gaps[0], region_gaps[1], region_gaps[2], region_gaps[3]));
+  endtask
+
+  // A data packet leaving with at least ten words to go, from the given row of the frame being driven on.
+  task automatic wait_in_packet(input int rows);
+    bit found;
+    wait_rows(rows);
+    wait_mid_packet(10, 40000, found);
+    #(random_ns(0, 40000));
+  endtask
+
+  // Waits for the first packet whose header moved after the given time. The monitor checks it like every other.
+  task automatic wait_first_packet(input realtime since, input string event_name);
+    int waited;
+    int errors;
+    errors = error_count;
+    waited = 0;
+    while (completed_header_time < since && waited < 20000) begin
+      @(negedge link_clk);
+      waited++;
+    end
+    if (completed_header_time < since)
+      fail($sformatf("no whole packet within %0d link cycles after the %s", waited, event_name));
+    else if (error_count == errors)
+      note($sformatf("first packet after the %s whole, header %016h", event_name, completed_header));
+  endtask
+
+  // out_ready is high in the first link cycle after a core reset, both resets and a link reset, each placed in the
+  // middle of a frame and of a packet. The link also stops for 4,000 cycles in the middle of the peak frame. Each
+  // overflowed region then loses whole packets, shows a gap in its sequence numbers and keeps its STATUS bit until
+  // it is cleared. The next frame runs with out_ready toggling every cycle and changing phase every 1,024 cycles.
+  task automatic test_ready();
+    int          completed;
+    int          peak_slot;
+    int          stall_words;
+    realtime     reset_end;
+
+    // core reset alone
+    set_ready_random(60, 8);
+    fork
+      run_frame("natural", 32'd0);
+      begin
+        wait_in_packet(8);
+        completed = packets_completed;
+        core_reset_ready_after();
+        reset_end = $realtime;
+        wait_link_idle(20, 2000);
+        if (packets_completed == completed)
+          fail("the packet in flight at the core reset was not finished");
+      end
+    join
+    read_register(REG_ID);
+    wait_first_packet(reset_end, "core reset");
+    wait_quiet(5000);
+
+    // both resets
+    set_ready_random(60, 8);
+    fork
+      run_frame("natural", 32'd0);
+      begin
+        wait_in_packet(8);
+        both_resets_ready_after(random_ns(-100000, 100000));
+        reset_end = $realtime;
+      end
+    join
+    read_register(REG_ID);
+    wait_first_packet(reset_end, "core and link resets");
+    wait_quiet(5000);
+
+    // link stopped at the peak load
+    for (int region = 0; region < 4; region++)
+      region_gap_allowed[region] = 1'b1;
+    ready_mode = READY_HIGH;
+    open_lossy = 1'b1;
+    plane0_full_packets = 1'b1;
+    status_unknown = ST_OVERFLOW;
+    peak_slot = slot_total;
+    fork
+      run_frame("peak", 32'd0);
+      begin
+        wait_rows(8);
+        note($sformatf("out_ready low for %0d link cycles, %0d data words sent so far", STALL_LINK_CYCLES, data_words));
+        ready_mode = READY_LOW;
+        repeat (STALL_LINK_CYCLES)
+          @(negedge link_clk);
+        ready_mode = READY_HIGH;
+        stall_words = data_words;
+      end
+    join
+    wait_link_idle(200, 40000);
+    note($sformatf("%0d data words sent after out_ready rose", data_words - stall_words));
+    plane0_full_packets = 1'b0;
+    read_register(REG_STATUS);
+    wait_quiet(20000);
+    check_overflow_planes(peak_slot, last_read_value);
+    model_status |= last_read_value & ST_OVERFLOW;
+    status_unknown = 32'd0;
+    bus_idle(2000);
+    read_register(REG_STATUS);
+
+    // toggling out_ready, both phases
+    peek_case("natural");
+    write_register(REG_WIDTH, case_config[0]);
+    write_register(REG_HEIGHT, case_config[1]);
+    write_register(REG_CONTROL, case_config[2]);
+    add_read_burst(4, 20);
+    add_read_burst(12, 90);
+    expect_read(REG_STATUS, 1'b0);
+    add_insert(16, 50, config_word(OP_READ, REG_STATUS, 32'd0));
+    add_read_burst(20, 110);
+    set_ready_toggle();
+    fork
+      run_frame("natural", 32'd0);
+      begin
+        wait_in_packet(26);
+        note($sformatf("toggling out_ready moved %0d words in one phase and %0d in the other", toggle_words[0],
+                       toggle_words[1]));
+        for (int phase = 0; phase < 2; phase++)
+          if (toggle_words[phase] < TOGGLE_PHASE_WORDS)
+            fail($sformatf("toggling out_ready moved only %0d words in phase %0d", toggle_words[phase], phase));
+
+        // link reset alone
+        link_reset_ready_after();
+        reset_end = $realtime;
+      end
+    join
+    read_register(REG_ID);
+    wait_first_packet(reset_end, "link reset");
+    set_ready_toggle();
+    wait_quiet(20000);
+    check_status_cleared(ST_OVERFLOW);
+    wait_quiet(5000);
   endtask
 
   // Gaps inside the rows, and the link stopped from 150 to 650 cycles after the last word, across the
@@ -1928,10 +2171,14 @@ module rawenc_tb;
       region_restart[region] = 1'b1;
       region_gaps[region] = 0;
       region_gap_allowed[region] = 1'b0;
+      region_dropped[region] = 1'b0;
+      region_data_frame[region] = -1;
       plane_slot[region] = 0;
       plane_resync[region] = 1'b0;
     end
     status_packets = 0;
+    toggle_words[0] = 0;
+    toggle_words[1] = 0;
     last_read_value = 32'd0;
     last_status_word = 32'd0;
     expect_fill = 0;
@@ -1969,8 +2216,10 @@ module rawenc_tb;
       test_reset_link();
     else if (test_name == "reset_both")
       test_reset_both();
-    else if (test_name == "backpressure")
+    else if (test_name == "backpressure") begin
+      test_ready();
       test_backpressure();
+    end
     else if (test_name == "flat")
       test_flat();
     else if (test_name == "worst")
