@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements alone, by working concrete
 cases through it. Each row gives the failing case, its severity, the fix
 now in the plan, and the test or run that covers it. Rows R1 to R13 come
-from the first review of the architecture and rows S1 to S6 from a second
-review of the plan.
+from the first review of the architecture, rows S1 to S7 from a second
+review of the plan, and rows T1 and T2 from the review of the corrections
+after the first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +187,40 @@ review of the plan.
        three cycles. Peak high-water mark 115 of 128 words.
      - Model region run over 62 packet phases; bench ``workload`` checks no
        overflow.
+   * - T1
+     - ``out_ready`` selected the next state of the 64-bit output register
+       and so drove its enables through a buffer tree. At the top's sign-off
+       at ``049782f`` this was the worst path, +0.093 ns setup at slow
+       (``out_ready`` into ``out_data[52]``'s register).
+     - moderate
+     - A pin stage of two word registers. ``out_ready`` only moves its read
+       pointer and clears the full flag of the word that moved (three
+       flip-flops), and ``out_data``, ``out_valid`` and ``out_last`` come
+       from a 2:1 mux of its registers.
+     - Bench run ``backpressure`` (``out_ready`` toggling every cycle, held
+       low at the peak load, and high in the first cycle after each reset,
+       ahead of the random back-pressure of the earlier run); the worst
+       port paths before and after in a run record, from the top's sign-off
+       after the change.
+   * - T2
+     - The interface let the top hold a plane's ``st_ready`` low for at most
+       16 cycles, with at least 48 high between holds. A burst of four READs
+       holds plane 0's for 33 cycles in its high rows and 46 in the flush,
+       and short holds at packet boundaries come 3 cycles apart. READs
+       that keep coming hold plane 0 until its queue overflows, which loses
+       words without a flag.
+     - serious
+     - The RTL is kept, since it is frozen and the partition is signed off.
+       The interface states the holds that the RTL gives (9 cycles at
+       packet boundaries, 18 with a region full, 46 for plane 0 with four
+       status packets, no minimum time high) and
+       allows at most four READs in any 128 cycles during a frame.
+     - Cycle model of the writers in the region model
+       (``python3 model/throughput.py --status-burst``, 7,152 burst starts):
+       plane queue high-water 22 of 32 words at the worst phase, a margin
+       of 10; the self-test sweeps one packet period. The word queue's own
+       assertion fails any bench run in which a plane queue overflows (every
+       run on RTL, and the top's netlist runs, which keep the partitions as
+       RTL); it fired with ``st_ready`` held low. Open: the same
+       model shows READs during a frame at the peak workload filling regions
+       2 and 3 (*Interface*, *Partition ports*).

@@ -37,9 +37,12 @@ Scan chains 0 to 15 are the partition chains (chain ``4p + c`` is chain
 ``c`` of ``u_plane<p>``). Chains 16 and 17 hold the top's ``core_clk``
 flip-flops and chain 18 its ``link_clk`` flip-flops.
 
-Every data and control port is registered next to its pin. The pixel bus
-has no back-pressure: a word presented with ``pix_valid`` is taken in that
-cycle or, where this note says so, dropped.
+Every data and control port is registered next to its pin, with one
+exception at the output stream. There ``out_data``, ``out_valid`` and
+``out_last`` come from a 2:1 mux of two word registers, whose select is a
+register too, and ``out_ready`` drives only three flip-flops (see *Output
+stream*). The pixel bus has no back-pressure: a word presented with
+``pix_valid`` is taken in that cycle or, where this note says so, dropped.
 
 Pixel bus
 ---------
@@ -63,7 +66,11 @@ Configuration words
 -------------------
 
 A word with ``pix_valid`` and ``pix_type`` is a configuration word. It may
-arrive in any cycle, also inside a row.
+arrive in any cycle, also inside a row. While a frame is coded, at most
+four READ words may arrive in any 128 consecutive cycles. Each READ puts a
+status packet into plane 0's region, and the writer takes no plane 0 words
+while status packets wait, so READs that come faster can hold plane 0's
+``st_ready`` low until its output queue overflows (see *Partition ports*).
 
 =========  ===========================================
 bits       field
@@ -122,7 +129,27 @@ Output stream
 A word moves when ``out_valid`` and ``out_ready`` are both high in a
 ``link_clk`` cycle. Once ``out_valid`` is high it stays high, with the same
 word, until the word moves. Packets are sent whole and back to back, and
-``out_last`` marks the CRC word.
+``out_last`` marks the CRC word. From a packet's header to its CRC word
+``out_valid`` does not fall, so the next word of the packet is on the pins
+in the cycle after the previous one moved. Between packets ``out_valid`` is
+low while no committed packet waits.
+
+While ``out_valid`` is low, ``out_data`` and ``out_last`` show an earlier
+word (zero after a link reset) and carry no meaning.
+
+The pins are driven by a pin stage of two word registers, each with a full
+flag. A read pointer selects the register on the pins, so ``out_data``,
+``out_valid`` and ``out_last`` are the outputs of a 2:1 mux. ``out_ready``
+does nothing but move that pointer and clear the full flag of the word that
+moved, at the edge that ends the cycle. Every other decision of the stage
+is taken from registers. Behind the stage sits a link queue of four words.
+A word read from the buffer is on the pins one ``link_clk`` cycle after the
+buffer's output register, four cycles after its read was issued, when the
+stage has room, and waits in the queue otherwise. The reader issues a read
+only while the queue and the reads in flight hold at most three words, so
+with ``out_ready`` low the stage and the queue fill and the reads stop, and
+no word is lost or sent twice. With ``out_ready`` held high a packet
+leaves at one word a ``link_clk`` cycle.
 
 ======  ================================================================
 word    content
@@ -196,13 +223,12 @@ The link serves the region with the most committed packets waiting. Among
 equals it takes the next one after the region it served last, in plane
 order.
 
-When a plane's region has no free word, the writer holds that plane's
-``st_ready`` low for up to 16 cycles. If the region is still full, the
+When a plane's region has no free word, the writer stops taking that
+plane's words for up to 16 cycles. If the region is still full, the
 writer drops the open packet whole, sets the plane's overflow bit, and
 drops that plane's words up to and including its next end-of-frame word.
 The dropped packet still takes its sequence number, so the receiver sees
 the gap.
-The plane's output queue of 32 words covers the 16 cycles.
 
 Partition ports
 ---------------
@@ -241,10 +267,62 @@ The ``st_`` stream has a delayed ready. The partition registers
 ``st_ready`` at its pin and ``st_valid`` at its own pin, so a word that it
 sends in cycle ``n`` was allowed by ``st_ready`` in cycle ``n - 2``. The top
 takes every word that ``st_valid`` marks, and it lowers ``st_ready`` while
-it still has room for the words already in flight. The top holds
-``st_ready`` low for at most 16 cycles at a time, with at least 48 cycles
-high between two such holds, which the partition's 32-word queue covers at
-the peak rate.
+it still has room for the words already in flight. Its receiver holds four
+words and lowers ``st_ready`` once it holds two, so ``st_ready`` is low
+whenever the plane's writer stops taking the plane's words.
+
+A writer serves its two planes in turn when both have work, and it takes
+no word from a plane while it closes that plane's packet and opens the
+next, while the plane's region is full, or, for plane 0, while status
+packets wait. A status packet costs five writer cycles, and plane 0's open
+packet is closed before the first and a new one opened after the last.
+The holds that follow are:
+
+==============================================  ======  ===============
+cause                                           planes  longest hold
+==============================================  ======  ===============
+packet closed and opened, the writer's other    all     9 cycles
+plane served in turn
+region full for 16 cycles, then the open        all     18 cycles
+packet dropped
+four status packets in a row                    0       46 cycles
+==============================================  ======  ===============
+
+There is no minimum time high between holds. Short holds follow each other
+after as little as 3 cycles high, and a short hold can follow a status hold
+after 4. The partition's 32-word queue is therefore sized for the rate at
+which the writer takes words, not for one hold. At the peak workload, with
+the minimum line blanking and ``out_ready`` high, a plane queue holds at
+most 7 words without status packets. With four status packets it holds at
+most 22 words (plane 0 held 33 cycles in one of its high rows), a margin
+of 10. The 46-cycle hold occurs in the flush, where plane 2 shares the
+writer and plane 0 fills only 14 words. These figures come from the region
+model's cycle model of the writers (``python3 model/throughput.py
+--status-burst``). Its receivers, writers, status queue and link reader
+follow the RTL at ``be89a06`` cycle for cycle, and the planes' words are
+timed by the model's coefficient schedule. It tried
+7,152 burst starts over a 16-line frame, at every cycle of one of plane 0's
+high rows, every second cycle of the flush and every 11th cycle elsewhere,
+and repeated the worst 24 at the two other link clock phases.
+
+The bound holds only with READ words limited as in *Configuration words*.
+Bursts of four READs every 128 cycles still leave plane 0's queue at 22
+words, and single READs every 32 cycles at 15. Status packets that keep
+coming faster hold plane 0 for as long as they come. A READ every 24
+cycles overflows the queues of planes 0 and 2 at the peak, and the words
+are lost without a flag (``--burst-period 24 --burst-size 1``).
+
+Status packets also take link time from the planes, and the link serves
+the region with the most packets waiting, which is then plane 0's. At the
+peak workload a single burst of four READs can fill region 2 or 3 (128
+words), whose plane then waits up to 11 of the 16 cycles before a drop.
+Bursts of four every 512 cycles dropped 2 packets in 32 runs, bursts every
+128 cycles 32 packets in 32 runs, and single READs every 32 cycles 8
+packets in 8 runs (``python3 model/throughput.py --burst-period N``, with
+``--burst-size 1 --offsets 8`` for single READs). With one burst every
+1,056 cycles, about one a sensor row, nothing was dropped, but a plane
+waited 15 of the 16 cycles, so READs during a frame at the peak workload
+leave almost no margin in the regions.
 
 The ``cfg_*`` inputs are static while a frame is coded. The top sends
 ``px_sof`` only to an idle plane, that is one that has sent its

@@ -39,8 +39,8 @@ Top units in data order:
 * four stream receivers, two packet writers with one CRC-32 network each,
   status packet builder
 * output buffer, Gray packet counts to ``link_clk`` and read pointers back
-* link side: region arbiter, buffer read, output skid buffer and output
-  registers
+* link side: region arbiter, buffer read, link queue and a two-word pin
+  stage that drives the output pins
 * MBIST sequencer and the output buffer's two March engines
 * reset synchronizers with a test-mode bypass
 
@@ -176,6 +176,76 @@ write of its accumulator. The line-above segment mean is read a segment
 ahead, since the segment index depends only on position, so the loop holds
 one add, one priority encoder and the run count.
 
+Size
+----
+
+The requirements estimate a partition at about 16,000 instances and the top
+at about 9,000, 73,000 cells for the chip. Synthesis at the lowest accepted
+``NUM_SEGMENTS`` (16) gives 34,043 cells a partition, 7,299 of them
+flip-flops, and 23,220 cells at the top. We therefore plan for about 34,000
+cells a partition and 23,000 at the top, about 159,000 for the chip. These
+counts are standard cells only. The 20 SRAMs come on top of them.
+
+The estimate allowed for about 6,000 flip-flops a partition, and three units
+alone take 5,593 of the 7,299 that synthesis gives. The context file keeps
+1,930, of which 1,288 are the line-above segment means. The 32-word output
+queue keeps 2,064, and the column pipelines of the three levels keep 1,599,
+among them the 256 17th bits of the level 3 high columns. Each is set by the
+function, so nothing was cut to meet the estimate and nothing was added to
+reach a size.
+
+===========================  ======  ======
+partition unit                cells   flops
+===========================  ======  ======
+level 1 column pipeline       4,055     560
+level 2 column pipeline       2,844     391
+level 3 column pipeline       4,648     648
+coefficient scheduler         1,312     202
+coder lanes                   2,188     348
+context file                  7,678   1,930
+packers                       3,124     788
+plane (output word) queue     6,736   2,064
+MBIST engine                    679     184
+the rest                        779     184
+total                        34,043   7,299
+===========================  ======  ======
+
+The rest of the partition is its port registers, the frame control, the
+coder's drain and flush control and the SRAM wrappers.
+
+=============================  ======  ======
+top unit                        cells   flops
+=============================  ======  ======
+Bayer splitter                    667     130
+configuration logic               364      44
+stream receivers                5,180   1,056
+packet writers                  5,011     592
+CRC-32 networks                 4,262       0
+status packet builder           2,296     311
+clock crossings                   434     226
+link reader and arbiter         1,361     311
+output stage                    2,047     401
+MBIST sequencer and engines     1,162     171
+the rest                          436     226
+total                          23,220   3,468
+=============================  ======  ======
+
+The rest of the top is the pixel input register, the output buffer's
+pointers and Gray counts, the frame control, the reset synchronizers and the
+SRAM wrappers. Of the top's flip-flops, 2,617 are clocked by ``core_clk`` and
+851 by ``link_clk``.
+
+Both tables count the hierarchical netlists (``SYNTH_HIERARCHICAL = 1`` at
+both levels) with Yosys ``stat`` per module, and are printed by
+``scripts/size_table.py``, for example
+``python3 scripts/size_table.py rawenc_top build/top/results/ihp-sg13g2/rawenc_top/base/1_2_yosys.v``.
+The partition's netlist is ``build/plane/results/ihp-sg13g2/rawenc_plane/base/1_2_yosys.v``
+from the synthesis at ``384f09c``. The ``full`` variant's netlist, which
+``make signoff`` at ``be89a06`` used, is byte for byte the same. The top's
+netlist is ``build/top/results/ihp-sg13g2/rawenc_top/base/1_2_yosys.v``
+from ``make signoff`` at ``be89a06``. Its two-word output stage added 282
+cells to the 22,938 of the synthesis at ``c94e2f6``.
+
 Floorplan
 ---------
 
@@ -192,16 +262,22 @@ as the flow counts it with the macros in:
 
     side = sqrt((macro area + cell area) / 0.52)
 
-The four macros take 3 x 264,167 + 150,650 = 943,151 um2. The architecture
-planned about 500,000 um2 of cells and a side of 1.68 mm. The first synthesis
-at 16 segments gave 34,047 cells and 597,370 um2 of cells, which with the
-growth of the scan flip-flops gives
+The four macros take 3 x 264,167 + 150,650 = 943,152 um2 by their LEF
+outlines. The synthesis at 16 segments (see *Size*) gives 597,370 um2 of
+cells. The flow removes the 1,794 synthesis buffers before the floorplan,
+which leaves 578,041 um2, and each of the 7,299 flip-flops grows by
+14.5 um2 when its scan twin replaces it, 105,946 um2 in all. So
 
-    side = sqrt(1,627,139 / 0.52) = 1,768.93 um,
+    side = sqrt((943,152 + 578,041 + 105,946) / 0.52)
+         = sqrt(1,627,139 / 0.52) = 1,768.93 um,
 
-rounded up to a core of 1,784.16 um on the 30.24 um grid of sites and rows,
-and a die of 1,799.52 um. The utilization at the floorplan is then 51.1%.
-The side is fixed at RTL freeze from the synthesis then.
+rounded up to a core of 1,784.16 um (59 steps of the 30.24 um grid of sites
+and rows). Margins of 7.68 um give a die of 1,799.52 um, and the
+utilization at the floorplan is 1,627,139 / 1,784.16^2 = 51.1%.
+``flow/plane/floorplan_size.tcl`` makes this calculation and logs it
+(FLW-0910 to FLW-0912). The side was fixed at RTL freeze from this
+synthesis. The architecture had planned about 500,000 um2 of cells and a
+side of 1.68 mm.
 
 In the partition's own frame, as placed in R0:
 
@@ -219,11 +295,22 @@ south and MX faces them north.
 Die
 ~~~
 
-Three columns of partitions with two channels of 40 um and the margins for
-the rings give W = 3 x 1.80 + 0.08 + 0.16 = 5.64 mm, and two rows with the
-spine of 120 um give H = 2 x 1.80 + 0.12 + 0.16 = 3.88 mm, a ratio of 1.45.
-The notch is W/3 by 0.4 H. The flow draws the die as a polygon from the
-partition's side, so these figures follow the partition.
+The channel of 40 um is taken down to whole sites, 39.84 um. Three columns
+of partitions with a channel on either side of each give
+
+    W = 3 x 1,799.52 + 4 x 39.84 = 5,557.92 um.
+
+Two rows of partitions, the spine of 120.96 um (32 rows) and a south and a
+north edge of 41.58 um (11 rows) each give 3,803.16 um, which is rounded up
+to whole rows of 3.78 um:
+
+    H = 1,007 x 3.78 = 3,806.46 um, and W / H = 1.46.
+
+The notch is one partition and one channel wide, 1,839.36 um, and 0.4 H
+tall in whole rows, 1,523.34 um. The bounding box is 21.16 mm2 and the L
+covers 18.35 mm2. The flow draws the die as a polygon from the partition's
+side, so these figures follow the partition, and they were frozen with the
+RTL.
 
 * Planes 0, 1 and 2 fill the north row in R0. ``u_plane3`` sits in the
   southeast slot in MX, so every partition's pin corridor faces the top
@@ -236,7 +323,7 @@ partition's side, so these figures follow the partition.
   ``u_obuf2`` and ``u_obuf3`` in R0 above them, all pins facing a shared
   channel of about 100 um.
 * The spine, 120 um tall, joins both regions to the east edge, where the
-  link side's output registers sit next to the ``out_*`` pins.
+  link side's pin stage sits next to the ``out_*`` pins.
 * Plain channels between partitions are 40 um at most.
 
 Routing layers
@@ -279,19 +366,58 @@ Test
 
 * Full scan of every flip-flop, chains by clock domain: four chains in each
   partition, and the top's ``core_clk`` and ``link_clk`` flip-flops in
-  chains of their own, none longer than about 1,600 flip-flops and none
-  ending on a synchronizer's first stage. The top's ``scan_in`` and
-  ``scan_out`` join the partition chains one to one.
+  chains of their own, none ending on a synchronizer's first stage. The
+  top's ``scan_in`` and ``scan_out`` join the partition chains one to one.
+  The chain lengths follow from the flip-flop count (see *Scan chains*).
 * MBIST on all 20 SRAMs runs March C- through the BIST pins at full clock
   rate, started by a configuration word between frames (*Interface*,
   MBIST).
 
+Scan chains
+~~~~~~~~~~~
+
+A partition has four scan inputs and four scan outputs, so it has exactly
+four chains. They are balanced within one flip-flop, and the longest holds
+
+    ceil(F / 4) flip-flops for F scan flip-flops.
+
+Synthesis gives F = 7,299 (see *Size*), so a partition chain may hold at
+most 1,825. The flow then removes 8 level 3 flip-flops that drive nothing
+(``access_last``, ``read_last`` and bits 8 and 9 of three tag registers)
+before the scan flip-flops replace the rest, so the placed partition has
+7,291 scan flip-flops and chains of at most 1,823.
+``flow/scripts/check_floorplan.tcl`` holds the placed partition to
+ceil(F / 4) and to a spread of one flip-flop.
+
+The top's flip-flops take chains 16 and 17 (``core_clk``) and chain 18
+(``link_clk``), and none of them may be longer than a partition chain. The
+top synthesis has 2,617 ``core_clk`` and 851 ``link_clk`` flip-flops, so its
+chains come to 1,309, 1,308 and 851.
+
+========================  ===============  ======================================
+chain                     flops            source
+========================  ===============  ======================================
+partition, chain 0        1,822            placed partition, ``check_floorplan.tcl``
+partition, chains 1 to 3  1,823            same
+top, chains 16 and 17     1,308 and 1,309  top synthesis, flip-flops by clock
+top, chain 18             851              same
+========================  ===============  ======================================
+
+The partition's lengths were read from
+``build/plane/results/ihp-sg13g2/rawenc_plane/full/3_place.odb``, the placed
+partition that ``make signoff`` at ``be89a06`` used. The top's chains have
+not been measured on a placed top from that commit.
+
 Sizing parameter
 ----------------
 
-``NUM_SEGMENTS`` (context segments per level 1 line) is 32 as planned, and
-is set between 16 and 64 after the first synthesis to bring the partition
-nearest 16,000 cells.
+``NUM_SEGMENTS`` (context segments per level 1 line) was planned at 32, to be
+set between 16 and 64 after the first synthesis to bring the partition
+nearest 16,000 cells. At 32 the partition synthesized to 36,992 cells and
+8,577 flip-flops, and at 16 to 34,043 cells and 7,299 flip-flops (run record
+*First synthesis and the sizing parameter*). We set it to 16, the lowest
+accepted value, which comes nearest. The partition is still about twice the
+estimate, for the reasons given in *Size*.
 
 RTL freeze
 ----------

@@ -202,6 +202,19 @@ def check_throughput():
     return None
 
 
+def check_status_burst():
+    lines = 16
+    row = 16 * (throughput.ROW_CYCLES + throughput.LINE_BLANKING)
+    sweep = throughput.burst_sweep(range(row, row + 128), lines)
+    summary = throughput.burst_summary([sweep])
+    print(throughput.format_burst(summary, lines))
+    if max(summary["queue_peak"]) > throughput.PLANE_QUEUE:
+        return "plane queue reaches %d of %d words" % (max(summary["queue_peak"]), throughput.PLANE_QUEUE)
+    if summary["overflow"]:
+        return "%d packets dropped" % summary["overflow"]
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Self-test of the reference model.")
     parser.add_argument("--cases", default=gen_cases.CASES_DIR, help="case folder to check")
@@ -219,6 +232,7 @@ def main():
         ("flat case reaches every run-mode event", lambda: check_flat_coverage(root)),
         ("committed cases equal a fresh generation", lambda: check_regeneration(root)),
         ("output regions at the peak workload, proposed flush pacing", check_throughput),
+        ("plane queues with four status packets over one packet period", check_status_burst),
     ]
     passed = failed = 0
     for name, check in checks:

@@ -5,7 +5,7 @@ from collections import deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from rawenc_model import BANDS, CODE_LIMIT, MAX_PAYLOAD, PAYLOAD_BITS  # noqa: E402
+from rawenc_model import BANDS, CODE_LIMIT, EOF_TAG, MAX_PAYLOAD, PAYLOAD_BITS  # noqa: E402
 
 ROW_CYCLES = 1024
 LINE_BLANKING = 32
@@ -354,12 +354,553 @@ def format_result(summary):
     return "\n".join(lines)
 
 
+# CYCLE MODEL OF THE WRITERS
+# The plane queues, stream receivers, packet writers, status queue and link
+# reader follow the RTL cycle by cycle in both clocks. Addresses, data and
+# the CRC are left out, since only counts decide when a word moves.
+
+SLOT_IDLE, SLOT_OPEN, SLOT_CRC, SLOT_HEADER = range(4)
+ROOM_LIMIT = 124       # words of a region, open packet included, for the next word
+BLOCK_LIMIT = 16       # cycles that a full region holds a plane before its packet is dropped
+RX_DEPTH = 4
+STATUS_DEPTH = 4
+SYNC_STAGES = 4        # two synchronizer flops, the Gray register and the decode register
+DRAIN_CYCLES = 8       # coder lanes to the packers before the flush words
+BURST = 4
+
+
+def word_pushes(cols, lines, blanking, flush_mode):
+    """Cycles at which each plane's packers put words into its output queue, with their tags."""
+    step, after_frame = FLUSH_MODES[flush_mode]
+    period = ROW_CYCLES * cols // 1024 + blanking
+
+    def flush_start(plane, last_column):
+        if after_frame:
+            return (2 * lines - 1) * period + ROW_CYCLES * cols // 1024 + 1
+        return last_column + 1
+
+    pushes = []
+    for plane in range(4):
+        events, _ = plane_schedule(plane, cols, lines, blanking, flush_start, step)
+        arrivals = {}
+        for cycle, lane, tag in events:
+            arrivals.setdefault(cycle, []).append((lane, tag))
+        lanes = [deque(), deque()]
+        bits = [0] * len(BANDS)
+        words = {}
+        cycle = 0
+        last_arrival = events[-1][0]
+        while cycle <= last_arrival or lanes[0] or lanes[1]:
+            for lane, tag in arrivals.get(cycle, ()):
+                lanes[lane].append(tag)
+            for lane in (0, 1):
+                if lanes[lane]:
+                    tag = lanes[lane].popleft()
+                    before = bits[tag] // PAYLOAD_BITS
+                    bits[tag] += CODE_LIMIT
+                    if bits[tag] // PAYLOAD_BITS > before:
+                        words.setdefault(cycle + 1, []).append(tag)
+            cycle += 1
+
+        # Leftover bits of each band, then the end-of-frame word.
+        cycle += DRAIN_CYCLES
+        for tag in range(len(BANDS)):
+            if bits[tag] % PAYLOAD_BITS:
+                words.setdefault(cycle, []).append(tag)
+                cycle += 1
+        words.setdefault(cycle, []).append(EOF_TAG)
+        pushes.append(words)
+    return pushes
+
+
+class Writer:
+    """pbuf_writer of one buffer half: slot 0 is plane HALF, slot 1 plane HALF + 2."""
+
+    def __init__(self):
+        self.state = [SLOT_IDLE, SLOT_IDLE]
+        self.length = [0, 0]
+        self.status_packet = [False, False]
+        self.commit = [0, 0]              # word pairs, never wrapped here
+        self.count = [0, 0]
+        self.commit_pending = [False, False]
+        self.dropping = [False, False]
+        self.blocked_cycles = [0, 0]
+        self.room = [False, False]
+        self.last_slot = 0
+        self.lengths = [deque(), deque()]  # payload words of the committed packets
+        self.overflow = [0, 0]
+        self.blocked_peak = [0, 0]        # longest wait for room, cycles
+
+
+class Reader:
+    """link_reader and link_arbiter, with out_ready always high."""
+
+    def __init__(self):
+        self.reading = False
+        self.region = 0
+        self.issued = 0
+        self.length_known = False
+        self.length_q = 0
+        self.last_region = 3
+        self.started = [0] * 4
+        self.word_pointer = [0] * 4
+        self.read_pair = [0] * 4
+        self.pair_wait = [False] * 4
+        self.waiting = [0] * 4
+        self.grant_valid = False
+        self.grant = 0
+        self.pipe = [None, None, None]    # header length (or -1 for a payload word) in each read stage
+
+
+class OutputPath:
+    def __init__(self, link_phase):
+        self.link_phase = link_phase
+        self.queue = [deque() for _ in range(4)]     # partition output queue (tags)
+        self.ready = [False] * 4                       # partition's st_ready port register
+        self.st_valid = [False] * 4
+        self.st_tag = [0] * 4
+        self.rx = [deque() for _ in range(4)]
+        self.st_ready = [False] * 4                    # receiver's st_ready flop
+        self.writers = [Writer(), Writer()]
+        self.status_queue = 0
+        self.read_pending = False
+        self.status_dropped = 0
+        self.reader = Reader()
+        self.read_seen = [[0] * SYNC_STAGES for _ in range(4)]    # core side, read pairs
+        self.count_seen = [[0] * SYNC_STAGES for _ in range(4)]   # link side, packet counts
+        self.queue_peak = [0] * 4
+        self.region_peak = [0] * 4
+        self.low_run = [0] * 4
+        self.high_run = [0] * 4
+        self.low_max = [0] * 4
+        self.holds = [[] for _ in range(4)]           # (cycle, low run, high run before it)
+        self.link_read_pair = [0] * 4
+
+    # CORE CLOCK
+    def core_edge(self, cycle, pushes, read_requested):
+        # Partition queues, registered ready
+        pops = [self.ready[p] and bool(self.queue[p]) for p in range(4)]
+        for p in range(4):
+            fill = len(self.queue[p]) + len(pushes[p].get(cycle, ()))
+            self.queue_peak[p] = max(self.queue_peak[p], fill)
+
+        # Stream receivers and writers
+        head_valid = [bool(q) for q in self.rx]
+        head_eof = [bool(q) and q[0] == EOF_TAG for q in self.rx]
+        status_valid = self.status_queue > 0
+        head_pop = [False] * 4
+        status_ready = False
+        for half in (0, 1):
+            planes = (half, half + 2)
+            writer = self.writers[half]
+            popped, ready_out = self.writer_cycle(
+                writer, [head_valid[p] for p in planes], [head_eof[p] for p in planes],
+                status_valid if half == 0 else False,
+                [self.read_seen[p][-1] for p in planes], half)
+            head_pop[half], head_pop[half + 2] = popped
+            if half == 0:
+                status_ready = ready_out
+
+        # Status queue, requests one cycle late
+        pop = status_valid and status_ready
+        remaining = self.status_queue - (1 if pop else 0)
+        if self.read_pending:
+            if remaining < STATUS_DEPTH:
+                remaining += 1
+            else:
+                self.status_dropped += 1
+        self.status_queue = remaining
+        self.read_pending = read_requested
+
+        # Receivers
+        for p in range(4):
+            rx = self.rx[p]
+            if head_pop[p]:
+                rx.popleft()
+            if self.st_valid[p]:
+                rx.append(self.st_tag[p])
+            if len(rx) > RX_DEPTH:
+                raise RuntimeError("receiver %d overflow at cycle %d" % (p, cycle))
+            ready_next = len(rx) <= 1
+            self.track_ready(p, cycle, ready_next)
+
+        # Partitions
+        for p in range(4):
+            queue = self.queue[p]
+            self.ready[p] = self.st_ready[p]
+            self.st_valid[p] = pops[p]
+            if pops[p]:
+                self.st_tag[p] = queue.popleft()
+            queue.extend(pushes[p].get(cycle, ()))
+            self.st_ready[p] = len(self.rx[p]) <= 1
+
+        # Read pointers from the link
+        for p in range(4):
+            seen = self.read_seen[p]
+            seen.pop()
+            seen.insert(0, self.link_read_pair[p])
+
+    def track_ready(self, p, cycle, ready):
+        if ready:
+            if self.low_run[p]:
+                self.holds[p].append((cycle, self.low_run[p], self.high_run[p]))
+                self.low_max[p] = max(self.low_max[p], self.low_run[p])
+                self.low_run[p] = 0
+                self.high_run[p] = 0
+            self.high_run[p] += 1
+        else:
+            self.low_run[p] += 1
+
+    def writer_cycle(self, w, word_valid, head_eof, status_valid, read_pair, half):
+        state = w.state
+        length = w.length
+        old_state = list(state)
+        plane_open = [state[s] == SLOT_OPEN and not w.status_packet[s] for s in (0, 1)]
+        status_here = [status_valid, False]
+        want = [False, False]
+        blocked = [False, False]
+        expire = [False, False]
+        for s in (0, 1):
+            able = word_valid[s] and not w.dropping[s]
+            open_or_payload = able and w.room[s] and not status_here[s] and (
+                state[s] == SLOT_IDLE or plane_open[s])
+            blocked[s] = able and not w.room[s] and (state[s] == SLOT_IDLE or plane_open[s])
+            expire[s] = blocked[s] and w.blocked_cycles[s] == BLOCK_LIMIT - 1
+            want[s] = open_or_payload or state[s] in (SLOT_CRC, SLOT_HEADER)
+        want[0] = want[0] or (state[0] == SLOT_IDLE and status_valid and w.room[0]) or (
+            state[0] == SLOT_OPEN and w.status_packet[0])
+        preempt = plane_open[0] and status_valid
+
+        granted = want[0] or want[1]
+        grant = (1 - w.last_slot) if (want[0] and want[1]) else (1 if want[1] else 0)
+        g_state = state[grant]
+        g_length = length[grant]
+        act_open = granted and g_state == SLOT_IDLE
+        act_status_open = act_open and grant == 0 and status_valid
+        act_payload = granted and g_state == SLOT_OPEN and not w.status_packet[grant]
+        act_status_word = granted and g_state == SLOT_OPEN and w.status_packet[grant]
+        act_crc = granted and g_state == SLOT_CRC
+        act_header = granted and g_state == SLOT_HEADER
+        status_ready = act_status_word and g_length == 1
+        payload_last = act_payload and (head_eof[grant] or g_length == MAX_PAYLOAD - 1)
+
+        popped = [(act_payload and grant == s) or (w.dropping[s] and word_valid[s]) for s in (0, 1)]
+
+        # Room uses the registers of this cycle.
+        room_next = []
+        for s in (0, 1):
+            used = 2 * (w.commit[s] - read_pair[s]) + (length[s] if state[s] == SLOT_OPEN else 0)
+            room_next.append(not (act_header and grant == s) and used <= ROOM_LIMIT)
+            plane = half + 2 * s
+            open_words = 0 if state[s] == SLOT_IDLE else 1 + length[s] + (state[s] == SLOT_HEADER)
+            self.region_peak[plane] = max(self.region_peak[plane],
+                                          2 * (w.commit[s] - read_pair[s]) + open_words)
+
+        if granted:
+            w.last_slot = grant
+        if act_open:
+            state[grant] = SLOT_OPEN
+            length[grant] = 0
+            w.status_packet[grant] = act_status_open
+        if act_status_word:
+            length[grant] = g_length + 1
+            if g_length & 1:
+                state[grant] = SLOT_CRC
+        if act_payload:
+            length[grant] = g_length + 1
+            if payload_last:
+                state[grant] = SLOT_CRC
+        if act_crc:
+            state[grant] = SLOT_HEADER
+        if act_header:
+            state[grant] = SLOT_IDLE
+            w.status_packet[grant] = False
+            w.commit[grant] += (g_length + 3) >> 1
+            w.lengths[grant].append(g_length)
+        commit_pending = [act_header and grant == s for s in (0, 1)]
+
+        for s in (0, 1):
+            if w.commit_pending[s]:
+                w.count[s] += 1
+            if w.dropping[s] and word_valid[s] and head_eof[s]:
+                w.dropping[s] = False
+            w.blocked_cycles[s] = w.blocked_cycles[s] + 1 if blocked[s] and not expire[s] else 0
+            if blocked[s]:
+                w.blocked_peak[s] = max(w.blocked_peak[s], w.blocked_cycles[s] + 1)
+            if expire[s] and not (s == 0 and preempt):
+                w.overflow[s] += 1
+                w.dropping[s] = True
+                if old_state[s] == SLOT_OPEN:
+                    state[s] = SLOT_IDLE
+            w.room[s] = room_next[s]
+        if preempt:
+            state[0] = SLOT_CRC if length[0] else SLOT_IDLE
+        w.commit_pending = commit_pending
+        return popped, status_ready
+
+    # LINK CLOCK
+    def link_edge(self, counts):
+        r = self.reader
+        header_length = r.pipe[2]
+        header_here = header_length is not None and header_length >= 0
+        known_now = header_here or r.length_known
+        length_now = header_length if header_here else r.length_q
+        start = not r.reading and r.grant_valid
+        more = r.issued < 2 or (known_now and r.issued < length_now + 1)
+        next_word = r.reading and more
+        finish = r.reading and known_now and (
+            r.issued == length_now + 1 or (next_word and r.issued + 1 == length_now + 1))
+        issue = start or next_word
+        issue_region = r.grant if start else r.region
+        pad = length_now & 1
+
+        # Arbiter on the registered counts
+        waiting = r.waiting
+        best = None
+        for offset in range(1, 5):
+            region = (r.last_region + offset) % 4
+            if waiting[region] and (best is None or waiting[region] > waiting[best]):
+                best = region
+        new_length = None
+        if start:
+            new_length = self.writers[r.grant & 1].lengths[r.grant >> 1].popleft()
+
+        for region in range(4):
+            r.waiting[region] = self.count_seen[region][-1] - r.started[region]
+        r.grant_valid = best is not None
+        r.grant = best if best is not None else 0
+
+        if start:
+            r.reading = True
+            r.region = issue_region
+            r.last_region = issue_region
+            r.issued = 0
+            r.length_known = False
+            r.started[issue_region] += 1
+        else:
+            if next_word:
+                r.issued += 1
+            if header_here:
+                r.length_known = True
+            if finish:
+                r.reading = False
+
+        for region in range(4):
+            pointer_now = r.word_pointer[region]
+            pointer_next = pointer_now + (issue and issue_region == region) + (
+                finish and pad and r.region == region)
+            pair_next = r.read_pair[region]
+            if r.read_pair[region] != pointer_now >> 1 and not r.pair_wait[region]:
+                pair_next += 1
+            r.pair_wait[region] = pair_next != r.read_pair[region]
+            r.word_pointer[region] = pointer_next
+            r.read_pair[region] = pair_next
+
+        if header_here:
+            r.length_q = header_length
+        r.pipe = [new_length if start else (-1 if issue else None), r.pipe[0], r.pipe[1]]
+
+        for region in range(4):
+            seen = self.count_seen[region]
+            seen.pop()
+            seen.insert(0, counts[region])
+
+    def step(self, step_time, core_cycle, pushes, read_requested):
+        """One 2.5 ns step. Values crossing are sampled before either clock updates."""
+        core = step_time % CORE_STEPS == 0
+        link = (step_time - self.link_phase) % LINK_STEPS == 0
+        if not (core or link):
+            return
+        self.link_read_pair = list(self.reader.read_pair)
+        counts = [self.writers[p & 1].count[p >> 1] for p in range(4)]
+        if link:
+            self.link_edge(counts)
+        if core:
+            self.core_edge(core_cycle, pushes, read_requested)
+
+
+def run_cycles(path, pushes, first, last, requests=frozenset()):
+    """Core cycles first to last - 1, with the link edges between them."""
+    for cycle in range(first, last):
+        path.step(cycle * CORE_STEPS, cycle, pushes, cycle in requests)
+        for offset in range(1, CORE_STEPS):
+            path.step(cycle * CORE_STEPS + offset, cycle, pushes, False)
+    return path
+
+
+def burst_starts(lines, blanking=LINE_BLANKING, fine_row=16, flush_step=2, coarse_step=11):
+    """Every cycle of one of plane 0's high rows, the flush in steps, the other rows coarsely."""
+    period = ROW_CYCLES + blanking
+    frame_end = 2 * lines * period
+    starts = set(range(fine_row * period, (fine_row + 1) * period))
+    starts.update(range(frame_end, frame_end + 6 * period, flush_step))
+    starts.update(range(period, frame_end, coarse_step))
+    return sorted(starts)
+
+
+def long_hold_gap(holds, start, shortest=10):
+    """High cycles between the first hold of at least `shortest` cycles after start and the next hold."""
+    for index, (_, low, _) in enumerate(holds):
+        if holds[index][0] >= start and low >= shortest and index + 1 < len(holds):
+            return holds[index + 1][2]
+    return None
+
+
+def burst_sweep(starts, lines=16, link_phase=0, window=400, flush_mode="proposed"):
+    """Four READs on consecutive cycles at each start, over plane 0's packet and word phase.
+
+    The frame runs once without a burst, and each start runs on its own copy
+    of that state for a window of cycles."""
+    import copy
+    pushes = word_pushes(1024, lines, LINE_BLANKING, flush_mode)
+    end = max(max(words) for words in pushes) + 3000
+    baseline = run_cycles(OutputPath(link_phase), pushes, 0, end)
+
+    path = OutputPath(link_phase)
+    cycle = 0
+    results = []
+    for start in starts:
+        if start + window > end:
+            break
+        run_cycles(path, pushes, cycle, start)
+        cycle = start
+        trial = copy.deepcopy(path)
+        trial.queue_peak = [0] * 4
+        trial.region_peak = [0] * 4
+        trial.low_max = [0] * 4
+        for writer in trial.writers:
+            writer.blocked_peak = [0, 0]
+        run_cycles(trial, pushes, start, start + window, frozenset(range(start, start + BURST)))
+        results.append({
+            "start": start,
+            "link_phase": link_phase,
+            "queue_peak": list(trial.queue_peak),
+            "region_peak": list(trial.region_peak),
+            "low_max": list(trial.low_max),
+            "gap": long_hold_gap(trial.holds[0], start),
+            "overflow": [trial.writers[p & 1].overflow[p >> 1] for p in range(4)],
+            "blocked": [trial.writers[p & 1].blocked_peak[p >> 1] for p in range(4)],
+            "status_dropped": trial.status_dropped,
+        })
+    return {"baseline": baseline, "results": results, "lines": lines}
+
+
+def periodic_bursts(period, offsets, size=BURST, lines=16, link_phase=0, flush_mode="proposed"):
+    """Whole frames with `size` READs every `period` cycles, at evenly spaced offsets."""
+    pushes = word_pushes(1024, lines, LINE_BLANKING, flush_mode)
+    end = max(max(words) for words in pushes) + 3000
+    worst = None
+    for index in range(offsets):
+        offset = index * period // offsets
+        requests = set()
+        for start in range(1000 + offset, end - 3000, period):
+            requests.update(range(start, start + size))
+        path = run_cycles(OutputPath(link_phase), pushes, 0, end, frozenset(requests))
+        result = {
+            "offset": offset,
+            "queue_peak": list(path.queue_peak),
+            "region_peak": list(path.region_peak),
+            "low_max": list(path.low_max),
+            "blocked": [path.writers[p & 1].blocked_peak[p >> 1] for p in range(4)],
+            "overflow": sum(sum(writer.overflow) for writer in path.writers),
+        }
+        if worst is None:
+            worst = dict(result)
+        else:
+            for key in ("queue_peak", "region_peak", "low_max", "blocked"):
+                worst[key] = [max(pair) for pair in zip(worst[key], result[key])]
+            worst["overflow"] += result["overflow"]
+    return worst
+
+
+def format_periodic(worst, period, offsets, size):
+    return ("bursts of %d READs every %d cycles, %d offsets: plane queue peak %s of %d, st_ready longest low %s,"
+            " region high-water %s, longest wait for room %s of %d, packets dropped %d"
+            % (size, period, offsets, worst["queue_peak"], PLANE_QUEUE, worst["low_max"], worst["region_peak"],
+               worst["blocked"], BLOCK_LIMIT, worst["overflow"]))
+
+
+def burst_summary(sweeps):
+    results = [r for sweep in sweeps for r in sweep["results"]]
+    worst = max(results, key=lambda r: (r["queue_peak"][0], r["low_max"][0]))
+    longest = max(results, key=lambda r: r["low_max"][0])
+    gaps = [r["gap"] for r in results if r["gap"] is not None]
+    baseline = sweeps[0]["baseline"]
+    normal_gaps = [min((h[2] for h in baseline.holds[p] if h[2] > 0), default=0) for p in range(4)]
+    return {
+        "runs": len(results),
+        "worst": worst,
+        "longest": longest,
+        "queue_peak": [max(r["queue_peak"][p] for r in results) for p in range(4)],
+        "region_peak": [max(r["region_peak"][p] for r in results) for p in range(4)],
+        "low_max": [max(r["low_max"][p] for r in results) for p in range(4)],
+        "gap_min": min(gaps) if gaps else None,
+        "overflow": sum(sum(r["overflow"]) for r in results),
+        "blocked": [max(r["blocked"][p] for r in results) for p in range(4)],
+        "status_dropped": sum(r["status_dropped"] for r in results),
+        "baseline_queue": list(baseline.queue_peak),
+        "baseline_region": list(baseline.region_peak),
+        "baseline_low": list(baseline.low_max),
+        "baseline_gap": normal_gaps,
+    }
+
+
+def format_burst(summary, lines):
+    worst = summary["worst"]
+    longest = summary["longest"]
+    text = [
+        "status burst sweep: %d burst starts, %d plane lines, line blanking %d"
+        % (summary["runs"], lines, LINE_BLANKING),
+        "without a burst: plane queue peak %s, st_ready longest low %s, shortest high between holds %s,"
+        " region high-water %s"
+        % (summary["baseline_queue"], summary["baseline_low"], summary["baseline_gap"],
+           summary["baseline_region"]),
+        "with a burst: plane queue peak %s of %d words, margin %d"
+        % (summary["queue_peak"], PLANE_QUEUE, PLANE_QUEUE - max(summary["queue_peak"])),
+        "worst burst start cycle %d (link phase %d): plane 0 queue %d words, st_ready low %d cycles"
+        % (worst["start"], worst["link_phase"], worst["queue_peak"][0], worst["low_max"][0]),
+        "longest plane 0 hold %d cycles at burst start %d (queue %d words)"
+        % (longest["low_max"][0], longest["start"], longest["queue_peak"][0]),
+        "st_ready longest low by plane %s, shortest high after a plane 0 hold of 10 or more: %s"
+        % (summary["low_max"], summary["gap_min"]),
+        "region high-water with a burst %s of %d, longest wait for room %s of %d cycles,"
+        " packets dropped %d, status requests dropped %d"
+        % (summary["region_peak"], REGION_WORDS, summary["blocked"], BLOCK_LIMIT, summary["overflow"],
+           summary["status_dropped"]),
+    ]
+    return "\n".join(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Output region fill at the peak workload.")
     parser.add_argument("--phases", type=int, default=16)
     parser.add_argument("--lines", type=int, default=32, help="plane lines (H/2)")
     parser.add_argument("--flush", choices=sorted(FLUSH_MODES), default="proposed")
+    parser.add_argument("--status-burst", action="store_true",
+                        help="cycle model of the writers with four status packets swept over plane 0's phase")
+    parser.add_argument("--burst-period", type=int, default=0,
+                        help="cycle model with four status packets every so many cycles through the frame")
+    parser.add_argument("--burst-size", type=int, default=BURST)
+    parser.add_argument("--offsets", type=int, default=32)
     args = parser.parse_args()
+
+    if args.burst_period:
+        worst = periodic_bursts(args.burst_period, args.offsets, args.burst_size, flush_mode=args.flush)
+        print(format_periodic(worst, args.burst_period, args.offsets, args.burst_size))
+        return 0 if max(worst["queue_peak"]) <= PLANE_QUEUE and worst["overflow"] == 0 else 1
+
+    if args.status_burst:
+        lines = 16
+        starts = burst_starts(lines)
+        first = burst_sweep(starts, lines, link_phase=0, flush_mode=args.flush)
+        ranked = sorted(first["results"], key=lambda r: (r["queue_peak"][0], r["low_max"][0]), reverse=True)
+        again = sorted({r["start"] for r in ranked[:24]})
+        sweeps = [first] + [burst_sweep(again, lines, link_phase=phase, flush_mode=args.flush)
+                            for phase in (1, 2)]
+        summary = burst_summary(sweeps)
+        print(format_burst(summary, lines))
+        return 0 if max(summary["queue_peak"]) <= PLANE_QUEUE and summary["overflow"] == 0 else 1
+
     summary = run(args.phases, 1024, args.lines, LINE_BLANKING, args.flush)
     print(format_result(summary))
     return 0 if summary["high_water"] <= REGION_WORDS and summary["queue_peak"] <= PLANE_QUEUE else 1
