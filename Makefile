@@ -32,6 +32,7 @@ help:
 	@echo "make top-place          top flow through detailed placement"
 	@echo "make signoff            both levels to GDS, whole sign-off and own checks (hours)"
 	@echo "make handoff            hand-off views of both levels in build/handoff"
+	@echo "make images             layout pictures of the routed partition and top in runs/"
 
 build:
 	mkdir -p build
@@ -214,6 +215,23 @@ utilization:
 .PHONY: handoff
 handoff: | build
 	flow/scripts/handoff.sh
+
+# LAYOUT PICTURES
+# The GUI writes full colour, so each picture is cut to 64 colours to stay
+# small enough for the README.
+PLANE_ODB ?= $(PLANE_FINAL)
+TOP_ODB   ?= $(TOP_FINAL)
+IMAGE_DIR ?= runs
+LAYOUT_IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -gui -exit flow/scripts/layout_image.tcl
+
+.PHONY: images
+images:
+	rm -f $(IMAGE_DIR)/rawenc_plane_routed.png $(IMAGE_DIR)/rawenc_top_routed.png
+	IMAGE_ODB=$(PLANE_ODB) IMAGE_PNG=$(IMAGE_DIR)/rawenc_plane_routed.png IMAGE_WIDTH=1200 $(LAYOUT_IMAGE)
+	IMAGE_ODB=$(TOP_ODB) IMAGE_PNG=$(IMAGE_DIR)/rawenc_top_routed.png IMAGE_WIDTH=1400 \
+	  IMAGE_TAPS=signoff/rawenc_top.toml $(LAYOUT_IMAGE)
+	convert $(IMAGE_DIR)/rawenc_plane_routed.png +dither -colors 64 PNG8:$(IMAGE_DIR)/rawenc_plane_routed.png
+	convert $(IMAGE_DIR)/rawenc_top_routed.png +dither -colors 64 PNG8:$(IMAGE_DIR)/rawenc_top_routed.png
 
 # Rebuilds both levels to GDS, runs the whole sign-off at each level and the
 # checks above. It takes hours.

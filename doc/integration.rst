@@ -1,19 +1,30 @@
 Integration notes
 =================
 
-These notes are for placing ``rawenc_top`` on the companion chip. The block
-is a hard macro: an L-shaped outline with its own power grid on TopMetal1
-and TopMetal2, four hardened ``rawenc_plane`` partitions and four output
-buffer SRAMs inside. The ports, registers and packets are specified in
-*Interface*, and the floorplan and clocking in the plan.
+``rawenc_top`` goes onto the companion chip as one hard block. It is an
+L-shaped outline that holds four hardened ``rawenc_plane`` partitions, the
+four output buffer SRAMs and the top logic, with its own power grid on
+TopMetal1 and TopMetal2. Signal pins lie on Metal3 and Metal4 at the west
+edge, on the notch's two inner edges and at the east edge. The ports,
+registers and packets are specified in *Interface*, and the floorplan and
+clocking in the plan.
+
+The top is being rebuilt by ``make signoff`` at ``7d998cd``. These notes take
+the pins, the top's scan chains and the clock tree figures from that run as
+far as it has come (floorplan, placement and clock tree stage). A figure
+that only its sign-off can give is marked *figure from the sign-off of the
+release run*. Every other figure names the run that made it.
 
 Status
 ------
 
-Both levels give SIGNOFF PASS, but the block is not signed off. EM at 1.25
-times the peak-workload current, the clock trunk width at tapers and the
-scan chain length miss their targets (README, *Open items*). The figures
-below name the run that made them.
+The block is not signed off. Both levels gave SIGNOFF PASS, the partition at
+``e079645`` and the top at ``049782f``, but two of the project's own checks
+still miss on the top's database of ``049782f``: EM at 1.25 times the
+peak-workload current and the clock trunk width at tapers. Both are listed
+in ``signoff/pending``. The top of ``049782f`` predates the output pin stage
+(``be89a06``), so its timing, power and IR figures are of a different netlist
+from the one now being built.
 
 Views
 -----
@@ -22,20 +33,20 @@ Views
 ``build/handoff``. It needs the routed databases of both levels and the
 report of ``make ir-em``, which reads a whole sign-off run.
 
-=================================  ==============================================
-file                               content
-=================================  ==============================================
-``rawenc_top.gds``                 layout, partitions and SRAMs merged in
-``rawenc_top.lef``                 abstract: outline, pins, obstructions
-``rawenc_top.v``                   final netlist, scan inserted
-``rawenc_top_{slow,typ,fast}.lib`` timing model, one corner a file
-``rawenc_top_{slow,typ,fast}.spef`` parasitics of the top's own nets
-``rawenc_top_{func,shift,mbist}.sdc`` constraints of each mode, resolved
-``rawenc_plane/``                  the partition's GDS, LEF, netlist, Liberty
-                                   and SPEF of each corner
-``ir_em.txt``                      IR drop and EM at 1.25 times the peak
-                                   current, worst wire per layer
-=================================  ==============================================
+=====================================  ==============================================
+file                                   content
+=====================================  ==============================================
+``rawenc_top.gds``                     layout, partitions and SRAMs merged in
+``rawenc_top.lef``                     abstract: outline, pins, obstructions
+``rawenc_top.v``                       final netlist, scan inserted
+``rawenc_top_{slow,typ,fast}.lib``     timing model, one corner a file
+``rawenc_top_{slow,typ,fast}.spef``    parasitics of the top's own nets
+``rawenc_top_{func,shift,mbist}.sdc``  constraints of each mode, resolved
+``rawenc_plane/``                      the partition's GDS, LEF, netlist, Liberty
+                                       and SPEF of each corner
+``ir_em.txt``                          IR drop and EM at 1.25 times the peak
+                                       current, worst wire per layer
+=====================================  ==============================================
 
 Each Liberty view is written in a session that holds its corner alone. The
 SPEF uses the kit's nominal extraction rules with 12% more capacitance at
@@ -44,87 +55,367 @@ slow and 12% less at fast. The Liberty views take ``scan_en`` and
 arcs together. The SDC of each mode is written out from
 ``flow/sdc/rawenc_top.sdc``, so it needs none of the project's scripts.
 
+The views now in ``build/handoff`` were written from the databases of
+``049782f``, before the pin stage. They must be written again from the
+release run.
+
 Outline and pins
 ----------------
 
-The outline's bounding box is 5,557.92 by 3,806.46 um (21.16 mm2). The
-southwest notch, about 1,839 by 1,523 um, is left for the sensor receiver,
-and the L covers 18.35 mm2.
+The outline's bounding box is 5,557.92 by 3,806.46 um (21.16 mm2), with its
+origin at the southwest corner. The southwest notch, 1,839.36 by
+1,523.34 um, is left for the sensor receiver, and the L covers 18.35 mm2
+(FLW-0922 in the floorplan log of the run at ``7d998cd``).
 
-==================================  ============================  ========
-pins                                edge                          layer
-==================================  ============================  ========
-``core_clk``, ``link_clk``          west, above the notch         Metal3
-``core_rst_n``, ``link_rst_n``      west, above the notch         Metal3
-``scan_en``, ``test_mode``,         west, above the notch         Metal3
-``scan_in``, ``scan_out``
-``pix_data[47:26]``, ``pix_valid``, the notch's east edge         Metal3
-``pix_type``, ``pix_sof``,
-``pix_sol``
-``pix_data[25:0]``                  the notch's north edge        Metal4
-``out_*``                           east                          Metal3
-``VDD``, ``VSS``                    straps over the whole block   TopMetal2
-==================================  ============================  ========
+Every signal pin is a 0.2 by 1 um shape that reaches 1 um into the block. A
+position is the centre of the shape along its edge and the coordinate of
+the edge across it. A bus row gives its lowest bit first. The table is
+printed by ``scripts/pin_table.tcl`` from the floorplan database of the run
+at ``7d998cd``::
 
-The block routes signals up to TopMetal1 and carries power on TopMetal2.
-Its abstract obstructs every layer from Metal1 to TopMetal2 over the whole
-L, so no chip signal can cross the block.
+    PIN_TABLE_ODB=build/top/results/ihp-sg13g2/rawenc_top/base/2_floorplan.odb \
+      openroad -no_init -no_splash -exit scripts/pin_table.tcl
 
-Clocks, resets and test
------------------------
+===================  =========  =================  ======  ====================  ====================  ==========
+pins                 direction  side               layer   x (um)                y (um)                pitch (um)
+===================  =========  =================  ======  ====================  ====================  ==========
+``scan_in[18:0]``    input      west               Metal3  0.00                  1,543.50 to 1,709.82  9.24
+``scan_en``          input      west               Metal3  0.00                  1,719.06
+``test_mode``        input      west               Metal3  0.00                  1,728.30
+``core_rst_n``       input      west               Metal3  0.00                  1,737.54
+``core_clk``         input      west               Metal3  0.00                  1,746.78
+``link_clk``         input      west               Metal3  0.00                  1,756.02
+``link_rst_n``       input      west               Metal3  0.00                  1,765.26
+``scan_out[18:0]``   output     west               Metal3  0.00                  1,774.50 to 1,940.82  9.24
+``pix_data[25:0]``   input      notch, north edge  Metal4  1,819.20 to 1,747.20  1,523.34              2.88
+``pix_valid``        input      notch, east edge   Metal3  1,839.36              1,429.68
+``pix_type``         input      notch, east edge   Metal3  1,839.36              1,432.62
+``pix_sol``          input      notch, east edge   Metal3  1,839.36              1,435.56
+``pix_sof``          input      notch, east edge   Metal3  1,839.36              1,438.50
+``pix_data[47:26]``  input      notch, east edge   Metal3  1,839.36              1,503.18 to 1,441.44  2.94
+``out_data[63:0]``   output     east               Metal3  5,557.92              1,846.32 to 1,952.16  1.68
+``out_last``         output     east               Metal3  5,557.92              1,953.84
+``out_ready``        input      east               Metal3  5,557.92              1,955.52
+``out_valid``        output     east               Metal3  5,557.92              1,957.20
+===================  =========  =================  ======  ====================  ====================  ==========
 
-``core_clk`` runs at 100 MHz and ``link_clk`` at 133.33 MHz. The two are
-asynchronous and cross only inside the output buffer, so no constraint
-between them is needed at the chip level. Both resets are asynchronous at
-their pins, and each is synchronized on both edges in its own clock inside
-the block. Their minimum lengths are in *Interface*, resets.
+We compared every pin shape of this database with the LEF abstract in
+``build/handoff`` (from ``049782f``), and none differs. The supply pins
+``VDD`` and ``VSS`` are the block's TopMetal2 straps, fed at the taps given
+under *Supply*. The block routes signals up to TopMetal1, and TopMetal2
+carries power only.
 
-In functional and MBIST operation ``scan_en`` and ``test_mode`` must be
-held low. For scan shift both are high and both clocks run at 25 MHz.
-``scan_in[18:0]`` and ``scan_out[18:0]`` are chains 0 to 18 of
-*Interface*, top-level ports. MBIST is started by a configuration word on
-the pixel bus and needs no test pin.
+Port budgets
+------------
 
-Timing at the pins
-------------------
+The block was closed with the budgets below, each taken from the mean
+clock arrival at the block's registers. Every input was driven by
+``sg13g2_buf_4`` and every output loaded with 20 fF, in every mode. A
+minimum delay of 0 means that the block keeps its own hold margin with no
+delay outside.
 
-The block was closed with these budgets, all taken from the mean clock
-arrival at the block's registers and with ``sg13g2_buf_4`` drivers and
-20 fF loads:
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 28 28
 
-=====================  ==============================  =================
-pins                   budget outside the block        clock
-=====================  ==============================  =================
-``pix_*``              3.5 ns input delay              ``core_clk``
-``out_data``,          3.75 ns output delay            ``link_clk``
-``out_valid``,
-``out_last``
-``out_ready``          3.4 ns input delay              ``link_clk``
-=====================  ==============================  =================
+   * - ports
+     - clock
+     - func and mbist
+     - shift
+   * - ``pix_data[47:0]``, ``pix_valid``, ``pix_type``, ``pix_sof``,
+       ``pix_sol``
+     - core_clk
+     - input 3.5 ns max, 0 min
+     - input 16 ns max, 0 min
+   * - ``out_ready``
+     - link_clk
+     - input 3.4 ns max, 0 min
+     - input 16 ns max, 0 min
+   * - ``out_data[63:0]``, ``out_valid``, ``out_last``
+     - link_clk
+     - output 3.75 ns max, 0 min
+     - output 16 ns max, 0 min
+   * - ``scan_in[17:0]``, ``scan_out[17:0]``
+     - core_clk
+     - no budget, 10 ns inside
+     - input and output 16 ns max, 0 min
+   * - ``scan_in[18]``, ``scan_out[18]``
+     - link_clk
+     - no budget, 7.5 ns inside
+     - input and output 16 ns max, 0 min
+   * - ``scan_en``, ``test_mode``
+     - core_clk
+     - held at 0
+     - held at 1, input 16 ns max, 0 min
+   * - ``core_rst_n``
+     - core_clk
+     - asynchronous, 10 ns inside
+     - asynchronous, 40 ns inside
+   * - ``link_rst_n``
+     - link_clk
+     - asynchronous, 7.5 ns inside
+     - asynchronous, 40 ns inside
 
-Both clocks enter at their west-edge pins, where the block's own trees
-start. At the top's sign-off at ``049782f`` the
-worst setup slack was +0.093 ns at slow (``out_ready`` into
-``out_data[52]``'s register) and the worst hold slack +0.027 ns at fast.
+The shift budgets are 40% of the 40 ns shift period. "Inside" is a bound
+on the path from the pin into the block, without clock latency and without
+a hold check. The scan ports carry nothing in functional and MBIST
+operation, because ``scan_en`` holds every flip-flop on its functional
+input. The budgets and the limits are in ``signoff/rawenc_top.limits.toml``
+and ``flow/sdc/rawenc_top.sdc``.
+
+The pixel bus must be launched on ``core_clk`` and the output stream taken
+on ``link_clk``. The external delays must include the chip's own wires to
+the pins, because the block saw only an ideal driver cell and a lumped load.
+
+Clocks
+------
+
+============  ====================  ======  =================  ====================
+clock         func and mbist        shift   source             uncertainty
+============  ====================  ======  =================  ====================
+``core_clk``  10 ns (100 MHz)       40 ns   chip clock         setup 0.3 ns,
+                                                               hold 0.05 ns
+``link_clk``  7.5 ns (133.33 MHz)   40 ns   serializer         setup 0.22 ns,
+                                                               hold 0.05 ns
+============  ====================  ======  =================  ====================
+
+``core_clk`` carries the sensor's pixel rate and ``link_clk`` comes from
+the downstream serializer. The two are asynchronous and meet only in the
+output buffer, through two-flop synchronizers, so the chip needs no
+constraint between them. Both enter at their west-edge pins, where the
+block's own trees start.
+
+The partition clock pins are balanced to one another, and the top's
+registers follow them by the partition's own tree. The figures below are
+from the clock tree stage of the run at ``7d998cd``, with parasitics
+estimated from placement (``FLW-0962`` and ``FLW-0967`` in
+``build/top/logs/ihp-sg13g2/rawenc_top/base/4_cts.log``, and the head of
+``4_cts_timing.rpt``). The partition's own tree is the
+``max_clock_tree_path`` of its clock pin (rising edge) in the partition's
+Liberty views in ``build/plane/views``.
+
+==================================================  ========  ========  ===========================================
+point                                               slow      fast      after routing
+==================================================  ========  ========  ===========================================
+``core_clk`` pin to ``u_plane0`` clock pin          2.734 ns  1.512 ns  figure from the sign-off of the release run
+``core_clk`` pin to ``u_plane1`` clock pin          2.821 ns  1.426 ns  figure from the sign-off of the release run
+``core_clk`` pin to ``u_plane2`` clock pin          2.755 ns  1.529 ns  figure from the sign-off of the release run
+``core_clk`` pin to ``u_plane3`` clock pin          2.747 ns  1.523 ns  figure from the sign-off of the release run
+partition clock pin to its registers                1.981 ns  0.922 ns  same, from the routed partition
+``core_clk`` pin to the top's registers, mean       4.503 ns  2.059 ns  figure from the sign-off of the release run
+``link_clk`` pin to the top's registers, mean       3.555 ns  1.666 ns  figure from the sign-off of the release run
+==================================================  ========  ========  ===========================================
+
+The SRAM clock pins are driven ahead of the registers around them, by
+0.976 ns for the output buffer on ``core_clk`` and 0.980 ns on ``link_clk``
+at the slow corner in the same log. The chip's timing must take the block's
+clock insertion from the Liberty views (``min_clock_tree_path`` and
+``max_clock_tree_path`` of each clock pin), because the port budgets count
+from the mean register arrival.
+
+Resets
+------
+
+Both resets are active low, asynchronous at their pins and synchronized on
+both edges inside the block in their own clock. *Interface*, *Resets*,
+gives the full rules. In short:
+
+==============  ================================  ==================================================
+reset           minimum length                    what it does alone
+==============  ================================  ==================================================
+``core_rst_n``  160 ns (16 cycles of each clock)  Takes effect 4 ``core_clk`` cycles after it falls
+                                                  and ends 4 cycles after it rises. The partitions
+                                                  and writers are reset, uncommitted data is lost,
+                                                  the link finishes the packet it has started and
+                                                  drops the rest. Pixel words before the fifth
+                                                  rising edge after the release are dropped, and
+                                                  coding starts at the next accepted ``pix_sof``.
+``link_rst_n``  160 ns (16 cycles of each clock)  Takes effect 3 ``link_clk`` cycles after it falls
+                                                  and ends 3 cycles after it rises. ``out_valid`` is
+                                                  low through it. The core side drops its open and
+                                                  committed packets, and each plane's words up to its
+                                                  next end of frame.
+==============  ================================  ==================================================
+
+In test mode each reset reaches its flip-flops straight from the pin, so
+both resets must stay high through scan shift.
+
+Test
+----
+
+Scan shift
+~~~~~~~~~~
+
+Every flip-flop of both levels is on a scan chain. To enter shift:
+
+#. Stop both clocks low, with both resets high.
+#. Raise ``test_mode``, then ``scan_en``.
+#. Shift at 25 MHz on both clocks. The scan bench runs them in phase,
+   drives ``scan_in`` and samples ``scan_out`` while the clocks are low.
+#. To leave, stop the clocks low and lower ``scan_en``, then ``test_mode``.
+
+The scan shift simulation (``make scan-shift-top``) passed this sequence
+through all 19 chains on the final netlist of ``c31d937``, which the patch at
+``049782f`` left unchanged. It has not run on a netlist with the pin stage.
+The release run's ``make signoff`` runs it again. In the table, ``p`` is the
+plane and ``c`` the partition's own chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 10 8 38
+
+   * - chains
+     - ports
+     - clock
+     - flops
+     - source
+   * - 0, 4, 8 and 12 (chain 0 of ``u_plane0`` to ``u_plane3``)
+     - ``scan_in[4p]``, ``scan_out[4p]``
+     - core_clk
+     - 1,822
+     - FLW-0944 in the partition's placement log
+       (``full/3_1_place_gp_skip_io.log``), the placed partition of the runs
+       at ``be89a06`` and ``7d998cd``
+   * - 1 to 3, 5 to 7, 9 to 11 and 13 to 15 (chains 1 to 3 of each
+       partition)
+     - ``scan_in[4p + c]``, ``scan_out[4p + c]``
+     - core_clk
+     - 1,823
+     - same
+   * - 16
+     - ``scan_in[16]``, ``scan_out[16]``
+     - core_clk
+     - 1,308
+     - FLW-0944 in the top's ``3_place.log``, run at ``7d998cd``
+   * - 17
+     - ``scan_in[17]``, ``scan_out[17]``
+     - core_clk
+     - 1,309
+     - same
+   * - 18
+     - ``scan_in[18]``, ``scan_out[18]``
+     - link_clk
+     - 851
+     - same
+
+The longest chain sets the load time, 1,823 x 40 ns = 72.9 us a pattern.
+The chain lengths follow from the flip-flop count (the plan, *Scan chains*).
+
+MBIST
+~~~~~
+
+MBIST runs in functional operation at full clock rate, with ``scan_en`` and
+``test_mode`` low, and needs no test pin. *Interface*, *MBIST*, gives the
+sequencer's rules.
+
+#. Between frames, present one configuration word: ``pix_valid`` and
+   ``pix_type`` high and ``pix_data`` = ``48'h3000_0000_0000`` (opcode 3).
+   A word sent during a frame waits for the frame to end.
+#. Keep ``out_ready`` high until the output buffer has drained. New frames
+   are refused with FRAME_DROP until MBIST ends.
+#. March C- runs on all 20 SRAMs. In the top's sign-off at ``049782f``
+   (bench test ``mbist`` on RTL and on the final netlist) the result came
+   249.6 us after the buffer drained, and 250.4 us after the MBIST word in a
+   second request between frames.
+#. The result leaves as a kind 3 status packet (*Interface*, *Output
+   stream*), and MBIST_RESULT (address 0x06) holds it until the next MBIST.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - MBIST_RESULT
+     - meaning
+   * - ``0x8000_0000``
+     - every SRAM passed
+   * - bit 31 and some of bits 19:0
+     - each set bit is a failing SRAM: bit ``4p + i`` is SRAM ``i`` of plane
+       ``p``, and bits 16 to 19 are ``u_obuf0`` to ``u_obuf3``
+   * - ``0x800F_FFFF`` with MBIST_TIMEOUT in STATUS
+     - the buffer did not drain within 65,536 cycles and nothing was tested
 
 Supply
 ------
 
 Each rail is fed at five taps on the block's TopMetal2 straps, where the
-chip's rings cross them: three on the north edge and two on the east edge.
+chip's rings cross them: three on the north edge (T1 to T3, west to east)
+and two on the east edge (T4 and T5, south to north). The positions are
+those of ``signoff/rawenc_top.toml`` and of ``power_taps.toml`` written by
+the floorplan of the run at ``7d998cd``. Each analysis takes the taps as
+ideal sources at the nominal supply.
 
-=======  =========================================================
-rail     taps (um, block origin at the bounding box's southwest)
-=======  =========================================================
-VDD      (939.60, 3,774.68), (2,778.96, 3,774.68), (4,618.32, 3,774.68),
-         (5,530.00, 935.26), (5,530.00, 2,855.26)
-VSS      (939.60, 3,790.68), (2,778.96, 3,790.68), (4,618.32, 3,790.68),
-         (5,546.00, 951.26), (5,546.00, 2,871.26)
-=======  =========================================================
+=====  ====  =======================  ============================================
+tap    rail  position (um)            current at the workload (mA)
+=====  ====  =======================  ============================================
+T1     VDD   (939.60, 3,774.68)       figure from the sign-off of the release run
+T2     VDD   (2,778.96, 3,774.68)     figure from the sign-off of the release run
+T3     VDD   (4,618.32, 3,774.68)     figure from the sign-off of the release run
+T4     VDD   (5,530.00, 935.26)       figure from the sign-off of the release run
+T5     VDD   (5,530.00, 2,855.26)     figure from the sign-off of the release run
+T1     VSS   (939.60, 3,790.68)       figure from the sign-off of the release run
+T2     VSS   (2,778.96, 3,790.68)     figure from the sign-off of the release run
+T3     VSS   (4,618.32, 3,790.68)     figure from the sign-off of the release run
+T4     VSS   (5,546.00, 951.26)       figure from the sign-off of the release run
+T5     VSS   (5,546.00, 2,871.26)     figure from the sign-off of the release run
+=====  ====  =======================  ============================================
 
-The static drop inside the block at the peak workload's current is 1.10%
-on VDD and 1.05% on VSS (top sign-off at ``049782f``), and 1.47% and 1.40%
-with the partition added at 1.25 times that current (``make ir-em`` on
-that run). The chip's rings and bumps must keep their own drop to the taps
-within what is left of the specification's 2%. The workload power is
-206.6 mW for the block, each partition counted at 38.6 mW from its own run.
+The specification allows 2% of static drop per rail at 1.25 times the
+peak-workload current, and the two levels share it (the plan, *Power grid,
+IR drop and electromigration*). A partition's drop adds to the top's at its
+TopMetal1 pins.
+
+=========  ============  ==============  ============================  ===========================================
+level      at workload   at 1.25 times   measured at ``049782f``       release run
+=========  ============  ==============  ============================  ===========================================
+top        1.4%          1.75%           1.10% VDD, 1.05% VSS          figure from the sign-off of the release run
+partition  0.2%          0.25%           0.074% VDD, 0.072% VSS        figure from the sign-off of the release run
+sum        1.6%          2.0%            1.47% VDD, 1.40% VSS          figure from the sign-off of the release run
+                                         at 1.25 times
+=========  ============  ==============  ============================  ===========================================
+
+The measured column comes from the sign-offs at ``049782f`` (top) and
+``e079645`` (partition), and the sum from ``make ir-em`` on them
+(``build/handoff/ir_em.txt``). The workload power of that top was 206.6 mW,
+with each partition counted at 38.6 mW from its own run, so about 172 mA
+flows in each rail at 1.2 V. The drop of the chip's rings, bumps and
+package up to the taps is outside this budget.
+
+Not checked
+-----------
+
+* The top's timing and power rest on the partition's abstracts, so its
+  figures are estimates for the paths and currents inside a partition. The
+  partition's Liberty views are timing abstracts written one corner a
+  session, so no view carries more than its own corner. Flat timing
+  across the hierarchy (``make flat-timing``) last ran on the sign-off at
+  ``049782f``.
+* Power, and from it every IR and EM current, is computed at the typical
+  corner only (1.2 V, 25 C), with the SRAMs' typical Liberty power. The IR
+  and EM figures are estimates for the slow corner at 125 C.
+* The top's IR analysis ties each partition's supply pins to one node. The
+  EM miss on the easternmost partition TopMetal1 pins at the east VDD tap
+  (1.36 of the limit, ``make ir-em`` on ``049782f``) may come from that
+  model, but no analysis has shown it.
+* The clock trunks from the root to each partition's clock pin are at
+  twice minimum width except at 117 segments (router tapers at cell pins
+  and the nets between the partitions' clock pad buffers), measured by
+  ``make clock-trunk`` on ``049782f``.
+* The clock insertion figures above are from the clock tree stage, with
+  placement parasitics. No routed figure of the run at ``7d998cd`` exists
+  yet.
+* The LEF abstract in ``build/handoff`` is a rectangle of the bounding box
+  and obstructs every layer over it (0 to 3,803.31 um in y), the notch
+  included. The chip's floorplan must therefore let the sensor receiver
+  overlap the abstract in the notch. The obstructions also leave a strip
+  of 3.15 um along the north edge open, and the abstract carries no
+  antenna data on the signal pins. No script checks the abstract against
+  the outline.
+* The fast Liberty view in ``build/handoff`` gives ``core_clk`` a
+  ``max_clock_tree_path`` of 1.100 ns (rise), below its
+  ``min_clock_tree_path`` of 1.345 ns. No script checks the views' clock
+  arcs against the database.
+* Scan capture is neither simulated nor timed. The shift mode holds
+  ``scan_en`` high, and no pattern or capture mode exists.
+* MBIST was simulated with the kit's behavioural SRAM core inside the
+  project's own wrappers, whose stuck-at cells the bench sets. No other
+  fault model was run.

@@ -35,7 +35,7 @@ cp "$plane_views"/rawenc_plane.{lef,v} "$plane_views"/rawenc_plane_{slow,typ,fas
 cp "$top_results/6_final.gds" "$out/rawenc_top/rawenc_top.gds"
 cp "$top_results/6_final.v" "$out/rawenc_top/rawenc_top.v"
 ABSTRACT_ODB="$top_results/6_final.odb" ABSTRACT_LEF="$out/rawenc_top/rawenc_top.lef" \
-  openroad -no_init -threads "$threads" -exit flow/scripts/plane_abstract.tcl >"$work/abstract.log" 2>&1 ||
+  openroad -no_init -threads "$threads" -exit flow/scripts/top_abstract.tcl >"$work/abstract.log" 2>&1 ||
   fail "abstract failed, see $work/abstract.log"
 
 # SDC OF EACH MODE
