@@ -19,7 +19,7 @@ TOP_RESULTS   = build/top/results/ihp-sg13g2/rawenc_top/base
 .PHONY: help ci model-test function-plane function-top bench-plane bench-top \
         plane-synth plane-gp plane-place check-floorplan-plane early-plane \
         plane-abstract top-synth top-place top-image early-top \
-        scan-shift-plane scan-shift-top four-state-rtl four-state-netlist
+        scan-shift-plane scan-shift-top mbist-netlist four-state-rtl four-state-netlist
 
 help:
 	@echo "make ci                 the landing checks (CI runs this)"
@@ -151,6 +151,9 @@ scan-shift-plane:
 
 scan-shift-top:
 	scripts/scan_shift.sh top $(TOP_FINAL) $(PLANE_FINAL)
+
+mbist-netlist:
+	scripts/mbist_netlist.sh $(TOP_FINAL) $(PLANE_FINAL)
 
 four-state-rtl:
 	scripts/four_state.sh rtl

@@ -56,35 +56,9 @@ for tool in openroad yosys verilator timeout; do
   command -v $tool >/dev/null || fail "$tool is not installed"
 done
 
-# NETLISTS
-netlists=()
-index=0
-for source in "$@"; do
-  [ -f "$source" ] || fail "$source not found"
-  case $source in
-    *.odb)
-      netlist=$work/netlist$index.v
-      NETLIST_ODB=$source NETLIST_V=$netlist openroad -no_init -exit scripts/write_netlist.tcl \
-        >"$work/netlist$index.log" 2>&1 || fail "openroad could not write $netlist, see $work/netlist$index.log"
-      ;;
-    *.v)
-      netlist=$source
-      ;;
-    *)
-      usage
-      ;;
-  esac
-  [ -s "$netlist" ] || fail "$netlist is empty"
-  netlists+=("$netlist")
-  index=$((index + 1))
-done
-echo "netlists: ${netlists[*]}"
-
-# CELL MODELS
-# Yosys builds the cells from the Liberty functions. It leaves out the clock
-# gate, whose model is in tests/models.
-yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells.v" \
-  >"$work/cells.log" 2>&1 || fail "yosys could not write the cell models, see $work/cells.log"
+# NETLISTS AND CELL MODELS
+source scripts/gate_netlists.sh
+gate_netlists "$@"
 
 # NETLIST COUNTS
 SCAN_NETLISTS="${netlists[*]}" SCAN_DESIGN=$design SCAN_CHAINS=$chains \

@@ -51,6 +51,7 @@ fi
 # OWN CHECKS
 step scan_shift_plane make scan-shift-plane
 step scan_shift_top make scan-shift-top
+step mbist_netlist make mbist-netlist
 step four_state_rtl make four-state-rtl
 step four_state_netlist make four-state-netlist
 step flat_timing make flat-timing
