@@ -10,6 +10,7 @@ import tomllib
 from collections import defaultdict
 
 RAILS = ("VDD", "VSS")
+DBU_PER_UM = 1000.0
 BUCKET_UM = 2.0
 TOLERANCE_UM = 0.002
 REACH_UM = 0.5
@@ -608,6 +609,57 @@ def read_taps(config, level):
     return taps
 
 
+def tap_currents(folder, rail, taps):
+    """Current that each supply tap feeds into the grid, in amperes: the sum
+    over the resistors that leave the tap's source box."""
+    script = os.path.join(folder, "ir", f"{rail}.tcl")
+    if not os.path.isfile(script):
+        raise Failure(f"{script} not found")
+    with open(script) as handle:
+        match = re.search(r"^set ::so::sources (.*)$", handle.read(), re.MULTILINE)
+    if not match:
+        raise Failure(f"{script} has no source list")
+    boxes = [(layer, *(int(value) / DBU_PER_UM for value in box))
+             for layer, *box in re.findall(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', match.group(1))]
+    order = []
+    for layer, x, y in taps:
+        found = [index for index, (box_layer, x0, y0, x1, y1) in enumerate(boxes)
+                 if box_layer == layer and x0 <= x <= x1 and y0 <= y <= y1]
+        if len(found) != 1:
+            raise Failure(f"{script}: the {rail} tap at ({x}, {y}) lies in {len(found)} source boxes")
+        order.append(found[0])
+    if len(boxes) != len(taps):
+        raise Failure(f"{script} has {len(boxes)} sources, the configuration {len(taps)} taps")
+
+    def box_of(layer, x, y):
+        for index, (box_layer, x0, y0, x1, y1) in enumerate(boxes):
+            if box_layer == layer and x0 <= x <= x1 and y0 <= y <= y1:
+                return index
+        return None
+
+    fed = [0.0] * len(boxes)
+    for layer0, x0, y0, layer1, x1, y1, amperes in read_current_csv(os.path.join(folder, "ir", f"{rail}.current.csv")):
+        first, second = box_of(layer0, x0, y0), box_of(layer1, x1, y1)
+        if first == second:
+            continue
+        for index in (first, second):
+            if index is not None:
+                fed[index] += amperes
+    return [fed[index] for index in order]
+
+
+def total_power(folder, rail):
+    """The solver's own total power of a rail, in watts."""
+    path = os.path.join(folder, "ir", f"{rail}.log")
+    if not os.path.isfile(path):
+        raise Failure(f"{path} not found")
+    with open(path) as handle:
+        match = re.search(r"^Total power\s*:\s*(\S+) W", handle.read(), re.MULTILINE)
+    if not match:
+        raise Failure(f"{path} has no total power line")
+    return float(match.group(1))
+
+
 def flat_jobs(level, layout, levels, taps, tech, work):
     """Writes the data of a flat run for each rail of every hard macro that is
     itself a level of the run."""
@@ -876,6 +928,26 @@ def main():
             if percent > arguments.drop_pct:
                 failed.append(f"{rail} drops {percent:.3f} % at {arguments.scale} times the current")
         say()
+
+        # SUPPLY TAPS
+        # What each tap feeds must add up to the solver's total current.
+        for name, folder in pairs:
+            try:
+                taps = read_taps(arguments.config, name)
+            except Failure:
+                continue
+            say(f"Current fed by each supply tap of {name}, from ir/RAIL.current.csv")
+            say(f"{'tap':4} {'rail':5} {'x um':>9} {'y um':>9} {'mA':>9} {'x%g mA' % arguments.scale:>9}")
+            for rail in RAILS:
+                fed = tap_currents(folder, rail, taps[rail])
+                for number, ((_, x, y), amperes) in enumerate(zip(taps[rail], fed), 1):
+                    say(f"T{number:<3} {rail:5} {x:9.2f} {y:9.2f} {amperes * 1e3:9.3f} {amperes * 1e3 * arguments.scale:9.3f}")
+                expected = total_power(folder, rail) / arguments.supply
+                say(f"{'sum':4} {rail:5} {'':9} {'':9} {sum(fed) * 1e3:9.3f} {sum(fed) * 1e3 * arguments.scale:9.3f}"
+                    f"  against {expected * 1e3:.3f} mA from the total power")
+                if abs(sum(fed) - expected) > 0.03 * expected:
+                    raise Failure(f"{name} {rail}: the taps feed {sum(fed) * 1e3:.3f} mA, the total power gives {expected * 1e3:.3f} mA")
+            say()
 
         # ELECTROMIGRATION
         say(f"EM at {arguments.scale} times the current, limit {arguments.em_derate} of DCCURRENTDENSITY in {tech_lef}")
