@@ -136,6 +136,7 @@ TOP_ECO_PARASITICS = build/top/eco_parasitics
 top-eco: | build
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top/finish.tcl RUN_LOG_NAME_STEM=6_final_pre_eco \
 	  TOP_FINISH_INPUT=5_2_route.odb TOP_FINISH_OUTPUT=6_final_pre_eco
+	rm -rf $(TOP_ECO_PARASITICS)
 	signoff run signoff/rawenc_top.toml -D final=6_final_pre_eco --only parasitics --out $(TOP_ECO_PARASITICS)
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_OUTPUT=5_4_eco.odb \
 	  ECO_SOURCE_ODB=$(CURDIR)/$(TOP_RESULTS_DIR)/6_final_pre_eco.odb \
@@ -179,6 +180,7 @@ plane-route: | build
 plane-eco: plane-route
 	$(STAGES) sync plane-eco eco
 	if [ ! -f build/plane/results/ihp-sg13g2/rawenc_plane/eco/6_final.gds ]; then \
+	  rm -rf $(ECO_PARASITICS) && \
 	  signoff run signoff/rawenc_plane.toml -D variant=full --only parasitics --out $(ECO_PARASITICS) && \
 	  flow/plane/eco.sh full $(ECO_PARASITICS)/parasitics; \
 	fi

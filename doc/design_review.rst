@@ -5,7 +5,7 @@ The plan was reviewed against the requirements alone, by working concrete
 cases through it. Each row gives the failing case, its severity, the fix
 now in the plan, and the test or run that covers it. Rows R1 to R13 come
 from the first review of the architecture, rows S1 to S7 from a second
-review of the plan, and rows T1 and T2 from the review of the corrections
+review of the plan, and rows T1 to T5 from the review of the corrections
 after the first full pass.
 
 .. list-table::
@@ -224,3 +224,38 @@ after the first full pass.
        RTL); it fired with ``st_ready`` held low. Open: the same
        model shows READs during a frame at the peak workload filling regions
        2 and 3 (*Interface*, *Partition ports*).
+   * - T3
+     - EM at 1.25 times the peak-workload current read 1.36 of the limit on
+       the easternmost partition TopMetal1 pins at the east taps, and 1.19
+       on a Metal1 branch, in ``make ir-em`` on the sign-off at ``049782f``.
+     - serious
+     - The solver draws a partition's whole current from one row of nodes
+       at its middle height, beside the east taps, and a cell's from one
+       node of its pin. ``scripts/ir_em.py`` judges partition pins from a
+       flat solve of each partition with the top's drops and taps around it
+       (0.149 against 1.356 for the same strap), and a rail-to-pin branch by
+       the rail and the cell's own current. No grid change.
+     - Run record *EM at the east taps and at the clock hub*; ``make ir-em``
+       on each whole sign-off. Open: a Metal1 rail beside the clock hub.
+   * - T4
+     - The nets between the delay buffers that pad the partitions' clock
+       branches kept the default rule, 55 trunk segments of 0.2 um against
+       0.4 um in ``make clock-trunk`` at ``049782f``; 62 more where the
+       router tapers a ruled net at a cell pin.
+     - moderate
+     - Every trunk net gets the rule in the clock tree stage, before any
+       routing, and every trunk buffer keeps two sites clear on each side.
+     - ``make clock-trunk`` on the release run.
+   * - T5
+     - The requirements estimate 16,000 cells a partition and 9,000 at the
+       top, but synthesis at the lowest accepted ``NUM_SEGMENTS`` gives
+       34,043 and 23,220, and four chains of 7,299 flip-flops cannot be
+       held to about 1,600.
+     - moderate
+     - The plan's sizes are 34,000 and 23,000 cells, with the cells and
+       flip-flops of each unit, and the chain target follows from the flop
+       count: at most ceil(F / 4), 1,825 at 7,299, the top's chains no
+       longer.
+     - ``scripts/size_table.py`` on both syntheses (the plan, *Size*); the
+       placement check in CI holds the partition chains to ceil(F / 4) and
+       a spread of one flip-flop.
