@@ -239,6 +239,7 @@ images:
 	convert $(IMAGE_DIR)/rawenc_top_routed.png +dither -colors 64 PNG8:$(IMAGE_DIR)/rawenc_top_routed.png
 
 # Rebuilds both levels to GDS, runs the whole sign-off at each level and the
-# checks above. It takes hours.
+# checks above. It takes hours. With RECORD=1 the sign-off runs renew
+# runs/signoff.csv.
 signoff: | build
 	scripts/signoff.sh

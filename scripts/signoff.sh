@@ -18,10 +18,13 @@ step() {
   echo "$(date -u +%H:%M:%S) $(cut -d' ' -f1 "$log_dir/$name.status") $name"
 }
 
-# Only SIGNOFF PASS is signed off.
+# Only SIGNOFF PASS is signed off. With RECORD=1 a level's run renews its
+# figures in runs/signoff.csv, as after a change that moves them.
 signoff_run() {
   local name=$1
-  signoff run "signoff/$name.toml" -j "${SIGNOFF_JOBS:-6}" --out "build/signoff/$name" \
+  local record=()
+  [ "${RECORD:-0}" = 1 ] && record=(--record)
+  signoff run "signoff/$name.toml" -j "${SIGNOFF_JOBS:-6}" "${record[@]}" --out "build/signoff/$name" \
     2>&1 | tee "build/signoff/$name.log"
   grep -E '^SIGNOFF ' "build/signoff/$name.log" | tail -n 1 | grep -q '^SIGNOFF PASS'
 }
@@ -43,17 +46,22 @@ else
   echo "fail 0" >"$log_dir/top_flow.status"
 fi
 if passed top_flow; then
-  step signoff_top signoff_run rawenc_top
+  step signoff_top signoff_run rawenc_top &
 else
   echo "fail 0" >"$log_dir/signoff_top.status"
 fi
 
-# OWN CHECKS
+# OWN CHECKS ON THE NETLISTS
+# These read only the final databases and netlists, so they run beside the
+# top's sign-off.
 step scan_shift_plane make scan-shift-plane
 step scan_shift_top make scan-shift-top
 step mbist_netlist make mbist-netlist
 step four_state_rtl make four-state-rtl
 step four_state_netlist make four-state-netlist
+wait
+
+# OWN CHECKS ON THE SIGN-OFF
 step flat_timing make flat-timing
 step ir_em make ir-em
 step clock_trunk make clock-trunk
