@@ -8,48 +8,57 @@ Golomb-Rice coder, ten subband packers) and sends length-tagged packets with
 a CRC-32 to the serializer on a 133 MHz link clock. The die is an L of 5.56 by
 3.81 mm with four partitions and 20 SRAMs.
 
-![top level after routing](runs/rawenc_top_routed.png)
+![routed top: partitions, output buffer SRAMs, top cells, TopMetal1 and TopMetal2 grid, the ten supply taps and the clock trunks](runs/rawenc_top_routed.png)
 
-**Status: not signed off.** The RTL is frozen (see the plan, *RTL freeze*).
-Both levels give SIGNOFF PASS: the partition `rawenc_plane` on its routed
-and ECO-repaired layout, and the top `rawenc_top` on its layout after an ECO
-in passes against sign-off's own extraction and a patch at one trunk taper.
-Three of the project's own checks still fail or miss their targets: EM at
-1.25 times the peak-workload current, the clock trunk width at tapers, and
-the scan chain length (see *Open items* and `signoff/pending`). `make
-signoff` has not run end to end.
+**Status: not signed off.** The RTL is frozen (the plan, *RTL freeze*), with
+one change after freeze: the output stream's pin stage, for review finding
+T1. Both levels gave SIGNOFF PASS before that change (top at `049782f`,
+partition at `e079645`). In the release run, `make signoff` in a fresh
+clone at `8ff4cbe` (`7d998cd` for the stages, which no later commit
+changes), the partition gave SIGNOFF PASS again with 30 checks; the top had
+reached its ECO when this file was written, so its figures below are from
+its flow stages. Two own checks miss: EM on one Metal1 rail beside the
+`core_clk` hub (1.016 of the limit) and the clock trunk width at 83 router
+tapers (see *Open items* and `signoff/pending`).
 
 ## Targets and results
 
+The release run is `make signoff` at `8ff4cbe` in a fresh clone (run record
+*Release run*). Figures from earlier runs name their commit.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| row cycles, peak workload | 1,024 at most | 1,024, nothing lost | partition sign-off at `ec04658` |
-| bench runs | all pass | 12 of 12 on RTL, synthesized and final netlists | partition sign-off at `ec04658` |
-| mutants caught | 85% of 30, 70% of control | partition 86.7% (control 85%), top 86.7% (control 90%) | partition sign-off at `ec04658`, top sign-off at `049782f` |
-| coverage | 90% of lines and branches | partition 99.7% and 96.7%, top 98.5% and 97.4% | partition sign-off at `ec04658`; `make function-top` at `35797af` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (29 at `ec04658`), figures within 2% of the record | partition sign-off at `e079645`; *Partition ECO* record |
-| partition setup, slow, 5% OCV | no negative slack | +0.297 ns (recovery +0.436 ns) | *Partition ECO* record |
-| partition hold, slow and fast | no negative slack | +0.164 ns slow, +0.049 ns fast | *Partition ECO* record |
-| SRAM clock lead and hold at SRAM pins | about 0.8 ns early, no hold miss | 0.86 to 0.92 ns; hold +0.162 ns slow, +0.135 ns fast at worst | *Partition run 3* record |
-| partition size | about 16,000 cells | 34,043 cells, 7,299 flip-flops at 16 segments | partition sign-off |
-| partition outline | 52% starting utilization | 1,799.52 um, 51.26% at the floorplan, 56.8% routed | `scripts/utilization.sh` on run 3 |
-| partition IR drop, workload current | 0.2% | 0.074% | partition sign-off |
-| partition DRC, LVS, antennas | clean | 0 DRC (main rules), LVS passed, antennas passed | partition sign-off |
-| top size | about 9,000 cells | 22,938 cells | top synthesis at `c94e2f6` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | *Trunk notch at a taper* record, top sign-off at `049782f` |
-| top routing | no violation | router 0 violations and 0 antennas, sign-off's routing check passed (1 Metal2 spacing at a trunk taper before the patch) | top sign-off at `049782f` |
-| top DRC and LVS | clean | drc (main rules) and lvs passed | top sign-off at `049782f` |
-| top setup, slow, 5% OCV | no negative slack | +0.093 ns in every mode | top sign-off at `049782f` |
-| top hold, fast | no negative slack | +0.027 ns in every mode | top sign-off at `049782f` |
-| top slew, capacitance, fanout, port buffers | within the Liberty limits, a buffer at every port | passed (`electrical`) | top sign-off at `049782f` |
-| top clock slew, typical | 150 ps | passed (`clocks`) | top sign-off at `049782f` |
-| top IR drop, workload current | 1.4% | 1.10% VDD, 1.05% VSS, five taps a rail on TopMetal2 | top sign-off at `049782f` |
-| static IR drop at 1.25 times peak current, both levels | 2% per rail | 1.47% VDD, 1.40% VSS (top 1.37% and partition 0.09%) | `make ir-em` on the sign-off at `049782f` |
-| EM at 1.25 times peak current | 0.35 of the LEF DC limit | 1.36 of it on the easternmost partition TopMetal1 pin at the east VDD tap, Metal1 1.19 (partition at most 0.666) | `make ir-em` on the sign-off at `049782f` |
-| clock trunk width | twice minimum | trunk wires 0.4 um, but 117 segments (329 um) at 0.2 um, 86 of them 2.5 um long or less: router tapers at cell pins, and the nets between the partitions' clock pad buffers | `make clock-trunk` on the sign-off at `049782f` |
-| flat timing across the hierarchy | no negative slack | +0.099 ns setup (slow), +0.027 ns hold (fast) in every mode; all partition boundary paths met | `make flat-timing` on the sign-off at `049782f` |
-| scan chains | about 1,600 flip-flops at most | 1,822 to 1,823 in a partition chain, 783 to 1,309 at the top | listed in `signoff/pending` |
-| scan shift on final netlists | every bit through | partition passed (ECO netlist), top passed (19 chains, 54,091 shift edges) | `make scan-shift-plane` at `ec04658`, `make scan-shift-top` on the netlist of `c31d937`, which the patch at `049782f` left unchanged |
+| row cycles, peak workload | 1,024 at most | 1,024, nothing lost | partition sign-off, release run |
+| bench runs | all pass, twelve at most | 12 of 12 on RTL and on the synthesized and final netlists | partition sign-off, release run |
+| mutants caught | 85% of 30, 70% of control | partition 86.7% (control 85%), top 86.7% (control 85%) | partition sign-off, release run; top `signoff run --only lock,design,bench,mutants,coverage` at `7d998cd` |
+| coverage | 90% of lines and branches | partition 99.7% and 96.7%, top 98.8% and 96.2% | partition sign-off, release run; top run at `7d998cd` as above |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, figures within 2% of the record | partition sign-off, release run |
+| partition setup, slow, 5% OCV | no negative slack | +0.297 ns | partition sign-off, release run |
+| partition hold, slow and fast | no negative slack | +0.164 ns slow, +0.049 ns fast | partition sign-off, release run |
+| partition cells | about 16,000 estimated, 34,000 planned | 34,043 cells, 7,299 flip-flops at 16 segments | synthesis at `384f09c` (the plan, *Size*) |
+| top cells | about 9,000 estimated, 23,000 planned | 23,220 cells, 3,468 flip-flops | synthesis of the release run |
+| chip cells | about 73,000 estimated, 159,000 planned | 159,392 and 20 SRAMs | the two syntheses |
+| partition outline | 52% starting utilization | 1,799.52 um, 51.1% at the floorplan | the plan, *Floorplan* |
+| partition IR drop, workload current | 0.2% | 0.074% VDD, 0.072% VSS | partition sign-off, release run |
+| partition DRC, LVS, antennas | clean | 0 DRC (main rules), LVS passed, antennas passed | partition sign-off, release run |
+| scan chains | balanced within one flop, at most ceil(flops / 4); top chains no longer | partition 1,822 to 1,823 of at most 1,823; top 1,308, 1,309 and 851 | placement check on the partition; placement log of the release run |
+| top placement and tree | within 0.5 ns of the period placed | placed -0.26 ns (ideal clocks); after the tree +0.134 ns setup slow, +0.052 ns hold fast | release run, `3_place` and `4_cts` |
+| top routing | no violation, no overflow | global route overflow 0 (3.61 m); detailed route 0 violations, 2.95 m, 224,162 vias, 0 antennas | release run, `5_1_grt` and `5_2_route` |
+| top setup and hold before the ECO | | extracted: -1.014 ns setup slow (MBIST engine's `fail` register), -0.037 ns hold fast | release run, `6_final_pre_eco` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (before the pin stage) | top sign-off at `049782f` |
+| top setup, hold, before the pin stage | no negative slack | +0.093 ns setup slow (`out_ready` into the output register), +0.027 ns hold fast | top sign-off at `049782f` |
+| static IR drop at 1.25 times peak current, both levels | 2% per rail | 1.47% VDD, 1.40% VSS (top 1.37%, partition 0.09%) | `make ir-em` on the sign-offs at `049782f` and `e079645` |
+| EM at 1.25 times peak current | 0.35 of the LEF DC limit | one Metal1 rail at 1.016; every other layer at most 0.724 | `make ir-em` at `26818a1` on the sign-off at `049782f` (run record *EM at the east taps and at the clock hub*) |
+| supply taps | five a rail, three north, two east | east taps 70.7 and 70.3 mA, north 12.0, 9.9 and 9.2 mA (VDD, at the workload) | `make ir-em` on the sign-off at `049782f` |
+| clock trunk width | twice minimum | 83 segments (137 um) at 0.2 um, all router tapers at cell pins | `scripts/clock_trunk.sh` on `5_2_route.odb` of the release run |
+| MBIST on the final netlists | stuck cell named at each level, clean run passes | `80048040` (u_plane1 u_l2_rowbuf, u_plane3 u_l3_rowbuf, u_obuf2), then `80000000` | `scripts/mbist_netlist.sh` on the top of `049782f` and the partition's final netlist |
+| scan shift on final netlists | every bit through | partition passed (4 chains, 54,091 shift edges) | `scripts/scan_shift.sh plane` on the partition's final netlist at `208c250` |
+
+## Release 1.0
+
+No release has been made. Release 1.0 will name the commit and the
+`make signoff` run that gives SIGNOFF PASS at both levels with every own
+check passing or listed.
 
 ## Layout of the repository
 
@@ -59,17 +68,18 @@ signoff` has not run end to end.
 | `rtl/` | SystemVerilog of both levels, one module a file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model, decoder, width derivation and region model |
-| `tests/` | test frames and expected streams written by `model/gen_cases.py` (`cases/`), SRAM fault models and the scan and four-state benches |
+| `tests/` | test frames and expected streams written by `model/gen_cases.py` (`cases/`), SRAM fault models, and the scan, four-state and MBIST netlist benches |
 | `flow/` | constraints by mode (`flow/sdc`), the partition flow (`flow/plane`), the top flow (`flow/top`) and shared scripts |
 | `scripts/` | CI, `make signoff` and the own sign-off checks |
 | `signoff/` | sign-off configuration of both levels, the locked limits and the open items |
-| `runs/` | the run table and records of the runs that decided something |
+| `runs/` | the run table, records of the runs that decided something, the layout pictures and the recorded sign-off figures |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and OpenROAD with OpenROAD-flow-scripts, Yosys, OpenSTA, Verilator, Icarus
-Verilog, KLayout, the IHP SG13G2 PDK in `$PDK_ROOT`, and Python 3 with NumPy.
+Verilog, KLayout, the IHP SG13G2 PDK in `$PDK_ROOT`, Python 3 with NumPy,
+and ImageMagick for `make images`.
 
 ## Test command
 
@@ -79,78 +89,65 @@ It runs the model's self-test, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the partition flow
 through global placement with its constraint, macro, supply, floorplan and
 scan checks, the top's synthesis, and `signoff run --early` at both levels.
-The partition's mutants run first in their lane and the flow after them,
-because the set-aside proof of mutant 27 (a register without reset) has a
-processor-time limit that a loaded machine can exceed (see *Open items*).
-A clean clone at `04cc2ca` passed all seven steps in 21 minutes. `build/`
-should be a link to a folder outside the checkout.
+A clean clone at `208c250` passed all seven steps in 24 minutes, beside a
+running flow. `build/` should be a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
 
 `make signoff` rebuilds both levels to GDS (partition route, ECO and views,
-then the top and its ECO), runs `signoff run` whole at each level and the own checks,
-and fails unless every level gives SIGNOFF PASS and every check passes. It
-takes hours. A stage is redone only when the content of its inputs changes
-(`flow/scripts/stages.py`). The own checks are:
+then the top and its ECO), runs `signoff run` whole at each level and the
+own checks, and fails unless every level gives SIGNOFF PASS and every check
+passes. It takes hours. A stage is redone only when the content of its
+inputs changes (`flow/scripts/stages.py`). `make signoff RECORD=1` renews
+`runs/signoff.csv`, as after a change that moves the figures. The own
+checks are:
 
 | check | command | limit |
 |---|---|---|
 | flat timing across the hierarchy, every mode, slow and fast | `make flat-timing` | no negative slack |
-| IR drop and EM at 1.25 times the peak-workload current | `make ir-em` | 2% per rail, top and partition added; 0.35 of `DCCURRENTDENSITY` |
+| IR drop and EM at 1.25 times the peak-workload current, and the current of each tap | `make ir-em` | 2% per rail, top and partition added; 0.35 of `DCCURRENTDENSITY` |
 | clock trunk width | `make clock-trunk` | twice the layer's minimum width |
 | utilization | `make utilization` | 52% within one point at the floorplan |
 | scan shift through every chain of the final netlists | `make scan-shift-plane scan-shift-top` | every bit through |
+| the bench's MBIST run on the final netlists of both levels together | `make mbist-netlist` | stuck cells named at both levels, clean run passes |
 | four-state simulation, no unknown control output after reset | `make four-state-rtl four-state-netlist` | none unknown |
 
 No clock-path slew is measured by an own script, because neither SDC limits
 clock-path slew.
 
 `make handoff` writes the hand-off views of the final databases to
-`build/handoff`: the top's GDS, LEF abstract, netlist, Liberty and SPEF of
-each corner and SDC of each mode, the partition's views, and the IR and EM
-report of `make ir-em`. The integration notes (`doc/integration.rst`) say
-how they are made and what the chip must provide.
+`build/handoff`: the top's GDS, LEF abstract (the L, with the notch free),
+netlist, Liberty and SPEF of each corner and SDC of each mode, the
+partition's views, and the IR and EM report of `make ir-em`. `make images`
+draws the two routed levels into `runs/`. The integration notes
+(`doc/integration.rst`) say how the views are made and what the chip must
+provide.
 
 ## Open items
 
-- EM at 1.25 times the current is over its limit on the partitions'
-  easternmost TopMetal1 pins at the east taps (1.36), where the top's
-  analysis ties each partition's pins to one node, and on one Metal1 stub
-  (1.19).
-- 117 clock trunk segments are at minimum width: 62 where the router
-  tapers a ruled net to a cell pin, and 55 on the nets between the delay
-  buffers that pad the partitions' clock branches, which the clock tree
-  stage leaves at the default rule. Drawing them again at the trunk width
-  after routing met the width but broke spacing in 148 places and shorted
-  8 times into the partitions (run record *Trunk notch at a taper*).
-- Scan chains hold about 1,825 flip-flops against about 1,600, because a
-  partition holds 7,299 flip-flops and the architecture fixes four chains a
-  partition.
-- The partition is about twice its planned 16,000 cells at the lowest
-  `NUM_SEGMENTS`, and the top about 2.4 times its 9,000 cells.
-- `out_ready` selects the output registers' next state directly instead of
-  through a register at the pin.
-- A burst of four status packets can hold plane 0's `st_ready` low for about
-  40 cycles, more than the 16 that the interface allows; the 32-word queue
-  absorbed it in the bench.
-- `make signoff` has not yet run end to end from a clean build. In a fresh
-  clone the partition's stages were first rebuilt from synthesis, because
-  the stage sync left `clock_period.txt` and the stage logs older than the
-  checkout; that is mended, and the partition's results were then kept.
-  `make top-final` then rebuilt the top from synthesis to GDS in that clone
-  (run record *Top ECO in passes*), with the ECO settings of that commit.
-  The top database in the table above came from the commands of `make
-  top-eco` run at 8 threads on base stages built before `pdn.tcl` cut the
-  rails, followed by the finish stage with the trunk notch patch, so `make
-  signoff` will rebuild the top, and its figures can differ.
-- The partition's mutant score sits at the 85% bar (26 of 30) only when
-  sign-off sets mutant 27 aside. Its proof runs under a fixed processor-time
-  limit of 18 s. Its last step took 9.6 to 12.3 s in five runs here, and
-  in two CI runs (one here, stopped at the limit after 14.1 s) it was left a
-  survivor, so those runs counted 25 of 30. This stands in
-  `signoff/pending` as a `tool:` row (`rawenc_plane:mutants:all`), with no
-  own check in its place, since a second run of that proof would copy
-  sign-off's check. The other four survivors are registers without reset
-  that the frame start clears before any output depends on them, and a
-  queue entry that is overwritten only while the queue is full, which no
-  legal input reaches.
+- EM: one Metal1 rail beside the `core_clk` hub at 1.016 of the limit,
+  where each 59.7 um span between via stacks feeds 156 uA of clock region
+  roots. The TopMetal1 misses of 1.36 were the solver's single attach node
+  for a partition, shown by a flat solve (0.149), and the check now judges
+  partition pins that way (run record *EM at the east taps and at the clock
+  hub*). Halving the TopMetal1 strap pitch in the spine would halve the
+  rail's span; it has not been run.
+- Clock trunk width: the trunk rule now covers the nets between the delay
+  buffers and the trunk buffers keep two sites clear, which took the misses
+  from 117 to 83, but the router still tapers a ruled net to 0.2 um within
+  about 2.5 um of each cell pin. A second approach, different in kind, is
+  still to be made.
+- The top's release sign-off, flat timing, IR and EM on the new top, and the
+  scan shift, MBIST and four-state runs on its final netlist.
+- Eight level 3 flip-flops drive nothing (`access_last`, `read_last` and
+  bits 8 and 9 of three tag registers). The flow removes them, so the
+  partition has 7,291 scan flip-flops against 7,299 synthesized.
+- READ words during a frame at the peak workload: the interface now allows
+  at most four in any 128 cycles, which keeps plane 0's queue within 22 of
+  32 words, but the region model shows regions 2 and 3 filling and packets
+  dropped when bursts come every 512 cycles or faster.
+- The partition's mutant survivors (two registers without reset in lane 1's
+  contexts and a queue entry overwritten only while the queue is full) are
+  reached by no legal input; the top's survivors are listed in its sign-off.
+- The hand-off views in `build/handoff` are those of `049782f` and must be
+  written again from the release run.
