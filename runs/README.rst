@@ -139,3 +139,30 @@ Runs
      - 0
      - 0 (router), 0 at the sign-off routing check, 0 in drc
      - 66% utilization
+   * - ``12_em_study``, EM model against a flat solve
+     - top
+     - own check only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``13_release_run``, partition
+     - partition
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.297
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 56.8% routed
+   * - ``13_release_run``, top to the ECO
+     - top
+     - extraction before the ECO
+     - -1.014
+     - -2.00
+     - -0.037
+     - 0
+     - 0 (router)
+     - 66% utilization

@@ -1,0 +1,119 @@
+Release run
+===========
+
+``make signoff THREADS=8 SIGNOFF_JOBS=6`` in a fresh clone, with ``build``
+a link to the machine's build cache, so that the partition's stages, which
+no change touched, were kept by content. It carries the changes made for
+this release:
+
+* the output stream's pin stage (``rtl/link_output.sv``, review finding T1),
+  with the pin stage's registers and mux placed at the ``out_*`` pins by
+  ``flow/top/place.tcl``;
+* the trunk rule on the nets between the delay buffers at the start of each
+  clock branch, and two free sites on each side of every trunk buffer
+  (``flow/top/cts.tcl``);
+* the top's chains held to the length of a partition chain
+  (``SCAN_MAX_LENGTH`` 1,825).
+
+The run started at ``7d998cd``. The top's ECO stopped at its first step,
+because sign-off refuses an output folder that holds files it did not write
+(``build/top/eco_parasitics``, left by an earlier ECO):
+
+.. code-block:: text
+
+   SIGNOFF ERROR: /var/cache/rawenc-build/top/eco_parasitics holds files that signoff did not write; give another --out
+
+``make top-eco`` and ``make plane-eco`` now empty that folder first
+(``8ff4cbe``). The stage record of the top had not been written, since it is
+written when the top is finished, so ``flow/scripts/stages.py record top
+base`` recorded the stages that the run had built (synthesis to the
+extraction before the ECO), from the same inputs, and ``make signoff`` ran
+again at ``8ff4cbe``. Its last part, the top's sign-off and the own checks,
+follows ``scripts/signoff.sh`` of ``a971102``, with ``RECORD=1``, since the
+pin stage moves the top's recorded figures.
+
+Partition
+---------
+
+Every stage was kept, and the partition's whole sign-off gave SIGNOFF PASS
+with 30 checks (lock is not applicable in a clone without the locked
+limits beside it), in 35 minutes beside the top's flow. Mutant 27, whose
+set-aside proof had a processor-time limit, is now set aside by rule
+without a proof (``signoff`` 1.6d), so the ``tool:`` row is gone.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+         note: all: set aside by rule, without proof, and redrawn: 27.
+   SIGNOFF PASS rawenc_plane: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Worst paths at sign-off (``build/signoff/rawenc_plane``, every mode; shift
+and MBIST give the same hold paths as functional mode, and shift has 18 ns
+of setup slack):
+
+.. code-block:: text
+
+   func slow setup   +0.296 ns  u_coder/u_lane1/u_code/out_select[6] -> u_coder/u_lane1/u_packer/g_slot[7].acc_value[12]
+                     +0.309 ns  u_coder/u_lane1/u_code/out_select[6] -> u_coder/u_lane1/u_packer/g_slot[5].acc_value[12]
+                     +0.309 ns  u_coder/u_lane1/u_code/out_select[6] -> u_coder/u_lane1/u_packer/g_slot[2].acc_value[12]
+   func slow hold    +0.164 ns  u_level1_vertical/u_low/out_a[14] -> u_l1_rowbuf0/g_1024.u_macro
+                     +0.171 ns  u_level1_vertical/u_low/out_a[15] -> u_l1_rowbuf0/g_1024.u_macro
+                     +0.187 ns  u_level1_vertical/u_high/out_a[8] -> u_l1_rowbuf1/g_1024.u_macro
+   func fast hold    +0.049 ns  u_coder/u_lane1/g_band[1].u_context/g_mean[3].mean_value[3] -> .../g_mean[2].mean_value[3]
+                     +0.052 ns  u_coder/u_lane1/g_band[4].u_context/sum[18] -> u_coder/u_lane1/coef[6]
+                     +0.054 ns  u_coder/u_lane1/g_band[1].u_context/g_mean[4].mean_value[4] -> .../g_mean[1].mean_value[6]
+
+Top flow
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis
+     - 23,220 cells, 3,468 flip-flops (22,938 before the pin stage)
+   * - placement (``3_place.odb``)
+     - 118 port registers at their pins; chains 16, 17 and 18 of 1,308,
+       1,309 and 851 flops; WNS -0.26 ns with ideal clocks, on the path from
+       the reader's ``half2`` to the pin stage's word registers at the
+       east pins
+   * - clock tree (``4_cts.odb``)
+     - setup +0.134 ns slow, hold +0.052 ns fast; partition clock pins at
+       2.73 to 2.82 ns slow
+   * - global route (``5_1_grt.odb``)
+     - overflow 0, 3.61 m; setup -0.771 ns slow (``half2`` through the
+       header length to the reader's ``word_pointer``), hold +0.033 ns fast;
+       every trunk net kept its rule
+   * - detailed route (``5_2_route.odb``)
+     - 0 violations, 2.95 m of wire, 224,162 vias; three antenna rounds,
+       0 antennas at the end
+   * - extracted before the ECO (``6_final_pre_eco``)
+     - setup -1.014 ns slow (``u_pbuf/u_march_a/expect_delay[1]`` to
+       ``fail[2]``, through ``sg13g2_buf_1`` fan-out buffers of 1.1 to
+       1.4 ns each), hold -0.037 ns fast
+
+The clock trunk check on ``5_2_route.odb`` (``CLOCK_TRUNK_WORK=...
+scripts/clock_trunk.sh 5_2_route.odb``) found 83 segments of 0.2 um,
+136.6 um in all, 77 of them 2.5 um long or less, against 117 segments and
+329 um at ``049782f``:
+
+.. code-block:: text
+
+   miss: clock_trunk_core_clk_trunk_0 on Metal2: 0.200 um wide at (453.500, 1769.360) to (453.700, 1771.240), needs 0.400 um
+   miss: clock_trunk_u_plane3_clock_5 on Metal4: 0.200 um wide at (4617.980, 1841.070) to (4618.180, 1843.060), needs 0.400 um
+   FAIL clock_trunk 83 misses
+
+Every miss is a router taper at a cell pin, 79 on Metal2 and 4 on Metal4,
+and 35 of them are on the delay buffers' nets, which carry the rule now.
+The padding at the trunk buffers did not stop the tapers, so room beside
+the buffers alone does not keep the router at the rule's width. A second approach
+of a different kind is open: the trunk's pin access drawn by the flow at
+the rule's width before detailed routing, or buffers whose pins are wide
+enough for the rule.
+
+Not run in this record
+----------------------
+
+The top's ECO, finish, whole sign-off and the own checks on the release
+databases were still running when this record was written.
