@@ -392,25 +392,23 @@ Not checked
 * Power, and from it every IR and EM current, is computed at the typical
   corner only (1.2 V, 25 C), with the SRAMs' typical Liberty power. The IR
   and EM figures are estimates for the slow corner at 125 C.
-* The top's IR analysis ties each partition's supply pins to one node. The
-  EM miss on the easternmost partition TopMetal1 pins at the east VDD tap
-  (1.36 of the limit, ``make ir-em`` on ``049782f``) may come from that
-  model, but no analysis has shown it.
+* The top's IR analysis ties each partition's supply pins to one node at
+  the partition's middle height. ``make ir-em`` therefore judges the
+  partition pins and the vias onto them from a flat solve of each partition
+  with the top's drops and taps around it, which bounds the current from
+  above (run record *EM at the east taps and at the clock hub*). One Metal1
+  rail beside the ``core_clk`` hub stays at 1.016 of the EM limit on the
+  sign-off at ``049782f``.
 * The clock trunks from the root to each partition's clock pin are at
-  twice minimum width except at 117 segments (router tapers at cell pins
-  and the nets between the partitions' clock pad buffers), measured by
-  ``make clock-trunk`` on ``049782f``.
+  twice minimum width except at 83 router tapers at cell pins, 137 um in
+  all, on the routed top of the release run (``scripts/clock_trunk.sh`` on
+  ``5_2_route.odb``).
 * The clock insertion figures above are from the clock tree stage, with
-  placement parasitics. No routed figure of the run at ``7d998cd`` exists
-  yet.
-* The LEF abstract in ``build/handoff`` is a rectangle of the bounding box
-  and obstructs every layer over it (0 to 3,803.31 um in y), the notch
-  included. The chip's floorplan must therefore let the sensor receiver
-  overlap the abstract in the notch. The obstructions also leave a strip
-  of 3.15 um along the north edge open, and the abstract carries no
-  antenna data on the signal pins. No script checks the abstract against
-  the outline.
-* The fast Liberty view in ``build/handoff`` gives ``core_clk`` a
+  placement parasitics.
+* ``make handoff`` writes the LEF abstract with its obstructions drawn over
+  the L only, so the notch is free (``flow/scripts/top_abstract.tcl``). The
+  abstract carries no antenna data on the signal pins.
+* The fast Liberty view of ``049782f`` gives ``core_clk`` a
   ``max_clock_tree_path`` of 1.100 ns (rise), below its
   ``min_clock_tree_path`` of 1.345 ns. No script checks the views' clock
   arcs against the database.
