@@ -112,8 +112,38 @@ of a different kind is open: the trunk's pin access drawn by the flow at
 the rule's width before detailed routing, or buffers whose pins are wide
 enough for the rule.
 
+Top ECO
+-------
+
+The ECO in passes (``flow/top/eco.tcl``) repaired the MBIST engine's paths
+and the slew and clock slew misses, but not the link reader's header path.
+From ``5_4_eco.rpt``:
+
+.. code-block:: text
+
+   Pass 1, before its edits
+     slow  setup worst  -1.9850 ns at u_pbuf/u_march_a/fail[2]$_DFFE_PN0P_/D
+   Pass 1, extracted after routing
+     slow  setup worst  -0.2263 ns at u_pbuf/u_reader/word_pointer[31]$_DFF_PN0_/D
+     fast  hold  worst   0.0148 ns at out_data[37]
+   Pass 2, after the repairs, new wires estimated
+     slow  setup worst  -0.2263 ns at u_pbuf/u_reader/word_pointer[31]$_DFF_PN0_/D
+
+``repair_timing`` gave ``RSZ-0075 makeBufferedNet failed`` for the drivers on
+that path. The path starts at the reader's ``half2``, which selects the
+buffer word (``word_data``), runs through the header's length field
+(``length_now``) and the issue decision to the next read address. The same
+``word_data`` nets also reach the pin stage at the east pins, 3 mm away,
+because ``place.tcl`` now fixes the pin stage's registers at the pins, so
+the length logic hangs on long, heavily loaded nets. At the clock tree
+stage the path still met timing (+0.134 ns); it was -0.771 ns at global
+route. The fix is open: keep the length field on a short net of its own
+(a copy of the low ``word_data`` bits for the reader, or the link queue
+next to the reader, with only the pin stage at the pins).
+
 Not run in this record
 ----------------------
 
-The top's ECO, finish, whole sign-off and the own checks on the release
-databases were still running when this record was written.
+The top's finish, whole sign-off and the own checks on the release
+databases had not run when this record was written. The session that
+follows resumes at the stage that changed.

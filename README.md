@@ -15,9 +15,10 @@ one change after freeze: the output stream's pin stage, for review finding
 T1. Both levels gave SIGNOFF PASS before that change (top at `049782f`,
 partition at `e079645`). In the release run, `make signoff` in a fresh
 clone at `8ff4cbe` (`7d998cd` for the stages, which no later commit
-changes), the partition gave SIGNOFF PASS again with 30 checks; the top had
-reached its ECO when this file was written, so its figures below are from
-its flow stages. Two own checks miss: EM on one Metal1 rail beside the
+changes), the partition gave SIGNOFF PASS again with 30 checks; the top's
+ECO left -0.226 ns of setup on one link reader path, and its sign-off had
+not run when this file was written, so its figures below are from its flow
+stages. Two own checks miss: EM on one Metal1 rail beside the
 `core_clk` hub (1.016 of the limit) and the clock trunk width at 83 router
 tapers (see *Open items* and `signoff/pending`).
 
@@ -51,7 +52,7 @@ The release run is `make signoff` at `8ff4cbe` in a fresh clone (run record
 | EM at 1.25 times peak current | 0.35 of the LEF DC limit | one Metal1 rail at 1.016; every other layer at most 0.724 | `make ir-em` at `26818a1` on the sign-off at `049782f` (run record *EM at the east taps and at the clock hub*) |
 | supply taps | five a rail, three north, two east | east taps 70.7 and 70.3 mA, north 12.0, 9.9 and 9.2 mA (VDD, at the workload) | `make ir-em` on the sign-off at `049782f` |
 | clock trunk width | twice minimum | 83 segments (137 um) at 0.2 um, all router tapers at cell pins | `scripts/clock_trunk.sh` on `5_2_route.odb` of the release run |
-| MBIST on the final netlists | stuck cell named at each level, clean run passes | `80048040` (u_plane1 u_l2_rowbuf, u_plane3 u_l3_rowbuf, u_obuf2), then `80000000` | `scripts/mbist_netlist.sh` on the top of `049782f` and the partition's final netlist |
+| MBIST on the final netlists | stuck cell named at each level, clean run passes | `80048040` (u_plane1 u_l2_rowbuf, u_plane3 u_l3_rowbuf, u_obuf2), then `80000000` | `scripts/mbist_netlist.sh` at `208c250` on the top of `049782f` and the partition's final netlist |
 | scan shift on final netlists | every bit through | partition passed (4 chains, 54,091 shift edges) | `scripts/scan_shift.sh plane` on the partition's final netlist at `208c250` |
 
 ## Release 1.0
@@ -138,7 +139,11 @@ provide.
   about 2.5 um of each cell pin. A second approach, different in kind, is
   still to be made.
 - The top's release sign-off, flat timing, IR and EM on the new top, and the
-  scan shift, MBIST and four-state runs on its final netlist.
+  scan shift, MBIST and four-state runs on its final netlist. Its ECO left
+  -0.226 ns of setup (its own extraction) on the link reader's path from
+  ``half2`` through the header's length to the read address, whose
+  ``word_data`` nets also reach the pin stage at the east pins (run record
+  *Release run*).
 - Eight level 3 flip-flops drive nothing (`access_last`, `read_last` and
   bits 8 and 9 of three tag registers). The flow removes them, so the
   partition has 7,291 scan flip-flops against 7,299 synthesized.
