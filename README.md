@@ -141,8 +141,8 @@ provide.
 - The top's release sign-off, flat timing, IR and EM on the new top, and the
   scan shift, MBIST and four-state runs on its final netlist. Its ECO left
   -0.226 ns of setup (its own extraction) on the link reader's path from
-  ``half2`` through the header's length to the read address, whose
-  ``word_data`` nets also reach the pin stage at the east pins (run record
+  `half2` through the header's length to the read address, whose
+  `word_data` nets also reach the pin stage at the east pins (run record
   *Release run*).
 - Eight level 3 flip-flops drive nothing (`access_last`, `read_last` and
   bits 8 and 9 of three tag registers). The flow removes them, so the
