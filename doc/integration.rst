@@ -347,16 +347,16 @@ ideal sources at the nominal supply.
 =====  ====  =======================  ============================================
 tap    rail  position (um)            current at the workload (mA), ``049782f``
 =====  ====  =======================  ============================================
-T1     VDD   (939.60, 3,774.68)       12.0                                       
-T2     VDD   (2,778.96, 3,774.68)     9.9                                        
-T3     VDD   (4,618.32, 3,774.68)     9.2                                        
-T4     VDD   (5,530.00, 935.26)       70.7                                       
-T5     VDD   (5,530.00, 2,855.26)     70.3                                       
-T1     VSS   (939.60, 3,790.68)       11.5                                       
-T2     VSS   (2,778.96, 3,790.68)     9.5                                        
-T3     VSS   (4,618.32, 3,790.68)     8.8                                        
-T4     VSS   (5,546.00, 951.26)       71.2                                       
-T5     VSS   (5,546.00, 2,871.26)     71.1                                       
+T1     VDD   (939.60, 3,774.68)       12.0
+T2     VDD   (2,778.96, 3,774.68)     9.9
+T3     VDD   (4,618.32, 3,774.68)     9.2
+T4     VDD   (5,530.00, 935.26)       70.7
+T5     VDD   (5,530.00, 2,855.26)     70.3
+T1     VSS   (939.60, 3,790.68)       11.5
+T2     VSS   (2,778.96, 3,790.68)     9.5
+T3     VSS   (4,618.32, 3,790.68)     8.8
+T4     VSS   (5,546.00, 951.26)       71.2
+T5     VSS   (5,546.00, 2,871.26)     71.1
 =====  ====  =======================  ============================================
 
 The currents are those that ``make ir-em`` reads from the solver's own
