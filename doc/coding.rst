@@ -109,21 +109,21 @@ three cycles, which keeps lane 1 within one coefficient a cycle.
 Bands
 -----
 
-=====  ======  =====  ===============  ====
-tag    band    level  coder lane       W
-=====  ======  =====  ===============  ====
-0      LH1     1      lane 0           15
-1      HL1     1      lane 1           15
-2      HH1     1      lane 0           15
-3      LH2     2      lane 1           16
-4      HL2     2      lane 1           16
-5      HH2     2      lane 1           16
-6      LH3     3      lane 1           17
-7      HL3     3      lane 1           17
-8      HH3     3      lane 1           17
-9      LL3     3      lane 1           17
+=====  ============  =====  ===============  ====
+tag    band          level  coder lane       W
+=====  ============  =====  ===============  ====
+0      LH1           1      lane 0           15
+1      HL1           1      lane 1           15
+2      HH1           1      lane 0           15
+3      LH2           2      lane 1           16
+4      HL2           2      lane 1           16
+5      HH2           2      lane 1           16
+6      LH3           3      lane 1           17
+7      HL3           3      lane 1           17
+8      HH3           3      lane 1           17
+9      LL3           3      lane 1           17
 15     end of frame
-=====  ======  =====  ===============  ====
+=====  ============  =====  ===============  ====
 
 Tags 10 to 14 are not used. ``W`` is the escape width of the band's level.
 Every coefficient of a level ``l`` band satisfies ``|c| < 2^(W-1)``, which

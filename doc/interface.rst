@@ -236,32 +236,32 @@ Partition ports
 The four partitions are ``u_plane0`` to ``u_plane3``. Every data and control
 port is registered next to its pin.
 
-=================  =====  ================================================
-port               dir    use
-=================  =====  ================================================
-``core_clk``       in     core clock
-``core_rst_n``     in     reset, active low, from a ``core_clk`` register
-``scan_en``        in     scan shift enable
-``test_mode``      in     test mode
-``scan_in[3:0]``   in     scan chain inputs
-``scan_out[3:0]``  out    scan chain outputs
-``px_data[23:0]``  in     two samples of the plane line, the earlier one
-                          in bits 11:0
-``px_valid``       in     sample pair valid
-``px_sof``         in     first pair of a frame
-``px_sol``         in     first pair of a plane line
-``px_eof``         in     the frame's last sensor row has ended (one
-                          cycle, to all four planes together)
-``cfg_cols``       in     11 bits, ``W/4``
-``cfg_lines``      in     12 bits, ``H/2``
-``cfg_escape``     in     code every coefficient as an escape
-``st_data[63:0]``  out    stream word (tag in bits 63:60)
-``st_valid``       out    stream word valid
-``st_ready``       in     the top takes the word
-``bist_start``     in     run MBIST while high
-``bist_done``      out    MBIST finished (until ``bist_start`` falls)
-``bist_fail[3:0]`` out    fail per SRAM, valid with ``bist_done``
-=================  =====  ================================================
+===================  =====  ================================================
+port                 dir    use
+===================  =====  ================================================
+``core_clk``         in     core clock
+``core_rst_n``       in     reset, active low, from a ``core_clk`` register
+``scan_en``          in     scan shift enable
+``test_mode``        in     test mode
+``scan_in[3:0]``     in     scan chain inputs
+``scan_out[3:0]``    out    scan chain outputs
+``px_data[23:0]``    in     two samples of the plane line, the earlier one
+                            in bits 11:0
+``px_valid``         in     sample pair valid
+``px_sof``           in     first pair of a frame
+``px_sol``           in     first pair of a plane line
+``px_eof``           in     the frame's last sensor row has ended (one
+                            cycle, to all four planes together)
+``cfg_cols``         in     11 bits, ``W/4``
+``cfg_lines``        in     12 bits, ``H/2``
+``cfg_escape``       in     code every coefficient as an escape
+``st_data[63:0]``    out    stream word (tag in bits 63:60)
+``st_valid``         out    stream word valid
+``st_ready``         in     the top takes the word
+``bist_start``       in     run MBIST while high
+``bist_done``        out    MBIST finished (until ``bist_start`` falls)
+``bist_fail[3:0]``   out    fail per SRAM, valid with ``bist_done``
+===================  =====  ================================================
 
 The ``st_`` stream has a delayed ready. The partition registers
 ``st_ready`` at its pin and ``st_valid`` at its own pin, so a word that it
