@@ -367,15 +367,20 @@ for {set pass 1} {1} {incr pass} {
   set violators [concat [eco_violators slew $fraction] [eco_violators capacitance $fraction]]
   set clock_nets [eco_clock_slew_nets $::env(TOP_ECO_CLOCK_SLEW)]
   eco_report $report_file "Pass $pass, before its edits"
-  utl::info FLW 993 "Pass $pass: [llength $open_nets] open nets, [llength $violators] pins near their limits, [llength $clock_nets] clock nets over the slew target."
-  if {$pass > 1 && ![llength $open_nets] && ![llength $violators] && ![llength $clock_nets]} {
+  set setup [eco_worst_slack max]
+  set hold [eco_worst_slack min]
+  utl::info FLW 993 [format "Pass %d: %d open nets, %d pins near their limits, %d clock nets over the slew target, setup %.3f ns, hold %.3f ns." \
+    $pass [llength $open_nets] [llength $violators] [llength $clock_nets] $setup $hold]
+  # A pass's own repairs can break timing elsewhere (a fanout split on the
+  # reset tree did once), so a pass that sees negative slack repairs again.
+  if {$pass > 1 && ![llength $open_nets] && ![llength $violators] && ![llength $clock_nets] && $setup >= 0 && $hold >= 0} {
     break
   }
   if {$pass == $passes} {
     if {[llength $open_nets]} {
       utl::error FLW 996 "Nets still open after the ECO: $open_nets"
     }
-    utl::warn FLW 976 "Left after the ECO: $violators $clock_nets"
+    utl::warn FLW 976 [format "Left after the ECO: %s %s, setup %.3f ns, hold %.3f ns" $violators $clock_nets $setup $hold]
     break
   }
 

@@ -124,3 +124,16 @@ proc eco_report {report_file title} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   sta::redirect_file_end
 }
+
+# Worst slack of a delay type over both corners, in ns.
+proc eco_worst_slack {delay} {
+  set worst ""
+  foreach corner {slow fast} {
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0]
+    set slack [sta::time_sta_ui [$path slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
