@@ -130,7 +130,27 @@ From ``5_4_eco.rpt``:
      slow  setup worst  -0.2263 ns at u_pbuf/u_reader/word_pointer[31]$_DFF_PN0_/D
 
 ``repair_timing`` gave ``RSZ-0075 makeBufferedNet failed`` for the drivers on
-that path. The path starts at the reader's ``half2``, which selects the
+that path. Pass 2 also split an over-fanout buffer on the core reset tree
+(``fanout5535``, 13 loads against 8) with two ``sg13g2_buf_1``, which took
+the reset to ``u_plane1/core_rst_n`` to -0.958 ns. Pass 3 only read,
+because the ECO moved on to another pass only for open nets, slew,
+capacitance or clock slew, not for setup or hold. The finish stage's own
+extraction (nominal RC) then gave:
+
+.. code-block:: text
+
+   worst setup slack slow -0.535 ns
+   worst hold slack slow 0.203 ns
+   worst setup slack fast 2.669 ns
+   worst hold slack fast 0.053 ns
+
+   0.60    7.26 ^ fanout5610/X (sg13g2_buf_1)
+   0.89    8.14 ^ fanout5609/X (sg13g2_buf_1)
+   9.68   data arrival time at u_plane1/core_rst_n, required 9.15
+
+``flow/top/eco.tcl`` now runs another pass while setup or hold is negative
+(``fc4526a``); that change redoes the ECO and the finish in the next
+``make signoff``. The path starts at the reader's ``half2``, which selects the
 buffer word (``word_data``), runs through the header's length field
 (``length_now``) and the issue decision to the next read address. The same
 ``word_data`` nets also reach the pin stage at the east pins, 3 mm away,
@@ -141,9 +161,18 @@ route. The fix is open: keep the length field on a short net of its own
 (a copy of the low ``word_data`` bits for the reader, or the link queue
 next to the reader, with only the pin stage at the pins).
 
+After the ECO and the finish, the clock trunk check on ``6_final.odb``
+(``CLOCK_TRUNK_WORK=... scripts/clock_trunk.sh 6_final.odb``) found 35
+segments of 0.2 um, 60.0 um in all, 33 of them 2.5 um long or less and 3 on
+the delay buffers' nets:
+
+.. code-block:: text
+
+   FAIL clock_trunk 35 misses
+
 Not run in this record
 ----------------------
 
-The top's finish, whole sign-off and the own checks on the release
-databases had not run when this record was written. The session that
-follows resumes at the stage that changed.
+The top's whole sign-off and the own checks on the release databases had
+not finished when this record was written. The session that follows
+resumes at the stage that changed.

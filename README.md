@@ -51,7 +51,7 @@ The release run is `make signoff` at `8ff4cbe` in a fresh clone (run record
 | static IR drop at 1.25 times peak current, both levels | 2% per rail | 1.47% VDD, 1.40% VSS (top 1.37%, partition 0.09%) | `make ir-em` on the sign-offs at `049782f` and `e079645` |
 | EM at 1.25 times peak current | 0.35 of the LEF DC limit | one Metal1 rail at 1.016; every other layer at most 0.724 | `make ir-em` at `26818a1` on the sign-off at `049782f` (run record *EM at the east taps and at the clock hub*) |
 | supply taps | five a rail, three north, two east | east taps 70.7 and 70.3 mA, north 12.0, 9.9 and 9.2 mA (VDD, at the workload) | `make ir-em` on the sign-off at `049782f` |
-| clock trunk width | twice minimum | 83 segments (137 um) at 0.2 um, all router tapers at cell pins | `scripts/clock_trunk.sh` on `5_2_route.odb` of the release run |
+| clock trunk width | twice minimum | 35 segments (60 um) at 0.2 um, router tapers at cell pins (83 and 137 um after detailed routing) | `scripts/clock_trunk.sh` on `6_final.odb` and `5_2_route.odb` of the release run |
 | MBIST on the final netlists | stuck cell named at each level, clean run passes | `80048040` (u_plane1 u_l2_rowbuf, u_plane3 u_l3_rowbuf, u_obuf2), then `80000000` | `scripts/mbist_netlist.sh` at `208c250` on the top of `049782f` and the partition's final netlist |
 | scan shift on final netlists | every bit through | partition passed (4 chains, 54,091 shift edges) | `scripts/scan_shift.sh plane` on the partition's final netlist at `208c250` |
 
@@ -135,12 +135,15 @@ provide.
   rail's span; it has not been run.
 - Clock trunk width: the trunk rule now covers the nets between the delay
   buffers and the trunk buffers keep two sites clear, which took the misses
-  from 117 to 83, but the router still tapers a ruled net to 0.2 um within
-  about 2.5 um of each cell pin. A second approach, different in kind, is
+  from 117 (329 um) to 35 (60 um) on the final database, but the router
+  still tapers a ruled net to 0.2 um within about 2.5 um of some cell pins. A second approach, different in kind, is
   still to be made.
 - The top's release sign-off, flat timing, IR and EM on the new top, and the
   scan shift, MBIST and four-state runs on its final netlist. Its ECO left
-  -0.226 ns of setup (its own extraction) on the link reader's path from
+  -0.535 ns of setup at the finish stage's extraction on the core reset to
+  `u_plane1`, where its second pass had split a fanout with two
+  `sg13g2_buf_1` and its third pass only read (fixed in `flow/top/eco.tcl`
+  for the next run), and -0.226 ns on the link reader's path from
   `half2` through the header's length to the read address, whose
   `word_data` nets also reach the pin stage at the east pins (run record
   *Release run*).
