@@ -161,6 +161,51 @@ route. The fix is open: keep the length field on a short net of its own
 (a copy of the low ``word_data`` bits for the reader, or the link queue
 next to the reader, with only the pin stage at the pins).
 
+Top sign-off
+------------
+
+The top's whole sign-off (``build/signoff/rawenc_top``, ``--record``)
+fails ``slack`` on the two paths above, in functional and MBIST mode:
+
+.. code-block:: text
+
+   FAIL  slack        58 of 60 items passed
+         fail setup/func/slow_1p08V_125C: -0.95805 ns (at least 0), u_core_reset/stage_n[1]$_DFF_P_/Q to u_plane1/core_rst_n; 11 of 7714 endpoints miss, by 1.945 ns in all
+         fail setup/mbist/slow_1p08V_125C: -0.95805 ns (at least 0), u_core_reset/stage_n[1]$_DFF_P_/Q to u_plane1/core_rst_n; 11 of 7714 endpoints miss, by 1.945 ns in all
+
+Worst paths by mode (from ``timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt``; MBIST gives the functional paths, and shift has 16 ns of
+setup slack at ``scan_out[9]``):
+
+.. code-block:: text
+
+   func slow setup   -0.958 ns  u_core_reset/stage_n[1] -> u_plane1 (core_rst_n)
+                     -0.196 ns  u_pbuf/u_reader/half2 -> u_pbuf/u_reader/word_pointer[31]
+                     -0.184 ns  u_pbuf/u_reader/half2 -> u_pbuf/u_reader/word_pointer[15]
+   func slow hold    +0.172 ns  u_pbuf/g_count_sync[0].u_count_sync/g_bit[5].u_sync/stage1 -> .../q
+   func fast hold    +0.052 ns  u_pbuf/u_reader/read_pair[14] -> u_pbuf/u_reader/read_pair[18]
+                     +0.052 ns  u_pbuf/g_rx[3].u_rx/entry[35] -> u_pbuf/g_rx[3].u_rx/entry[99]
+                     +0.054 ns  u_pbuf/g_rx[3].u_rx/entry[113] -> u_pbuf/g_rx[3].u_rx/entry[51]
+
+The output stream's port paths before and after the pin stage, from the
+sign-off's ``sta.tsv`` in functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port path
+     - ``049782f``, output register
+     - release run, pin stage
+   * - ``out_ready`` to a register, setup slow
+     - +0.093 ns (``out_data[52]``'s register)
+     - +1.654 ns (``pin_full[0]``)
+   * - register to ``out_*``, setup slow
+     - +1.674 ns (``out_data[19]``)
+     - +1.260 ns (``pin_read`` through the mux to ``out_data[9]``)
+   * - register to ``out_*``, hold fast
+     - +0.222 ns (``out_data[2]``)
+     - +0.113 ns (``out_data[37]``)
+
 After the ECO and the finish, the clock trunk check on ``6_final.odb``
 (``CLOCK_TRUNK_WORK=... scripts/clock_trunk.sh 6_final.odb``) found 35
 segments of 0.2 um, 60.0 um in all, 33 of them 2.5 um long or less and 3 on
