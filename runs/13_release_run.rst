@@ -173,6 +173,19 @@ fails ``slack`` on the two paths above, in functional and MBIST mode:
          fail setup/func/slow_1p08V_125C: -0.95805 ns (at least 0), u_core_reset/stage_n[1]$_DFF_P_/Q to u_plane1/core_rst_n; 11 of 7714 endpoints miss, by 1.945 ns in all
          fail setup/mbist/slow_1p08V_125C: -0.95805 ns (at least 0), u_core_reset/stage_n[1]$_DFF_P_/Q to u_plane1/core_rst_n; 11 of 7714 endpoints miss, by 1.945 ns in all
 
+It also fails ``routing`` on four Metal4 shorts, where the last trunk net
+of two partition branches now reaches the partition's clock pin at the
+rule's width and touches the partition's obstruction beside the pin. The
+router's own check, which reads the obstruction differently, saw none, and
+at ``049782f`` these nets tapered there instead:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed
+         fail rules/Short/Metal4: 4 in .../routing/violations.txt: clock_trunk_u_plane1_clock_1 and inst:u_plane1 at 2778.570 1962.150 um, clock_trunk_u_plane1_clock_1 and inst:u_plane1 at 2778.870 1962.150 um, clock_trunk_u_plane3_clock_5 and inst:u_plane3 at 4617.930 1841.085 um and 1 more
+
+Both misses stand in ``signoff/pending`` with their figures.
+
 Worst paths by mode (from ``timing/MODE/CORNER/setup.rpt`` and
 ``hold.rpt``; MBIST gives the functional paths, and shift has 16 ns of
 setup slack at ``scan_out[9]``):
