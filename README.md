@@ -11,16 +11,16 @@ a CRC-32 to the serializer on a 133 MHz link clock. The die is an L of 5.56 by
 ![routed top: partitions, output buffer SRAMs, top cells, TopMetal1 and TopMetal2 grid, the ten supply taps and the clock trunks](runs/rawenc_top_routed.png)
 
 **Status: not signed off.** The RTL is frozen (the plan, *RTL freeze*), with
-one change after freeze: the output stream's pin stage, for review finding
-T1. Both levels gave SIGNOFF PASS before that change (top at `049782f`,
-partition at `e079645`). In the release run, `make signoff` in a fresh
-clone at `8ff4cbe` (`7d998cd` for the stages, which no later commit
-changes), the partition gave SIGNOFF PASS again with 30 checks; the top's
-ECO left -0.226 ns of setup on one link reader path, and its sign-off had
-not run when this file was written, so its figures below are from its flow
-stages. Two own checks miss: EM on one Metal1 rail beside the
-`core_clk` hub (1.016 of the limit) and the clock trunk width at 83 router
-tapers (see *Open items* and `signoff/pending`).
+one change after freeze for review finding T1: the output stream's pin
+stage. In the release run, `make signoff` in a fresh clone at `8ff4cbe`,
+the partition gave SIGNOFF PASS with 30 checks. The top's sign-off fails
+`slack` (-0.958 ns on the core reset to `u_plane1`, left by its ECO, and
+-0.196 ns on the link reader's header path) and `routing` (4 Metal4 shorts
+of the last trunk nets at two partition clock pins). Own checks miss EM on
+one Metal1 rail beside the `core_clk` hub, the clock trunk width at 35
+router tapers, and the four-state run on the top's final netlist, where the
+top's scan outputs are unknown in functional mode. Each stands in
+`signoff/pending` with its figure, and *Open items* gives the causes.
 
 ## Targets and results
 
@@ -45,9 +45,12 @@ The release run is `make signoff` at `8ff4cbe` in a fresh clone (run record
 | scan chains | balanced within one flop, at most ceil(flops / 4); top chains no longer | partition 1,822 to 1,823 of at most 1,823; top 1,308, 1,309 and 851 | placement check on the partition; placement log of the release run |
 | top placement and tree | within 0.5 ns of the period placed | placed -0.26 ns (ideal clocks); after the tree +0.134 ns setup slow, +0.052 ns hold fast | release run, `3_place` and `4_cts` |
 | top routing | no violation, no overflow | global route overflow 0 (3.61 m); detailed route 0 violations, 2.95 m, 224,162 vias, 0 antennas | release run, `5_1_grt` and `5_2_route` |
-| top setup and hold before the ECO | | extracted: -1.014 ns setup slow (MBIST engine's `fail` register), -0.037 ns hold fast | release run, `6_final_pre_eco` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (before the pin stage) | top sign-off at `049782f` |
-| top setup, hold, before the pin stage | no negative slack | +0.093 ns setup slow (`out_ready` into the output register), +0.027 ns hold fast | top sign-off at `049782f` |
+| top sign-off | SIGNOFF PASS | fails `slack` and `routing`; size, structure, equiv, grid, antenna, placement, parasitics, electrical, crossings, corners, bench, gatesim, constrained, clocks, exceptions, sdc, power and macros pass | top sign-off, release run |
+| top setup, slow, 5% OCV | no negative slack | -0.958 ns (core reset to `u_plane1`), -0.196 ns (link reader), 11 endpoints | top sign-off, release run |
+| top hold, fast | no negative slack | +0.052 ns in every mode | top sign-off, release run |
+| output stream port paths | budgets of the specification | `out_ready` to a register +1.654 ns (was +0.093 ns into the output register at `049782f`); register to `out_*` +1.260 ns setup, +0.113 ns hold | top sign-off, release run |
+| top routing | no violation | 4 Metal4 shorts of trunk nets into the partitions' obstructions at two clock pins | top sign-off, release run |
+| top power and IR drop, workload current | 1.4% | 208 mW; 1.10% VDD, 1.06% VSS | top sign-off, release run |
 | static IR drop at 1.25 times peak current, both levels | 2% per rail | 1.47% VDD, 1.40% VSS (top 1.37%, partition 0.09%) | `make ir-em` on the sign-offs at `049782f` and `e079645` |
 | EM at 1.25 times peak current | 0.35 of the LEF DC limit | one Metal1 rail at 1.016; every other layer at most 0.724 | `make ir-em` at `26818a1` on the sign-off at `049782f` (run record *EM at the east taps and at the clock hub*) |
 | supply taps | five a rail, three north, two east | east taps 70.7 and 70.3 mA, north 12.0, 9.9 and 9.2 mA (VDD, at the workload) | `make ir-em` on the sign-off at `049782f` |
