@@ -55,8 +55,9 @@ The release run is `make signoff` at `8ff4cbe` in a fresh clone (run record
 | EM at 1.25 times peak current | 0.35 of the LEF DC limit | one Metal1 rail at 1.016; every other layer at most 0.724 | `make ir-em` at `26818a1` on the sign-off at `049782f` (run record *EM at the east taps and at the clock hub*) |
 | supply taps | five a rail, three north, two east | east taps 70.7 and 70.3 mA, north 12.0, 9.9 and 9.2 mA (VDD, at the workload) | `make ir-em` on the sign-off at `049782f` |
 | clock trunk width | twice minimum | 35 segments (60 um) at 0.2 um, router tapers at cell pins (83 and 137 um after detailed routing) | `scripts/clock_trunk.sh` on `6_final.odb` and `5_2_route.odb` of the release run |
-| MBIST on the final netlists | stuck cell named at each level, clean run passes | `80048040` (u_plane1 u_l2_rowbuf, u_plane3 u_l3_rowbuf, u_obuf2), then `80000000` | `scripts/mbist_netlist.sh` at `208c250` on the top of `049782f` and the partition's final netlist |
-| scan shift on final netlists | every bit through | partition passed (4 chains, 54,091 shift edges) | `scripts/scan_shift.sh plane` on the partition's final netlist at `208c250` |
+| MBIST on the final netlists | stuck cell named at each level, clean run passes | `80048040` (u_plane1 u_l2_rowbuf, u_plane3 u_l3_rowbuf, u_obuf2), then `80000000` | `make mbist-netlist`, release run |
+| scan shift on final netlists | every bit through | partition passed (4 chains), top passed (19 chains, 54,091 shift edges) | `make scan-shift-plane scan-shift-top`, release run |
+| four-state simulation | no unknown control output after reset | RTL passed; final top netlist fails on `scan_out[18:16]`, unknown in functional mode | `make four-state-rtl four-state-netlist`, release run |
 
 ## Release 1.0
 
@@ -129,27 +130,37 @@ provide.
 
 ## Open items
 
-- EM: one Metal1 rail beside the `core_clk` hub at 1.016 of the limit,
-  where each 59.7 um span between via stacks feeds 156 uA of clock region
-  roots. The TopMetal1 misses of 1.36 were the solver's single attach node
-  for a partition, shown by a flat solve (0.149), and the check now judges
-  partition pins that way (run record *EM at the east taps and at the clock
-  hub*). Halving the TopMetal1 strap pitch in the spine would halve the
-  rail's span; it has not been run.
+- Top setup: -0.958 ns on the core reset to `u_plane1/core_rst_n`. The
+  ECO's second pass split an over-fanout buffer on the reset tree with two
+  `sg13g2_buf_1`, and its third pass only read, because it went on only for
+  open nets, slew, capacitance or clock slew. `flow/top/eco.tcl` now repairs
+  again while slack is negative, which the next `make signoff` applies.
+- Top setup: -0.196 ns on the link reader's path from `half2` through the
+  header's length to the read address. The `word_data` nets that carry the
+  length also reach the pin stage at the east pins, 3 mm away, and the ECO
+  could not buffer them (RSZ-0075). The length field needs a short net of
+  its own, or the link queue placed beside the reader with only the pin
+  stage at the pins.
+- Top routing: 4 Metal4 shorts where the last trunk net of two partition
+  branches reaches the partition's clock pin at the rule's width and
+  touches the partition's obstruction; at `049782f` the router tapered
+  there instead.
+- Four-state run on the final top netlist: the top's three chains now end
+  on SRAM output registers, which take the SRAMs' unwritten output, so
+  `scan_out[18:16]` is unknown in functional mode. No chain should end on
+  an SRAM output register, as none ends on a synchronizer's first stage.
+- EM: one Metal1 rail beside the `core_clk` hub at 1.016 of the limit on
+  `049782f`, where each 59.7 um span between via stacks feeds 156 uA of
+  clock region roots. The TopMetal1 misses of 1.36 were the solver's single
+  attach node for a partition, shown by a flat solve (0.149), and the check
+  now judges partition pins that way (run record *EM at the east taps and
+  at the clock hub*). Halving the TopMetal1 strap pitch in the spine would
+  halve the rail's span; it has not been run.
 - Clock trunk width: the trunk rule now covers the nets between the delay
   buffers and the trunk buffers keep two sites clear, which took the misses
   from 117 (329 um) to 35 (60 um) on the final database, but the router
-  still tapers a ruled net to 0.2 um within about 2.5 um of some cell pins. A second approach, different in kind, is
-  still to be made.
-- The top's release sign-off, flat timing, IR and EM on the new top, and the
-  scan shift, MBIST and four-state runs on its final netlist. Its ECO left
-  -0.535 ns of setup at the finish stage's extraction on the core reset to
-  `u_plane1`, where its second pass had split a fanout with two
-  `sg13g2_buf_1` and its third pass only read (fixed in `flow/top/eco.tcl`
-  for the next run), and -0.226 ns on the link reader's path from
-  `half2` through the header's length to the read address, whose
-  `word_data` nets also reach the pin stage at the east pins (run record
-  *Release run*).
+  still tapers a ruled net to 0.2 um within about 2.5 um of some cell pins.
+  A second approach, different in kind, is still to be made.
 - Eight level 3 flip-flops drive nothing (`access_last`, `read_last` and
   bits 8 and 9 of three tag registers). The flow removes them, so the
   partition has 7,291 scan flip-flops against 7,299 synthesized.
@@ -157,8 +168,9 @@ provide.
   at most four in any 128 cycles, which keeps plane 0's queue within 22 of
   32 words, but the region model shows regions 2 and 3 filling and packets
   dropped when bursts come every 512 cycles or faster.
-- The partition's mutant survivors (two registers without reset in lane 1's
-  contexts and a queue entry overwritten only while the queue is full) are
-  reached by no legal input; the top's survivors are listed in its sign-off.
-- The hand-off views in `build/handoff` are those of `049782f` and must be
-  written again from the release run.
+- The partition's mutant survivors (registers without reset in lane 1's
+  contexts, a queue entry overwritten only while the queue is full) are
+  reached by no legal input; the top's survivors are listed in its
+  sign-off.
+- The hand-off views in `build/handoff` are those of `049782f` and are to be
+  written again from a signed-off run.
