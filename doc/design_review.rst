@@ -199,9 +199,9 @@ after the first full pass.
        from a 2:1 mux of its registers.
      - Bench run ``backpressure`` (``out_ready`` toggling every cycle, held
        low at the peak load, and high in the first cycle after each reset,
-       ahead of the random back-pressure of the earlier run); the worst
-       port paths before and after in a run record, from the top's sign-off
-       after the change.
+       ahead of the random back-pressure of the earlier run); run record
+       *Release run*: ``out_ready`` to a register +1.654 ns against +0.093 ns
+       before, at the top's sign-off.
    * - T2
      - The interface let the top hold a plane's ``st_ready`` low for at most
        16 cycles, with at least 48 high between holds. A burst of four READs
@@ -245,7 +245,10 @@ after the first full pass.
      - moderate
      - Every trunk net gets the rule in the clock tree stage, before any
        routing, and every trunk buffer keeps two sites clear on each side.
-     - ``make clock-trunk`` on the release run.
+     - The trunk check on the release run (run record *Release run*): 35
+       tapers (60 um) against 117 (329 um). Open: the tapers, and 4 Metal4
+       shorts at two partition clock pins where the ruled wire now reaches
+       the pin.
    * - T5
      - The requirements estimate 16,000 cells a partition and 9,000 at the
        top, but synthesis at the lowest accepted ``NUM_SEGMENTS`` gives
