@@ -228,6 +228,33 @@ the delay buffers' nets:
 
    FAIL clock_trunk 35 misses
 
+Own checks on the final netlists
+-------------------------------
+
+They ran beside the top's sign-off, on the final databases of both levels:
+
+.. code-block:: text
+
+   scan_shift_plane   SCAN SHIFT plane PASS
+   scan_shift_top     54091 shift edges in 8 sessions from functional operation, 19 chains
+                      SCAN SHIFT top PASS
+   mbist_netlist      MBIST result 1 80048040 at 358531.4 ns, failed: u_plane1 u_l2_rowbuf, u_plane3 u_l3_rowbuf, u_obuf2
+                      MBIST result 2 80000000 at 624068.9 ns, failed: none
+                      MBIST NETLIST PASS
+   four_state_rtl     FOUR STATE rtl PASS
+   four_state_netlist FAIL scan_out first unknown at 190 ns
+                      FAIL scan_out unknown in 698 samples
+                      FOUR STATE netlist FAIL
+
+The MBIST run puts the partition's final netlist in all four slots of the
+top's final netlist, so a stuck cell in a partition SRAM and one in an
+output buffer SRAM are both found by final gates. The four-state miss is
+``scan_out[18:16]`` (``x00...`` from 190 ns): the top's three chains now end
+on SRAM output registers (``u_pbuf/a_dout_q[16]``, ``a_dout_q[44]`` and
+``u_reader/dout_q[63]``, from the placement log), which take the SRAMs'
+unwritten output in functional mode. At ``c31d937`` the chains ended
+elsewhere and the run passed. Every other control output is known.
+
 Not run in this record
 ----------------------
 
