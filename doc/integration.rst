@@ -9,22 +9,21 @@ edge, on the notch's two inner edges and at the east edge. The ports,
 registers and packets are specified in *Interface*, and the floorplan and
 clocking in the plan.
 
-The top is being rebuilt by ``make signoff`` at ``7d998cd``. These notes take
-the pins, the top's scan chains and the clock tree figures from that run as
-far as it has come (floorplan, placement and clock tree stage). A figure
-that only its sign-off can give is marked *figure from the sign-off of the
-release run*. Every other figure names the run that made it.
+The figures come from the release run, ``make signoff`` in a fresh clone
+at ``8ff4cbe`` (run record *Release run*), unless a figure names another
+run.
 
 Status
 ------
 
-The block is not signed off. Both levels gave SIGNOFF PASS, the partition at
-``e079645`` and the top at ``049782f``, but two of the project's own checks
-still miss on the top's database of ``049782f``: EM at 1.25 times the
-peak-workload current and the clock trunk width at tapers. Both are listed
-in ``signoff/pending``. The top of ``049782f`` predates the output pin stage
-(``be89a06``), so its timing, power and IR figures are of a different netlist
-from the one now being built.
+The block is not signed off. In the release run the partition gave SIGNOFF
+PASS, and the top's sign-off failed ``slack`` (-0.958 ns on the core reset
+to ``u_plane1``, -0.196 ns on one link reader path) and ``routing`` (4
+Metal4 shorts at two partition clock pins). The project's own checks miss
+EM on one Metal1 rail beside the ``core_clk`` hub, the clock trunk width at
+35 tapers, and the four-state run on the top's scan outputs. Each is listed
+in ``signoff/pending``. The views below are therefore not yet hand-off
+views of a signed-off block.
 
 Views
 -----
@@ -197,14 +196,18 @@ Liberty views in ``build/plane/views``.
 ==================================================  ========  ========  ===========================================
 point                                               slow      fast      after routing
 ==================================================  ========  ========  ===========================================
-``core_clk`` pin to ``u_plane0`` clock pin          2.734 ns  1.512 ns  figure from the sign-off of the release run
-``core_clk`` pin to ``u_plane1`` clock pin          2.821 ns  1.426 ns  figure from the sign-off of the release run
-``core_clk`` pin to ``u_plane2`` clock pin          2.755 ns  1.529 ns  figure from the sign-off of the release run
-``core_clk`` pin to ``u_plane3`` clock pin          2.747 ns  1.523 ns  figure from the sign-off of the release run
+``core_clk`` pin to ``u_plane0`` clock pin          2.734 ns  1.512 ns  not given by the sign-off
+``core_clk`` pin to ``u_plane1`` clock pin          2.821 ns  1.426 ns  not given by the sign-off
+``core_clk`` pin to ``u_plane2`` clock pin          2.755 ns  1.529 ns  not given by the sign-off
+``core_clk`` pin to ``u_plane3`` clock pin          2.747 ns  1.523 ns  not given by the sign-off
 partition clock pin to its registers                1.981 ns  0.922 ns  same, from the routed partition
-``core_clk`` pin to the top's registers, mean       4.503 ns  2.059 ns  figure from the sign-off of the release run
-``link_clk`` pin to the top's registers, mean       3.555 ns  1.666 ns  figure from the sign-off of the release run
+``core_clk`` pin to the top's registers, mean       4.503 ns  2.059 ns  4.379 ns slow, 1.876 ns fast
+``link_clk`` pin to the top's registers, mean       3.555 ns  1.666 ns  3.406 ns slow, 1.470 ns fast
 ==================================================  ========  ========  ===========================================
+
+The column after routing gives the arrival at the register nearest the
+mean in sign-off's own timing run of the top (``reference`` in its
+``sta.tsv``), which reports no arrival at the partition clock pins.
 
 The SRAM clock pins are driven ahead of the registers around them, by
 0.976 ns for the output buffer on ``core_clk`` and 0.980 ns on ``link_clk``
@@ -345,25 +348,25 @@ the floorplan of the run at ``7d998cd``. Each analysis takes the taps as
 ideal sources at the nominal supply.
 
 =====  ====  =======================  ============================================
-tap    rail  position (um)            current at the workload (mA), ``049782f``
+tap    rail  position (um)            current at the workload (mA)
 =====  ====  =======================  ============================================
-T1     VDD   (939.60, 3,774.68)       12.0
+T1     VDD   (939.60, 3,774.68)       12.1
 T2     VDD   (2,778.96, 3,774.68)     9.9
-T3     VDD   (4,618.32, 3,774.68)     9.2
-T4     VDD   (5,530.00, 935.26)       70.7
-T5     VDD   (5,530.00, 2,855.26)     70.3
-T1     VSS   (939.60, 3,790.68)       11.5
+T3     VDD   (4,618.32, 3,774.68)     9.3
+T4     VDD   (5,530.00, 935.26)       71.5
+T5     VDD   (5,530.00, 2,855.26)     70.5
+T1     VSS   (939.60, 3,790.68)       11.6
 T2     VSS   (2,778.96, 3,790.68)     9.5
-T3     VSS   (4,618.32, 3,790.68)     8.8
-T4     VSS   (5,546.00, 951.26)       71.2
-T5     VSS   (5,546.00, 2,871.26)     71.1
+T3     VSS   (4,618.32, 3,790.68)     8.9
+T4     VSS   (5,546.00, 951.26)       71.9
+T5     VSS   (5,546.00, 2,871.26)     71.4
 =====  ====  =======================  ============================================
 
 The currents are those that ``make ir-em`` reads from the solver's own
-run on the top's sign-off at ``049782f``. Each rail's taps add up to
-172.1 mA against the 172.5 mA of the total power at 1.2 V, and the two east
-taps carry 82% of it. The release run's figures replace them when its
-sign-off has run.
+run on the top's sign-off of the release run (``8ff4cbe``). Each rail's
+taps add up to 173.3 mA, the total power of 208 mW at 1.2 V, and the two
+east taps carry 82% of it. At 1.25 times the current each east tap feeds
+about 89 mA.
 
 The specification allows 2% of static drop per rail at 1.25 times the
 peak-workload current, and the two levels share it (the plan, *Power grid,
@@ -373,15 +376,17 @@ TopMetal1 pins.
 =========  ============  ==============  ============================  ===========================================
 level      at workload   at 1.25 times   measured at ``049782f``       release run
 =========  ============  ==============  ============================  ===========================================
-top        1.4%          1.75%           1.10% VDD, 1.05% VSS          figure from the sign-off of the release run
-partition  0.2%          0.25%           0.074% VDD, 0.072% VSS        figure from the sign-off of the release run
-sum        1.6%          2.0%            1.47% VDD, 1.40% VSS          figure from the sign-off of the release run
+top        1.4%          1.75%           1.10% VDD, 1.05% VSS          1.10% VDD, 1.06% VSS
+partition  0.2%          0.25%           0.074% VDD, 0.072% VSS        0.074% VDD, 0.072% VSS
+sum        1.6%          2.0%            1.47% VDD, 1.40% VSS          1.47% VDD, 1.41% VSS
                                          at 1.25 times
 =========  ============  ==============  ============================  ===========================================
 
 The measured column comes from the sign-offs at ``049782f`` (top) and
 ``e079645`` (partition), and the sum from ``make ir-em`` on them
-(``build/handoff/ir_em.txt``). The workload power of that top was 206.6 mW,
+(``build/handoff/ir_em.txt``). The release run's column comes from both
+levels' sign-offs in the release run (``8ff4cbe``), and its sum, at 1.25
+times, from ``scripts/ir_em.py`` on them. The workload power of that top was 206.6 mW,
 with each partition counted at 38.6 mW from its own run, so about 172 mA
 flows in each rail at 1.2 V. The drop of the chip's rings, bumps and
 package up to the taps is outside this budget.
