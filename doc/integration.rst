@@ -407,9 +407,9 @@ Not checked
   the partition's middle height. ``make ir-em`` therefore judges the
   partition pins and the vias onto them from a flat solve of each partition
   with the top's drops and taps around it, which bounds the current from
-  above (run record *EM at the east taps and at the clock hub*). One Metal1
-  rail beside the ``core_clk`` hub stays at 1.016 of the EM limit on the
-  sign-off at ``049782f``.
+  above (run record *EM at the east taps and at the clock hub*). On the
+  release run every supply wire and via is within its limit, at most 0.822
+  of it (TopMetal2 at the east VSS tap).
 * The clock trunks from the root to each partition's clock pin are at
   twice minimum width except at 83 router tapers at cell pins, 137 um in
   all, on the routed top of the release run (``scripts/clock_trunk.sh`` on

@@ -255,6 +255,26 @@ on SRAM output registers (``u_pbuf/a_dout_q[16]``, ``a_dout_q[44]`` and
 unwritten output in functional mode. At ``c31d937`` the chains ended
 elsewhere and the run passed. Every other control output is known.
 
+IR drop and EM
+--------------
+
+``scripts/ir_em.py`` on both levels' sign-offs of the release run (the
+model of run record *EM at the east taps and at the clock hub*) passes:
+
+.. code-block:: text
+
+   sum            VDD                         17.675   1.4729  limit 2 %  ok
+   sum            VSS                         16.937   1.4115  limit 2 %  ok
+   rawenc_top     VDD   Metal1    wire     0.1251         0.440 um    0.1540  0.812  (5498.323, 1867.320)
+   rawenc_top     VDD   TopMetal1 wire    26.5125        12.000 um   63.0000  0.421  (5535.040, 941.220)
+   rawenc_top     VSS   TopMetal2 wire    55.2375        12.000 um   67.2000  0.822  (5542.420, 2871.260)
+   PASS ir_em drop and current density within limits at 1.25 times the peak-workload current (rawenc_top rawenc_plane)
+
+The Metal1 rail beside the ``core_clk`` hub, 1.016 at ``049782f``, is no
+longer the worst Metal1 segment; the grid is unchanged, and the placement
+around the hub differs (trunk buffers padded). The taps feed 173.3 mA a
+rail, 71.5 and 70.5 mA at the east VDD taps.
+
 Not run in this record
 ----------------------
 

@@ -16,10 +16,10 @@ stage. In the release run, `make signoff` in a fresh clone at `8ff4cbe`,
 the partition gave SIGNOFF PASS with 30 checks. The top's sign-off fails
 `slack` (-0.958 ns on the core reset to `u_plane1`, left by its ECO, and
 -0.196 ns on the link reader's header path) and `routing` (4 Metal4 shorts
-of the last trunk nets at two partition clock pins). Own checks miss EM on
-one Metal1 rail beside the `core_clk` hub, the clock trunk width at 35
-router tapers, and the four-state run on the top's final netlist, where the
-top's scan outputs are unknown in functional mode. Each stands in
+of the last trunk nets at two partition clock pins). Own checks miss the
+clock trunk width at 35 router tapers and the four-state run on the top's
+final netlist, where the top's scan outputs are unknown in functional mode;
+IR drop and EM at 1.25 times the peak-workload current pass. Each stands in
 `signoff/pending` with its figure, and *Open items* gives the causes.
 
 ## Targets and results
@@ -51,9 +51,9 @@ The release run is `make signoff` at `8ff4cbe` in a fresh clone (run record
 | output stream port paths | budgets of the specification | `out_ready` to a register +1.654 ns (was +0.093 ns into the output register at `049782f`); register to `out_*` +1.260 ns setup, +0.113 ns hold | top sign-off, release run |
 | top routing | no violation | 4 Metal4 shorts of trunk nets into the partitions' obstructions at two clock pins | top sign-off, release run |
 | top power and IR drop, workload current | 1.4% | 208 mW; 1.10% VDD, 1.06% VSS | top sign-off, release run |
-| static IR drop at 1.25 times peak current, both levels | 2% per rail | 1.47% VDD, 1.40% VSS (top 1.37%, partition 0.09%) | `make ir-em` on the sign-offs at `049782f` and `e079645` |
-| EM at 1.25 times peak current | 0.35 of the LEF DC limit | one Metal1 rail at 1.016; every other layer at most 0.724 | `make ir-em` at `26818a1` on the sign-off at `049782f` (run record *EM at the east taps and at the clock hub*) |
-| supply taps | five a rail, three north, two east | east taps 70.7 and 70.3 mA, north 12.0, 9.9 and 9.2 mA (VDD, at the workload) | `make ir-em` on the sign-off at `049782f` |
+| static IR drop at 1.25 times peak current, both levels | 2% per rail | 1.47% VDD, 1.41% VSS (top 1.38%, partition 0.09%) | `scripts/ir_em.py` on both sign-offs of the release run |
+| EM at 1.25 times peak current | 0.35 of the LEF DC limit | passes: worst TopMetal2 0.822, Metal1 0.812, TopMetal1 0.421, partition pins 0.163 by the flat solves | `scripts/ir_em.py` on both sign-offs of the release run (run record *EM at the east taps and at the clock hub* for the model) |
+| supply taps | five a rail, three north, two east | east taps 71.5 and 70.5 mA, north 12.1, 9.9 and 9.3 mA (VDD, at the workload; 173.3 mA in all) | `scripts/ir_em.py` on the release run's top sign-off |
 | clock trunk width | twice minimum | 35 segments (60 um) at 0.2 um, router tapers at cell pins (83 and 137 um after detailed routing) | `scripts/clock_trunk.sh` on `6_final.odb` and `5_2_route.odb` of the release run |
 | MBIST on the final netlists | stuck cell named at each level, clean run passes | `80048040` (u_plane1 u_l2_rowbuf, u_plane3 u_l3_rowbuf, u_obuf2), then `80000000` | `make mbist-netlist`, release run |
 | scan shift on final netlists | every bit through | partition passed (4 chains), top passed (19 chains, 54,091 shift edges) | `make scan-shift-plane scan-shift-top`, release run |
@@ -149,13 +149,14 @@ provide.
   on SRAM output registers, which take the SRAMs' unwritten output, so
   `scan_out[18:16]` is unknown in functional mode. No chain should end on
   an SRAM output register, as none ends on a synchronizer's first stage.
-- EM: one Metal1 rail beside the `core_clk` hub at 1.016 of the limit on
-  `049782f`, where each 59.7 um span between via stacks feeds 156 uA of
-  clock region roots. The TopMetal1 misses of 1.36 were the solver's single
-  attach node for a partition, shown by a flat solve (0.149), and the check
-  now judges partition pins that way (run record *EM at the east taps and
-  at the clock hub*). Halving the TopMetal1 strap pitch in the spine would
-  halve the rail's span; it has not been run.
+- EM passes on the release run (worst 0.822 of the limit). The TopMetal1
+  misses of 1.36 at `049782f` were the solver's single attach node for a
+  partition, shown by a flat solve (0.149), and the check now judges
+  partition pins that way (run record *EM at the east taps and at the
+  clock hub*). The Metal1 rail beside the `core_clk` hub, at 1.016 on
+  `049782f`, reads 0.812 on the release run's placement, in which the trunk
+  buffers keep two sites clear. The rail itself was not changed, so the
+  figure rests on that placement.
 - Clock trunk width: the trunk rule now covers the nets between the delay
   buffers and the trunk buffers keep two sites clear, which took the misses
   from 117 (329 um) to 35 (60 um) on the final database, but the router
