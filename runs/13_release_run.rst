@@ -229,7 +229,7 @@ the delay buffers' nets:
    FAIL clock_trunk 35 misses
 
 Own checks on the final netlists
--------------------------------
+--------------------------------
 
 They ran beside the top's sign-off, on the final databases of both levels:
 
