@@ -166,3 +166,12 @@ Runs
      - 0
      - 0 (router)
      - 66% utilization
+   * - ``13_release_run``, top
+     - top
+     - GDS, whole sign-off, fails slack and routing
+     - -0.958
+     - -1.945
+     - +0.052
+     - 0
+     - 0 (router), 4 Metal4 shorts at the sign-off routing check, 0 in drc
+     - 66% utilization

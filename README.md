@@ -45,11 +45,12 @@ The release run is `make signoff` at `8ff4cbe` in a fresh clone (run record
 | scan chains | balanced within one flop, at most ceil(flops / 4); top chains no longer | partition 1,822 to 1,823 of at most 1,823; top 1,308, 1,309 and 851 | placement check on the partition; placement log of the release run |
 | top placement and tree | within 0.5 ns of the period placed | placed -0.26 ns (ideal clocks); after the tree +0.134 ns setup slow, +0.052 ns hold fast | release run, `3_place` and `4_cts` |
 | top routing | no violation, no overflow | global route overflow 0 (3.61 m); detailed route 0 violations, 2.95 m, 224,162 vias, 0 antennas | release run, `5_1_grt` and `5_2_route` |
-| top sign-off | SIGNOFF PASS | fails `slack` and `routing`; size, structure, equiv, grid, antenna, placement, parasitics, electrical, crossings, corners, bench, gatesim, constrained, clocks, exceptions, sdc, power and macros pass | top sign-off, release run |
+| top sign-off | SIGNOFF PASS | fails `slack` and `routing`; size, structure, equiv, grid, antenna, placement, parasitics, electrical, crossings, corners, bench, gatesim, coverage, constrained, clocks, exceptions, sdc, power, macros, ir, rtl, lvs and drc pass | top sign-off, release run |
 | top setup, slow, 5% OCV | no negative slack | -0.958 ns (core reset to `u_plane1`), -0.196 ns (link reader), 11 endpoints | top sign-off, release run |
 | top hold, fast | no negative slack | +0.052 ns in every mode | top sign-off, release run |
 | output stream port paths | budgets of the specification | `out_ready` to a register +1.654 ns (was +0.093 ns into the output register at `049782f`); register to `out_*` +1.260 ns setup, +0.113 ns hold | top sign-off, release run |
 | top routing | no violation | 4 Metal4 shorts of trunk nets into the partitions' obstructions at two clock pins | top sign-off, release run |
+| top DRC and LVS | clean | drc (main rules) and lvs pass | top sign-off, release run |
 | top power and IR drop, workload current | 1.4% | 208 mW; 1.10% VDD, 1.06% VSS | top sign-off, release run |
 | static IR drop at 1.25 times peak current, both levels | 2% per rail | 1.47% VDD, 1.41% VSS (top 1.38%, partition 0.09%) | `scripts/ir_em.py` on both sign-offs of the release run |
 | EM at 1.25 times peak current | 0.35 of the LEF DC limit | passes: worst TopMetal2 0.822, Metal1 0.812, TopMetal1 0.421, partition pins 0.163 by the flat solves | `scripts/ir_em.py` on both sign-offs of the release run (run record *EM at the east taps and at the clock hub* for the model) |
