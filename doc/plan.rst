@@ -435,3 +435,8 @@ test, and its commit names that reason. Frozen with it are:
 
 From the freeze on, CI also runs sign-off's coverage at both levels, which
 needs 90% of lines and of branches.
+
+One change was made after the freeze, for review finding T1: the output
+stream's pin stage in ``rtl/link_output.sv`` (``be89a06``, made to elaborate
+in Icarus at ``c5480a9``), so that ``out_ready`` reaches only three
+flip-flops. The partition's RTL is unchanged since the freeze.
