@@ -164,8 +164,13 @@ next to the reader, with only the pin stage at the pins).
 Top sign-off
 ------------
 
-The top's whole sign-off (``build/signoff/rawenc_top``, ``--record``)
-fails ``slack`` on the two paths above, in functional and MBIST mode:
+The top's whole sign-off (``build/signoff/rawenc_top``, ``--record``) ends
+``SIGNOFF FAIL rawenc_top (not signed off): 27 passed; failed: routing,
+slack``. Mutants catch 26 of 30 (control 17 of 20), and drc, lvs, ir
+(1.10% VDD, 1.06% VSS), power (208 mW), gatesim, equiv and crossings pass.
+Its figures went to the clone's ``runs/signoff.csv`` and were not
+committed, since the run does not sign off. It fails ``slack`` on the two
+paths above, in functional and MBIST mode:
 
 .. code-block:: text
 

@@ -31,7 +31,7 @@ The release run is `make signoff` at `8ff4cbe` in a fresh clone (run record
 |---|---|---|---|
 | row cycles, peak workload | 1,024 at most | 1,024, nothing lost | partition sign-off, release run |
 | bench runs | all pass, twelve at most | 12 of 12 on RTL and on the synthesized and final netlists | partition sign-off, release run |
-| mutants caught | 85% of 30, 70% of control | partition 86.7% (control 85%), top 86.7% (control 85%) | partition sign-off, release run; top `signoff run --only lock,design,bench,mutants,coverage` at `7d998cd` |
+| mutants caught | 85% of 30, 70% of control | partition 86.7% (control 85%), top 86.7% (control 85%) | both sign-offs, release run |
 | coverage | 90% of lines and branches | partition 99.7% and 96.7%, top 98.8% and 96.2% | partition sign-off, release run; top run at `7d998cd` as above |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, figures within 2% of the record | partition sign-off, release run |
 | partition setup, slow, 5% OCV | no negative slack | +0.297 ns | partition sign-off, release run |
@@ -45,7 +45,7 @@ The release run is `make signoff` at `8ff4cbe` in a fresh clone (run record
 | scan chains | balanced within one flop, at most ceil(flops / 4); top chains no longer | partition 1,822 to 1,823 of at most 1,823; top 1,308, 1,309 and 851 | placement check on the partition; placement log of the release run |
 | top placement and tree | within 0.5 ns of the period placed | placed -0.26 ns (ideal clocks); after the tree +0.134 ns setup slow, +0.052 ns hold fast | release run, `3_place` and `4_cts` |
 | top routing | no violation, no overflow | global route overflow 0 (3.61 m); detailed route 0 violations, 2.95 m, 224,162 vias, 0 antennas | release run, `5_1_grt` and `5_2_route` |
-| top sign-off | SIGNOFF PASS | fails `slack` and `routing`; size, structure, equiv, grid, antenna, placement, parasitics, electrical, crossings, corners, bench, gatesim, coverage, constrained, clocks, exceptions, sdc, power, macros, ir, rtl, lvs and drc pass | top sign-off, release run |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass (drc, lvs, ir, power, mutants, gatesim, equiv, crossings, electrical, clocks and the rest), `slack` and `routing` fail | top sign-off, release run |
 | top setup, slow, 5% OCV | no negative slack | -0.958 ns (core reset to `u_plane1`), -0.196 ns (link reader), 11 endpoints | top sign-off, release run |
 | top hold, fast | no negative slack | +0.052 ns in every mode | top sign-off, release run |
 | output stream port paths | budgets of the specification | `out_ready` to a register +1.654 ns (was +0.093 ns into the output register at `049782f`); register to `out_*` +1.260 ns setup, +0.113 ns hold | top sign-off, release run |
