@@ -260,6 +260,24 @@ on SRAM output registers (``u_pbuf/a_dout_q[16]``, ``a_dout_q[44]`` and
 unwritten output in functional mode. At ``c31d937`` the chains ended
 elsewhere and the run passed. Every other control output is known.
 
+Flat timing
+-----------
+
+``make flat-timing`` (both netlists with their parasitics) fails on the
+same reset path, deeper into ``u_plane1``:
+
+.. code-block:: text
+
+   func   slow_1p08V_125C    -1.2763  -624.4230   2257    0.1718     0.0000      0            0
+   func   fast_1p32V_m40C     2.6134     0.0000      0    0.0491     0.0000      0            0
+   func   slow_1p08V_125C  u_plane1  setup      4.0397    323    -1.2763   7291    0.8922
+   miss: setup slack -1.2763 ns in func at slow_1p08V_125C
+   FAIL flat_timing top 2 misses
+
+The worst path runs from ``u_core_reset/stage_n[1]`` to
+``u_plane1/u_coder/u_queue/g_entry[23].entry_value[50]``. Hold is met,
++0.049 ns at the fast corner.
+
 IR drop and EM
 --------------
 
