@@ -298,9 +298,27 @@ longer the worst Metal1 segment; the grid is unchanged, and the placement
 around the hub differs (trunk buffers padded). The taps feed 173.3 mA a
 rail, 71.5 and 70.5 mA at the east VDD taps.
 
-Not run in this record
-----------------------
+Tally
+-----
 
-The top's whole sign-off and the own checks on the release databases had
-not finished when this record was written. The session that follows
-resumes at the stage that changed.
+``make signoff`` ended with the tally of ``scripts/signoff.sh``:
+
+.. code-block:: text
+
+   FAIL clock_trunk (3 s)
+   FAIL flat_timing (588 s)
+   FAIL four_state_netlist (30 s)
+   PASS four_state_rtl (6 s)
+   PASS ir_em (501 s)
+   PASS mbist_netlist (453 s)
+   PASS plane_flow (17 s)
+   PASS scan_shift_plane (119 s)
+   PASS scan_shift_top (398 s)
+   PASS signoff_plane (2129 s)
+   FAIL signoff_top (3653 s)
+   PASS top_flow (6961 s)
+   PASS utilization (11 s)
+
+The next run redoes the top from its ECO, since ``flow/top/eco.tcl``
+changed; the reader's header path, the trunk at the partition clock pins
+and the chain ends need their own fixes first (README, *Open items*).

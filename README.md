@@ -57,6 +57,7 @@ The release run is `make signoff` at `8ff4cbe` in a fresh clone (run record
 | EM at 1.25 times peak current | 0.35 of the LEF DC limit | passes: worst TopMetal2 0.822, Metal1 0.812, TopMetal1 0.421, partition pins 0.163 by the flat solves | `scripts/ir_em.py` on both sign-offs of the release run (run record *EM at the east taps and at the clock hub* for the model) |
 | supply taps | five a rail, three north, two east | east taps 71.5 and 70.5 mA, north 12.1, 9.9 and 9.3 mA (VDD, at the workload; 173.3 mA in all) | `scripts/ir_em.py` on the release run's top sign-off |
 | clock trunk width | twice minimum | 35 segments (60 um) at 0.2 um, router tapers at cell pins (83 and 137 um after detailed routing) | `scripts/clock_trunk.sh` on `6_final.odb` and `5_2_route.odb` of the release run |
+| utilization | 52% within one point at the floorplan | passed at both levels | `make utilization`, release run |
 | flat timing across the hierarchy | no negative slack | setup -1.276 ns slow (the core reset into `u_plane1`, 2,257 endpoints), hold +0.049 ns fast | `make flat-timing`, release run |
 | MBIST on the final netlists | stuck cell named at each level, clean run passes | `80048040` (u_plane1 u_l2_rowbuf, u_plane3 u_l3_rowbuf, u_obuf2), then `80000000` | `make mbist-netlist`, release run |
 | scan shift on final netlists | every bit through | partition passed (4 chains), top passed (19 chains, 54,091 shift edges) | `make scan-shift-plane scan-shift-top`, release run |
