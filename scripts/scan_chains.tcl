@@ -37,7 +37,11 @@ proc chain_loads {net} {
         set inverted [expr {$inverted || $parity}]
         continue
       }
+      # The top's scan outputs pass an AND gate with test_mode, which the
+      # shift simulation holds high.
       if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        set step 0
+      } elseif {[string match sg13g2_and2_* $master] && $pin eq "A"} {
         set step 0
       } elseif {[string match sg13g2_inv_* $master]} {
         set step 1

@@ -49,7 +49,7 @@ def top_stages():
         ("route", ["5_1_*", "5_2_*", "route.guide"], [
             "flow/top/global_route.tcl", "flow/top/detail_route.tcl"]),
         ("eco", ["6_final_pre_eco*", "5_4_*"], [
-            "flow/top/finish.tcl", "flow/top/eco.tcl", "flow/top/eco_procs.tcl",
+            "flow/top/finish.tcl", "flow/top/mend_tapers.tcl", "flow/top/eco.tcl", "flow/top/eco_procs.tcl",
             "flow/top/eco_check.tcl"]),
         ("finish", ["6_final.*", "6_1_*"], []),
     ]

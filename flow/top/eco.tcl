@@ -446,6 +446,11 @@ for {set pass 1} {1} {incr pass} {
   }
   global_connect
 
+  set pin_nets {}
+  if {$pass == 1} {
+    eco_scan_out_gates sg13g2_and2_2
+    set pin_nets [eco_partition_pin_blockages rawenc_plane 0.4]
+  }
   eco_port_buffers $pass
   eco_cut_nets $violators $pass
 
@@ -460,6 +465,7 @@ for {set pass 1} {1} {incr pass} {
   repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+  eco_slow_stages $pass 0.5 $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_SLEW_BUFFER)
   repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
   eco_report $report_file "Pass $pass, after the repairs, new wires estimated"
 
@@ -492,7 +498,7 @@ for {set pass 1} {1} {incr pass} {
   # The router can leave a net that it routed again open without a
   # violation (the trunk of link_clk lost its Metal3 wire so), and the check
   # session's extraction finds it.
-  set reroute $open_nets
+  set reroute [concat $open_nets $pin_nets]
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue

@@ -137,3 +137,167 @@ proc eco_worst_slack {delay} {
   }
   return $worst
 }
+
+# SLOW STAGES
+# A weak driver at the head of a long route can take over a nanosecond
+# (1.49 ns for an o21ai_1 into 127 fF), and repair_timing can give up on it
+# (RSZ-0075), since it judges the route by its Steiner tree. On every path
+# within the margin, a stage whose load pin sees more than the given slew at
+# the slow corner is mended: a buffer is resized up to sg13g2_buf_16, at
+# least to the given cell, and any other driver gets the given cell beside
+# it to take all its loads.
+proc eco_slow_stages {pass slew_limit margin buffer} {
+  set stages {}
+  set path_ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+  foreach path_end $path_ends {
+    # The path's pins are listed from the endpoint back.
+    set pins [[$path_end path] pins]
+    if {[get_full_name [lindex $pins 0]] eq [get_full_name [$path_end pin]]} {
+      set pins [lreverse $pins]
+    }
+    for {set index 1} {$index < [llength $pins]} {incr index} {
+      set driver [lindex $pins [expr {$index - 1}]]
+      set load [lindex $pins $index]
+      if {[get_property $driver direction] ne "output" || [get_property $load direction] ne "input"} {
+        continue
+      }
+      if {[catch {sta::sta_to_db_pin $driver} iterm] || $iterm eq "NULL"} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] isBlock] || [get_property $load slew_max] < $slew_limit} {
+        continue
+      }
+      set name [get_full_name $driver]
+      if {![dict exists $stages $name] || [dict get $stages $name] < [get_property $load slew_max]} {
+        dict set stages $name [get_property $load slew_max]
+      }
+    }
+  }
+
+  regexp {_(\d+)$} $buffer -> least
+  set resized 0
+  set inserted 0
+  dict for {driver_name slew} $stages {
+    set iterm [sta::sta_to_db_pin [get_pins $driver_name]]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[get_property [lindex [get_lib_cells */$master] 0] is_buffer]} {
+      if {![regexp {^sg13g2_buf_(\d+)$} $master -> drive] || $drive >= 16} {
+        utl::info FLW 967 [format "Slow stage at %s (%s), slew %.3f ns: left." $driver_name $master $slew]
+        continue
+      }
+      set larger sg13g2_buf_[expr {$drive < $least ? $least : 16}]
+      replace_cell [$inst getName] $larger
+      utl::info FLW 973 [format "Slow stage at %s (%s), slew %.3f ns: resized to %s." $driver_name $master $slew $larger]
+      incr resized
+      continue
+    }
+    set net [$iterm getNet]
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"]
+    foreach bterm [$net getBTerms] {
+      lappend loads [get_ports [$bterm getName]]
+    }
+    set name eco_stage_${pass}_$inserted
+    insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins $loads \
+      -location [eco_pin_centre [get_pins $driver_name]] -buffer_name $name -net_name ${name}_net
+    utl::info FLW 972 [format "Slow stage at %s (%s), slew %.3f ns: %s takes its %d loads." \
+      $driver_name $master $slew $name [llength $loads]]
+    incr inserted
+  }
+  utl::info FLW 971 "Pass $pass: [dict size $stages] slow stages, $resized buffers resized, $inserted buffers added."
+}
+
+# SCAN OUTPUTS
+# The top's chains end on the output buffers' read registers, which load the
+# SRAMs' unwritten words after reset, so scan_out would be unknown in
+# functional operation. Every scan output is therefore driven through an AND
+# gate with test_mode beside its pin, which holds it low outside test mode.
+proc eco_scan_out_gates {cell} {
+  set block [ord::get_db_block]
+  set test_net [[$block findBTerm test_mode] getNet]
+  # The gates join test_mode behind its port buffer.
+  while {1} {
+    set loads [$test_net getITerms]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {![get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
+      break
+    }
+    set test_net [[[lindex $loads 0] getInst] findITerm X]
+    set test_net [$test_net getNet]
+  }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_out*} [$bterm getName]]} {
+      continue
+    }
+    set port_net [$bterm getNet]
+    set driver [$port_net getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 970 "[$bterm getName] has no driver."
+    }
+    set port [get_ports [$bterm getName]]
+    set from [eco_pin_centre $port]
+    set to [eco_pin_centre [get_pins [$driver getName]]]
+    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    set place [eco_path_place $from $to [expr {min(0.5, 20.0 / max($length, 1.0))}]]
+    if {![llength $place]} {
+      utl::error FLW 969 "No place for the gate at [$bterm getName]."
+    }
+    set name eco_scan_gate_$count
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set data_net [odb::dbNet_create $block ${name}_net]
+    $driver disconnect
+    $driver connect $data_net
+    [$gate findITerm A] connect $data_net
+    [$gate findITerm B] connect $test_net
+    [$gate findITerm X] connect $port_net
+    set dbu [$block getDbUnitsPerMicron]
+    $gate setLocation [expr {round([lindex $place 0] * $dbu)}] [expr {round([lindex $place 1] * $dbu)}]
+    $gate setPlacementStatus PLACED
+    incr count
+  }
+  utl::info FLW 968 "$count scan outputs gated by test_mode ([$test_net getName])."
+}
+
+# PARTITION CLOCK PINS
+# The router can keep a trunk's double width right onto a partition's clock
+# pin, which is a plain wire's width, and the wide wire then overlaps the
+# partition's obstruction on both sides of the pin. The router counts no
+# violation there, so routing blockages of the pin's length are put on both
+# sides of each such pin, and the nets are routed again to taper at them.
+# The nets are returned.
+proc eco_partition_pin_blockages {partition width} {
+  set block [ord::get_db_block]
+  set width [expr {round($width * [$block getDbUnitsPerMicron])}]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] ne $partition} {
+        continue
+      }
+      set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+      set box [$iterm getBBox]
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      if {$x1 - $x0 < $y1 - $y0} {
+        odb::dbObstruction_create $block $layer [expr {$x0 - $width}] $y0 $x0 $y1
+        odb::dbObstruction_create $block $layer $x1 $y0 [expr {$x1 + $width}] $y1
+      } else {
+        odb::dbObstruction_create $block $layer $x0 [expr {$y0 - $width}] $x1 $y0
+        odb::dbObstruction_create $block $layer $x0 $y1 $x1 [expr {$y1 + $width}]
+      }
+      lappend nets [$net getName]
+      utl::info FLW 966 [format "%s: blockages beside %s on %s." [$net getName] [$iterm getName] [$layer getName]]
+    }
+  }
+  return $nets
+}
