@@ -5,8 +5,9 @@ The plan was reviewed against the requirements alone, by working concrete
 cases through it. Each row gives the failing case, its severity, the fix
 now in the plan, and the test or run that covers it. Rows R1 to R13 come
 from the first review of the architecture, rows S1 to S7 from a second
-review of the plan, and rows T1 to T5 from the review of the corrections
-after the first full pass.
+review of the plan, rows T1 to T5 from the review of the corrections
+after the first full pass, and rows T6 to T8 from the release run's
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +264,35 @@ after the first full pass.
      - ``scripts/size_table.py`` on both syntheses (the plan, *Size*); the
        placement check in CI holds the partition chains to ceil(F / 4) and
        a spread of one flip-flop.
+   * - T6
+     - In the four-state run on the release run's final top netlist,
+       ``scan_out[18:16]`` were unknown from 190 ns after reset in functional
+       mode, because the top's three chains end on the output buffers' read
+       registers, which load unwritten SRAM words.
+     - moderate
+     - The top's ECO stage drives every ``scan_out`` pin through an AND gate
+       with ``test_mode``, so the scan outputs are low outside test mode.
+       The chain trace of the scan shift check passes the gate's ``A`` input.
+     - ``make four-state-netlist`` and ``make scan-shift-top`` on the final
+       netlist of each whole run.
+   * - T7
+     - The release run's top missed setup by 0.958 ns on the core reset into
+       ``u_plane1`` (two ``sg13g2_buf_1`` that the ECO's fan-out repair put
+       on a long reset branch) and by 0.196 ns on the link reader's header
+       path, where an ``sg13g2_o21ai_1`` drives 127 fF at a 1.9 ns slew and
+       ``repair_timing`` gave up (RSZ-0075).
+     - serious
+     - The ECO repairs again while any slack is negative, and on every path
+       within its setup margin it resizes a buffer whose load sees over
+       0.5 ns of slew, or puts an ``sg13g2_buf_8`` beside any other such
+       driver.
+     - Top sign-off slack in every mode; ``make flat-timing``.
+   * - T8
+     - Sign-off's routing check found 4 Metal4 shorts where two trunks kept
+       their 0.4 um width onto 0.2 um partition clock pins and overlapped the
+       partitions' obstructions, which the router did not count.
+     - moderate
+     - The ECO puts 0.4 um routing blockages beside each partition clock pin
+       and routes those trunks again, so they taper at the pin as the
+       router already did at the other two partitions.
+     - Top sign-off routing check; the tapers count in ``make clock-trunk``.
