@@ -35,12 +35,11 @@ passed() {
 
 # LEVELS
 # The partition's sign-off runs beside the top's flow, which needs only the
-# partition's views.
+# partition's views, and the top's sign-off starts as soon as its flow ends.
 step plane_flow make plane-final
 if passed plane_flow; then
   step signoff_plane signoff_run rawenc_plane &
   step top_flow make top-final
-  wait
 else
   echo "fail 0" >"$log_dir/signoff_plane.status"
   echo "fail 0" >"$log_dir/top_flow.status"

@@ -51,7 +51,7 @@ def top_stages():
         ("eco", ["6_final_pre_eco*", "5_4_*"], [
             "flow/top/finish.tcl", "flow/top/mend_tapers.tcl", "flow/top/eco.tcl", "flow/top/eco_procs.tcl",
             "flow/top/eco_check.tcl"]),
-        ("finish", ["6_final.*", "6_1_*"], []),
+        ("finish", ["6_final.*", "6_1_*"], ["flow/top/narrow_pin_ends.tcl"]),
     ]
 
 

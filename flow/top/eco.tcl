@@ -446,10 +446,8 @@ for {set pass 1} {1} {incr pass} {
   }
   global_connect
 
-  set pin_nets {}
   if {$pass == 1} {
     eco_scan_out_gates sg13g2_and2_2
-    set pin_nets [eco_partition_pin_blockages rawenc_plane 0.4]
   }
   eco_port_buffers $pass
   eco_cut_nets $violators $pass
@@ -498,7 +496,7 @@ for {set pass 1} {1} {incr pass} {
   # The router can leave a net that it routed again open without a
   # violation (the trunk of link_clk lost its Metal3 wire so), and the check
   # session's extraction finds it.
-  set reroute [concat $open_nets $pin_nets]
+  set reroute $open_nets
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue

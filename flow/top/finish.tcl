@@ -19,6 +19,13 @@ source $::env(TOP_DIR)/cut_rails.tcl
 # TRUNK NOTCHES
 source $::env(TOP_DIR)/mend_tapers.tcl
 
+# TRUNK ENDS AT THE PARTITIONS
+# Only on the final database, since the ECO routes nets of the routed one
+# again.
+if {$top_output eq "6_final"} {
+  source $::env(TOP_DIR)/narrow_pin_ends.tcl
+}
+
 # FILL
 # Plain fill only. The kit's decap cells break rule M1.b.
 filler_placement $::env(FILL_CELLS)
