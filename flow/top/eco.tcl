@@ -447,7 +447,7 @@ for {set pass 1} {1} {incr pass} {
   global_connect
 
   if {$pass == 1} {
-    eco_scan_out_gates sg13g2_and2_2
+    eco_scan_out_gates sg13g2_and2_2 $::env(TOP_ECO_SLEW_BUFFER) scan_en
   }
   eco_port_buffers $pass
   eco_cut_nets $violators $pass

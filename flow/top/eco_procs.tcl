@@ -211,55 +211,101 @@ proc eco_slow_stages {pass slew_limit margin buffer} {
 # SCAN OUTPUTS
 # The top's chains end on the output buffers' read registers, which load the
 # SRAMs' unwritten words after reset, so scan_out would be unknown in
-# functional operation. Every scan output is therefore driven through an AND
-# gate with test_mode beside its pin, which holds it low outside test mode.
-proc eco_scan_out_gates {cell} {
+# functional operation. Each scan output is therefore gated with scan_en by
+# an AND gate at the end of its chain: beside the last flip-flop, taking
+# scan_en from the flip-flop's own SCE, in front of the scan path to the pin;
+# or, for a partition's chain, beside the partition's pin with a buffer
+# after it, taking scan_en from the nearest load of its buffer tree. Only
+# short nets are added, because a gate input at the far end of a long net
+# breaks the antenna rule (25 nets did with the gates at the pins, and the
+# antenna round's routing then stalled).
+proc eco_scan_out_gates {cell buffer enable} {
   set block [ord::get_db_block]
-  set test_net [[$block findBTerm test_mode] getNet]
-  # The gates join test_mode behind its port buffer.
-  while {1} {
-    set loads [$test_net getITerms]
-    if {[llength $loads] != 1} {
-      break
+  set dbu [$block getDbUnitsPerMicron]
+
+  # ENABLE TREE
+  set taps {}
+  set pending [list [[$block findBTerm $enable] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lappend taps [list {*}[eco_pin_centre [get_pins [$iterm getName]]] $net]
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && [get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
+        lappend pending [[[$iterm getInst] findITerm X] getNet]
+      }
     }
-    set master [[[lindex $loads 0] getInst] getMaster]
-    if {![get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
-      break
-    }
-    set test_net [[[lindex $loads 0] getInst] findITerm X]
-    set test_net [$test_net getNet]
   }
+
+  # GATES
   set count 0
   foreach bterm [$block getBTerms] {
     if {![string match {scan_out*} [$bterm getName]]} {
       continue
     }
-    set port_net [$bterm getNet]
-    set driver [$port_net getFirstOutput]
-    if {$driver eq "NULL"} {
-      utl::error FLW 970 "[$bterm getName] has no driver."
+    # Back from the pin through buffers to the chain's end. The element is
+    # the scan path's first pin after the end.
+    set element $bterm
+    set net [$bterm getNet]
+    set end [$net getFirstOutput]
+    while {$end ne "NULL" && ![[[$end getInst] getMaster] isBlock] &&
+           [get_property [lindex [get_lib_cells */[[[$end getInst] getMaster] getName]] 0] is_buffer]} {
+      set element [[$end getInst] findITerm A]
+      set net [$element getNet]
+      set end [$net getFirstOutput]
     }
-    set port [get_ports [$bterm getName]]
-    set from [eco_pin_centre $port]
-    set to [eco_pin_centre [get_pins [$driver getName]]]
-    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-    set place [eco_path_place $from $to [expr {min(0.5, 20.0 / max($length, 1.0))}]]
-    if {![llength $place]} {
-      utl::error FLW 969 "No place for the gate at [$bterm getName]."
+    if {$end eq "NULL"} {
+      utl::error FLW 970 "The chain of [$bterm getName] has no driver."
     }
     set name eco_scan_gate_$count
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set data_net [odb::dbNet_create $block ${name}_net]
-    $driver disconnect
-    $driver connect $data_net
-    [$gate findITerm A] connect $data_net
-    [$gate findITerm B] connect $test_net
-    [$gate findITerm X] connect $port_net
-    set dbu [$block getDbUnitsPerMicron]
-    $gate setLocation [expr {round([lindex $place 0] * $dbu)}] [expr {round([lindex $place 1] * $dbu)}]
-    $gate setPlacementStatus PLACED
+    set gated_net [odb::dbNet_create $block ${name}_out]
+    set flop [$end getInst]
+    set members [list $gate]
+    if {[string match sg13g2_sdf* [[$flop getMaster] getName]]} {
+      set from [eco_pin_centre [get_pins [$end getName]]]
+      set enable_net [[$flop findITerm SCE] getNet]
+      set distance 0.0
+      [$gate findITerm A] connect $net
+      $element disconnect
+      $element connect $gated_net
+    } else {
+      # The buffer drives the port's net as the partition's pin did.
+      set from [eco_pin_centre [get_pins [$end getName]]]
+      set drive [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] ${name}_buffer]
+      lappend members $drive
+      set data_net [odb::dbNet_create $block ${name}_data]
+      $end disconnect
+      $end connect $data_net
+      [$gate findITerm A] connect $data_net
+      [$drive findITerm A] connect $gated_net
+      [$drive findITerm X] connect $net
+      set nearest {}
+      foreach tap $taps {
+        lassign $tap tap_x tap_y tap_net
+        set distance [expr {abs($tap_x - [lindex $from 0]) + abs($tap_y - [lindex $from 1])}]
+        if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $tap_net]
+        }
+      }
+      lassign $nearest distance enable_net
+    }
+    [$gate findITerm B] connect $enable_net
+    [$gate findITerm X] connect $gated_net
+    set place [eco_path_place $from [eco_pin_centre [get_ports [$bterm getName]]] 0.0]
+    if {![llength $place]} {
+      utl::error FLW 969 "No place for the gate of [$bterm getName]."
+    }
+    foreach inst $members {
+      $inst setLocation [expr {round([lindex $place 0] * $dbu)}] [expr {round([lindex $place 1] * $dbu)}]
+      $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 968 [format "%s: gate beside %s, %s from %s %.1f um away." \
+      [$bterm getName] [$end getName] $enable [$enable_net getName] $distance]
     incr count
   }
-  utl::info FLW 968 "$count scan outputs gated by test_mode ([$test_net getName])."
+  utl::info FLW 965 "$count scan outputs gated by $enable."
 }
-
