@@ -270,9 +270,10 @@ sign-off.
        mode, because the top's three chains end on the output buffers' read
        registers, which load unwritten SRAM words.
      - moderate
-     - The top's ECO stage drives every ``scan_out`` pin through an AND gate
-       with ``test_mode``, so the scan outputs are low outside test mode.
-       The chain trace of the scan shift check passes the gate's ``A`` input.
+     - The top's ECO stage ends every chain in an AND gate with ``scan_en``
+       (beside the top chains' last flip-flops and the partitions' scan
+       output pins), so the scan outputs are low outside shift. The chain
+       trace of the scan shift check passes the gate's ``A`` input.
      - ``make four-state-netlist`` and ``make scan-shift-top`` on the final
        netlist of each whole run.
    * - T7
@@ -292,7 +293,7 @@ sign-off.
        their 0.4 um width onto 0.2 um partition clock pins and overlapped the
        partitions' obstructions, which the router did not count.
      - moderate
-     - The ECO puts 0.4 um routing blockages beside each partition clock pin
-       and routes those trunks again, so they taper at the pin as the
-       router already did at the other two partitions.
+     - The finish stage draws a ruled single-segment path that ends on a
+       partition pin again at the layer's width, as the router already drew
+       it at the other two partitions (``flow/top/narrow_pin_ends.tcl``).
      - Top sign-off routing check; the tapers count in ``make clock-trunk``.

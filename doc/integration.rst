@@ -159,7 +159,7 @@ The shift budgets are 40% of the 40 ns shift period. "Inside" is a bound
 on the path from the pin into the block, without clock latency and without
 a hold check. The scan ports carry nothing in functional and MBIST
 operation, because ``scan_en`` holds every flip-flop on its functional
-input and an AND gate with ``test_mode`` at each ``scan_out`` pin holds the
+input and an AND gate with ``scan_en`` at the end of each chain holds the
 scan outputs low. The budgets and the limits are in ``signoff/rawenc_top.limits.toml``
 and ``flow/sdc/rawenc_top.sdc``.
 

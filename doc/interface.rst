@@ -36,8 +36,8 @@ port                dir    clock       use
 Scan chains 0 to 15 are the partition chains (chain ``4p + c`` is chain
 ``c`` of ``u_plane<p>``). Chains 16 and 17 hold the top's ``core_clk``
 flip-flops and chain 18 its ``link_clk`` flip-flops. Every ``scan_out`` bit
-is low while ``test_mode`` is low, and follows its chain while
-``test_mode`` is high.
+is low while ``scan_en`` is low, and follows its chain while ``scan_en`` is
+high.
 
 Every data and control port is registered next to its pin, with one
 exception at the output stream. There ``out_data``, ``out_valid`` and

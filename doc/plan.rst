@@ -369,11 +369,12 @@ Test
   chains of their own, none ending on a synchronizer's first stage. The
   top's ``scan_in`` and ``scan_out`` join the partition chains one to one.
   The chain lengths follow from the flip-flop count (see *Scan chains*).
-  Each top ``scan_out`` pin is driven through an AND gate with
-  ``test_mode``, so the scan outputs stay low and known in functional and
-  MBIST operation. The top's chains end on the output buffers' read
-  registers, which load unwritten SRAM words after reset. The top's ECO
-  stage inserts the gates.
+  Each chain ends in an AND gate with ``scan_en`` before its ``scan_out``
+  pin, so the scan outputs stay low and known in functional and MBIST
+  operation. The top's chains end on the output buffers' read registers,
+  which load unwritten SRAM words after reset. The top's ECO stage inserts
+  the gates beside the last flip-flop of each top chain and beside each
+  partition's scan output pin.
 * MBIST on all 20 SRAMs runs March C- through the BIST pins at full clock
   rate, started by a configuration word between frames (*Interface*,
   MBIST).

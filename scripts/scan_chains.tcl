@@ -37,8 +37,8 @@ proc chain_loads {net} {
         set inverted [expr {$inverted || $parity}]
         continue
       }
-      # The top's scan outputs pass an AND gate with test_mode, which the
-      # shift simulation holds high.
+      # Each chain ends in an AND gate with scan_en, which the shift
+      # simulation holds high.
       if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
         set step 0
       } elseif {[string match sg13g2_and2_* $master] && $pin eq "A"} {
