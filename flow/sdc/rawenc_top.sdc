@@ -115,21 +115,20 @@ if {$mode in {shift implement}} {
 }
 
 # In functional and MBIST operation scan_en holds every flop on its functional
-# input, so the scan ports carry nothing. They are bounded like asynchronous
+# input, so the scan inputs carry nothing. They are bounded like asynchronous
 # pins, one period of their clock, since the specification gives them no
 # budget in these modes. The input and output delays only name the clock.
+# The scan outputs are held low by scan_en at the chain ends, so they need
+# no bound.
 if {$mode in {func mbist}} {
   set_input_delay -clock core_clk 0.0 $core_scan_inputs
   set_output_delay -clock core_clk 0.0 $core_scan_outputs
   set_input_delay -clock link_clk 0.0 $link_scan_input
   set_output_delay -clock link_clk 0.0 $link_scan_output
   set_max_delay $core_period -ignore_clock_latency -from $core_scan_inputs
-  set_max_delay $core_period -ignore_clock_latency -to $core_scan_outputs
   set_max_delay $link_period -ignore_clock_latency -from $link_scan_input
-  set_max_delay $link_period -ignore_clock_latency -to $link_scan_output
   # Unused ports need no hold check.
   set_false_path -hold -from [get_ports {scan_in[*]}]
-  set_false_path -hold -to [get_ports {scan_out[*]}]
 }
 
 # CLOCK CROSSINGS
