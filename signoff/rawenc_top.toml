@@ -92,6 +92,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the top's flip-flops for scan flip-flops and stitches chains 16 to 18; chains 0 to 15 are the partitions'"
 
+# The scan outputs carry no data in functional and MBIST operation, where the
+# chain-end gates hold them low. They keep the shift budget, 40% of their
+# clock's period (3 ns of link_clk's 7.5 ns at the least).
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # The kit's extra rules (latch-up, pad and slot rules) take over three hours
 # on one partition. As at a release of over 10,000 cells, only the main rules
 # run.

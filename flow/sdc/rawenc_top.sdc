@@ -117,14 +117,18 @@ if {$mode in {shift implement}} {
 # In functional and MBIST operation scan_en holds every flop on its functional
 # input, so the scan inputs carry nothing. They are bounded like asynchronous
 # pins, one period of their clock, since the specification gives them no
-# budget in these modes. The input and output delays only name the clock.
-# The scan outputs are held low by scan_en at the chain ends, so they need
-# no bound.
+# budget in these modes. The input delays only name the clock. The scan
+# outputs, held low by scan_en at the chain ends, keep the shift budget of
+# 40% of their clock's period.
 if {$mode in {func mbist}} {
   set_input_delay -clock core_clk 0.0 $core_scan_inputs
-  set_output_delay -clock core_clk 0.0 $core_scan_outputs
   set_input_delay -clock link_clk 0.0 $link_scan_input
-  set_output_delay -clock link_clk 0.0 $link_scan_output
+  set outside [at_mean_arrival core_clk]
+  set_output_delay {*}$outside -max [expr {0.4 * $core_period}] $core_scan_outputs
+  set_output_delay {*}$outside -min 0.0 $core_scan_outputs
+  set outside [at_mean_arrival link_clk]
+  set_output_delay {*}$outside -max [expr {0.4 * $link_period}] $link_scan_output
+  set_output_delay {*}$outside -min 0.0 $link_scan_output
   set_max_delay $core_period -ignore_clock_latency -from $core_scan_inputs
   set_max_delay $link_period -ignore_clock_latency -from $link_scan_input
   # Unused ports need no hold check.

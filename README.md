@@ -11,63 +11,69 @@ a CRC-32 to the serializer on a 133 MHz link clock. The die is an L of 5.56 by
 ![routed top: partitions, output buffer SRAMs, top cells, TopMetal1 and TopMetal2 grid, the ten supply taps and the clock trunks](runs/rawenc_top_routed.png)
 
 **Status: not signed off.** The RTL is frozen (the plan, *RTL freeze*), with
-one change after freeze for review finding T1: the output stream's pin
-stage. In the release run, `make signoff` in a fresh clone at `8ff4cbe`,
-the partition gave SIGNOFF PASS with 30 checks. The top's sign-off fails
-`slack` (-0.958 ns on the core reset to `u_plane1`, left by its ECO, and
--0.196 ns on the link reader's header path) and `routing` (4 Metal4 shorts
-of the last trunk nets at two partition clock pins). Own checks miss flat
-timing on the same reset path, the clock trunk width at 35 router tapers
-and the four-state run on the top's final netlist, where the top's scan
-outputs are unknown in functional mode; IR drop and EM at 1.25 times the
-peak-workload current pass. Each stands in
-`signoff/pending` with its figure, and *Open items* gives the causes.
+one change after freeze for review finding T1, the output stream's pin
+stage. The final databases come from `make signoff` in a fresh clone at
+`e00582d`, which kept every stage up to the top's detailed routing and redid
+the top's ECO and finish (run record *Sign-off run after the release run*).
+Both levels give SIGNOFF PASS on them: the partition in that run (29 checks),
+the top in a whole sign-off at `73b55dd` on the same database (30 checks),
+after the SDC stopped bounding the scan outputs that the ECO now holds low.
+Two own checks miss and stand in `signoff/pending`: flat timing by 0.070 ns
+on the core reset into `u_plane1`, and the clock trunk width at 39 router
+tapers at cell and partition pins. *Open items* gives the causes.
 
 ## Targets and results
 
-The release run is `make signoff` at `8ff4cbe` in a fresh clone (run record
-*Release run*). Figures from earlier runs name their commit.
+The sign-off run is `make signoff RECORD=1` at `e00582d` in a fresh clone,
+with the top's whole sign-off at `73b55dd` on its database (run record
+*Sign-off run after the release run*). Figures from other runs name their
+commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| row cycles, peak workload | 1,024 at most | 1,024, nothing lost | partition sign-off, release run |
-| bench runs | all pass, twelve at most | 12 of 12 on RTL and on the synthesized and final netlists | partition sign-off, release run |
-| mutants caught | 85% of 30, 70% of control | partition 86.7% (control 85%), top 86.7% (control 85%) | both sign-offs, release run |
-| coverage | 90% of lines and branches | partition 99.7% and 96.7%, top 98.8% and 96.2% | partition sign-off, release run; top run at `7d998cd` as above |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, figures within 2% of the record | partition sign-off, release run |
-| partition setup, slow, 5% OCV | no negative slack | +0.297 ns | partition sign-off, release run |
-| partition hold, slow and fast | no negative slack | +0.164 ns slow, +0.049 ns fast | partition sign-off, release run |
+| row cycles, peak workload | 1,024 at most | 1,024, nothing lost | both sign-offs |
+| bench runs | all pass, twelve at most | 12 of 12 on RTL and on the synthesized and final netlists | both sign-offs |
+| mutants caught | 85% of 30, 70% of control | partition 86.7% (control 85%), top 86.7% (control 85%) | both sign-offs |
+| coverage | 90% of lines and branches | partition 99.7% and 96.7%, top 98.8% and 96.2% | both sign-offs |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `make signoff` at `e00582d` |
+| partition setup, slow, 5% OCV | no negative slack | +0.297 ns | same |
+| partition hold, slow and fast | no negative slack | +0.164 ns slow, +0.049 ns fast | same |
 | partition cells | about 16,000 estimated, 34,000 planned | 34,043 cells, 7,299 flip-flops at 16 segments | synthesis at `384f09c` (the plan, *Size*) |
-| top cells | about 9,000 estimated, 23,000 planned | 23,220 cells, 3,468 flip-flops | synthesis of the release run |
+| top cells | about 9,000 estimated, 23,000 planned | 23,220 cells, 3,468 flip-flops | top synthesis of the run at `7d998cd`, kept since |
 | chip cells | about 73,000 estimated, 159,000 planned | 159,392 and 20 SRAMs | the two syntheses |
 | partition outline | 52% starting utilization | 1,799.52 um, 51.1% at the floorplan | the plan, *Floorplan* |
-| partition IR drop, workload current | 0.2% | 0.074% VDD, 0.072% VSS | partition sign-off, release run |
-| partition DRC, LVS, antennas | clean | 0 DRC (main rules), LVS passed, antennas passed | partition sign-off, release run |
-| scan chains | balanced within one flop, at most ceil(flops / 4); top chains no longer | partition 1,822 to 1,823 of at most 1,823; top 1,308, 1,309 and 851 | placement check on the partition; placement log of the release run |
-| top placement and tree | within 0.5 ns of the period placed | placed -0.26 ns (ideal clocks); after the tree +0.134 ns setup slow, +0.052 ns hold fast | release run, `3_place` and `4_cts` |
-| top routing | no violation, no overflow | global route overflow 0 (3.61 m); detailed route 0 violations, 2.95 m, 224,162 vias, 0 antennas | release run, `5_1_grt` and `5_2_route` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass (drc, lvs, ir, power, mutants, gatesim, equiv, crossings, electrical, clocks and the rest), `slack` and `routing` fail | top sign-off, release run |
-| top setup, slow, 5% OCV | no negative slack | -0.958 ns (core reset to `u_plane1`), -0.196 ns (link reader), 11 endpoints | top sign-off, release run |
-| top hold, fast | no negative slack | +0.052 ns in every mode | top sign-off, release run |
-| output stream port paths | budgets of the specification | `out_ready` to a register +1.654 ns (was +0.093 ns into the output register at `049782f`); register to `out_*` +1.260 ns setup, +0.113 ns hold | top sign-off, release run |
-| top routing | no violation | 4 Metal4 shorts of trunk nets into the partitions' obstructions at two clock pins | top sign-off, release run |
-| top DRC and LVS | clean | drc (main rules) and lvs pass | top sign-off, release run |
-| top power and IR drop, workload current | 1.4% | 208 mW; 1.10% VDD, 1.06% VSS | top sign-off, release run |
-| static IR drop at 1.25 times peak current, both levels | 2% per rail | 1.47% VDD, 1.41% VSS (top 1.38%, partition 0.09%) | `scripts/ir_em.py` on both sign-offs of the release run |
-| EM at 1.25 times peak current | 0.35 of the LEF DC limit | passes: worst TopMetal2 0.822, Metal1 0.812, TopMetal1 0.421, partition pins 0.163 by the flat solves | `scripts/ir_em.py` on both sign-offs of the release run (run record *EM at the east taps and at the clock hub* for the model) |
-| supply taps | five a rail, three north, two east | east taps 71.5 and 70.5 mA, north 12.1, 9.9 and 9.3 mA (VDD, at the workload; 173.3 mA in all) | `scripts/ir_em.py` on the release run's top sign-off |
-| clock trunk width | twice minimum | 35 segments (60 um) at 0.2 um, router tapers at cell pins (83 and 137 um after detailed routing) | `scripts/clock_trunk.sh` on `6_final.odb` and `5_2_route.odb` of the release run |
-| utilization | 52% within one point at the floorplan | passed at both levels | `make utilization`, release run |
-| flat timing across the hierarchy | no negative slack | setup -1.276 ns slow (the core reset into `u_plane1`, 2,257 endpoints), hold +0.049 ns fast | `make flat-timing`, release run |
-| MBIST on the final netlists | stuck cell named at each level, clean run passes | `80048040` (u_plane1 u_l2_rowbuf, u_plane3 u_l3_rowbuf, u_obuf2), then `80000000` | `make mbist-netlist`, release run |
-| scan shift on final netlists | every bit through | partition passed (4 chains), top passed (19 chains, 54,091 shift edges) | `make scan-shift-plane scan-shift-top`, release run |
-| four-state simulation | no unknown control output after reset | RTL passed; final top netlist fails on `scan_out[18:16]`, unknown in functional mode | `make four-state-rtl four-state-netlist`, release run |
+| partition IR drop, workload current | 0.2% | 0.074% VDD, 0.072% VSS | partition sign-off at `e00582d` |
+| partition DRC, LVS, antennas | clean | 0 DRC (main rules), LVS passed, antennas passed | same |
+| scan chains | balanced within one flop, at most ceil(flops / 4); top chains no longer | partition 1,822 to 1,823 of at most 1,823; top 1,308, 1,309 and 851 | placement check on the partition; `make scan-shift-top` at `e00582d` |
+| top routing | no violation, no overflow | global route overflow 0 (3.61 m); detailed route 0 violations; ECO in four passes, each routed to 0 violations and 0 antennas | run at `7d998cd` (kept), ECO at `e00582d` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | whole top sign-off at `73b55dd` |
+| top setup, slow, 5% OCV | no negative slack | +0.248 ns (core reset to `u_plane1`) in func and mbist, +20.1 ns in shift | same |
+| top hold, slow and fast | no negative slack | +0.166 ns slow, +0.055 ns fast, every mode | same |
+| output stream port paths | budgets of the specification | `out_ready` to a register +1.659 ns; register to `out_*` +1.256 ns setup, +0.116 ns hold | same |
+| top routing, DRC and LVS | clean | 0 routing violations, 0 DRC (main rules), LVS passed, 0 antennas | same |
+| top power and IR drop, workload current | 1.4% | 207.9 mW; 1.10% VDD, 1.06% VSS | same |
+| static IR drop at 1.25 times peak current, both levels | 2% per rail | 1.47% VDD, 1.41% VSS (top 1.38%, partition 0.09%) | `make ir-em` at `e00582d` |
+| EM at 1.25 times peak current | 0.35 of the LEF DC limit | passes: worst TopMetal2 0.822, Metal1 0.812, TopMetal1 0.421, partition pins 0.163 by the flat solves | same (run record *EM at the east taps and at the clock hub* for the model) |
+| supply taps | five a rail, three north, two east | east taps 71.5 and 70.5 mA, north 12.1, 9.9 and 9.3 mA (VDD, at the workload; 173.3 mA in all) | same |
+| clock trunk width | twice minimum | 39 segments (64.8 um) at 0.2 um, router tapers at cell pins and the four partition clock pins | `make clock-trunk` on the final top of `e00582d` |
+| utilization | 52% within one point at the floorplan | passed at both levels | `make utilization` at `e00582d` |
+| flat timing across the hierarchy | no negative slack | setup -0.070 ns slow (core reset into `u_plane1`, 8 endpoints), hold +0.049 ns fast | `make flat-timing` at `e00582d` |
+| MBIST on the final netlists | stuck cell named at each level, clean run passes | `80048040` (u_plane1 u_l2_rowbuf, u_plane3 u_l3_rowbuf, u_obuf2), then `80000000` | `make mbist-netlist` at `e00582d` |
+| scan shift on final netlists | every bit through | partition passed (4 chains), top passed (19 chains, 54,091 shift edges) | `make scan-shift-plane scan-shift-top` at `e00582d` |
+| four-state simulation | no unknown control output after reset | RTL and final top netlist passed | `make four-state-rtl four-state-netlist` at `e00582d` |
 
 ## Release 1.0
 
-No release has been made. Release 1.0 will name the commit and the
-`make signoff` run that gives SIGNOFF PASS at both levels with every own
-check passing or listed.
+Release 1.0 is the commit that carries this README. It rests on `make
+signoff RECORD=1` at `e00582d` (both flows, the partition's whole sign-off
+and every own check) and on the top's whole sign-off at `73b55dd` on that
+run's top database; `make handoff` at `73b55dd` wrote its views. It is not
+signed off: flat timing and the clock trunk width miss, as listed below.
+Between `e00582d` and `73b55dd` only the SDC changed, and only in its
+functional and MBIST blocks, which the flow never reads (it runs in
+implement mode). Because the stage record keys the whole SDC file, `make
+signoff` at the release commit rebuilds the top from synthesis, so its
+figures can differ from those above.
 
 ## Layout of the repository
 
@@ -134,48 +140,30 @@ provide.
 
 ## Open items
 
-- Top setup: -0.958 ns on the core reset to `u_plane1/core_rst_n`. The
-  ECO's second pass split an over-fanout buffer on the reset tree with two
-  `sg13g2_buf_1`, and its third pass only read, because it went on only for
-  open nets, slew, capacitance or clock slew. `flow/top/eco.tcl` now repairs
-  again while slack is negative, which the next `make signoff` applies.
-- Top setup: -0.196 ns on the link reader's path from `half2` through the
-  header's length to the read address. The `word_data` nets that carry the
-  length also reach the pin stage at the east pins, 3 mm away, and the ECO
-  could not buffer them (RSZ-0075). The length field needs a short net of
-  its own, or the link queue placed beside the reader with only the pin
-  stage at the pins.
-- Top routing: 4 Metal4 shorts where the last trunk net of two partition
-  branches reaches the partition's clock pin at the rule's width and
-  touches the partition's obstruction; at `049782f` the router tapered
-  there instead.
-- Four-state run on the final top netlist: the top's three chains now end
-  on SRAM output registers, which take the SRAMs' unwritten output, so
-  `scan_out[18:16]` is unknown in functional mode. No chain should end on
-  an SRAM output register, as none ends on a synchronizer's first stage.
-- EM passes on the release run (worst 0.822 of the limit). The TopMetal1
-  misses of 1.36 at `049782f` were the solver's single attach node for a
-  partition, shown by a flat solve (0.149), and the check now judges
-  partition pins that way (run record *EM at the east taps and at the
-  clock hub*). The Metal1 rail beside the `core_clk` hub, at 1.016 on
-  `049782f`, reads 0.812 on the release run's placement, in which the trunk
-  buffers keep two sites clear. The rail itself was not changed, so the
-  figure rests on that placement.
-- Clock trunk width: the trunk rule now covers the nets between the delay
-  buffers and the trunk buffers keep two sites clear, which took the misses
-  from 117 (329 um) to 35 (60 um) on the final database, but the router
-  still tapers a ruled net to 0.2 um within about 2.5 um of some cell pins.
-  A second approach, different in kind, is still to be made.
+- Flat timing: -0.070 ns on the core reset from `u_core_reset/stage_n[1]`
+  into `u_plane1`'s coder queue (8 endpoints), through the top's reset
+  buffers (`sg13g2_buf_2` and `_4`, 0.37 to 0.48 ns each) and the
+  partition's own reset tree (4.7 ns). The top's sign-off times `u_plane1`
+  by its Liberty view and gives +0.248 ns at `u_plane1/core_rst_n`, so the
+  view's recovery time is 0.318 ns more optimistic than the flat path. The
+  ECO repairs against the views; it needs a margin of about 0.4 ns on the
+  partition reset pins, or larger buffers on that branch.
+- Clock trunk width: 39 segments (64.8 um) at 0.2 um, 37 of them 2.5 um or
+  shorter. The router tapers a ruled net to the plain width at some cell
+  pins and at every partition clock pin. The trunk rule on every trunk net,
+  two free sites at each trunk buffer and wires rewritten with the rule on
+  every path (which broke spacing at 148 places) have been tried; the
+  tapers remain.
+- The top's database was built at `e00582d`. `make signoff` at a later
+  commit rebuilds the top from synthesis, since the SDC changed.
 - Eight level 3 flip-flops drive nothing (`access_last`, `read_last` and
   bits 8 and 9 of three tag registers). The flow removes them, so the
   partition has 7,291 scan flip-flops against 7,299 synthesized.
-- READ words during a frame at the peak workload: the interface now allows
-  at most four in any 128 cycles, which keeps plane 0's queue within 22 of
-  32 words, but the region model shows regions 2 and 3 filling and packets
+- READ words during a frame at the peak workload: the interface allows at
+  most four in any 128 cycles, which keeps plane 0's queue within 22 of 32
+  words, but the region model shows regions 2 and 3 filling and packets
   dropped when bursts come every 512 cycles or faster.
 - The partition's mutant survivors (registers without reset in lane 1's
   contexts, a queue entry overwritten only while the queue is full) are
   reached by no legal input; the top's survivors are listed in its
   sign-off.
-- The hand-off views in `build/handoff` are those of `049782f` and are to be
-  written again from a signed-off run.
