@@ -108,3 +108,149 @@ shorts:
    clock_trunk_u_plane3_clock_5: 1 wide path ends on a partition pin drawn at the layer's width.
    Worst setup slack at the slow corner, extracted: 0.560 ns.
    Worst hold slack at the fast corner, extracted: 0.058 ns.
+
+Partition
+---------
+
+Every partition stage was kept, and its whole sign-off gave
+``SIGNOFF PASS rawenc_plane: 29 passed`` (record not compared, since the run
+wrote its figures with ``--record``; they equal the committed ones), with
+setup +0.297 ns and hold +0.049 ns as in the release run.
+
+Top sign-off
+------------
+
+The top's whole sign-off in the run at ``e00582d`` ended ``SIGNOFF FAIL
+rawenc_top (not signed off): 26 passed; failed: routing, slack,
+exceptions``. Slack and routing failed only on their pending rows, under
+which nothing failed any more:
+
+.. code-block:: text
+
+   fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row rawenc_top:slack:setup/func/slow_1p08V_125C: remove the row
+   fail pending/rules/Short/Metal4: nothing fails under the pending row rawenc_top:routing:rules/Short/Metal4: remove the row
+   fail paths: 3 of 17 exceptions match no path in any mode: set_max_delay at flow/sdc/rawenc_top.sdc:127, set_max_delay at flow/sdc/rawenc_top.sdc:129, set_false_path at flow/sdc/rawenc_top.sdc:132
+
+The three exceptions bounded the scan outputs in functional and MBIST
+operation, where the chain-end gates now hold them low. ``73b55dd`` removed
+them and the three pending rows, and the top's whole sign-off ran again on
+the same database (``signoff run signoff/rawenc_top.toml -j 6 --record
+--out build/signoff/rawenc_top_73b55dd``, in a clone at ``73b55dd``). The
+flow never reads those SDC lines, since it runs in implement mode, but the
+stage record keys the whole SDC file, so ``make signoff`` at ``73b55dd``
+would rebuild the top from synthesis.
+
+CI's early check of the top then failed on ``sdc``, because in the
+synthesized netlist the partitions' scan outputs reach their pins and had
+an output delay of 0 with no port budget. ``7337056`` gives them the shift
+budget, 40% of their clock's period, in functional and MBIST operation too,
+listed as a port budget in ``signoff/rawenc_top.toml``.
+
+Worst paths by mode on the final database (``timing/MODE/CORNER``; MBIST
+gives the functional paths):
+
+.. code-block:: text
+
+   func slow setup   +0.248 ns  u_core_reset/stage_n[1] -> u_plane1 (core_rst_n)
+                     +0.285 ns  u_pbuf/u_output/fill[1] -> u_pbuf/u_output/pin_word[56]
+                     +0.291 ns  u_pbuf/u_output/fill[1] -> u_pbuf/u_output/pin_word[19]
+   func slow hold    +0.166 ns  u_pbuf/g_count_sync[0].u_count_sync/g_bit[5].u_sync/stage1 -> .../q
+   func fast hold    +0.055 ns  u_pbuf/g_rx[0].u_rx/entry[173] -> u_pbuf/g_rx[0].u_rx/entry[128]
+                     +0.056 ns  u_pbuf/u_reader/read_pair[14] -> u_pbuf/u_reader/read_pair[18]
+                     +0.056 ns  u_pbuf/g_rx[3].u_rx/entry[41] -> u_pbuf/g_rx[3].u_rx/entry[217]
+   shift slow setup  +20.105 ns u_plane2 -> scan_out[9]
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run (``8ff4cbe``)
+     - this run
+   * - setup, slow
+     - -0.958 ns (11 endpoints)
+     - +0.248 ns
+   * - hold, fast
+     - +0.052 ns
+     - +0.055 ns
+   * - ``out_ready`` to a register / register to ``out_*``
+     - +1.654 / +1.260 ns
+     - +1.659 / +1.256 ns
+   * - routing check
+     - 4 Metal4 shorts
+     - 0
+   * - power, IR at the workload
+     - 208 mW, 1.10% / 1.06%
+     - 207.9 mW, 1.10% / 1.06%
+   * - mutants (all, control)
+     - 26 of 30, 17 of 20
+     - 26 of 30, 17 of 20
+   * - clock trunk misses
+     - 35 (60 um)
+     - 39 (64.8 um)
+   * - flat timing, setup
+     - -1.276 ns
+     - -0.070 ns
+   * - four-state run on the final netlist
+     - fails on ``scan_out[18:16]``
+     - passes
+
+Own checks
+----------
+
+.. code-block:: text
+
+   FAIL clock_trunk (2 s)
+   FAIL flat_timing (571 s)
+   PASS four_state_netlist (25 s)
+   PASS four_state_rtl (4 s)
+   PASS ir_em (440 s)
+   PASS mbist_netlist (371 s)
+   PASS plane_flow (15 s)
+   PASS scan_shift_plane (107 s)
+   PASS scan_shift_top (330 s)
+   PASS signoff_plane (2109 s)
+   FAIL signoff_top (3405 s)
+   PASS top_flow (4654 s)
+   PASS utilization (9 s)
+
+Scan shift passed through all 19 chains of the final top netlist (chains
+16, 17 and 18 of 1,308, 1,309 and 851 flip-flops, 54,091 shift edges), and
+the MBIST run on the final netlists named the stuck cells in ``u_plane1``,
+``u_plane3`` and ``u_obuf2`` (``80048040``) and then passed clean
+(``80000000``). IR and EM are those of the release run, since neither the
+grid nor the placement around the hub changed: 1.47% VDD and 1.41% VSS
+summed at 1.25 times the peak current, worst EM 0.822 on TopMetal2 at the
+east VSS tap.
+
+Flat timing misses by 0.070 ns on the core reset into ``u_plane1``:
+
+.. code-block:: text
+
+   func   slow_1p08V_125C    -0.0700    -0.3054      8    0.1659     0.0000      0            0
+   func   slow_1p08V_125C  u_plane1  setup      5.6277    319    -0.0700   7291    0.8893
+
+The path runs from ``u_core_reset/stage_n[1]`` through the top's reset
+buffers, which the ECO left at ``sg13g2_buf_2`` and ``sg13g2_buf_4``
+(0.37 to 0.48 ns each), into ``u_plane1``'s own reset tree (4.7 ns of
+``sg13g2_buf_1`` and ``_2``) and ends at a coder queue entry. The top's
+sign-off times ``u_plane1`` by its Liberty view and sees +0.248 ns at
+``core_rst_n``, so the view's recovery time is 0.318 ns more optimistic than
+the flat path. The ECO repairs against the views; the fix is a larger
+margin on the partition reset pins or larger buffers on that branch. It
+stands in ``signoff/pending``.
+
+The clock trunk check found 39 segments (64.8 um) at 0.2 um, 37 of them
+2.5 um or shorter: the release run's 35 router tapers at cell pins and the
+four partition clock pins, which now all taper, as the router drew two of
+them and the finish stage the other two.
+
+Not run
+-------
+
+``make signoff`` has not run at ``73b55dd`` or later, where it rebuilds the
+top from synthesis because the SDC changed. The top's whole sign-off at
+``73b55dd`` ended ``SIGNOFF PASS rawenc_top: 29 passed`` (record not
+compared, since it wrote the figures now in ``runs/signoff.csv``). With
+``7337056``'s SDC only ``signoff run --only
+sdc,constrained,exceptions,slack,clocks`` ran on the same database
+(``build/signoff/top-sdc-check``), and all five passed.

@@ -175,3 +175,30 @@ Runs
      - 0
      - 0 (router), 4 Metal4 shorts at the sign-off routing check, 0 in drc
      - 66% utilization
+   * - ``14_signoff_run``, first try with gates at the pins
+     - top
+     - ECO stopped in the antenna round's routing
+     - 
+     - 
+     - 
+     - 
+     - 21 (router, stalled)
+     - 
+   * - ``14_signoff_run``, partition
+     - partition
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.297
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 56.8% routed
+   * - ``14_signoff_run``, top
+     - top
+     - GDS, whole sign-off at ``73b55dd``, SIGNOFF PASS
+     - +0.248
+     - 0
+     - +0.055
+     - 0
+     - 0 (router), 0 at the sign-off routing check, 0 in drc
+     - 66% utilization

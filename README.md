@@ -16,7 +16,7 @@ stage. The final databases come from `make signoff` in a fresh clone at
 `e00582d`, which kept every stage up to the top's detailed routing and redid
 the top's ECO and finish (run record *Sign-off run after the release run*).
 Both levels give SIGNOFF PASS on them: the partition in that run (29 checks),
-the top in a whole sign-off at `73b55dd` on the same database (30 checks),
+the top in a whole sign-off at `73b55dd` on the same database (29 checks),
 after the SDC stopped bounding the scan outputs that the ECO now holds low.
 Two own checks miss and stand in `signoff/pending`: flat timing by 0.070 ns
 on the core reset into `u_plane1`, and the clock trunk width at 39 router
@@ -46,7 +46,7 @@ commit.
 | partition DRC, LVS, antennas | clean | 0 DRC (main rules), LVS passed, antennas passed | same |
 | scan chains | balanced within one flop, at most ceil(flops / 4); top chains no longer | partition 1,822 to 1,823 of at most 1,823; top 1,308, 1,309 and 851 | placement check on the partition; `make scan-shift-top` at `e00582d` |
 | top routing | no violation, no overflow | global route overflow 0 (3.61 m); detailed route 0 violations; ECO in four passes, each routed to 0 violations and 0 antennas | run at `7d998cd` (kept), ECO at `e00582d` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | whole top sign-off at `73b55dd` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | whole top sign-off at `73b55dd` |
 | top setup, slow, 5% OCV | no negative slack | +0.248 ns (core reset to `u_plane1`) in func and mbist, +20.1 ns in shift | same |
 | top hold, slow and fast | no negative slack | +0.166 ns slow, +0.055 ns fast, every mode | same |
 | output stream port paths | budgets of the specification | `out_ready` to a register +1.659 ns; register to `out_*` +1.256 ns setup, +0.116 ns hold | same |
@@ -67,13 +67,19 @@ commit.
 Release 1.0 is the commit that carries this README. It rests on `make
 signoff RECORD=1` at `e00582d` (both flows, the partition's whole sign-off
 and every own check) and on the top's whole sign-off at `73b55dd` on that
-run's top database; `make handoff` at `73b55dd` wrote its views. It is not
-signed off: flat timing and the clock trunk width miss, as listed below.
-Between `e00582d` and `73b55dd` only the SDC changed, and only in its
-functional and MBIST blocks, which the flow never reads (it runs in
-implement mode). Because the stage record keys the whole SDC file, `make
-signoff` at the release commit rebuilds the top from synthesis, so its
-figures can differ from those above.
+run's top database, with SIGNOFF PASS; `make handoff` at `73b55dd` wrote its
+views. It is not signed off, since flat timing and the clock trunk width
+miss (*Open items*).
+
+After `e00582d` only the top's SDC and sign-off configuration changed, and
+only for the scan outputs in functional and MBIST operation, which the flow
+never reads (it runs in implement mode). `73b55dd` dropped three bounds that
+matched no path once the ECO held the scan outputs low, and `7337056` gave
+them the shift budget, for CI's early check of the synthesized netlist.
+`signoff run --only sdc,constrained,exceptions,slack,clocks` with
+`7337056`'s files passed on the same database. Because the stage record
+keys the whole SDC file, `make signoff` at the release commit rebuilds the
+top from synthesis, so its figures can differ from those above.
 
 ## Layout of the repository
 
