@@ -9,21 +9,22 @@ edge, on the notch's two inner edges and at the east edge. The ports,
 registers and packets are specified in *Interface*, and the floorplan and
 clocking in the plan.
 
-The figures come from the release run, ``make signoff`` in a fresh clone
-at ``8ff4cbe`` (run record *Release run*), unless a figure names another
-run.
+The figures come from ``make signoff`` in a fresh clone at ``e00582d`` and
+the top's whole sign-off at ``73b55dd`` on that run's database (run record
+*Sign-off run after the release run*), unless a figure names another run.
+That run kept the floorplan, placement, clock tree and routing stages built
+at ``7d998cd``.
 
 Status
 ------
 
-The block is not signed off. In the release run the partition gave SIGNOFF
-PASS, and the top's sign-off failed ``slack`` (-0.958 ns on the core reset
-to ``u_plane1``, -0.196 ns on one link reader path) and ``routing`` (4
-Metal4 shorts at two partition clock pins). The project's own checks miss
-EM on one Metal1 rail beside the ``core_clk`` hub, the clock trunk width at
-35 tapers, and the four-state run on the top's scan outputs. Each is listed
-in ``signoff/pending``. The views below are therefore not yet hand-off
-views of a signed-off block.
+Both levels give SIGNOFF PASS on the final databases, but the block is not
+signed off, because two of the project's own checks miss. Flat timing
+misses by 0.070 ns on the core reset into ``u_plane1``, where the
+partition's Liberty view is 0.318 ns more optimistic than the flat path,
+and the clock trunks taper to the plain width at 39 places (64.8 um) near
+cell and partition pins. Both are listed in ``signoff/pending``. The views
+below are those of Release 1.0.
 
 Views
 -----
@@ -54,9 +55,8 @@ slow and 12% less at fast. The Liberty views take ``scan_en`` and
 arcs together. The SDC of each mode is written out from
 ``flow/sdc/rawenc_top.sdc``, so it needs none of the project's scripts.
 
-The views now in ``build/handoff`` were written from the databases of
-``049782f``, before the pin stage. They must be written again from the
-release run.
+``make handoff`` at ``73b55dd`` wrote the views now in ``build/handoff``
+from the final databases of ``e00582d``.
 
 Outline and pins
 ----------------
@@ -98,8 +98,10 @@ pins                 direction  side               layer   x (um)               
 ``out_valid``        output     east               Metal3  5,557.92              1,957.20
 ===================  =========  =================  ======  ====================  ====================  ==========
 
-We compared every pin shape of this database with the LEF abstract in
-``build/handoff`` (from ``049782f``), and none differs. The supply pins
+We compared every pin shape of this database with the LEF abstract that
+``make handoff`` wrote at ``049782f``, and none differs. The pins were not
+compared again with the abstract written at ``73b55dd``, and the floorplan
+stage has not changed since. The supply pins
 ``VDD`` and ``VSS`` are the block's TopMetal2 straps, fed at the taps given
 under *Supply*. The block routes signals up to TopMetal1, and TopMetal2
 carries power only.
@@ -203,7 +205,7 @@ point                                               slow      fast      after ro
 ``core_clk`` pin to ``u_plane3`` clock pin          2.747 ns  1.523 ns  not given by the sign-off
 partition clock pin to its registers                1.981 ns  0.922 ns  same, from the routed partition
 ``core_clk`` pin to the top's registers, mean       4.503 ns  2.059 ns  4.379 ns slow, 1.876 ns fast
-``link_clk`` pin to the top's registers, mean       3.555 ns  1.666 ns  3.406 ns slow, 1.470 ns fast
+``link_clk`` pin to the top's registers, mean       3.555 ns  1.666 ns  3.399 ns slow, 1.472 ns fast
 ==================================================  ========  ========  ===========================================
 
 The column after routing gives the arrival at the register nearest the
@@ -259,10 +261,10 @@ Every flip-flop of both levels is on a scan chain. To enter shift:
 #. To leave, stop the clocks low and lower ``scan_en``, then ``test_mode``.
 
 The scan shift simulation (``make scan-shift-top``) passed this sequence
-through all 19 chains on the final netlist of ``c31d937``, which the patch at
-``049782f`` left unchanged. It has not run on a netlist with the pin stage.
-The release run's ``make signoff`` runs it again. In the table, ``p`` is the
-plane and ``c`` the partition's own chain.
+through all 19 chains on the final netlist of ``e00582d`` (54,091 shift
+edges). Every chain ends in an AND gate with ``scan_en``, so ``scan_out``
+is low outside shift. In the table, ``p`` is the plane and ``c`` the
+partition's own chain.
 
 .. list-table::
    :header-rows: 1
@@ -317,10 +319,10 @@ sequencer's rules.
    A word sent during a frame waits for the frame to end.
 #. Keep ``out_ready`` high until the output buffer has drained. New frames
    are refused with FRAME_DROP until MBIST ends.
-#. March C- runs on all 20 SRAMs. In the top's sign-off at ``049782f``
-   (bench test ``mbist`` on RTL and on the final netlist) the result came
-   249.6 us after the buffer drained, and 250.4 us after the MBIST word in a
-   second request between frames.
+#. March C- runs on all 20 SRAMs. In ``make mbist-netlist`` at ``e00582d``
+   (the bench's MBIST run on the final netlists of both levels) the result
+   came 249.6 us after the buffer drained, and 250.4 us after the MBIST
+   word in a second request between frames.
 #. The result leaves as a kind 3 status packet (*Interface*, *Output
    stream*), and MBIST_RESULT (address 0x06) holds it until the next MBIST.
 
@@ -364,7 +366,7 @@ T5     VSS   (5,546.00, 2,871.26)     71.4
 =====  ====  =======================  ============================================
 
 The currents are those that ``make ir-em`` reads from the solver's own
-run on the top's sign-off of the release run (``8ff4cbe``). Each rail's
+run on the top's sign-off at ``e00582d``. Each rail's
 taps add up to 173.3 mA, the total power of 208 mW at 1.2 V, and the two
 east taps carry 82% of it. At 1.25 times the current each east tap feeds
 about 89 mA.
@@ -375,7 +377,7 @@ IR drop and electromigration*). A partition's drop adds to the top's at its
 TopMetal1 pins.
 
 =========  ============  ==============  ============================  ===========================================
-level      at workload   at 1.25 times   measured at ``049782f``       release run
+level      at workload   at 1.25 times   measured at ``049782f``       run at ``e00582d``
 =========  ============  ==============  ============================  ===========================================
 top        1.4%          1.75%           1.10% VDD, 1.05% VSS          1.10% VDD, 1.06% VSS
 partition  0.2%          0.25%           0.074% VDD, 0.072% VSS        0.074% VDD, 0.072% VSS
@@ -385,9 +387,9 @@ sum        1.6%          2.0%            1.47% VDD, 1.40% VSS          1.47% VDD
 
 The measured column comes from the sign-offs at ``049782f`` (top) and
 ``e079645`` (partition), and the sum from ``make ir-em`` on them
-(``build/handoff/ir_em.txt``). The release run's column comes from both
-levels' sign-offs in the release run (``8ff4cbe``), and its sum, at 1.25
-times, from ``scripts/ir_em.py`` on them. The workload power of that top was 206.6 mW,
+(``build/handoff/ir_em.txt`` of that time). The last column comes from
+both levels' sign-offs at ``e00582d``, and its sum, at 1.25 times, from
+``make ir-em`` on them. The workload power of that top was 207.9 mW,
 with each partition counted at 38.6 mW from its own run, so about 172 mA
 flows in each rail at 1.2 V. The drop of the chip's rings, bumps and
 package up to the taps is outside this budget.
@@ -399,8 +401,9 @@ Not checked
   figures are estimates for the paths and currents inside a partition. The
   partition's Liberty views are timing abstracts written one corner a
   session, so no view carries more than its own corner. Flat timing
-  across the hierarchy (``make flat-timing``) last ran on the sign-off at
-  ``049782f``.
+  across the hierarchy (``make flat-timing``) at ``e00582d`` misses by
+  0.070 ns on the core reset into ``u_plane1``, which the top's sign-off
+  passes by +0.248 ns through the view.
 * Power, and from it every IR and EM current, is computed at the typical
   corner only (1.2 V, 25 C), with the SRAMs' typical Liberty power. The IR
   and EM figures are estimates for the slow corner at 125 C.
@@ -408,13 +411,13 @@ Not checked
   the partition's middle height. ``make ir-em`` therefore judges the
   partition pins and the vias onto them from a flat solve of each partition
   with the top's drops and taps around it, which bounds the current from
-  above (run record *EM at the east taps and at the clock hub*). On the
-  release run every supply wire and via is within its limit, at most 0.822
+  above (run record *EM at the east taps and at the clock hub*). At
+  ``e00582d`` every supply wire and via is within its limit, at most 0.822
   of it (TopMetal2 at the east VSS tap).
 * The clock trunks from the root to each partition's clock pin are at
-  twice minimum width except at 83 router tapers at cell pins, 137 um in
-  all, on the routed top of the release run (``scripts/clock_trunk.sh`` on
-  ``5_2_route.odb``).
+  twice minimum width except at 39 tapers, 64.8 um in all, near cell pins
+  and at the four partition clock pins, on the final top of ``e00582d``
+  (``make clock-trunk``).
 * The clock insertion figures above are from the clock tree stage, with
   placement parasitics.
 * ``make handoff`` writes the LEF abstract with its obstructions drawn over

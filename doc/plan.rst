@@ -411,8 +411,9 @@ top, chain 18             851              same
 
 The partition's lengths were read from
 ``build/plane/results/ihp-sg13g2/rawenc_plane/full/3_place.odb``, the placed
-partition that ``make signoff`` at ``be89a06`` used. The top's chains have
-not been measured on a placed top from that commit.
+partition that ``make signoff`` at ``be89a06`` used. The chain trace of
+``make scan-shift-top`` on the final top netlist of ``e00582d`` found the
+top's chains at 1,308, 1,309 and 851.
 
 Sizing parameter
 ----------------
