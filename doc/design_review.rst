@@ -275,7 +275,8 @@ sign-off.
        output pins), so the scan outputs are low outside shift. The chain
        trace of the scan shift check passes the gate's ``A`` input.
      - ``make four-state-netlist`` and ``make scan-shift-top`` on the final
-       netlist of each whole run.
+       netlist of each whole run; both pass at ``e00582d`` (run record
+       *Sign-off run after the release run*).
    * - T7
      - The release run's top missed setup by 0.958 ns on the core reset into
        ``u_plane1`` (two ``sg13g2_buf_1`` that the ECO's fan-out repair put
@@ -287,7 +288,10 @@ sign-off.
        within its setup margin it resizes a buffer whose load sees over
        0.5 ns of slew, or puts an ``sg13g2_buf_8`` beside any other such
        driver.
-     - Top sign-off slack in every mode; ``make flat-timing``.
+     - Top sign-off slack in every mode: +0.248 ns at ``73b55dd``.
+       ``make flat-timing`` still misses by 0.070 ns on the same reset, where
+       the partition's view is 0.318 ns more optimistic than the flat path
+       (listed in ``signoff/pending``).
    * - T8
      - Sign-off's routing check found 4 Metal4 shorts where two trunks kept
        their 0.4 um width onto 0.2 um partition clock pins and overlapped the
@@ -296,4 +300,5 @@ sign-off.
      - The finish stage draws a ruled single-segment path that ends on a
        partition pin again at the layer's width, as the router already drew
        it at the other two partitions (``flow/top/narrow_pin_ends.tcl``).
-     - Top sign-off routing check; the tapers count in ``make clock-trunk``.
+     - Top sign-off routing check, 0 violations at ``73b55dd``; the four
+       tapers count in ``make clock-trunk`` (39 in all, listed).
