@@ -394,6 +394,74 @@ with each partition counted at 38.6 mW from its own run, so about 172 mA
 flows in each rail at 1.2 V. The drop of the chip's rings, bumps and
 package up to the taps is outside this budget.
 
+Electromigration
+----------------
+
+The specification holds every supply wire and via within 70% of its
+technology LEF DC limit, halved for 15 years at 125 C, so within 0.35 of
+``DCCURRENTDENSITY``, at 1.25 times the peak-workload current. The table
+gives the worst wire or via of every supply layer at each level, from
+``make ir-em`` at ``e00582d`` (copied from ``build/handoff/ir_em.txt``).
+The current is at 1.25 times the workload, the limit is 0.35 of the LEF's
+figure for that width or number of cuts, and the partition's places are in
+its own coordinates. Every ratio is within 1.
+
+=====  ====  =========  ============  =============  ==========  =====  ====================
+level  rail  layer      current (mA)  width or cuts  limit (mA)  ratio  place (um)
+=====  ====  =========  ============  =============  ==========  =====  ====================
+top    VDD   Metal1     0.1251        0.440 um       0.1540      0.812  (5,498.32, 1,867.32)
+top    VDD   Via1       0.1024        10 cuts        1.4000      0.073  (2,834.34, 1,890.00)
+top    VDD   Metal2     0.0121        0.290 um       0.2030      0.059  (5,525.49, 1,905.12)
+top    VDD   Via2       0.1024        10 cuts        1.4000      0.073  (2,834.34, 1,890.00)
+top    VDD   Metal3     0.0022        0.200 um       0.1400      0.015  (5,530.41, 1,882.44)
+top    VDD   Via3       0.1024        10 cuts        1.4000      0.073  (2,834.34, 1,890.00)
+top    VDD   Metal4     0.1517        4.420 um       3.0940      0.049  (3,493.91, 341.65)
+top    VDD   Via4       0.1024        10 cuts        1.4000      0.073  (2,834.34, 1,890.00)
+top    VDD   Metal5     0.0834        2.000 um       1.4000      0.060  (3,481.87, 366.56)
+top    VDD   TopVia1    0.1568        4 cuts         1.9600      0.080  (3,487.02, 346.92)
+top    VDD   TopMetal1  26.5000       12.000 um      63.0000     0.421  (5,535.04, 941.22)
+top    VDD   TopVia2    50.7600       36 cuts        126.0000    0.403  (5,530.00, 935.26)
+top    VDD   TopMetal2  38.5875       12.000 um      67.2000     0.574  (5,441.36, 935.26)
+top    VSS   Metal1     0.1089        0.440 um       0.1540      0.707  (2,840.64, 1,863.54)
+top    VSS   Via1       0.0851        10 cuts        1.4000      0.061  (2,783.00, 1,871.10)
+top    VSS   Metal2     0.0086        0.290 um       0.2030      0.042  (28.33, 3,768.66)
+top    VSS   Via2       0.0851        10 cuts        1.4000      0.061  (2,783.00, 1,871.10)
+top    VSS   Metal3     0.0021        0.200 um       0.1400      0.015  (28.33, 3,768.66)
+top    VSS   Via3       0.0851        10 cuts        1.4000      0.061  (2,783.00, 1,871.10)
+top    VSS   Metal4     0.2409        4.420 um       3.0940      0.078  (3,485.07, 313.30)
+top    VSS   Via4       0.0851        10 cuts        1.4000      0.061  (2,783.00, 1,871.10)
+top    VSS   Metal5     0.1259        2.000 um       1.4000      0.090  (3,490.29, 316.56)
+top    VSS   TopVia1    0.1269        4 cuts         1.9600      0.065  (3,435.68, 316.92)
+top    VSS   TopMetal1  26.2375       12.000 um      63.0000     0.416  (5,551.04, 2,819.88)
+top    VSS   TopVia2    49.2025       36 cuts        126.0000    0.390  (5,546.00, 951.26)
+top    VSS   TopMetal2  55.2250       12.000 um      67.2000     0.822  (5,542.42, 2,871.26)
+plane  VDD   Metal1     0.0771        0.440 um       0.1540      0.500  (1,190.68, 873.18)
+plane  VDD   Via1       0.0565        5 cuts         0.7000      0.081  (1,041.88, 873.18)
+plane  VDD   Via2       0.0565        5 cuts         0.7000      0.081  (1,041.88, 873.18)
+plane  VDD   Via3       0.0565        5 cuts         0.7000      0.081  (1,041.88, 873.18)
+plane  VDD   Metal4     0.0244        2.810 um       1.9670      0.012  (1,415.19, 1,589.50)
+plane  VDD   Via4       0.0565        5 cuts         0.7000      0.081  (1,041.88, 873.18)
+plane  VDD   Metal5     0.0280        2.000 um       1.4000      0.020  (283.80, 1,439.80)
+plane  VDD   TopVia1    0.0565        2 cuts         0.9800      0.058  (1,041.88, 873.18)
+plane  VDD   TopMetal1  0.0000        2.200 um       11.5500     0.000  (437.08, 16.95)
+plane  VSS   Metal1     0.0701        0.440 um       0.1540      0.455  (1,306.83, 536.76)
+plane  VSS   Via1       0.0565        5 cuts         0.7000      0.081  (777.28, 52.92)
+plane  VSS   Via2       0.0565        5 cuts         0.7000      0.081  (777.28, 52.92)
+plane  VSS   Via3       0.0565        5 cuts         0.7000      0.081  (777.28, 52.92)
+plane  VSS   Metal4     0.0330        4.420 um       3.0940      0.011  (24.88, 1,594.14)
+plane  VSS   Via4       0.0565        5 cuts         0.7000      0.081  (777.28, 52.92)
+plane  VSS   Metal5     0.0151        2.000 um       1.4000      0.011  (22.36, 1,589.80)
+plane  VSS   TopVia1    0.0565        2 cuts         0.9800      0.058  (777.28, 52.92)
+plane  VSS   TopMetal1  0.0000        2.200 um       11.5500     0.000  (1,079.68, 247.34)
+=====  ====  =========  ============  =============  ==========  =====  ====================
+
+
+The partition's TopMetal1 rows carry no current in its own run, which feeds
+the partition from all its TopMetal1 pins at once. Its pins in the top, and
+the vias onto them, are judged from a flat solve of each partition with the
+top's drops and taps around it: at most 0.163 of the limit (TopMetal1 of
+``u_plane1``, VDD).
+
 Not checked
 -----------
 
