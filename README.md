@@ -110,8 +110,8 @@ It runs the model's self-test, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the partition flow
 through global placement with its constraint, macro, supply, floorplan and
 scan checks, the top's synthesis, and `signoff run --early` at both levels.
-A clean clone at `208c250` passed all seven steps in 24 minutes, beside a
-running flow. `build/` should be a link to a folder outside the checkout.
+A clean clone at `7337056` passed all seven steps in 18 minutes, beside a
+running sign-off (later commits change only documents and run records). `build/` should be a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
 
