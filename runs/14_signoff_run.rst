@@ -244,6 +244,36 @@ The clock trunk check found 39 segments (64.8 um) at 0.2 um, 37 of them
 four partition clock pins, which now all taper, as the router drew two of
 them and the finish stage the other two.
 
+Trial of the flat-timing fix
+----------------------------
+
+The ECO repairs against the partitions' Liberty views, whose recovery time
+at ``core_rst_n`` is 0.318 ns shorter than the flat path through the
+partition's own reset tree. ``flow/top/eco.tcl`` now sets
+``set_timing_derate -cell_check -late 1.11`` on the partition's library
+cell in the ECO session, so every check at a partition pin is judged 11%
+longer (0.34 ns at the reset pins). The trial ran the ECO in a flow variant
+of its own (``eco5``) from the same ``6_final_pre_eco.odb`` and parasitics,
+then the finish stage, sign-off's extraction (``--only parasitics``) and
+``scripts/flat_timing.sh``:
+
+.. code-block:: text
+
+   Pass 2: 108 open nets, 10 pins near their limits, 0 clock nets over the slew target, setup -0.415 ns, hold 0.024 ns.
+   Pass 3: 0 open nets, 2 pins near their limits, 0 clock nets over the slew target, setup -1.238 ns, hold 0.047 ns.
+   Pass 4: 0 open nets, 0 pins near their limits, 0 clock nets over the slew target, setup 0.284 ns, hold 0.055 ns.
+
+   func   slow_1p08V_125C     0.2838     0.0000      0    0.1629     0.0000      0            0
+   func   fast_1p32V_m40C     2.6113     0.0000      0    0.0491     0.0000      0            0
+   func   slow_1p08V_125C  u_plane1  setup      5.6278    319     0.3649   7291    0.8916
+   PASS flat_timing top setup and hold met in func, shift and mbist at slow and fast
+
+The slacks of pass 2 and 3 include the derate. Flat timing passes on that
+database, +0.284 ns setup and +0.049 ns hold, with the reset into
+``u_plane1`` at +0.365 ns. The trial database had no other check: neither
+the top's sign-off nor the own checks ran on it, and it is not the release
+database. The next ``make signoff`` applies the change.
+
 Not run
 -------
 

@@ -28,6 +28,11 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
+# The partitions' Liberty views give their reset pins a recovery time about
+# 0.32 ns shorter than flat timing finds through a partition's own reset
+# tree, so the ECO judges every check at a partition pin 11% longer.
+set_timing_derate -cell_check -late 1.11 [get_lib_cells */$::env(TOP_PLANE_MASTER)]
+
 set report_file $::env(REPORTS_DIR)/5_4_eco.rpt
 file delete $report_file
 

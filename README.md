@@ -152,8 +152,11 @@ provide.
   partition's own reset tree (4.7 ns). The top's sign-off times `u_plane1`
   by its Liberty view and gives +0.248 ns at `u_plane1/core_rst_n`, so the
   view's recovery time is 0.318 ns more optimistic than the flat path. The
-  ECO repairs against the views; it needs a margin of about 0.4 ns on the
-  partition reset pins, or larger buffers on that branch.
+  ECO repaired against the views. It now judges every check at a partition
+  pin 11% longer, and a trial ECO with that rule, on the same routed
+  database in a flow variant of its own, passed flat timing at +0.284 ns
+  (run record *Sign-off run after the release run*). No sign-off ran on the
+  trial, and the next `make signoff` applies the rule.
 - Clock trunk width: 39 segments (64.8 um) at 0.2 um, 37 of them 2.5 um or
   shorter. The router tapers a ruled net to the plain width at some cell
   pins and at every partition clock pin. The trunk rule on every trunk net,
