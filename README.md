@@ -111,7 +111,8 @@ lock,design,bench,mutants,coverage` at both levels, the partition flow
 through global placement with its constraint, macro, supply, floorplan and
 scan checks, the top's synthesis, and `signoff run --early` at both levels.
 A clean clone at `7337056` passed all seven steps in 18 minutes, beside a
-running sign-off (later commits change only documents and run records). `build/` should be a link to a folder outside the checkout.
+running sign-off. Later commits change documents, run records and the top's
+ECO script, which CI does not run. `build/` should be a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
 
