@@ -24,6 +24,8 @@ signoff_run() {
   local name=$1
   local record=()
   [ "${RECORD:-0}" = 1 ] && record=(--record)
+  # On a new build/ the folder of the logs does not exist yet.
+  mkdir -p build/signoff
   signoff run "signoff/$name.toml" -j "${SIGNOFF_JOBS:-6}" "${record[@]}" --out "build/signoff/$name" \
     2>&1 | tee "build/signoff/$name.log"
   grep -E '^SIGNOFF ' "build/signoff/$name.log" | tail -n 1 | grep -q '^SIGNOFF PASS'
