@@ -15,13 +15,12 @@ synth = "build/plane/results/ihp-sg13g2/rawenc_plane/full/1_2_yosys.v"
 odb = "build/plane/results/ihp-sg13g2/rawenc_plane/$variant/6_final.odb"
 gds = "build/plane/results/ihp-sg13g2/rawenc_plane/$variant/6_final.gds"
 
-# The ECO adds hold buffers and resizes cells on the routed database, and
+# The ECO adds buffers at pins near their slew or capacitance limit and hold
+# buffers, and resizes cells, on the routed database, and
 # changes nothing else.
 [frozen]
 start = "build/plane/results/ihp-sg13g2/rawenc_plane/full/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["fanout6369"]
-reason = "the reset buffer fanout6369 was resized from buf_1 to buf_2 for recovery, and legalization moved it 30 um"
 
 # The partition is fed over its TopMetal1 straps, which are its supply pins,
 # so the drop is taken from them and no sources are named.

@@ -117,6 +117,17 @@ foreach inst [$block getInsts] {
 source $::env(PLANE_DIR)/fastroute.tcl
 global_route -start_incremental
 
+# A pin near its slew or capacitance limit in sign-off's extraction (the
+# SRAMs' data pins on long nets) gets a buffer beside it, or buffers along
+# its net, since repair_design judges a net by its Steiner tree and passes
+# it. The own limits of the ECO: pins from 90% of their limit, new nets
+# estimated to 60% of it.
+source $::env(PLANE_DIR)/../scripts/eco_cut.tcl
+eco_place_setup
+set violators [concat [eco_violators slew 0.9] [eco_violators capacitance 0.9]]
+utl::info FLW 969 "[llength $violators] pins near their slew or capacitance limit."
+eco_cut_nets $violators 1 0.6 sg13g2_buf_8
+
 # Setup and recovery are repaired to a small margin only, since the slack
 # now comes from sign-off's own parasitics. Buffers are not removed and pins
 # not swapped, so that every change shows as a new or resized cell.

@@ -50,200 +50,7 @@ proc eco_net_pins {net} {
 }
 
 # PLACES FOR NEW BUFFERS
-proc eco_pin_centre {pin} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  # A port, or a port's pin, is found by its name.
-  if {[catch {sta::sta_to_db_pin $pin} term] || $term eq "NULL"} {
-    set term [$block findBTerm [get_full_name $pin]]
-  }
-  if {$term eq "NULL"} {
-    utl::error FLW 985 "[get_full_name $pin] is not in the database."
-  }
-  set box [$term getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-# A place for a buffer lies on a row and at least 5 um from every macro.
-set eco_rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  lappend eco_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set eco_macros {}
-set eco_halo [expr {5 * [$block getDbUnitsPerMicron]}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend eco_macros [list [expr {[$box xMin] - $eco_halo}] [expr {[$box yMin] - $eco_halo}] \
-      [expr {[$box xMax] + $eco_halo}] [expr {[$box yMax] + $eco_halo}]]
-  }
-}
-
-proc eco_place_ok {x y} {
-  global eco_rows eco_macros
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set x [expr {round($x * $dbu)}]
-  set y [expr {round($y * $dbu)}]
-  foreach box $eco_macros {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return 0
-    }
-  }
-  foreach box $eco_rows {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# The point at a fraction of the way from one point to another, first along
-# x and then along y, or the other way round. The fraction itself is tried
-# first, then every twentieth of the way from the nearest on, each also up
-# to 20 um to the side of the path.
-proc eco_path_place {from to fraction} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set fractions [list [list 0.0 $fraction]]
-  for {set k 1} {$k <= 19} {incr k} {
-    set f [expr {$k * 0.05}]
-    lappend fractions [list [expr {abs($f - $fraction)}] $f]
-  }
-  foreach item [lsort -real -index 0 $fractions] {
-    set d [expr {[lindex $item 1] * $length}]
-    foreach order {xy yx} {
-      if {$order eq "xy"} {
-        set dx [expr {min($d, abs($x1 - $x0))}]
-        set x [expr {$x0 + ($x1 >= $x0 ? $dx : -$dx)}]
-        set dy [expr {$d - $dx}]
-        set y [expr {$y0 + ($y1 >= $y0 ? $dy : -$dy)}]
-      } else {
-        set dy [expr {min($d, abs($y1 - $y0))}]
-        set y [expr {$y0 + ($y1 >= $y0 ? $dy : -$dy)}]
-        set dx [expr {$d - $dy}]
-        set x [expr {$x0 + ($x1 >= $x0 ? $dx : -$dx)}]
-      }
-      foreach {ox oy} {0 0 10 0 -10 0 0 10 0 -10 20 0 -20 0 0 20 0 -20} {
-        if {[eco_place_ok [expr {$x + $ox}] [expr {$y + $oy}]]} {
-          return [list [expr {$x + $ox}] [expr {$y + $oy}]]
-        }
-      }
-    }
-  }
-  return {}
-}
-
-# The nearest free place straight out from a macro pin's edge.
-proc eco_macro_pin_place {pin} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  lassign [eco_pin_centre $pin] x y
-  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-  set edges [list \
-    [list [expr {$x - [$box xMin] / double($dbu)}] -1 0] \
-    [list [expr {[$box xMax] / double($dbu) - $x}] 1 0] \
-    [list [expr {$y - [$box yMin] / double($dbu)}] 0 -1] \
-    [list [expr {[$box yMax] / double($dbu) - $y}] 0 1]]
-  lassign [lindex [lsort -real -index 0 $edges] 0] gap dx dy
-  foreach out {8 12 16 20 30 40 60} {
-    foreach side {0 5 -5 10 -10 20 -20} {
-      set px [expr {$x + $dx * ($gap + $out) + $dy * $side}]
-      set py [expr {$y + $dy * ($gap + $out) + $dx * $side}]
-      if {[eco_place_ok $px $py]} {
-        return [list $px $py]
-      }
-    }
-  }
-  return {}
-}
-
-
-# SLEW AND CAPACITANCE
-# The long nets along the crowded spine are routed at three to five times
-# their length, so their slew shows only in the extraction, and repair_design,
-# which judges a net by its Steiner tree, leaves them. Each net with a pin
-# near its slew or capacitance limit at the slow corner is cut here instead:
-# a buffer beside the pin where the pin's own limit is below 1 ns (the SRAMs'
-# inputs), else buffers spaced evenly between the driver and the loads, as
-# many as the square law of a wire's delay asks for to reach
-# TOP_ECO_SLEW_TARGET of the limit.
-proc eco_cut_nets {violators pass} {
-  set slew_nets {}
-  foreach violator $violators {
-    lassign $violator pin_name limit slew check
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-      set pin [get_ports $pin_name]
-    }
-    set net [get_full_name [get_nets -of_objects $pin]]
-    if {![dict exists $slew_nets $net] || $slew / $limit > [lindex [dict get $slew_nets $net] 0] / [lindex [dict get $slew_nets $net] 1]} {
-      dict set slew_nets $net [list $slew $limit $pin_name $check]
-    }
-  }
-  set slew_count 0
-  dict for {net_name worst} $slew_nets {
-    lassign $worst slew limit pin_name check
-    set net [get_nets $net_name]
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {$driver eq ""} {
-      set driver [get_ports -quiet -of_objects $net -filter "direction==input"]
-    }
-    set loads [get_pins -of_objects $net -filter "direction==input"]
-    set pin [get_pins -quiet $pin_name]
-    if {$check eq "slew" && $limit < 1.0 && $pin ne "" && [get_property $pin direction] eq "input"} {
-      # Beside the pin, outside its macro's edge.
-      set place [eco_macro_pin_place $pin]
-      set plan [list [list $place [list $pin]]]
-      set count 1
-    } else {
-      # A wire's slew grows with the square of its length, its capacitance
-      # in proportion.
-      set ratio [expr {$slew / ($::env(TOP_ECO_SLEW_TARGET) * $limit)}]
-      if {$check eq "slew"} {
-        set ratio [expr {sqrt($ratio)}]
-      }
-      set count [expr {max(1, int(ceil($ratio)) - 1)}]
-      set sum_x 0
-      set sum_y 0
-      foreach load $loads {
-        lassign [eco_pin_centre $load] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      set load_centre [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
-      set plan {}
-      set downstream $loads
-      for {set k $count} {$k >= 1} {incr k -1} {
-        lappend plan [list [eco_path_place [eco_pin_centre $driver] $load_centre [expr {double($k) / ($count + 1)}]] $downstream]
-        set downstream {}
-      }
-    }
-    set index 0
-    foreach step $plan {
-      lassign $step place pins
-      if {![llength $place]} {
-        utl::warn FLW 987 "No place for a slew buffer on $net_name, left as it is."
-        break
-      }
-      set name eco_slew_${pass}_${slew_count}_$index
-      if {![llength $pins]} {
-        # The next buffer towards the driver takes the input of the last one.
-        set pins [list $previous_input]
-      }
-      insert_buffer -buffer_cell $::env(TOP_ECO_SLEW_BUFFER) -net $net_name -load_pins $pins \
-        -location $place -buffer_name $name -net_name ${name}_net
-      set buffer [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
-      set previous_input [get_pins [[[$buffer getInst] findITerm A] getName]]
-      incr index
-    }
-    utl::info FLW 986 [format "%s: %s %.3f against %.3f at %s, %d buffers." $net_name $check $slew $limit $pin_name $count]
-    incr slew_count
-  }
-}
+eco_place_setup
 
 # CLOCK SLEW
 # A leaf net of the tree that runs far past the SRAMs can be over the clock
@@ -273,14 +80,7 @@ proc eco_clock_buffers {clock_nets pass} {
       utl::warn FLW 977 [format "%s: clock slew %.3f ns, no register over 50 um from its driver." $net_name $worst]
       continue
     }
-    set sum_x 0
-    set sum_y 0
-    foreach pin $far {
-      lassign [eco_pin_centre $pin] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set centre [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
+    set centre [eco_pins_centre $far]
     set place [eco_path_place [eco_pin_centre [get_pins [$driver getName]]] $centre 0.9]
     if {![llength $place]} {
       utl::error FLW 983 "No place for a clock buffer on $net_name."
@@ -455,7 +255,7 @@ for {set pass 1} {1} {incr pass} {
     eco_scan_out_gates sg13g2_and2_2 $::env(TOP_ECO_SLEW_BUFFER) scan_en
   }
   eco_port_buffers $pass
-  eco_cut_nets $violators $pass
+  eco_cut_nets $violators $pass $::env(TOP_ECO_SLEW_TARGET) $::env(TOP_ECO_SLEW_BUFFER)
 
   # The split roots are judged again, now with their new loads.
   eco_clock_buffers [eco_clock_slew_nets $::env(TOP_ECO_CLOCK_SLEW)] $pass

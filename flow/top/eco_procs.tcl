@@ -1,3 +1,7 @@
+# The limit checks, the places for new buffers and the cutting of long nets
+# are shared with the partition's ECO.
+source [file join [file dirname [info script]] .. scripts eco_cut.tcl]
+
 # PARASITICS
 # The SPEF's drivers whose nets it leaves out or only partly covers are
 # returned: their wires are open. Drivers alone on their net (the tree's
@@ -46,34 +50,16 @@ proc eco_read_parasitics {spef_files} {
   return [eco_open_nets]
 }
 
-# LIMITS
-# Pins at or over the given fraction of their slew or capacitance limit at
-# the slow corner, as {pin limit value check}. The report lists the worst
-# pins first, so it is read until the first pin under the fraction.
-proc eco_violators {check fraction} {
-  sta::redirect_string_begin
-  report_check_types -max_$check -scenes slow -max_count 5000 -digits 4
-  set text [sta::redirect_string_end]
-  set found {}
-  set parsed 0
-  foreach line [split $text \n] {
-    set line [string trim $line]
-    if {$line eq "" || $line eq "max $check" || [regexp {^(Pin\s+Limit|-+$)} $line]} {
-      continue
-    }
-    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> pin limit value slack]} {
-      incr parsed
-      if {$value >= $fraction * $limit} {
-        lappend found [list $pin $limit $value $check]
-      }
-      continue
-    }
-    utl::error FLW 988 "Report line of max $check not understood: $line"
+
+# The mean of the pins' centres.
+proc eco_pins_centre {pins} {
+  set centres {}
+  foreach pin $pins {
+    lappend centres [eco_pin_centre $pin]
   }
-  if {!$parsed} {
-    utl::error FLW 979 "The max $check report lists no pin."
-  }
-  return $found
+  set xs [lmap centre $centres {lindex $centre 0}]
+  set ys [lmap centre $centres {lindex $centre 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
 # Clock nets of the register trees with a load pin over the given slew at
