@@ -202,3 +202,21 @@ Runs
      - 0
      - 0 (router), 0 at the sign-off routing check, 0 in drc
      - 66% utilization
+   * - ``15_clean_rebuild``, partition at ``48f538b``
+     - partition
+     - GDS, whole sign-off, fails frozen and electrical (SRAM data pins)
+     - +0.374
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 
+   * - ``15_clean_rebuild``, partition at ``7c9336e``
+     - partition
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.372
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 56.9% routed

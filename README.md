@@ -12,22 +12,25 @@ a CRC-32 to the serializer on a 133 MHz link clock. The die is an L of 5.56 by
 
 **Status: not signed off.** The RTL is frozen (the plan, *RTL freeze*), with
 one change after freeze for review finding T1, the output stream's pin
-stage. The final databases come from `make signoff` in a fresh clone at
-`e00582d`, which kept every stage up to the top's detailed routing and redid
-the top's ECO and finish (run record *Sign-off run after the release run*).
-Both levels give SIGNOFF PASS on them: the partition in that run (29 checks),
-the top in a whole sign-off at `73b55dd` on the same database (29 checks),
-after the SDC stopped bounding the scan outputs that the ECO now holds low.
-Two own checks miss and stand in `signoff/pending`: flat timing by 0.070 ns
-on the core reset into `u_plane1`, and the clock trunk width at 39 router
-tapers at cell and partition pins. *Open items* gives the causes.
+stage. The partition was rebuilt from committed files alone by `make
+signoff` at `7c9336e`, on a machine with no kept stage, and gives SIGNOFF
+PASS (29 checks; run record *Clean rebuild*). The top's figures below are
+still those of `make signoff` at `e00582d` and the top's whole sign-off at
+`73b55dd` (SIGNOFF PASS, 29 checks; run record *Sign-off run after the
+release run*), whose top was built against the earlier partition; the top's
+rebuild against the new partition had reached detailed routing when this
+README was written. Two own checks miss at `e00582d` and stand in
+`signoff/pending`: flat timing by 0.070 ns on the core reset into
+`u_plane1`, and the clock trunk width at 39 router tapers at cell and
+partition pins. *Open items* gives the causes.
 
 ## Targets and results
 
-The sign-off run is `make signoff RECORD=1` at `e00582d` in a fresh clone,
-with the top's whole sign-off at `73b55dd` on its database (run record
-*Sign-off run after the release run*). Figures from other runs name their
-commit.
+The partition's figures come from `make signoff RECORD=1` at `7c9336e` in
+a fresh clone with every stage rebuilt (run record *Clean rebuild*); the
+top's from `make signoff RECORD=1` at `e00582d`, with the top's whole
+sign-off at `73b55dd` on its database (run record *Sign-off run after the
+release run*). Figures from other runs name their commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -35,16 +38,16 @@ commit.
 | bench runs | all pass, twelve at most | 12 of 12 on RTL and on the synthesized and final netlists | both sign-offs |
 | mutants caught | 85% of 30, 70% of control | partition 86.7% (control 85%), top 86.7% (control 85%) | both sign-offs |
 | coverage | 90% of lines and branches | partition 99.7% and 96.7%, top 98.8% and 96.2% | both sign-offs |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `make signoff` at `e00582d` |
-| partition setup, slow, 5% OCV | no negative slack | +0.297 ns | same |
-| partition hold, slow and fast | no negative slack | +0.164 ns slow, +0.049 ns fast | same |
-| partition cells | about 16,000 estimated, 34,000 planned | 34,043 cells, 7,299 flip-flops at 16 segments | synthesis at `384f09c` (the plan, *Size*) |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `make signoff` at `7c9336e`, every stage rebuilt from committed files |
+| partition setup, slow, 5% OCV | no negative slack | +0.372 ns | same |
+| partition hold, slow and fast | no negative slack | +0.070 ns slow, +0.045 ns fast | same |
+| partition cells | about 16,000 estimated, 34,000 planned | 34,340 cells, 7,299 flip-flops at 16 segments (34,043 at `384f09c`, the plan, *Size*) | synthesis of the rebuild at `48f538b` |
 | top cells | about 9,000 estimated, 23,000 planned | 23,220 cells, 3,468 flip-flops | top synthesis of the run at `7d998cd`, kept since |
 | chip cells | about 73,000 estimated, 159,000 planned | 159,392 and 20 SRAMs | the two syntheses |
 | partition outline | 52% starting utilization | 1,799.52 um, 51.1% at the floorplan | the plan, *Floorplan* |
-| partition IR drop, workload current | 0.2% | 0.074% VDD, 0.072% VSS | partition sign-off at `e00582d` |
-| partition DRC, LVS, antennas | clean | 0 DRC (main rules), LVS passed, antennas passed | same |
-| scan chains | balanced within one flop, at most ceil(flops / 4); top chains no longer | partition 1,822 to 1,823 of at most 1,823; top 1,308, 1,309 and 851 | placement check on the partition; `make scan-shift-top` at `e00582d` |
+| partition IR drop, workload current | 0.2% | 0.075% VDD, 0.192% VSS (2.3 mV at one clock dummy load near the east edge, cause not yet examined) | partition sign-off at `7c9336e` |
+| partition DRC, LVS, antennas | clean | 0 DRC (main rules), LVS passed, antennas passed | partition sign-off at `7c9336e` |
+| scan chains | balanced within one flop, at most ceil(flops / 4); top chains no longer | partition 1,822 to 1,823 of at most 1,823; top 1,308, 1,309 and 851 | `make scan-shift-plane` at `7c9336e`; `make scan-shift-top` at `e00582d` |
 | top routing | no violation, no overflow | global route overflow 0 (3.61 m); detailed route 0 violations; ECO in four passes, each routed to 0 violations and 0 antennas | run at `7d998cd` (kept), ECO at `e00582d` |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | whole top sign-off at `73b55dd` |
 | top setup, slow, 5% OCV | no negative slack | +0.248 ns (core reset to `u_plane1`) in func and mbist, +20.1 ns in shift | same |
@@ -56,7 +59,7 @@ commit.
 | EM at 1.25 times peak current | 0.35 of the LEF DC limit | passes: worst TopMetal2 0.822, Metal1 0.812, TopMetal1 0.421, partition pins 0.163 by the flat solves | same (run record *EM at the east taps and at the clock hub* for the model) |
 | supply taps | five a rail, three north, two east | east taps 71.5 and 70.5 mA, north 12.1, 9.9 and 9.3 mA (VDD, at the workload; 173.3 mA in all) | same |
 | clock trunk width | twice minimum | 39 segments (64.8 um) at 0.2 um, router tapers at cell pins and the four partition clock pins | `make clock-trunk` on the final top of `e00582d` |
-| utilization | 52% within one point at the floorplan | passed at both levels | `make utilization` at `e00582d` |
+| utilization | 52% within one point at the floorplan | passed at both levels; the partition alone 51.30% at `7c9336e` | `make utilization` at `e00582d`; `scripts/utilization.sh --top none` at `7c9336e` |
 | flat timing across the hierarchy | no negative slack | setup -0.070 ns slow (core reset into `u_plane1`, 8 endpoints), hold +0.049 ns fast | `make flat-timing` at `e00582d` |
 | MBIST on the final netlists | stuck cell named at each level, clean run passes | `80048040` (u_plane1 u_l2_rowbuf, u_plane3 u_l3_rowbuf, u_obuf2), then `80000000` | `make mbist-netlist` at `e00582d` |
 | scan shift on final netlists | every bit through | partition passed (4 chains), top passed (19 chains, 54,091 shift edges) | `make scan-shift-plane scan-shift-top` at `e00582d` |
@@ -64,7 +67,7 @@ commit.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. It rests on `make
+Release 1.0 is `48f538b`. It rests on `make
 signoff RECORD=1` at `e00582d` (both flows, the partition's whole sign-off
 and every own check) and on the top's whole sign-off at `73b55dd` on that
 run's top database, with SIGNOFF PASS; `make handoff` at `73b55dd` wrote its
@@ -80,6 +83,14 @@ them the shift budget, for CI's early check of the synthesized netlist.
 `7337056`'s files passed on the same database. Because the stage record
 keys the whole SDC file, `make signoff` at the release commit rebuilds the
 top from synthesis, so its figures can differ from those above.
+
+After the release, `make signoff` ran at `48f538b` on a machine with no kept
+stage. Its partition synthesis gave 34,340 cells instead of 34,043, and the
+new routed partition had SRAM data pins over their slew and capacitance
+limits; `7c9336e` has the partition's ECO cut those nets, and the rebuilt
+partition gives SIGNOFF PASS (run record *Clean rebuild*). The release's
+top database was built against the earlier partition, so the next release
+rests on one `make signoff` with both levels rebuilt at one commit.
 
 ## Layout of the repository
 
