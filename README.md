@@ -121,9 +121,9 @@ It runs the model's self-test, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the partition flow
 through global placement with its constraint, macro, supply, floorplan and
 scan checks, the top's synthesis, and `signoff run --early` at both levels.
-A clean clone at `7337056` passed all seven steps in 18 minutes, beside a
-running sign-off. Later commits change documents, run records and the top's
-ECO script, which CI does not run. `build/` should be a link to a folder outside the checkout.
+A clean clone at `a4da319` (`.ci/run` as CI runs it, with an empty HOME)
+passed all seven steps in 24 minutes, beside two detailed routes of the top.
+Later commits change documents and run records only. `build/` should be a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
 
