@@ -133,3 +133,46 @@ Top
 
 The top's flow at ``7c9336e`` started at 09:22 beside the partition's
 sign-off and rebuilds from synthesis, since the partition's views changed.
+Synthesis to the clock tree took 16 minutes, and global routing with its
+repairs 39 (overflow 0 on every layer, 3.58 m of guides); detailed routing
+started at 10:18 beside this record's other runs and CI, and had reached its
+third iteration (1,923 violations) at 11:20. No top figure of
+this run is in this record.
+
+Clock trunk, a third approach
+-----------------------------
+
+The trunk rule in the clock tree stage with free sites beside the trunk
+buffers (run record *Release run*) and widening after routing (run record
+*Trunk notch at a taper*) both left router tapers. The third approach
+draws the trunk wide before the router sees it: every trunk path that does
+not end on a partition pin, tapers included, is written again with the
+trunk rule's width and wire type ``FIXED``, and ``detailed_route`` is left
+to move the other nets (``runs/15_fixed_trunk.tcl``). It ran on the routed
+top of the run at ``48f538b`` (``5_2_route.odb``, before the ECO; that top
+was built against the first rebuilt partition and stopped after detailed
+routing once the partition changed), on 3 threads.
+
+.. code-block:: text
+
+   clock trunk check on 5_2_route.odb:               FAIL clock_trunk 95 misses
+   after the rewrite of 50 trunk nets:               FAIL clock_trunk 4 misses
+     (the four partition clock pins on Metal4, 0.2 um for 1.78 to 1.99 um, kept at the pin's width)
+   detailed_route, iterations 0 to 3, each:
+     [INFO DRT-0199]   Number of violations = 887.
+     Viol/Layer      Metal1 Metal2 Metal3 Metal4 Metal5
+     Metal Spacing      274    507     64     24     17
+     NS Metal             0      1      0      0      0
+
+The wide trunk itself passes the width check, but the router did not lower
+the 887 spacing violations in four iterations of 9 to 11 minutes, and the
+run was stopped. A ``FIXED`` wire is one that the router never moves, so
+every violation against one is left to the other net; the markers were not
+examined one by one. The approach misses too, and the clock trunk row keeps
+its best figure, 39 segments (64.8 um) in the final top of ``e00582d``, with
+its cause: the router tapers a ruled net to the plain width at cell pins and
+at every partition clock pin.
+
+The rewritten experiment script was checked against the one that ran: on
+the same database, both rewrites give the same trunk check report, line for
+line.

@@ -174,7 +174,12 @@ provide.
   pins and at every partition clock pin. The trunk rule on every trunk net,
   two free sites at each trunk buffer and wires rewritten with the rule on
   every path (which broke spacing at 148 places) have been tried; the
-  tapers remain.
+  tapers remain. A third approach, the trunk drawn wide as `FIXED` wires
+  before a repair route, left 887 spacing violations that the router did not
+  lower in four iterations (run record *Clean rebuild*).
+- The partition's VSS drop at the workload is 0.192% of the 0.2% limit at
+  `7c9336e`, at one clock dummy load near the east edge (0.072% before the
+  rebuild); its cause has not been examined.
 - The top's database was built at `e00582d`. `make signoff` at a later
   commit rebuilds the top from synthesis, since the SDC changed.
 - Eight level 3 flip-flops drive nothing (`access_last`, `read_last` and
