@@ -123,6 +123,10 @@ The VSS drop rose from 0.072% to 0.192% of the 0.2% limit, at a clock
 tree dummy load near the partition's east edge. Its cause was not looked
 into in this run; the margin is 0.008 points.
 
+``runs/rawenc_plane_routed.png`` is now drawn from this partition, with the
+partition command of ``make images``; the top's picture is still that of
+``e00582d``.
+
 ``make utilization`` on the partition alone (``--top none``): 51.30% at the
 floorplan (52% within one point), passed. ``make scan-shift-plane`` on the
 final partition: four chains of 1,822, 1,823, 1,823 and 1,823 flip-flops,
