@@ -180,8 +180,10 @@ provide.
 - The partition's VSS drop at the workload is 0.192% of the 0.2% limit at
   `7c9336e`, at one clock dummy load near the east edge (0.072% before the
   rebuild); its cause has not been examined.
-- The top's database was built at `e00582d`. `make signoff` at a later
-  commit rebuilds the top from synthesis, since the SDC changed.
+- The top's database was built at `e00582d`, against the partition of
+  that time. `make signoff` at `7c9336e` rebuilds the top from synthesis
+  against the rebuilt partition; that run had not finished when this README
+  was written, so no top figure rests on it.
 - Eight level 3 flip-flops drive nothing (`access_last`, `read_last` and
   bits 8 and 9 of three tag registers). The flow removes them, so the
   partition has 7,291 scan flip-flops against 7,299 synthesized.
