@@ -45,7 +45,7 @@ release run*). Figures from other runs name their commit.
 | top cells | about 9,000 estimated, 23,000 planned | 23,220 cells, 3,468 flip-flops | top synthesis of the run at `7d998cd`, kept since |
 | chip cells | about 73,000 estimated, 159,000 planned | 159,392 and 20 SRAMs | the two syntheses |
 | partition outline | 52% starting utilization | 1,799.52 um, 51.1% at the floorplan | the plan, *Floorplan* |
-| partition IR drop, workload current | 0.2% | 0.075% VDD, 0.192% VSS (2.3 mV at one clock dummy load near the east edge, cause not yet examined) | partition sign-off at `7c9336e` |
+| partition IR drop, workload current | 0.2% | 0.075% VDD, 0.192% VSS (2.3 mV at one clock dummy load on a rail without vias near the east edge) | partition sign-off at `7c9336e` |
 | partition DRC, LVS, antennas | clean | 0 DRC (main rules), LVS passed, antennas passed | partition sign-off at `7c9336e` |
 | scan chains | balanced within one flop, at most ceil(flops / 4); top chains no longer | partition 1,822 to 1,823 of at most 1,823; top 1,308, 1,309 and 851 | `make scan-shift-plane` at `7c9336e`; `make scan-shift-top` at `e00582d` |
 | top routing | no violation, no overflow | global route overflow 0 (3.61 m); detailed route 0 violations; ECO in four passes, each routed to 0 violations and 0 antennas | run at `7d998cd` (kept), ECO at `e00582d` |
@@ -179,7 +179,12 @@ provide.
   lower in four iterations (run record *Clean rebuild*).
 - The partition's VSS drop at the workload is 0.192% of the 0.2% limit at
   `7c9336e`, at one clock dummy load near the east edge (0.072% before the
-  rebuild); its cause has not been examined.
+  rebuild). Two VSS rails, each next to an SRAM halo's edge, lost their via
+  stacks to TopMetal1, because pdngen drops a stack that reaches into a
+  halo; the dummy load sits on one of them, 700 um of Metal1 from its
+  nearest via. A grid built with the halos at 29 um during pdngen puts every
+  rail within 72 um of a via, but it changes the partition's grid stage and
+  was not put into the flow (run record *Release run*).
 - The top's database was built at `e00582d`, against the partition of
   that time. `make signoff` at `7c9336e` rebuilds the top from synthesis
   against the rebuilt partition; that run had not finished when this README
