@@ -126,9 +126,14 @@ sign-off.
        1.25 times, worst EM ratio 0.666 of the limit (Metal1). signoff ir of
        the top after its ECO passes (1.10% VDD, 1.05% VSS at the workload
        current), and both levels add to 1.47% VDD and 1.40% VSS at 1.25
-       times. EM at the top misses on the partitions' easternmost TopMetal1
+       times. EM at the top missed on the partitions' easternmost TopMetal1
        pins (1.36 of the limit, run record *Top ECO against sign-off's
-       extraction*).
+       extraction*), a fault of the attach model (run record *EM at the
+       east taps and at the clock hub*). In the run of Release 1.0 the
+       partition drops 0.075% VDD and 0.192% VSS, the top 1.11% and 1.06%,
+       together 1.48% and 1.57% at 1.25 times, and every supply wire and via
+       is within its EM limit, at most 0.832 of it (run record *Release 1.0
+       run*).
    * - S1
      - Nothing in a plane's stream marked the end of a frame, so a writer
        could not close the last packet, and after a link reset it could
@@ -275,8 +280,8 @@ sign-off.
        output pins), so the scan outputs are low outside shift. The chain
        trace of the scan shift check passes the gate's ``A`` input.
      - ``make four-state-netlist`` and ``make scan-shift-top`` on the final
-       netlist of each whole run; both pass at ``e00582d`` (run record
-       *Sign-off run after the release run*).
+       netlist of each whole run; both pass in the run of Release 1.0 (run
+       record *Release 1.0 run*).
    * - T7
      - The release run's top missed setup by 0.958 ns on the core reset into
        ``u_plane1`` (two ``sg13g2_buf_1`` that the ECO's fan-out repair put
@@ -288,10 +293,11 @@ sign-off.
        within its setup margin it resizes a buffer whose load sees over
        0.5 ns of slew, or puts an ``sg13g2_buf_8`` beside any other such
        driver.
-     - Top sign-off slack in every mode: +0.248 ns at ``73b55dd``.
-       ``make flat-timing`` still misses by 0.070 ns on the same reset, where
-       the partition's view is 0.318 ns more optimistic than the flat path
-       (listed in ``signoff/pending``).
+     - Top sign-off slack in every mode: +0.437 ns in the run of Release
+       1.0, with +0.714 ns on the core reset into ``u_plane1``. ``make
+       flat-timing`` passes there at +0.396 ns (+0.411 ns on that reset),
+       since the ECO judges checks at partition pins 11% longer (run record
+       *Release 1.0 run*).
    * - T8
      - Sign-off's routing check found 4 Metal4 shorts where two trunks kept
        their 0.4 um width onto 0.2 um partition clock pins and overlapped the
@@ -300,5 +306,6 @@ sign-off.
      - The finish stage draws a ruled single-segment path that ends on a
        partition pin again at the layer's width, as the router already drew
        it at the other two partitions (``flow/top/narrow_pin_ends.tcl``).
-     - Top sign-off routing check, 0 violations at ``73b55dd``; the four
-       tapers count in ``make clock-trunk`` (39 in all, listed).
+     - Top sign-off routing check, 0 violations at ``73b55dd`` and in the
+       run of Release 1.0; the four tapers count in ``make clock-trunk`` (59
+       in all in that run, best 39, listed).

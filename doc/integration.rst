@@ -9,22 +9,19 @@ edge, on the notch's two inner edges and at the east edge. The ports,
 registers and packets are specified in *Interface*, and the floorplan and
 clocking in the plan.
 
-The figures come from ``make signoff`` in a fresh clone at ``e00582d`` and
-the top's whole sign-off at ``73b55dd`` on that run's database (run record
-*Sign-off run after the release run*), unless a figure names another run.
-That run kept the floorplan, placement, clock tree and routing stages built
-at ``7d998cd``.
+The figures come from ``make signoff`` in a fresh clone, started at
+``7c9336e`` and resumed at ``46a4574`` with the same stage inputs (run
+record *Release 1.0 run*), unless a figure names another run. Every stage of
+both levels was built from committed files in that run.
 
 Status
 ------
 
-Both levels give SIGNOFF PASS on the final databases, but the block is not
-signed off, because two of the project's own checks miss. Flat timing
-misses by 0.070 ns on the core reset into ``u_plane1``, where the
-partition's Liberty view is 0.318 ns more optimistic than the flat path,
-and the clock trunks taper to the plain width at 39 places (64.8 um) near
-cell and partition pins. Both are listed in ``signoff/pending``. The views
-below are those of Release 1.0.
+Both levels give SIGNOFF PASS on the final databases, and every own check
+passes but one, so the block is not signed off: the clock trunks taper to
+the plain width at 59 places (85.9 um) near cell and partition clock pins.
+It is listed in ``signoff/pending``. The views below are those of Release
+1.0.
 
 Views
 -----
@@ -55,8 +52,8 @@ slow and 12% less at fast. The Liberty views take ``scan_en`` and
 arcs together. The SDC of each mode is written out from
 ``flow/sdc/rawenc_top.sdc``, so it needs none of the project's scripts.
 
-``make handoff`` at ``73b55dd`` wrote the views now in ``build/handoff``
-from the final databases of ``e00582d``.
+``make handoff`` after that run wrote the views now in ``build/handoff``
+from its final databases.
 
 Outline and pins
 ----------------
@@ -64,13 +61,13 @@ Outline and pins
 The outline's bounding box is 5,557.92 by 3,806.46 um (21.16 mm2), with its
 origin at the southwest corner. The southwest notch, 1,839.36 by
 1,523.34 um, is left for the sensor receiver, and the L covers 18.35 mm2
-(FLW-0922 in the floorplan log of the run at ``7d998cd``).
+(FLW-0922 in the floorplan log of the run).
 
 Every signal pin is a 0.2 by 1 um shape that reaches 1 um into the block. A
 position is the centre of the shape along its edge and the coordinate of
 the edge across it. A bus row gives its lowest bit first. The table is
-printed by ``scripts/pin_table.tcl`` from the floorplan database of the run
-at ``7d998cd``::
+printed by ``scripts/pin_table.tcl`` from the floorplan database of the
+run::
 
     PIN_TABLE_ODB=build/top/results/ihp-sg13g2/rawenc_top/base/2_floorplan.odb \
       openroad -no_init -no_splash -exit scripts/pin_table.tcl
@@ -189,7 +186,7 @@ block's own trees start.
 
 The partition clock pins are balanced to one another, and the top's
 registers follow them by the partition's own tree. The figures below are
-from the clock tree stage of the run at ``7d998cd``, with parasitics
+from the clock tree stage of the run, with parasitics
 estimated from placement (``FLW-0962`` and ``FLW-0967`` in
 ``build/top/logs/ihp-sg13g2/rawenc_top/base/4_cts.log``, and the head of
 ``4_cts_timing.rpt``). The partition's own tree is the
@@ -199,13 +196,13 @@ Liberty views in ``build/plane/views``.
 ==================================================  ========  ========  ===========================================
 point                                               slow      fast      after routing
 ==================================================  ========  ========  ===========================================
-``core_clk`` pin to ``u_plane0`` clock pin          2.734 ns  1.512 ns  not given by the sign-off
-``core_clk`` pin to ``u_plane1`` clock pin          2.821 ns  1.426 ns  not given by the sign-off
-``core_clk`` pin to ``u_plane2`` clock pin          2.755 ns  1.529 ns  not given by the sign-off
-``core_clk`` pin to ``u_plane3`` clock pin          2.747 ns  1.523 ns  not given by the sign-off
-partition clock pin to its registers                1.981 ns  0.922 ns  same, from the routed partition
-``core_clk`` pin to the top's registers, mean       4.503 ns  2.059 ns  4.379 ns slow, 1.876 ns fast
-``link_clk`` pin to the top's registers, mean       3.555 ns  1.666 ns  3.399 ns slow, 1.472 ns fast
+``core_clk`` pin to ``u_plane0`` clock pin          2.732 ns  1.511 ns  not given by the sign-off
+``core_clk`` pin to ``u_plane1`` clock pin          2.818 ns  1.425 ns  not given by the sign-off
+``core_clk`` pin to ``u_plane2`` clock pin          2.753 ns  1.528 ns  not given by the sign-off
+``core_clk`` pin to ``u_plane3`` clock pin          2.744 ns  1.523 ns  not given by the sign-off
+partition clock pin to its registers                1.815 ns  0.859 ns  same, from the routed partition
+``core_clk`` pin to the top's registers, mean       4.418 ns  2.022 ns  4.285 ns slow, 1.831 ns fast
+``link_clk`` pin to the top's registers, mean       3.848 ns  1.792 ns  3.689 ns slow, 1.587 ns fast
 ==================================================  ========  ========  ===========================================
 
 The column after routing gives the arrival at the register nearest the
@@ -213,8 +210,8 @@ mean in sign-off's own timing run of the top (``reference`` in its
 ``sta.tsv``), which reports no arrival at the partition clock pins.
 
 The SRAM clock pins are driven ahead of the registers around them, by
-0.976 ns for the output buffer on ``core_clk`` and 0.980 ns on ``link_clk``
-at the slow corner in the same log. The chip's timing must take the block's
+0.980 ns for the output buffer on ``core_clk`` and 0.979 ns on ``link_clk``
+at the slow corner in the same log (FLW-0965). The chip's timing must take the block's
 clock insertion from the Liberty views (``min_clock_tree_path`` and
 ``max_clock_tree_path`` of each clock pin), because the port budgets count
 from the mean register arrival.
@@ -261,7 +258,7 @@ Every flip-flop of both levels is on a scan chain. To enter shift:
 #. To leave, stop the clocks low and lower ``scan_en``, then ``test_mode``.
 
 The scan shift simulation (``make scan-shift-top``) passed this sequence
-through all 19 chains on the final netlist of ``e00582d`` (54,091 shift
+through all 19 chains on the final netlist of the run (54,091 shift
 edges). Every chain ends in an AND gate with ``scan_en``, so ``scan_out``
 is low outside shift. In the table, ``p`` is the plane and ``c`` the
 partition's own chain.
@@ -280,8 +277,7 @@ partition's own chain.
      - core_clk
      - 1,822
      - FLW-0944 in the partition's placement log
-       (``full/3_1_place_gp_skip_io.log``), the placed partition of the runs
-       at ``be89a06`` and ``7d998cd``
+       (``full/3_1_place_gp_skip_io.log``) of the run
    * - 1 to 3, 5 to 7, 9 to 11 and 13 to 15 (chains 1 to 3 of each
        partition)
      - ``scan_in[4p + c]``, ``scan_out[4p + c]``
@@ -292,7 +288,7 @@ partition's own chain.
      - ``scan_in[16]``, ``scan_out[16]``
      - core_clk
      - 1,308
-     - FLW-0944 in the top's ``3_place.log``, run at ``7d998cd``
+     - FLW-0944 in the top's ``3_place.log`` of the run
    * - 17
      - ``scan_in[17]``, ``scan_out[17]``
      - core_clk
@@ -319,7 +315,7 @@ sequencer's rules.
    A word sent during a frame waits for the frame to end.
 #. Keep ``out_ready`` high until the output buffer has drained. New frames
    are refused with FRAME_DROP until MBIST ends.
-#. March C- runs on all 20 SRAMs. In ``make mbist-netlist`` at ``e00582d``
+#. March C- runs on all 20 SRAMs. In ``make mbist-netlist`` of the run
    (the bench's MBIST run on the final netlists of both levels) the result
    came 249.6 us after the buffer drained, and 250.4 us after the MBIST
    word in a second request between frames.
@@ -347,51 +343,49 @@ Each rail is fed at five taps on the block's TopMetal2 straps, where the
 chip's rings cross them: three on the north edge (T1 to T3, west to east)
 and two on the east edge (T4 and T5, south to north). The positions are
 those of ``signoff/rawenc_top.toml`` and of ``power_taps.toml`` written by
-the floorplan of the run at ``7d998cd``. Each analysis takes the taps as
+the floorplan of the run. Each analysis takes the taps as
 ideal sources at the nominal supply.
 
 =====  ====  =======================  ============================================
 tap    rail  position (um)            current at the workload (mA)
 =====  ====  =======================  ============================================
 T1     VDD   (939.60, 3,774.68)       12.1
-T2     VDD   (2,778.96, 3,774.68)     9.9
+T2     VDD   (2,778.96, 3,774.68)     10.0
 T3     VDD   (4,618.32, 3,774.68)     9.3
-T4     VDD   (5,530.00, 935.26)       71.5
-T5     VDD   (5,530.00, 2,855.26)     70.5
-T1     VSS   (939.60, 3,790.68)       11.6
-T2     VSS   (2,778.96, 3,790.68)     9.5
+T4     VDD   (5,530.00, 935.26)       71.7
+T5     VDD   (5,530.00, 2,855.26)     70.8
+T1     VSS   (939.60, 3,790.68)       11.7
+T2     VSS   (2,778.96, 3,790.68)     9.6
 T3     VSS   (4,618.32, 3,790.68)     8.9
-T4     VSS   (5,546.00, 951.26)       71.9
-T5     VSS   (5,546.00, 2,871.26)     71.4
+T4     VSS   (5,546.00, 951.26)       72.1
+T5     VSS   (5,546.00, 2,871.26)     71.6
 =====  ====  =======================  ============================================
 
 The currents are those that ``make ir-em`` reads from the solver's own
-run on the top's sign-off at ``e00582d``. Each rail's
-taps add up to 173.3 mA, the total power of 208 mW at 1.2 V, and the two
-east taps carry 82% of it. At 1.25 times the current each east tap feeds
-about 89 mA.
+run on the top's sign-off. Each rail's
+taps add up to 173.9 mA, against 174.2 mA from the total power at 1.2 V,
+and the two east taps carry 82% of it. At 1.25 times the current each east
+tap feeds about 89 to 90 mA.
 
 The specification allows 2% of static drop per rail at 1.25 times the
 peak-workload current, and the two levels share it (the plan, *Power grid,
 IR drop and electromigration*). A partition's drop adds to the top's at its
 TopMetal1 pins.
 
-=========  ============  ==============  ============================  ===========================================
-level      at workload   at 1.25 times   measured at ``049782f``       run at ``e00582d``
-=========  ============  ==============  ============================  ===========================================
-top        1.4%          1.75%           1.10% VDD, 1.05% VSS          1.10% VDD, 1.06% VSS
-partition  0.2%          0.25%           0.074% VDD, 0.072% VSS        0.074% VDD, 0.072% VSS
-sum        1.6%          2.0%            1.47% VDD, 1.40% VSS          1.47% VDD, 1.41% VSS
-                                         at 1.25 times
-=========  ============  ==============  ============================  ===========================================
+=========  ============  ==============  ===========================================
+level      at workload   at 1.25 times   measured
+=========  ============  ==============  ===========================================
+top        1.4%          1.75%           1.11% VDD, 1.06% VSS
+partition  0.2%          0.25%           0.075% VDD, 0.192% VSS
+sum        1.6%          2.0%            1.48% VDD, 1.57% VSS at 1.25 times
+=========  ============  ==============  ===========================================
 
-The measured column comes from the sign-offs at ``049782f`` (top) and
-``e079645`` (partition), and the sum from ``make ir-em`` on them
-(``build/handoff/ir_em.txt`` of that time). The last column comes from
-both levels' sign-offs at ``e00582d``, and its sum, at 1.25 times, from
-``make ir-em`` on them. The workload power of that top was 207.9 mW,
-with each partition counted at 38.6 mW from its own run, so about 172 mA
-flows in each rail at 1.2 V. The drop of the chip's rings, bumps and
+The measured column comes from both levels' sign-offs, and its sum, at 1.25
+times, from ``make ir-em`` on them. The workload power of the top was
+208.7 mW, with each partition counted at 38.8 mW from its own run, so about
+174 mA flows in each rail at 1.2 V. The partition's VSS figure comes from
+two rails that lost their via stacks next to the SRAM halos (run record
+*Release 1.0 run*). The drop of the chip's rings, bumps and
 package up to the taps is outside this budget.
 
 Electromigration
@@ -401,7 +395,7 @@ The specification holds every supply wire and via within 70% of its
 technology LEF DC limit, halved for 15 years at 125 C, so within 0.35 of
 ``DCCURRENTDENSITY``, at 1.25 times the peak-workload current. The table
 gives the worst wire or via of every supply layer at each level, from
-``make ir-em`` at ``e00582d`` (copied from ``build/handoff/ir_em.txt``).
+``make ir-em`` of the run (copied from ``build/handoff/ir_em.txt``).
 The current is at 1.25 times the workload, the limit is 0.35 of the LEF's
 figure for that width or number of cuts, and the partition's places are in
 its own coordinates. Every ratio is within 1.
@@ -409,50 +403,50 @@ its own coordinates. Every ratio is within 1.
 =====  ====  =========  ============  =============  ==========  =====  ====================
 level  rail  layer      current (mA)  width or cuts  limit (mA)  ratio  place (um)
 =====  ====  =========  ============  =============  ==========  =====  ====================
-top    VDD   Metal1     0.1251        0.440 um       0.1540      0.812  (5,498.32, 1,867.32)
-top    VDD   Via1       0.1024        10 cuts        1.4000      0.073  (2,834.34, 1,890.00)
-top    VDD   Metal2     0.0121        0.290 um       0.2030      0.059  (5,525.49, 1,905.12)
-top    VDD   Via2       0.1024        10 cuts        1.4000      0.073  (2,834.34, 1,890.00)
-top    VDD   Metal3     0.0022        0.200 um       0.1400      0.015  (5,530.41, 1,882.44)
-top    VDD   Via3       0.1024        10 cuts        1.4000      0.073  (2,834.34, 1,890.00)
-top    VDD   Metal4     0.1517        4.420 um       3.0940      0.049  (3,493.91, 341.65)
-top    VDD   Via4       0.1024        10 cuts        1.4000      0.073  (2,834.34, 1,890.00)
-top    VDD   Metal5     0.0834        2.000 um       1.4000      0.060  (3,481.87, 366.56)
-top    VDD   TopVia1    0.1568        4 cuts         1.9600      0.080  (3,487.02, 346.92)
-top    VDD   TopMetal1  26.5000       12.000 um      63.0000     0.421  (5,535.04, 941.22)
-top    VDD   TopVia2    50.7600       36 cuts        126.0000    0.403  (5,530.00, 935.26)
-top    VDD   TopMetal2  38.5875       12.000 um      67.2000     0.574  (5,441.36, 935.26)
-top    VSS   Metal1     0.1089        0.440 um       0.1540      0.707  (2,840.64, 1,863.54)
-top    VSS   Via1       0.0851        10 cuts        1.4000      0.061  (2,783.00, 1,871.10)
-top    VSS   Metal2     0.0086        0.290 um       0.2030      0.042  (28.33, 3,768.66)
-top    VSS   Via2       0.0851        10 cuts        1.4000      0.061  (2,783.00, 1,871.10)
+top    VDD   Metal1     0.1281        0.440 um       0.1540      0.832  (2,828.11, 1,867.32)
+top    VDD   Via1       0.1031        10 cuts        1.4000      0.074  (2,834.34, 1,890.00)
+top    VDD   Metal2     0.0121        0.290 um       0.2030      0.060  (5,525.49, 1,905.12)
+top    VDD   Via2       0.1031        10 cuts        1.4000      0.074  (2,834.34, 1,890.00)
+top    VDD   Metal3     0.0022        0.200 um       0.1400      0.016  (5,530.41, 1,882.44)
+top    VDD   Via3       0.1031        10 cuts        1.4000      0.074  (2,834.34, 1,890.00)
+top    VDD   Metal4     0.1510        4.420 um       3.0940      0.049  (3,493.91, 341.65)
+top    VDD   Via4       0.1031        10 cuts        1.4000      0.074  (2,834.34, 1,890.00)
+top    VDD   Metal5     0.0830        2.000 um       1.4000      0.059  (3,489.51, 266.56)
+top    VDD   TopVia1    0.1560        4 cuts         1.9600      0.080  (3,487.02, 346.92)
+top    VDD   TopMetal1  26.5750       12.000 um      63.0000     0.422  (5,535.04, 941.22)
+top    VDD   TopVia2    50.9013       36 cuts        126.0000    0.404  (5,530.00, 935.26)
+top    VDD   TopMetal2  38.7000       12.000 um      67.2000     0.576  (5,441.36, 935.26)
+top    VSS   Metal1     0.1124        0.440 um       0.1540      0.730  (2,840.64, 1,863.54)
+top    VSS   Via1       0.0835        10 cuts        1.4000      0.060  (2,783.00, 1,871.10)
+top    VSS   Metal2     0.0086        0.290 um       0.2030      0.043  (28.33, 3,768.66)
+top    VSS   Via2       0.0835        10 cuts        1.4000      0.060  (2,783.00, 1,871.10)
 top    VSS   Metal3     0.0021        0.200 um       0.1400      0.015  (28.33, 3,768.66)
-top    VSS   Via3       0.0851        10 cuts        1.4000      0.061  (2,783.00, 1,871.10)
-top    VSS   Metal4     0.2409        4.420 um       3.0940      0.078  (3,485.07, 313.30)
-top    VSS   Via4       0.0851        10 cuts        1.4000      0.061  (2,783.00, 1,871.10)
-top    VSS   Metal5     0.1259        2.000 um       1.4000      0.090  (3,490.29, 316.56)
-top    VSS   TopVia1    0.1269        4 cuts         1.9600      0.065  (3,435.68, 316.92)
-top    VSS   TopMetal1  26.2375       12.000 um      63.0000     0.416  (5,551.04, 2,819.88)
-top    VSS   TopVia2    49.2025       36 cuts        126.0000    0.390  (5,546.00, 951.26)
-top    VSS   TopMetal2  55.2250       12.000 um      67.2000     0.822  (5,542.42, 2,871.26)
-plane  VDD   Metal1     0.0771        0.440 um       0.1540      0.500  (1,190.68, 873.18)
-plane  VDD   Via1       0.0565        5 cuts         0.7000      0.081  (1,041.88, 873.18)
-plane  VDD   Via2       0.0565        5 cuts         0.7000      0.081  (1,041.88, 873.18)
-plane  VDD   Via3       0.0565        5 cuts         0.7000      0.081  (1,041.88, 873.18)
+top    VSS   Via3       0.0835        10 cuts        1.4000      0.060  (2,783.00, 1,871.10)
+top    VSS   Metal4     0.2394        4.420 um       3.0940      0.077  (3,485.07, 313.30)
+top    VSS   Via4       0.0835        10 cuts        1.4000      0.060  (2,783.00, 1,871.10)
+top    VSS   Metal5     0.1254        2.000 um       1.4000      0.090  (3,490.29, 316.56)
+top    VSS   TopVia1    0.1263        4 cuts         1.9600      0.064  (3,435.68, 316.92)
+top    VSS   TopMetal1  26.3500       12.000 um      63.0000     0.418  (5,551.04, 2,819.88)
+top    VSS   TopVia2    49.3325       36 cuts        126.0000    0.392  (5,546.00, 951.26)
+top    VSS   TopMetal2  55.4625       12.000 um      67.2000     0.825  (5,542.42, 2,871.26)
+plane  VDD   Metal1     0.0286        0.160 um       0.0560      0.511  (1,197.64, 313.74)
+plane  VDD   Via1       0.0609        5 cuts         0.7000      0.087  (1,722.28, 427.14)
+plane  VDD   Via2       0.0609        5 cuts         0.7000      0.087  (1,722.28, 427.14)
+plane  VDD   Via3       0.0609        5 cuts         0.7000      0.087  (1,722.28, 427.14)
 plane  VDD   Metal4     0.0244        2.810 um       1.9670      0.012  (1,415.19, 1,589.50)
-plane  VDD   Via4       0.0565        5 cuts         0.7000      0.081  (1,041.88, 873.18)
+plane  VDD   Via4       0.0609        5 cuts         0.7000      0.087  (1,722.28, 427.14)
 plane  VDD   Metal5     0.0280        2.000 um       1.4000      0.020  (283.80, 1,439.80)
-plane  VDD   TopVia1    0.0565        2 cuts         0.9800      0.058  (1,041.88, 873.18)
-plane  VDD   TopMetal1  0.0000        2.200 um       11.5500     0.000  (437.08, 16.95)
-plane  VSS   Metal1     0.0701        0.440 um       0.1540      0.455  (1,306.83, 536.76)
-plane  VSS   Via1       0.0565        5 cuts         0.7000      0.081  (777.28, 52.92)
-plane  VSS   Via2       0.0565        5 cuts         0.7000      0.081  (777.28, 52.92)
-plane  VSS   Via3       0.0565        5 cuts         0.7000      0.081  (777.28, 52.92)
+plane  VDD   TopVia1    0.0609        2 cuts         0.9800      0.062  (1,722.28, 427.14)
+plane  VDD   TopMetal1  0.0000        2.200 um       11.5500     0.000  (1,495.48, 16.95)
+plane  VSS   Metal1     0.0815        0.440 um       0.1540      0.529  (675.13, 423.36)
+plane  VSS   Via1       0.0715        5 cuts         0.7000      0.102  (777.28, 52.92)
+plane  VSS   Via2       0.0715        5 cuts         0.7000      0.102  (777.28, 52.92)
+plane  VSS   Via3       0.0715        5 cuts         0.7000      0.102  (777.28, 52.92)
 plane  VSS   Metal4     0.0330        4.420 um       3.0940      0.011  (24.88, 1,594.14)
-plane  VSS   Via4       0.0565        5 cuts         0.7000      0.081  (777.28, 52.92)
+plane  VSS   Via4       0.0715        5 cuts         0.7000      0.102  (777.28, 52.92)
 plane  VSS   Metal5     0.0151        2.000 um       1.4000      0.011  (22.36, 1,589.80)
-plane  VSS   TopVia1    0.0565        2 cuts         0.9800      0.058  (777.28, 52.92)
-plane  VSS   TopMetal1  0.0000        2.200 um       11.5500     0.000  (1,079.68, 247.34)
+plane  VSS   TopVia1    0.0715        2 cuts         0.9800      0.073  (777.28, 52.92)
+plane  VSS   TopMetal1  0.0000        2.200 um       11.5500     0.000  (701.68, 407.34)
 =====  ====  =========  ============  =============  ==========  =====  ====================
 
 
@@ -469,9 +463,11 @@ Not checked
   figures are estimates for the paths and currents inside a partition. The
   partition's Liberty views are timing abstracts written one corner a
   session, so no view carries more than its own corner. Flat timing
-  across the hierarchy (``make flat-timing``) at ``e00582d`` misses by
-  0.070 ns on the core reset into ``u_plane1``, which the top's sign-off
-  passes by +0.248 ns through the view.
+  across the hierarchy (``make flat-timing``), with every partition's own
+  netlist and parasitics, passes at +0.396 ns setup (+0.411 ns on the core reset
+  into ``u_plane1``) and +0.051 ns hold. The top's ECO judges every check at a
+  partition pin 11% longer, because an earlier view was 0.318 ns more
+  optimistic than the flat path on that reset.
 * Power, and from it every IR and EM current, is computed at the typical
   corner only (1.2 V, 25 C), with the SRAMs' typical Liberty power. The IR
   and EM figures are estimates for the slow corner at 125 C.
@@ -479,12 +475,12 @@ Not checked
   the partition's middle height. ``make ir-em`` therefore judges the
   partition pins and the vias onto them from a flat solve of each partition
   with the top's drops and taps around it, which bounds the current from
-  above (run record *EM at the east taps and at the clock hub*). At
-  ``e00582d`` every supply wire and via is within its limit, at most 0.822
-  of it (TopMetal2 at the east VSS tap).
+  above (run record *EM at the east taps and at the clock hub*). In the
+  run every supply wire and via is within its limit, at most 0.832 of it
+  (Metal1 of the top, VDD).
 * The clock trunks from the root to each partition's clock pin are at
-  twice minimum width except at 39 tapers, 64.8 um in all, near cell pins
-  and at the four partition clock pins, on the final top of ``e00582d``
+  twice minimum width except at 59 tapers, 85.9 um in all, near cell pins
+  and at the four partition clock pins, on the final top of the run
   (``make clock-trunk``).
 * The clock insertion figures above are from the clock tree stage, with
   placement parasitics.

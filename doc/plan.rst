@@ -413,7 +413,8 @@ The partition's lengths were read from
 ``build/plane/results/ihp-sg13g2/rawenc_plane/full/3_place.odb``, the placed
 partition that ``make signoff`` at ``be89a06`` used. The chain trace of
 ``make scan-shift-top`` on the final top netlist of ``e00582d`` found the
-top's chains at 1,308, 1,309 and 851.
+top's chains at 1,308, 1,309 and 851, and so did the run of Release 1.0 on
+its own final netlists, with the partition's at 1,822 and three of 1,823.
 
 Sizing parameter
 ----------------

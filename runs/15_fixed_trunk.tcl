@@ -1,4 +1,4 @@
-# Experiment of run record 15 (*Clean rebuild*, section *Clock trunk, a third
+# Experiment of run record *Clean rebuild* (section *Clock trunk, a third
 # approach*); not part of the flow. Every clock trunk path that does not end
 # on a partition pin is drawn again at the trunk rule's width, tapers
 # included, with wire type $WIRE_TYPE, and the router is left to repair what

@@ -220,3 +220,21 @@ Runs
      - 0
      - 0
      - 56.9% routed
+   * - ``16_release``, partition (stages of ``7c9336e``)
+     - partition
+     - GDS, whole sign-off at ``46a4574``, SIGNOFF PASS
+     - +0.372
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 56.9% routed
+   * - ``16_release``, top (built at ``7c9336e``, ECO at ``46a4574``)
+     - top
+     - GDS, whole sign-off, SIGNOFF PASS; flat timing passes, clock trunk misses
+     - +0.437
+     - 0
+     - +0.052
+     - 0
+     - 0 (router), 0 at the sign-off routing check, 0 in drc
+     - 65.6% utilization
