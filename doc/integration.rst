@@ -95,10 +95,9 @@ pins                 direction  side               layer   x (um)               
 ``out_valid``        output     east               Metal3  5,557.92              1,957.20
 ===================  =========  =================  ======  ====================  ====================  ==========
 
-We compared every pin shape of this database with the LEF abstract that
-``make handoff`` wrote at ``049782f``, and none differs. The pins were not
-compared again with the abstract written at ``73b55dd``, and the floorplan
-stage has not changed since. The supply pins
+We compared the 163 signal pin shapes of this database, layer and
+rectangle, with the LEF abstract that ``make handoff`` wrote from the run's
+final database, and none differs. The supply pins
 ``VDD`` and ``VSS`` are the block's TopMetal2 straps, fed at the taps given
 under *Supply*. The block routes signals up to TopMetal1, and TopMetal2
 carries power only.
@@ -487,10 +486,14 @@ Not checked
 * ``make handoff`` writes the LEF abstract with its obstructions drawn over
   the L only, so the notch is free (``flow/scripts/top_abstract.tcl``). The
   abstract carries no antenna data on the signal pins.
-* The fast Liberty view of ``049782f`` gives ``core_clk`` a
-  ``max_clock_tree_path`` of 1.100 ns (rise), below its
-  ``min_clock_tree_path`` of 1.345 ns. No script checks the views' clock
-  arcs against the database.
+* The fast Liberty view of the run gives ``core_clk`` a
+  ``max_clock_tree_path`` of 1.096 ns (rise), below its
+  ``min_clock_tree_path`` of 1.349 ns, and the typical view 1.588 ns below
+  1.962 ns, while sign-off puts the mean register arrival at 1.831 ns fast
+  (*Clocks*). The slow view gives 2.260 ns and 4.356 ns. Each view was
+  written in a session of its own corner. The cause was not found, and no
+  script checks the views' clock arcs against the database, so the chip
+  should take the fast insertion from the table under *Clocks*.
 * Scan capture is neither simulated nor timed. The shift mode holds
   ``scan_en`` high, and no pattern or capture mode exists.
 * MBIST was simulated with the kit's behavioural SRAM core inside the
