@@ -85,6 +85,26 @@ register to ``out_*`` +1.199 ns setup at slow and +0.124 ns hold at fast.
 Own checks
 ----------
 
+The tally of ``make signoff`` (``build/signoff-all``):
+
+.. code-block:: text
+
+   FAIL clock_trunk (2 s), see build/signoff-all/clock_trunk.log
+   PASS flat_timing (834 s)
+   PASS four_state_netlist (31 s)
+   PASS four_state_rtl (7 s)
+   PASS ir_em (616 s)
+   PASS mbist_netlist (462 s)
+   PASS plane_flow (24 s)
+   PASS scan_shift_plane (103 s)
+   PASS scan_shift_top (340 s)
+   PASS signoff_plane (3331 s)
+   PASS signoff_top (4632 s)
+   PASS top_flow (12857 s)
+   PASS utilization (14 s)
+
+The figures of each check:
+
 .. code-block:: text
 
    PASS scan_shift_plane    4 chains, 54,091 shift edges in 8 sessions from functional operation
