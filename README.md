@@ -64,7 +64,7 @@ The partition's stages, and the top's up to detailed routing, were built at
 
 ## Release 1.0
 
-Release 1.0 rests on `make signoff RECORD=1` started
+Release 1.0 is `aaa1a8e`. It rests on `make signoff RECORD=1` started
 at `7c9336e` and resumed at `46a4574` (run record *Release 1.0 run*): both
 levels built from committed files, both whole sign-offs with SIGNOFF PASS,
 and every own check, of which only the clock trunk width misses. `make
@@ -105,9 +105,10 @@ It runs the model's self-test, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the partition flow
 through global placement with its constraint, macro, supply, floorplan and
 scan checks, the top's synthesis, and `signoff run --early` at both levels.
-A clean clone at `62e9972` (`.ci/run` as CI runs it, with an empty HOME)
-passed all seven steps in 20 minutes, beside the top's ECO. Later
-commits change documents, run records and `signoff/pending` only. `build/` should be a link to a folder outside the checkout.
+A clean clone at `49a14b5` (`.ci/run` as CI runs it, with an empty HOME)
+passed all seven steps in 23 minutes, beside the release run's own checks,
+and one at `62e9972` in 20 minutes. Later commits change documents and run
+records only. `build/` should be a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
 
