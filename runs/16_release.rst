@@ -2,8 +2,8 @@ Release 1.0 run
 ===============
 
 ``make signoff RECORD=1 THREADS=12 SIGNOFF_JOBS=5`` started at ``7c9336e``
-in a fresh clone (run record *Clean rebuild*) and was stopped at the end of
-that session while the top's ECO ran. The top's stages up to detailed
+in a fresh clone (run record *Clean rebuild*) and was stopped while the
+top's ECO ran. The top's stages up to detailed
 routing were then recorded from the same inputs (``python3
 flow/scripts/stages.py record top base``), the ECO's partial results were
 removed, and the same command ran again at ``46a4574``, whose stage inputs
