@@ -60,24 +60,40 @@ Top sign-off
 Routing 0 violations, DRC 0 (main rules, partitions and SRAMs as black
 boxes), LVS passed, antennas passed, 208.7 mW at the workload, IR drop
 1.11% VDD and 1.06% VSS, mutants 86.7% (control 85%), coverage 98.8% of
-lines and 96.2% of branches. Worst paths (``timing/MODE/CORNER``; MBIST
-gives the functional paths):
+lines and 96.2% of branches. Worst three paths of each mode
+(``timing/MODE/CORNER``; MBIST gives the same paths as func, and the
+partition's are those of run record *Clean rebuild*, since its database and
+sign-off figures are unchanged):
 
 .. code-block:: text
 
-   func  slow setup  +0.437 ns  u_pbuf/u_output/fill[1] -> u_pbuf/u_output/pin_word[15]
-                     +0.438 ns  u_pbuf/u_output/fill[1] -> u_pbuf/u_output/pin_word[10]
-                     +0.460 ns  u_pbuf/u_reader/half2 -> u_pbuf/u_reader/word_pointer[15]
-   func  slow hold   +0.181 ns  u_pbuf/g_rx[3].u_rx/entry[16] -> u_pbuf/g_rx[1].u_rx/entry[73]
-   func  fast setup  +2.595 ns  u_pbuf/u_output/pin_read -> out_data[5]
-   func  fast hold   +0.052 ns  u_pbuf/g_rx[3].u_rx/entry[16] -> u_pbuf/g_rx[1].u_rx/entry[73]
-                     +0.056 ns  u_pbuf/u_output/entry[54] -> u_pbuf/u_output/entry[167]
-                     +0.056 ns  u_pbuf/g_rx[3].u_rx/entry[20] -> u_pbuf/g_rx[1].u_rx/entry[65]
-   shift slow setup  +20.540 ns scan_in[12] -> u_plane3
-   shift fast hold   +0.052 ns  as func
+   func   slow  setup +0.437 ns  u_pbuf/u_output/fill[1] -> u_pbuf/u_output/pin_word[15]
+                      +0.438 ns  u_pbuf/u_output/fill[1] -> u_pbuf/u_output/pin_word[10]
+                      +0.460 ns  u_pbuf/u_reader/half2 -> u_pbuf/u_reader/word_pointer[15]
+   func   slow  hold  +0.181 ns  u_pbuf/g_rx[3].u_rx/entry[16] -> u_pbuf/g_rx[1].u_rx/entry[73]
+                      +0.194 ns  u_pbuf/g_rx[3].u_rx/entry[20] -> u_pbuf/g_rx[1].u_rx/entry[65]
+                      +0.199 ns  u_pbuf/g_rx[3].u_rx/entry[182] -> u_pbuf/g_rx[1].u_rx/entry[194]
+   func   fast  setup +2.595 ns  u_pbuf/u_output/pin_read -> out_data[5]
+                      +2.600 ns  u_pbuf/u_output/pin_read -> out_data[4]
+                      +2.600 ns  u_pbuf/u_output/pin_read -> out_data[7]
+   func   fast  hold  +0.052 ns  u_pbuf/g_rx[3].u_rx/entry[16] -> u_pbuf/g_rx[1].u_rx/entry[73]
+                      +0.056 ns  u_pbuf/u_output/entry[54] -> u_pbuf/u_output/entry[167]
+                      +0.056 ns  u_pbuf/g_rx[3].u_rx/entry[20] -> u_pbuf/g_rx[1].u_rx/entry[65]
+   shift  slow  setup +20.540 ns  scan_in[12] -> u_plane3
+                      +20.599 ns  scan_in[13] -> u_plane3
+                      +20.608 ns  scan_in[14] -> u_plane3
+   shift  slow  hold  +0.181 ns  u_pbuf/g_rx[3].u_rx/entry[16] -> u_pbuf/g_rx[1].u_rx/entry[73]
+                      +0.194 ns  u_pbuf/g_rx[3].u_rx/entry[20] -> u_pbuf/g_rx[1].u_rx/entry[65]
+                      +0.199 ns  u_pbuf/g_rx[3].u_rx/entry[182] -> u_pbuf/g_rx[1].u_rx/entry[194]
+   shift  fast  setup +22.112 ns  u_plane2 -> scan_out[9]
+                      +22.259 ns  u_plane2 -> scan_out[11]
+                      +22.292 ns  scan_in[14] -> u_plane3
+   shift  fast  hold  +0.052 ns  u_pbuf/g_rx[3].u_rx/entry[16] -> u_pbuf/g_rx[1].u_rx/entry[73]
+                      +0.056 ns  u_pbuf/u_output/entry[54] -> u_pbuf/u_output/entry[167]
+                      +0.056 ns  u_pbuf/g_rx[3].u_rx/entry[20] -> u_pbuf/g_rx[1].u_rx/entry[65]
 
-The core reset into ``u_plane1``, the top's worst path in the release run
-and in run record *Sign-off run after the release run*, has +0.714 ns at
+The core reset into ``u_plane1``, the top's worst path in run records
+*Release run* and *Sign-off run after the release run*, has +0.714 ns at
 sign-off (``u_core_reset/stage_n[1]`` to ``u_plane1/core_rst_n``, slow).
 The output stream's port paths: ``out_ready`` to a register +1.651 ns,
 register to ``out_*`` +1.199 ns setup at slow and +0.124 ns hold at fast.
