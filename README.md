@@ -41,7 +41,7 @@ The partition's stages, and the top's up to detailed routing, were built at
 | partition cells | about 16,000 estimated, 34,000 planned | 34,340 cells, 7,299 flip-flops at 16 segments (34,043 at `384f09c`, the plan, *Size*) | partition synthesis |
 | top cells | about 9,000 estimated, 23,000 planned | 23,220 cells, 3,468 flip-flops | top synthesis |
 | chip cells | about 73,000 estimated, 159,000 planned | 160,580 and 20 SRAMs | the two syntheses |
-| partition outline | 52% starting utilization | 1,799.52 um, 51.30% at the floorplan | `scripts/utilization.sh --top none` |
+| partition outline | 52% starting utilization | 1,799.52 um, 51.30% at the floorplan | `make utilization` |
 | partition IR drop, workload current | 0.2% | 0.075% VDD, 0.192% VSS (2.3 mV on a rail without vias, *Open items*) | partition sign-off |
 | partition DRC, LVS, antennas | clean | 0 DRC (main rules), LVS passed, antennas passed | partition sign-off |
 | scan chains | balanced within one flop, at most ceil(flops / 4); top chains no longer | partition 1,822 to 1,823 of at most 1,823; top 1,308, 1,309 and 851 | `make scan-shift-plane scan-shift-top` |
