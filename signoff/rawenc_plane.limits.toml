@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000
+cells = 34000
 
 [limits]
 ir_drop_pct = 0.2

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 18000
+cells = 23000
 
 [limits]
 ir_drop_pct = 1.4
