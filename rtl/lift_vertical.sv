@@ -2,6 +2,7 @@
 module lift_vertical #(
   parameter int COLUMN_WIDTH = 9,     // low columns at 0, high columns at 2**COLUMN_WIDTH
   parameter bit WIDE_HIGH_B  = 1'b0,  // b of a high column has a 17th bit, kept in flops
+  parameter bit ROW_EDGES    = 1'b1,  // out_first and out_last are used
   parameter int X_WIDTH      = 16,
   parameter int COEF_WIDTH   = 16
 ) (
@@ -46,7 +47,7 @@ module lift_vertical #(
   output logic                          busy
 );
 
-  localparam int TAG_WIDTH = COLUMN_WIDTH + 3;
+  localparam int TAG_WIDTH = ROW_EDGES ? COLUMN_WIDTH + 3 : COLUMN_WIDTH + 1;
   localparam int B_WIDTH   = WIDE_HIGH_B ? 17 : 16;
 
   logic [11:0]                   line;
@@ -56,14 +57,13 @@ module lift_vertical #(
   logic                          read_high;
   logic                          read_flush;
   logic [5:0]                    read_line;
-  logic                          read_last;
 
   logic                          access_valid;
   logic                          access_high;
   logic                          access_flush;
   logic [5:0]                    access_line;
-  logic                          access_last;
   logic [COLUMN_WIDTH-1:0]       access_column;
+  logic [TAG_WIDTH-1:0]          access_tag;
 
   logic                          operand_valid;
   logic                          operand_high;
@@ -102,7 +102,6 @@ module lift_vertical #(
       read_high        <= 1'b0;
       read_flush       <= 1'b0;
       read_line        <= '0;
-      read_last        <= 1'b0;
     end else begin
       high_pending <= event_any;
       rowbuf_read  <= event_any || high_pending;
@@ -112,7 +111,6 @@ module lift_vertical #(
         read_flush       <= flush_valid;
         read_line        <= {line == 12'd0, line == 12'd1, line == 12'd2, line[0],
                              line == lines - 1'b1, lines == 12'd2};
-        read_last        <= flush_valid ? flush_last : event_last;
       end else if (high_pending) begin
         rowbuf_read_addr <= {1'b1, rowbuf_read_addr[COLUMN_WIDTH-1:0]};
       end
@@ -126,7 +124,6 @@ module lift_vertical #(
       access_high   <= 1'b0;
       access_flush  <= 1'b0;
       access_line   <= '0;
-      access_last   <= 1'b0;
       access_column <= '0;
     end else begin
       access_valid <= rowbuf_read;
@@ -134,10 +131,37 @@ module lift_vertical #(
         access_high   <= read_high;
         access_flush  <= read_flush;
         access_line   <= read_line;
-        access_last   <= read_last;
         access_column <= rowbuf_read_addr[COLUMN_WIDTH-1:0];
       end
     end
+  end
+
+  // ROW EDGE FLAGS
+  if (ROW_EDGES) begin : g_edges
+    logic read_last;
+    logic access_last;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_last   <= 1'b0;
+        access_last <= 1'b0;
+      end else begin
+        if (event_any) begin
+          read_last <= flush_valid ? flush_last : event_last;
+        end
+        if (rowbuf_read) begin
+          access_last <= read_last;
+        end
+      end
+    end
+
+    assign access_tag = {access_high, access_column == '0, access_last, access_column};
+    assign out_first  = result_tag[TAG_WIDTH-2];
+    assign out_last   = result_tag[TAG_WIDTH-3];
+  end else begin : g_no_edges
+    assign access_tag = {access_high, access_column};
+    assign out_first  = 1'b0;
+    assign out_last   = 1'b0;
   end
 
   // OPERAND
@@ -158,7 +182,7 @@ module lift_vertical #(
         operand_high  <= access_high;
         operand_flush <= access_flush;
         operand_line  <= access_line;
-        operand_tag   <= {access_high, access_column == '0, access_last, access_column};
+        operand_tag   <= access_tag;
         operand_x     <= access_high ? sample_high : sample_low;
       end
     end
@@ -224,8 +248,6 @@ module lift_vertical #(
   assign rowbuf_write_addr = {result_tag[TAG_WIDTH-1], result_tag[COLUMN_WIDTH-1:0]};
   assign rowbuf_data       = {result_b[15:0], result_a};
   assign out_high          = result_tag[TAG_WIDTH-1];
-  assign out_first         = result_tag[TAG_WIDTH-2];
-  assign out_last          = result_tag[TAG_WIDTH-3];
 
   assign busy = high_pending || rowbuf_read || access_valid || operand_valid || column_busy;
 

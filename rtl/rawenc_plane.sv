@@ -275,6 +275,7 @@ module rawenc_plane #(
   lift_vertical #(
     .COLUMN_WIDTH(9),
     .WIDE_HIGH_B (1'b0),
+    .ROW_EDGES   (1'b1),
     .X_WIDTH     (16),
     .COEF_WIDTH  (16)
   ) u_level2_vertical (
@@ -361,6 +362,7 @@ module rawenc_plane #(
   lift_vertical #(
     .COLUMN_WIDTH(8),
     .WIDE_HIGH_B (1'b1),
+    .ROW_EDGES   (1'b0),
     .X_WIDTH     (16),
     .COEF_WIDTH  (17)
   ) u_level3_vertical (

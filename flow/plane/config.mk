@@ -52,6 +52,8 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 export PLANE_UTILIZATION = 0.52
 export PLANE_CORE_MARGIN_ROWS = 2
 export PLANE_MACRO_HALO = 30
+# Width of the core_clk pin on Metal4, twice the top's clock trunk width there.
+export PLANE_CLOCK_PIN_WIDTH = 0.8
 export PRE_FLOORPLAN_TCL = $(PLANE_DIR)/floorplan_size.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/scan_swap.tcl
 export MAKE_TRACKS = $(PLANE_DIR)/make_tracks.tcl
@@ -63,6 +65,11 @@ export MACRO_PLACEMENT_TCL = $(PLANE_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = $(PLANE_MACRO_HALO) $(PLANE_MACRO_HALO)
 export TAPCELL_TCL = $(PLANE_DIR)/tapcell.tcl
 export PDN_TCL = $(PLANE_DIR)/pdn.tcl
+export POST_PDN_TCL = $(PLANE_DIR)/pdn_halo.tcl
+export PLANE_PDN_HALO = 29
+# TopMetal1 strap pitch of one net. No point of a Metal1 rail may lie further
+# than this from a via stack.
+export PLANE_STRAP_PITCH = 75.6
 
 # PLACEMENT
 # Timing-driven global placement is off. It took 8 minutes here against under

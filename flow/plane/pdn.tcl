@@ -9,13 +9,31 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# HALOS DURING PDNGEN
+# pdngen drops every via stack whose TopVia1 would reach into a macro halo,
+# and the rails just outside a halo edge then lost all of theirs, up to 712 um
+# of rail on one. The halos are set 1 um narrower while the grid is built and
+# back to their width after it (pdn_halo.tcl). The rows are already cut at the
+# full halo, so no rail or cell moves.
+proc set_macro_halos {width} {
+  set block [ord::get_db_block]
+  set halo [expr {round($width * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      odb::dbBox_destroy [$inst getHalo]
+      odb::dbBox_create $inst $halo $halo $halo $halo
+    }
+  }
+}
+set_macro_halos $::env(PLANE_PDN_HALO)
+
 # CORE GRID
 # Metal1 rails under the rows, joined by via stacks to TopMetal1 straps that
 # cover the whole partition and are its supply pins. Metal2 to Metal5 carry
 # no supply in the logic band.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 35.6 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 35.6 -pitch $::env(PLANE_STRAP_PITCH) -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM GRID

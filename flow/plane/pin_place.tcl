@@ -41,19 +41,27 @@ if {$span > $corridor_high - $corridor_low} {
 }
 
 # PLACEMENT
-# Neighbouring pins alternate between Metal2 and Metal4.
+# Neighbouring pins alternate between Metal2 and Metal4, with core_clk on
+# Metal4. The top's clock trunk arrives on Metal4 at twice the minimum width,
+# so core_clk is drawn wider than the trunk and the trunk needs no taper at
+# the pin.
 set centre [expr {($corridor_low + $corridor_high) / 2 / $site_width * $site_width}]
-set first [expr {$centre - [lsearch -exact $order core_clk] * $pitch}]
+set clock_index [lsearch -exact $order core_clk]
+set first [expr {$centre - $clock_index * $pitch}]
 if {$first < $corridor_low || $first + $span > $corridor_high} {
   utl::error FLW 932 "Pins centred on core_clk run past the corridor."
 }
 
-set layers {Metal2 Metal4}
+set layers {Metal4 Metal2}
 set index 0
 foreach name $order {
   set x [expr {double($first + $index * $pitch) / $dbu}]
-  place_pin -pin_name $name -layer [lindex $layers [expr {$index % 2}]] -location [list $x 0.5] \
-    -pin_size {0.2 1.0} -force_to_die_boundary
+  set size {0.2 1.0}
+  if {$name eq "core_clk"} {
+    set size [list $::env(PLANE_CLOCK_PIN_WIDTH) 1.0]
+  }
+  place_pin -pin_name $name -layer [lindex $layers [expr {($index - $clock_index) % 2}]] -location [list $x 0.5] \
+    -pin_size $size -force_to_die_boundary
   incr index
 }
 utl::info FLW 933 [format "Placed %d pins at a pitch of %.2f um from %.2f to %.2f um." \

@@ -24,7 +24,8 @@ def plane_stages():
             "designs/rawenc_plane.json", "flow/sdc/rawenc_plane.sdc", "flow/plane/config.mk"]),
         ("floorplan", ["2_*"], [
             "flow/plane/floorplan_size.tcl", "flow/plane/macro_place.tcl", "flow/plane/tapcell.tcl",
-            "flow/plane/pdn.tcl", "flow/plane/make_tracks.tcl", "flow/plane/pin_place.tcl",
+            "flow/plane/pdn.tcl", "flow/plane/pdn_halo.tcl", "flow/plane/make_tracks.tcl",
+            "flow/plane/pin_place.tcl",
             "flow/scripts/scan_swap.tcl"]),
         ("place", ["3_*"], [
             "flow/plane/place_scan.tcl", "flow/plane/place_repair.tcl", "flow/plane/global_connect.tcl",

@@ -42,8 +42,18 @@ if {$mode eq "shift"} {
 set inputs [all_inputs]
 set outputs [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
+# The top drives each partition's clock pin from a buf_16 just outside it.
+set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports core_clk]
 set_load 0.020 $outputs
 set_max_fanout 8 [current_design]
+
+# TRANSITION LIMITS
+# Data may take a tenth of the core period to switch. Clock paths keep the
+# tree's own target at every corner, which the trees meet at the slow one.
+set data_slew_limit 1.0
+set clock_slew_limit 0.25
+set_max_transition $data_slew_limit [current_design]
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
 
 # PORT BUDGETS
 # Every port path runs from a register at the top's pins to a register at

@@ -54,6 +54,14 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# TRANSITION LIMITS
+# Data may take a tenth of the core period to switch. Clock paths keep the
+# tree's own target at every corner, which the trees meet at the slow one.
+set data_slew_limit 1.0
+set clock_slew_limit 0.25
+set_max_transition $data_slew_limit [current_design]
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
+
 # PIXEL BUS
 set outside [at_mean_arrival core_clk]
 set pixel_inputs [get_ports {pix_data[*] pix_valid pix_type pix_sof pix_sol}]

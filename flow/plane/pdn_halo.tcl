@@ -1,0 +1,2 @@
+# MACRO HALOS
+set_macro_halos $::env(PLANE_MACRO_HALO)
