@@ -90,6 +90,20 @@ set halo [expr {round($halo_um * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
+# RAIL VIAS
+# No point of a Metal1 rail lies further from a via stack than the TopMetal1
+# strap pitch of its net.
+source $::env(FLOW_SCRIPTS_DIR)/rail_vias.tcl
+foreach item [rail_via_summary $block $::env(PLANE_STRAP_PITCH)] {
+  lassign $item net worst y over rails
+  set line [format "%s rails: farthest point %.2f um from a via stack (rail at y %.2f um), limit %.2f um" $net $worst $y $::env(PLANE_STRAP_PITCH)]
+  if {$over} {
+    fail "$line, $over of $rails rails over"
+  } else {
+    puts $line
+  }
+}
+
 # MACROS BY QUERY
 # level, instance pattern, master pattern
 set expected {

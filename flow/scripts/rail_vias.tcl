@@ -55,3 +55,21 @@ proc rail_via_distances {block net_name} {
   }
   return [lsort -integer -decreasing -index 0 $results]
 }
+
+# For VDD and VSS: {net worst_um rail_y_um rails_over_limit rails}.
+proc rail_via_summary {block limit_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set summary {}
+  foreach net_name {VDD VSS} {
+    set results [rail_via_distances $block $net_name]
+    set over 0
+    foreach result $results {
+      if {[lindex $result 0] > $limit_um * $dbu} {
+        incr over
+      }
+    }
+    lassign [lindex $results 0] distance y
+    lappend summary [list $net_name [expr {double($distance) / $dbu}] [expr {double($y) / $dbu}] $over [llength $results]]
+  }
+  return $summary
+}

@@ -430,6 +430,20 @@ if {[llength $planes] == 4} {
   }
 }
 
+# RAIL VIAS
+# No point of a Metal1 rail lies further from a via stack than the TopMetal1
+# strap pitch of its net over the top's regions.
+source [file dirname [info script]]/rail_vias.tcl
+foreach item [rail_via_summary $block $::env(TOP_TM1_PITCH)] {
+  lassign $item net worst y over rails
+  set line [format "%s rails: farthest point %.2f um from a via stack (rail at y %.2f um), limit %.2f um" $net $worst $y $::env(TOP_TM1_PITCH)]
+  if {$over} {
+    fail "$line, $over of $rails rails over"
+  } else {
+    pass $line
+  }
+}
+
 # ROUTING LAYERS
 # Signals use the flow's routing layers, which end at the specification's top
 # layer. Only supply wires go above it, and none above the supply top layer.
