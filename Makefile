@@ -199,10 +199,14 @@ signoff-plane: | build
 # OWN SIGN-OFF CHECKS
 # Each reads the sign-off output folders build/signoff/rawenc_top and
 # build/signoff/rawenc_plane of a whole run.
-.PHONY: flat-timing ir-em clock-trunk utilization signoff
+.PHONY: flat-timing clock-slew ir-em clock-trunk utilization signoff
 
 flat-timing:
-	scripts/flat_timing.sh top
+	scripts/flat_timing.sh top --jobs 3
+
+# Reads the clock slews of the flat timing sessions.
+clock-slew:
+	scripts/clock_slew.sh
 
 ir-em:
 	python3 scripts/ir_em.py

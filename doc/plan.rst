@@ -169,6 +169,20 @@ partition). The top's pins have the specification's budgets: pixel inputs
 arrival, driven by ``sg13g2_buf_4`` with 20 fF loads. In shift mode every
 port has 40% of the 40 ns period.
 
+Transitions are limited in both SDCs. Data may take 1.0 ns to switch, a
+tenth of the core period, against the library's own 2.5 ns, so that no
+delay is read from the edge of a table and the ECO cannot leave a slow net
+behind. Clock paths are limited to 0.25 ns at every corner. Sign-off holds
+register clock pins to 150 ps at the typical corner, and slews at the slow
+corner are 1.25 to 1.5 times the typical ones in this kit, so a tree that
+passes sign-off is near 0.2 ns at its leaves. The gates' outputs that drive
+a sub-tree reached 0.23 ns at the slow corner in Release 1.0, which sets
+the limit just above. The trees are built to it at the slow corner, and
+``make signoff`` reads the slew at every pin of the clock network, top and
+partitions together, in every mode and corner (``make clock-slew``). The
+partition's SDC drives ``core_clk`` from a ``sg13g2_buf_16``, as the top's
+trunk does.
+
 Two loops are fixed at one cycle per coefficient a lane, because
 back-to-back coefficients of a band depend on them: the coder's context
 read, parameter choice and update, and each packer's read, shift and
@@ -187,27 +201,29 @@ cells a partition and 23,000 at the top, about 159,000 for the chip. These
 counts are standard cells only. The 20 SRAMs come on top of them.
 
 The estimate allowed for about 6,000 flip-flops a partition, and three units
-alone take 5,593 of the 7,299 that synthesis gives. The context file keeps
-1,930, of which 1,288 are the line-above segment means. The 32-word output
-queue keeps 2,064, and the column pipelines of the three levels keep 1,599,
-among them the 256 17th bits of the level 3 high columns. Each is set by the
-function, so nothing was cut to meet the estimate and nothing was added to
-reach a size.
+alone take 5,585 of the 7,291 that synthesis now gives. The context file
+keeps 1,930, of which 1,288 are the line-above segment means. The 32-word
+output queue keeps 2,064, and the column pipelines of the three levels keep
+1,591, among them the 256 17th bits of the level 3 high columns. Each is set
+by the function, so nothing was cut to meet the estimate and nothing was
+added to reach a size. Level 3 keeps no row-edge flags, since its results
+go only to the scheduler. The table is the partition's synthesis at
+``84575fa``.
 
 ===========================  ======  ======
 partition unit                cells   flops
 ===========================  ======  ======
 level 1 column pipeline       4,055     560
-level 2 column pipeline       2,844     391
-level 3 column pipeline       4,648     648
+level 2 column pipeline       2,827     391
+level 3 column pipeline       4,723     640
 coefficient scheduler         1,312     202
-coder lanes                   2,188     348
+coder lanes                   2,185     348
 context file                  7,678   1,930
 packers                       3,124     788
-plane (output word) queue     6,736   2,064
+plane (output word) queue     6,802   2,064
 MBIST engine                    679     184
-the rest                        779     184
-total                        34,043   7,299
+the rest                        776     184
+total                        34,161   7,291
 ===========================  ======  ======
 
 The rest of the partition is its port registers, the frame control, the
@@ -353,6 +369,18 @@ current only crosses its own regions and channels. At the workload's own
 current we give the top 1.4% and a partition 0.2%, which is
 1.25 x (1.4 + 0.2) = 2.0% together.
 
+Each Metal1 rail is fed by a via stack wherever it crosses a TopMetal1
+strap of its own net. The straps of one net are 75.6 um apart in a
+partition and 60 um apart over the top's regions, so no point of a rail may
+lie further than one pitch from a stack, which is a rail's end beyond its
+last strap. pdngen drops every stack whose TopVia1 would reach into a macro
+halo, and in Release 1.0 two VSS rails that pass just outside an SRAM halo
+lost all of theirs (712 um and 189 um of rail from the nearest stack). The
+partition's halos are therefore 1 um narrower while the grid is built and
+back to 30 um after it. The rows are cut at the full halo first, so no
+rail or cell moves. The floorplan checks of both levels measure every
+rail.
+
 At 1.25 times the workload current every supply wire and via must stay
 within 0.35 of its technology LEF ``DCCURRENTDENSITY``, that is 70% of a
 limit halved for 15 years at 125 C. Our own script reads each segment's
@@ -387,11 +415,9 @@ four chains. They are balanced within one flip-flop, and the longest holds
 
     ceil(F / 4) flip-flops for F scan flip-flops.
 
-Synthesis gives F = 7,299 (see *Size*), so a partition chain may hold at
-most 1,825. The flow then removes 8 level 3 flip-flops that drive nothing
-(``access_last``, ``read_last`` and bits 8 and 9 of three tag registers)
-before the scan flip-flops replace the rest, so the placed partition has
-7,291 scan flip-flops and chains of at most 1,823.
+Synthesis gives F = 7,291 (see *Size*), so a partition chain may hold at
+most 1,823. Every synthesized flip-flop drives a load, so the placed
+partition has the same 7,291 scan flip-flops.
 ``flow/scripts/check_floorplan.tcl`` holds the placed partition to
 ceil(F / 4) and to a spread of one flip-flop.
 

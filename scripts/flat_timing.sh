@@ -67,8 +67,8 @@ done
 # again as in sign-off.
 cells=$FLOW_HOME/platforms/ihp-sg13g2/lib
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-declare -A sram_corner=([slow_1p08V_125C]=slow_1p08V_125C [fast_1p32V_m40C]=fast_1p32V_m55C)
-corners="slow_1p08V_125C fast_1p32V_m40C"
+declare -A sram_corner=([slow_1p08V_125C]=slow_1p08V_125C [typ_1p20V_25C]=typ_1p20V_25C [fast_1p32V_m40C]=fast_1p32V_m55C)
+corners="slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C"
 modes="func shift mbist"
 
 netlists=$(realpath "$plane_out/layout/final.v" 2>/dev/null)
@@ -207,7 +207,7 @@ for problem in "${problems[@]}"; do
 done
 echo "reports: $work/MODE/CORNER/{setup,hold,annotation}.rpt" | tee -a "$report"
 if [ ${#problems[@]} -eq 0 ]; then
-  echo "PASS flat_timing $level setup and hold met in func, shift and mbist at slow and fast" | tee -a "$report"
+  echo "PASS flat_timing $level setup and hold met in func, shift and mbist at slow, typical and fast" | tee -a "$report"
   exit 0
 fi
 echo "FAIL flat_timing $level ${#problems[@]} misses" | tee -a "$report"

@@ -259,5 +259,85 @@ foreach instance $partitions {
   summary $instance:both [concat [dict keys $inner] [dict keys $outer]]
 }
 
+# CLOCK SLEW
+# Every pin of the clock network, breadth first from the clock ports through
+# buffers, inverters, gates and muxes, into the partitions, down to register,
+# latch and macro clock pins. Each pin's worst slew is held to the SDC's
+# clock-path limit.
+if {![info exists ::clock_slew_limit]} {
+  error "the SDC sets no clock_slew_limit"
+}
+proc clock_network_pins {} {
+  set seen {}
+  set pins {}
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend pins $source
+      lappend queue [get_nets [get_full_name $source]]
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set name [get_full_name $net]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      if {[get_property $pin is_hierarchical]} {
+        set inside [get_nets -quiet [get_full_name $pin]]
+        if {$inside eq "" || $inside eq "NULL"} {
+          error "no net inside [get_full_name $pin]"
+        }
+        lappend queue $inside
+        continue
+      }
+      lappend pins $pin
+      set cell [get_cells -of_objects $pin]
+      set library_cell [get_lib_cells -of_objects $cell]
+      if {[get_property $pin is_register_clock] || [get_property $library_cell is_memory]} {
+        continue
+      }
+      foreach output [get_pins -of_objects $cell] {
+        if {[get_property $output direction] ne "output"} {
+          continue
+        }
+        lappend pins $output
+        # Dummy loads of the tree drive no net.
+        set next [get_nets -quiet -of_objects $output]
+        if {$next ne "" && $next ne "NULL"} {
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+fact clock_slew_limit [format %.4f $::clock_slew_limit]
+set slews {}
+foreach pin [clock_network_pins] {
+  set name [get_full_name $pin]
+  set slew [expr {[get_property $pin slew_max] * 1.0}]
+  dict lappend slews [group_of $name] [list $slew $name]
+  if {$slew > $::clock_slew_limit} {
+    fact clock_slew_over [group_of $name] $name [format %.4f $slew]
+  }
+}
+dict for {group items} $slews {
+  set items [lsort -real -decreasing -index 0 $items]
+  set over 0
+  foreach item $items {
+    if {[lindex $item 0] > $::clock_slew_limit} {
+      incr over
+    }
+  }
+  fact clock_slew $group [llength $items] [format %.4f [lindex $items 0 0]] [lindex $items 0 1] $over
+}
+
 close $facts
 puts "FLAT SESSION DONE"

@@ -64,6 +64,7 @@ wait
 
 # OWN CHECKS ON THE SIGN-OFF
 step flat_timing make flat-timing
+step clock_slew make clock-slew
 step ir_em make ir-em
 step clock_trunk make clock-trunk
 step utilization make utilization
