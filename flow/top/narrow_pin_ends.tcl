@@ -1,5 +1,5 @@
-# A trunk can keep its double width right onto a partition's clock pin,
-# which is only a plain wire wide, and the wide end then overlaps the
+# A trunk can keep its double width right onto a partition's clock pin
+# that is only a plain wire wide, and the wide end then overlaps the
 # partition's obstruction on both sides of the pin. The router counts no
 # violation there, as it takes that obstruction for the pin's own. Such a
 # path is drawn again at the layer's own width, as the router draws the last
@@ -154,9 +154,14 @@ foreach net [$block getNets] {
     if {[[$inst getMaster] getName] ne $::env(TOP_PLANE_MASTER)} {
       continue
     }
-    # A partition pin is one shape on one layer.
+    # A partition pin is one shape on one layer. A pin at least as wide as
+    # the rule takes the ruled wire as it is.
     set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
     set box [$iterm getBBox]
+    set layer_rule [[$net getNonDefaultRule] getLayerRule $layer]
+    if {$layer_rule ne "NULL" && min([$box getDX], [$box getDY]) >= [$layer_rule getWidth]} {
+      continue
+    }
     lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   if {![llength $boxes]} {
