@@ -27,8 +27,10 @@ Views
 -----
 
 ``make handoff`` collects the views of the final databases in
-``build/handoff``. It needs the routed databases of both levels and the
-report of ``make ir-em``, which reads a whole sign-off run.
+``build/handoff``. It needs the routed databases of both levels, the
+report of ``make ir-em`` and the sign-off output of the same whole run
+(``build/signoff``). The views now in ``build/handoff`` are those that it
+wrote after Release 1.0, before the changes below.
 
 =====================================  ==============================================
 file                                   content
@@ -45,15 +47,82 @@ file                                   content
                                        current, worst wire per layer
 =====================================  ==============================================
 
-Each Liberty view is written in a session that holds its corner alone. The
-SPEF uses the kit's nominal extraction rules with 12% more capacitance at
-slow and 12% less at fast. The Liberty views take ``scan_en`` and
-``test_mode`` as free inputs, so they hold the functional and the shift
-arcs together. The SDC of each mode is written out from
-``flow/sdc/rawenc_top.sdc``, so it needs none of the project's scripts.
+The Liberty views of both levels are written by ``flow/scripts/views.tcl``,
+each in a session that holds its corner alone. The SPEF uses the kit's
+nominal extraction rules with 12% more capacitance at slow and 12% less at
+fast, and ``|`` as its hierarchy divider. The netlists are flat, but the
+clock tree's nets are named after hierarchical nets
+(``clknet_0_u_coder/stream_clk``), and with ``/`` the timer found no such
+net when the SPEF was read back. The partition's views of Release 1.0 were
+therefore timed with 2,185 loaded drivers, most of them in gated clock
+trees, without parasitics. A view session now stops on any loaded driver
+without them. The Liberty views take ``scan_en`` and ``test_mode`` as free
+inputs, so they hold the functional and the shift arcs together. The SDC of
+each mode is written out from ``flow/sdc/rawenc_top.sdc``, so it needs none
+of the project's scripts.
 
-``make handoff`` after that run wrote the views now in ``build/handoff``
-from its final databases.
+Every arc of a view starts at a pin, without a driving cell, so the chip's
+own drivers count once.
+
+* Clock-to-output arcs are nominal, and the chip derates them with its
+  other cell delays.
+* Setup, hold, recovery and removal arcs carry our 5% OCV and are tables
+  over the transition at the data pin, from 0 to 1.0 ns.
+  ``write_timing_model`` times its model without the SDC's derates, and a
+  timer derates cell and net delays but not the checks of a library cell,
+  so ``views.tcl`` times each check arc again from its pin with the derates
+  in, at five transitions. At an ideal edge and without the derates the
+  same sums must give the model's own values to 2 ps, or no view is
+  written. The chip must not derate these checks again.
+* ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin are
+  the earliest and latest arrival at the level's own registers, each the
+  mean of its early and late latency, as sign-off counts them, from an
+  ideal edge at the pin. The SRAM clock pins, which lead on purpose, and
+  the partitions' registers, whose insertion lies in their own views'
+  arcs, are left out.
+
+Release 1.0's views lacked all three. Its partition's check arcs had no
+OCV and an ideal edge, so the recovery of ``core_rst_n`` was 2.918 ns at
+slow, where the same database now gives 3.162 ns at an ideal edge and
+3.378 ns at 0.57 ns, the edge that the top gives ``u_plane2``. The model's
+own clock tree figures took the latest sink through a partition's tree but
+wrote only the delay to that partition's pin, and the earliest sink was an
+SRAM clock pin, which put the maximum below the minimum in the top's views.
+
+Clock arcs against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` ends with ``flow/scripts/view_clocks.tcl``. It fails
+unless the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path``
+of every clock pin, in every view of both levels, lie within 0.06 ns of the
+earliest and latest register arrival that sign-off gives at the same
+corner in functional mode (the ``sink`` lines of its ``sta.tsv``). Sign-off
+drives each clock pin from the SDC's driving cell, whose delay opens every
+clock path in its setup and hold reports. The check takes the mean of that
+delay in the first path of each report off sign-off's arrivals, because
+the views start at the pin.
+
+The tolerance covers the one difference that remains, the edge at the
+clock pin:
+
+* Timed once more with ``sg13g2_buf_4`` put back at its clock pins, the
+  view session of each level gave sign-off's earliest, latest and mean
+  register arrival of Release 1.0 to 0.1 ps at slow, and the partition's
+  also at fast. Extraction and the way an arrival is counted add nothing.
+* Without the cell, the first stage of the tree sees an ideal edge where
+  sign-off has the cell's slew and its share of the pin's wire. On the
+  Release 1.0 databases this moves every arrival by -0.051 ns at slow,
+  -0.005 ns at typical and +0.020 ns at fast at the partition's clock pin
+  (0.170 pF, a 0.28 ns edge at slow), and by -0.033 ns to -0.008 ns at the
+  top's clock pins.
+
+The tolerance is the largest of these, 0.051 ns, rounded up to 0.06 ns.
+These figures are the check's own output for views that
+``flow/scripts/handoff.sh`` and ``flow/scripts/plane_views.sh`` wrote from
+the final databases of Release 1.0, with ``HANDOFF_BUILD`` and
+``PLANE_VIEWS_WORK_HOME`` set to a folder that links that run's files. The views of
+Release 1.0 themselves miss the tolerance at six of nine clock pins, by
+0.35 to 1.73 ns.
 
 Outline and pins
 ----------------

@@ -3,15 +3,18 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 root=$PWD
 
-top_results=$root/build/top/results/ihp-sg13g2/rawenc_top/base
-plane_results=$root/build/plane/results/ihp-sg13g2/rawenc_plane/eco
-plane_views=$root/build/plane/views
-ir_em_report=$root/build/checks/ir_em/report.txt
-out=${HANDOFF_DIR:-$root/build/handoff}
-work=$root/build/top/handoff
+# HANDOFF_BUILD stands for build, to write views of another run's databases.
+build=${HANDOFF_BUILD:-$root/build}
+top_results=$build/top/results/ihp-sg13g2/rawenc_top/base
+plane_results=$build/plane/results/ihp-sg13g2/rawenc_plane/eco
+plane_views=$build/plane/views
+ir_em_report=$build/checks/ir_em/report.txt
+signoff_out=$build/signoff
+out=${HANDOFF_DIR:-$build/handoff}
+work=$build/top/handoff
 threads=${THREADS:-4}
 orfs_top=(make -f "${FLOW_HOME:-/opt/orfs/flow}/Makefile" DESIGN_CONFIG="$root/flow/top/config.mk"
-          WORK_HOME="$root/build/top" NUM_CORES="$threads")
+          WORK_HOME="$build/top" PLANE_VIEWS="$plane_views" NUM_CORES="$threads")
 
 fail() {
   echo "handoff: $*" >&2
@@ -24,6 +27,9 @@ for file in "$top_results"/6_final.{odb,gds,v} "$plane_results/6_final.gds" \
   [ -f "$file" ] || fail "$file is missing"
 done
 [ -f "$ir_em_report" ] || fail "$ir_em_report is missing; make ir-em writes it from a whole sign-off run"
+for level in rawenc_top rawenc_plane; do
+  [ -d "$signoff_out/$level/timing/func" ] || fail "$signoff_out/$level/timing/func is missing; make signoff writes it"
+done
 rm -rf "$out" "$work"
 mkdir -p "$out/rawenc_top" "$out/rawenc_plane" "$work"
 
@@ -46,12 +52,14 @@ for mode in func shift mbist; do
 done
 
 # LIBERTY AND SPEF OF EACH CORNER
-# Exactly one set_driving_cell line is taken out of the SDC. Any other count
-# means that the SDC has changed under this script.
-sdc=$root/flow/sdc/rawenc_top.sdc
+# Every set_driving_cell line is taken out of the SDC. One that is indented
+# or split over lines would stay in, so any other mention stops the script.
+sdc=${HANDOFF_SOURCE_SDC:-$root/flow/sdc/rawenc_top.sdc}
 grep -v '^set_driving_cell ' "$sdc" >"$work/rawenc_top_views.sdc" || true
 removed=$(( $(wc -l <"$sdc") - $(wc -l <"$work/rawenc_top_views.sdc") ))
-[ "$removed" -eq 1 ] || fail "expected one set_driving_cell line in $sdc, found $removed"
+if [ "$removed" -lt 1 ] || grep -q 'set_driving_cell' "$work/rawenc_top_views.sdc"; then
+  fail "$sdc must set each driving cell on a line of its own that starts with set_driving_cell"
+fi
 export TMPDIR=/tmp
 for corner in slow typ fast; do
   (cd "$work" && "${orfs_top[@]}" CORNERS="$corner" run RUN_SCRIPT="$root/flow/scripts/views.tcl" \
@@ -65,6 +73,10 @@ done
 for file in rawenc_top.{gds,v,lef} rawenc_top_{func,shift,mbist}.sdc rawenc_top_{slow,typ,fast}.{lib,spef}; do
   [ -s "$out/rawenc_top/$file" ] || fail "$out/rawenc_top/$file was not written"
 done
+
+# CLOCK ARCS AGAINST SIGN-OFF
+tclsh flow/scripts/view_clocks.tcl "$out" "$signoff_out" | tee "$work/view_clocks.txt" ||
+  fail "the views' clock arcs disagree with sign-off, see $work/view_clocks.txt"
 
 # IR AND EM FIGURES
 cp "$ir_em_report" "$out/ir_em.txt"
