@@ -23,6 +23,7 @@
     "rtl/obuf_march.sv",
     "rtl/packer.sv",
     "rtl/packet_buffer.sv",
+    "rtl/pbuf_status.sv",
     "rtl/pbuf_stream_rx.sv",
     "rtl/pbuf_writer.sv",
     "rtl/plane_coder.sv",

@@ -69,10 +69,11 @@ Configuration words
 
 A word with ``pix_valid`` and ``pix_type`` is a configuration word. It may
 arrive in any cycle, also inside a row. While a frame is coded, at most
-four READ words may arrive in any 128 consecutive cycles. Each READ puts a
-status packet into plane 0's region, and the writer takes no plane 0 words
-while status packets wait, so READs that come faster can hold plane 0's
-``st_ready`` low until its output queue overflows (see *Partition ports*).
+four READ words may arrive in any 1,024 consecutive cycles. Within this
+bound every READ is answered, within the delay given in *Status packets*.
+Status packets take no buffer room, and link time only while no plane
+packet waits, so READs that come faster cost no image data, but some of
+their answers are dropped with CMD_ERROR.
 
 =========  ===========================================
 bits       field
@@ -171,7 +172,7 @@ bits     field
 43:42    plane (0 for status)
 41:40    0
 39:32    sequence number of the region, 0 for the first packet after
-         reset, one more for each packet (status packets share region 0's)
+         reset, one more for each packet (status packets have their own)
 31:16    frame number, low 16 bits
 15:8     0
 7:0      ``n``, the number of payload words
@@ -183,11 +184,10 @@ bytes, bits 7:0 first. This is ``zlib.crc32`` of the words in
 little-endian byte order.
 
 A data packet's payload is a run of one plane's stream words, in the
-order the plane sent them. A packet is closed when it holds 62 words, when
-it ends with the plane's end-of-frame word, or early when a status packet
-needs plane 0's region. The frame number of a data packet is the number
-of end-of-frame words that the plane had sent before the packet's first
-word.
+order the plane sent them. A packet is closed when it holds 62 words or
+when it ends with the plane's end-of-frame word. The frame number of a data
+packet is the number of end-of-frame words that the plane had sent before
+the packet's first word.
 
 A status packet has two payload words:
 
@@ -232,6 +232,70 @@ drops that plane's words up to and including its next end-of-frame word.
 The dropped packet still takes its sequence number, so the receiver sees
 the gap.
 
+Status packets
+~~~~~~~~~~~~~~
+
+Status packets do not use the buffer. Requests wait in a status queue of
+four, and one packet at a time waits in a store of registers beside the
+buffer. Writer 0 passes the three words of the queue's head (header,
+payload words 0 and 1) through its CRC network in cycles in which it takes
+a word from neither of its planes, and the head moves into the store once
+the link has read the store's previous packet. The store's packet count
+crosses to ``link_clk`` as a one-bit Gray count, and the link's count of
+status packets read crosses back in the same way, both through the
+synchronizer and the two stages of the Gray counts. The link reads the
+words straight from the store's registers, which do not change until the
+link's count has come back.
+
+The link starts a status packet only when its arbiter sees no committed
+plane packet waiting, and then sends it whole, so a plane packet committed
+meanwhile waits for at most its four words. Status packets leave in the
+order of their requests and have their own sequence numbers.
+
+With ``out_ready`` high and READs within the bound in *Configuration
+words*, the header of a READ's answer is on ``out_data`` at most 1,024
+core cycles after the edge that takes the READ word at the pins. When
+writer 0 has free cycles and no plane packet waits, the header follows the
+READ by 7 core cycles (request and queue registers, three CRC words, the
+last CRC and the load) and then 8 ``link_clk`` edges (four through the
+synchronizer and its two stages, three read stages and the pin stage),
+12.3 to 13 core cycles in all.
+
+At the peak workload the region model's cycle model of the writers gives
+the figures below. Each run codes a 16-line frame with READs every so many
+cycles from cycle 1,000, at 32 evenly spaced offsets (one for a READ in
+every cycle), at each of the link clock phases named. The burst sweep is
+the one in *Partition ports*. A wait is the longest run of cycles in which
+a writer held a plane's word for want of room, of the 16 before a drop, and
+delays are in core cycles.
+
+=============================  =======  =======  =======  ============  =======
+READs                          link     plane    longest  answers       longest
+                               phases   packets  wait     dropped       delay
+                                        lost
+=============================  =======  =======  =======  ============  =======
+none                           0, 1, 2  0        1        (no request)
+four every 1,024 cycles        0, 1, 2  0        1        0 of 14,316   618
+one every 256 cycles           0, 1, 2  0        1        0 of 14,310   335.5
+one burst of four (sweep)      0, 1, 2  0        1        0             619.5
+four every 512 cycles          0        0        1        0 of 9,540    644.2
+four every 128 cycles          0        0        1        18,199 of     738.2
+                                                          38,160
+one in every cycle             0        0        1        37,375 of     738.2
+                                                          38,157
+=============================  =======  =======  =======  ============  =======
+
+The one-cycle waits follow a commit, in the cycle in which the writer does
+not test the room, and occur without READs as well. READs add at most 2
+words to a region's high-water mark (113 of 128 words in region 3, 74 in
+region 0). The runs are ``python3 model/throughput.py --burst-period P
+--burst-size S --offsets 32 --link-phase L`` and ``python3
+model/throughput.py --status-burst``, on the status store change based on
+``fca97f7``. Each exits with 1 if a plane packet or an answer that was not
+dropped is lost, or if a plane waits longer than in the same run without
+READs. Bursts every 512 cycles lose no answer either, so the bound has a
+margin of two in rate.
+
 Partition ports
 ---------------
 
@@ -275,10 +339,9 @@ whenever the plane's writer stops taking the plane's words.
 
 A writer serves its two planes in turn when both have work, and it takes
 no word from a plane while it closes that plane's packet and opens the
-next, while the plane's region is full, or, for plane 0, while status
-packets wait. A status packet costs five writer cycles, and plane 0's open
-packet is closed before the first and a new one opened after the last.
-The holds that follow are:
+next, or while the plane's region is full. Status packets use only writer
+cycles that neither plane takes (see *Status packets*), so READs cause no
+hold. The holds that follow are:
 
 ==============================================  ======  ===============
 cause                                           planes  longest hold
@@ -287,44 +350,25 @@ packet closed and opened, the writer's other    all     9 cycles
 plane served in turn
 region full for 16 cycles, then the open        all     18 cycles
 packet dropped
-four status packets in a row                    0       46 cycles
 ==============================================  ======  ===============
 
-There is no minimum time high between holds. Short holds follow each other
-after as little as 3 cycles high, and a short hold can follow a status hold
-after 4. The partition's 32-word queue is therefore sized for the rate at
-which the writer takes words, not for one hold. At the peak workload, with
-the minimum line blanking and ``out_ready`` high, a plane queue holds at
-most 7 words without status packets. With four status packets it holds at
-most 22 words (plane 0 held 33 cycles in one of its high rows), a margin
-of 10. The 46-cycle hold occurs in the flush, where plane 2 shares the
-writer and plane 0 fills only 14 words. These figures come from the region
-model's cycle model of the writers (``python3 model/throughput.py
---status-burst``). Its receivers, writers, status queue and link reader
-follow the RTL at ``be89a06`` cycle for cycle, and the planes' words are
-timed by the model's coefficient schedule. It tried
-7,152 burst starts over a 16-line frame, at every cycle of one of plane 0's
-high rows, every second cycle of the flush and every 11th cycle elsewhere,
-and repeated the worst 24 at the two other link clock phases.
-
-The bound holds only with READ words limited as in *Configuration words*.
-Bursts of four READs every 128 cycles still leave plane 0's queue at 22
-words, and single READs every 32 cycles at 15. Status packets that keep
-coming faster hold plane 0 for as long as they come. A READ every 24
-cycles overflows the queues of planes 0 and 2 at the peak, and the words
-are lost without a flag (``--burst-period 24 --burst-size 1``).
-
-Status packets also take link time from the planes, and the link serves
-the region with the most packets waiting, which is then plane 0's. At the
-peak workload a single burst of four READs can fill region 2 or 3 (128
-words), whose plane then waits up to 11 of the 16 cycles before a drop.
-Bursts of four every 512 cycles dropped 2 packets in 32 runs, bursts every
-128 cycles 32 packets in 32 runs, and single READs every 32 cycles 8
-packets in 8 runs (``python3 model/throughput.py --burst-period N``, with
-``--burst-size 1 --offsets 8`` for single READs). With one burst every
-1,056 cycles, about one a sensor row, nothing was dropped, but a plane
-waited 15 of the 16 cycles, so READs during a frame at the peak workload
-leave almost no margin in the regions.
+There is no minimum time high between holds, and short holds follow each
+other after as little as 3 cycles high. The partition's 32-word queue is
+therefore sized for the rate at which the writer takes words, not for one
+hold. At the peak workload, with the minimum line blanking and
+``out_ready`` high, a plane queue holds at most 7 of its 32 words and
+``st_ready`` stays low for at most 9 cycles, with or without READs. No
+region fills at the peak (the highest mark is 113 of 128 words). A writer
+refuses a plane's word for want of room only in the cycle after it commits
+a packet of that plane, when it does not test the room.
+These figures come from the region model's cycle model of the writers
+(``python3 model/throughput.py --status-burst``). Its receivers, writers,
+status queue and store and link reader follow the RTL cycle for cycle,
+and the planes' words are timed by the model's coefficient schedule. It
+tried a burst of four READs at 7,152 starts over a 16-line frame, at every
+cycle of one of plane 0's high rows, every second cycle of the flush and
+every 11th cycle elsewhere, and repeated the worst 24 at the two other
+link clock phases.
 
 The ``cfg_*`` inputs are static while a frame is coded. The top sends
 ``px_sof`` only to an idle plane, that is one that has sent its
@@ -366,17 +410,21 @@ in its own clock, on both edges. The Gray counts and pointers pass two
 more stages than the flag, so that the flag always arrives first, and a
 side ignores the other's counts while the flag is up.
 
-* A core reset alone: the writers and partitions are reset and all
-  uncommitted data is lost. The link finishes the packet that it has
-  started, which is whole in the buffer, discards the committed packets
-  not yet started, sets its pointers to zero and reports idle. The writers
-  start again, at zero, once the link reports idle. The planes start with
-  the next accepted ``pix_sof``.
+* A core reset alone: the writers, the status queue and store and the
+  partitions are reset and all uncommitted data is lost. The link finishes
+  the packet that it has started, which is whole in the buffer or in the
+  status store (whose packet registers have no reset), discards the
+  committed packets not yet started, sets its pointers and status count to
+  zero and reports idle. The writers and the status store start again, at
+  zero, once the link reports idle. The planes start with the next
+  accepted ``pix_sof``.
 * A link reset alone: ``out_valid`` falls within the reset's 3 cycles and
   the link's pointers are zero. The core side drops the open and
-  committed packets, sets its pointers to zero, and drops each plane's
-  words up to and including the plane's next end-of-frame word, unless the
-  plane was between frames. It writes again once the link has left reset.
+  committed packets and the packet in the status store, sets its pointers
+  to zero, and drops each plane's words up to and including the plane's
+  next end-of-frame word, unless the plane was between frames. It writes
+  again once the link has left reset. Status requests still queued are
+  answered then.
 * Both resets: each side as above.
 
 The minimum reset length is 16 cycles of the reset's own clock and at
@@ -392,10 +440,10 @@ waits for the frame to end. Then:
 
 1. New frames are refused (FRAME_DROP) until MBIST ends.
 2. The sequencer waits until every region's read pointer has reached its
-   write pointer. If that takes more than 65,536 cycles (for example with
-   ``out_ready`` held low), MBIST stops without testing, MBIST_TIMEOUT is
-   set, MBIST_RESULT reads ``0x800FFFFF`` and a kind 3 status packet is
-   queued.
+   write pointer and the link has read the packet in the status store. If
+   that takes more than 65,536 cycles (for example with ``out_ready`` held
+   low), MBIST stops without testing, MBIST_TIMEOUT is set, MBIST_RESULT
+   reads ``0x800FFFFF`` and a kind 3 status packet is queued.
 3. Each partition runs March C- on its four SRAMs, through their BIST pins,
    first on port A and then on port B. The top's engine then runs March C-
    on port A of the four output buffer macros in ``core_clk``, and a second
@@ -424,13 +472,15 @@ Requests that meet
   region, and the writer takes one word a cycle, alternating between the
   planes when both have a word. The order of words within a plane is kept.
   The order between planes is free.
-* Status and plane packets in plane 0's region: a status packet is never
-  written inside an open plane 0 packet. Plane 0's open packet is closed
-  first if it holds a word, the status packet is written whole, and plane
-  0 then opens a new packet. Up to four status packets can wait. A further
-  request is dropped and sets CMD_ERROR.
+* Status and plane packets on the link: a status packet starts only when
+  no committed plane packet waits and is sent whole, so it never splits a
+  plane packet. Status packets keep the order of their requests, and the
+  order between status and plane packets is free. Up to four requests wait
+  in the status queue and one packet in the store. A further request is
+  dropped and sets CMD_ERROR.
 * A configuration word during a frame: writes are pending until the frame
-  ends, reads are answered at once, and MBIST waits for the frame's end.
+  ends, reads are answered as given in *Status packets*, and MBIST waits
+  for the frame's end.
 * A MBIST request with packets pending and ``out_ready`` low: the
   sequencer waits for the buffer to drain, and times out as above. No
   packet is overwritten.
@@ -455,13 +505,17 @@ Further rules
   unknown address already shows CMD_ERROR). The register value of a READ is
   the one at the decode of the READ.
 * A frame summary or MBIST result that meets a READ in one cycle is queued
-  first. With one entry free the READ is dropped with CMD_ERROR.
+  first. With one entry free the READ is dropped with CMD_ERROR. A summary
+  that finds the queue full is dropped with CMD_ERROR itself. Four READs
+  in the last few cycles of a frame can do this, since a request stays in
+  the queue until writer 0 has run its CRC.
 * A ``pix_sof`` inside a frame's word count counts as a word of that frame
   and sets FRAME_DROP. The words left over when the count ends are dropped.
-* Status packets wait while MBIST runs, from the drain wait until every
-  MBIST done flag has fallen, and frames are refused for as long.
+* Status requests wait in the queue while MBIST runs, from the drain wait
+  until every MBIST done flag has fallen, and frames are refused for as
+  long. A packet already in the status store leaves in the drain wait.
 * Sequence numbers restart at 0 only on a core reset. A link reset leaves a
-  gap where it dropped committed packets. Frame numbers count every
+  gap where it dropped committed packets or the stored status packet. Frame numbers count every
   end-of-frame word, written or dropped.
 * After a core reset the writers start again only when the link has
   answered the reset and every read pointer reads zero on the core side. If

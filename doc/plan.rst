@@ -38,7 +38,8 @@ Top units in data order:
 * pixel input register, configuration decoder and registers, Bayer splitter
 * four stream receivers, two packet writers with one CRC-32 network each,
   status packet builder
-* output buffer, Gray packet counts to ``link_clk`` and read pointers back
+* output buffer, Gray packet counts to ``link_clk`` and read pointers back,
+  and the status store beside it
 * link side: region arbiter, buffer read, link queue and a two-word pin
   stage that drives the output pins
 * MBIST sequencer and the output buffer's two March engines
@@ -100,6 +101,20 @@ link serves the region with the most committed packets first. A packet of
 writer holds the plane's stream for up to 16 cycles, which the plane's
 32-word output queue absorbs, and then drops the open packet whole.
 
+Status packets take no region. They wait one at a time in a store of
+registers beside the buffer, writer 0 runs their CRC in cycles that it
+gives to no plane, and the link sends one only when no plane packet waits
+(*Interface*, status packets). At the peak the link has almost no time to
+spare in the high rows, so a status packet in plane 0's region, which the
+link had to send in turn with plane 0's packets, cost plane data. With
+bursts of four READs every 512 cycles the region model dropped 2 plane
+packets in 32 runs, and with bursts every 128 cycles 32 in 32
+(``python3 model/throughput.py --burst-period 512`` and ``128`` at
+``fca97f7``). With the store, READs at any rate cost no plane word. At the
+interface's new bound of four READs in 1,024 cycles every READ was
+answered, the latest after 619.5 core cycles, and the interface allows
+1,024 (*Interface*, status packets, gives the runs).
+
 Column state and widths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -121,9 +136,11 @@ clock          period    source               domain
 =============  ========  ===================  ==================================
 
 The clocks are asynchronous and meet only at the output buffer. Crossing
-there are the Gray packet counts and read pointers, the start and result
-of the port B MBIST as level handshakes, and each side's reset flag, all
-through two-flop synchronizers.
+there are the Gray packet counts and read pointers, the status store's
+one-bit packet counts, the start and result of the port B MBIST as level
+handshakes, and each side's reset flag, all through two-flop synchronizers.
+The link reads the buffer's words and the stored status packet while the
+counts hold them unchanged.
 
 ======  ====================  =============================================
 mode    clocks                held
@@ -473,4 +490,13 @@ needs 90% of lines and of branches.
 One change was made after the freeze, for review finding T1: the output
 stream's pin stage in ``rtl/link_output.sv`` (``be89a06``, made to elaborate
 in Icarus at ``c5480a9``), so that ``out_ready`` reaches only three
-flip-flops. The partition's RTL is unchanged since the freeze.
+flip-flops. A second moved the status packets out of plane 0's region into
+a store of their own (``rtl/pbuf_status.sv``, with changes to the writers
+and the link reader), because the region model showed READs at the
+interface's bound dropping plane packets at the peak workload (see *Region
+sizing*). A synthesis of the changed modules alone (Yosys and ABC on the
+typical library) puts the store at 468 cells and 118 flip-flops, the
+writer's status CRC at 31 more flip-flops, the link reader's status words
+at 280 cells and 5 flip-flops, and the two one-bit counts at 8 flip-flops,
+about 760 cells and 162 flip-flops in all. The top has not been
+synthesized with it. The partition's RTL is unchanged since the freeze.

@@ -355,15 +355,17 @@ def format_result(summary):
 
 
 # CYCLE MODEL OF THE WRITERS
-# The plane queues, stream receivers, packet writers, status queue and link
-# reader follow the RTL cycle by cycle in both clocks. Addresses, data and
-# the CRC are left out, since only counts decide when a word moves.
+# The plane queues, stream receivers, packet writers, status queue and store
+# and the link reader follow the RTL cycle by cycle in both clocks. Addresses,
+# data and the CRC are left out, since only counts decide when a word moves.
 
 SLOT_IDLE, SLOT_OPEN, SLOT_CRC, SLOT_HEADER = range(4)
 ROOM_LIMIT = 124       # words of a region, open packet included, for the next word
 BLOCK_LIMIT = 16       # cycles that a full region holds a plane before its packet is dropped
 RX_DEPTH = 4
 STATUS_DEPTH = 4
+STATUS_WORDS = 4       # header, two payload words and the CRC word
+CRC_WORDS = 3          # words of a status packet that pass writer 0's CRC network
 SYNC_STAGES = 4        # two synchronizer flops, the Gray register and the decode register
 DRAIN_CYCLES = 8       # coder lanes to the packers before the flush words
 BURST = 4
@@ -419,7 +421,6 @@ class Writer:
     def __init__(self):
         self.state = [SLOT_IDLE, SLOT_IDLE]
         self.length = [0, 0]
-        self.status_packet = [False, False]
         self.commit = [0, 0]              # word pairs, never wrapped here
         self.count = [0, 0]
         self.commit_pending = [False, False]
@@ -429,7 +430,22 @@ class Writer:
         self.last_slot = 0
         self.lengths = [deque(), deque()]  # payload words of the committed packets
         self.overflow = [0, 0]
-        self.blocked_peak = [0, 0]        # longest wait for room, cycles
+        self.blocked_peak = [0, 0]        # longest run of cycles without room for a waiting word
+
+
+class StatusPath:
+    """status_builder's queue and pbuf_status, the status packet store on the core side."""
+
+    def __init__(self):
+        self.queue = deque()              # request cycle of each queued packet
+        self.read_pending = None          # request cycle of a READ one cycle late
+        self.crc_index = 0                # words taken by writer 0's CRC network, one more once complete
+        self.posted = 0                   # packets posted, modulo 2
+        self.taken_seen = [0] * SYNC_STAGES
+        self.store_request = None         # request cycle of the packet in the store
+        self.dropped = 0
+        self.delays = []                  # steps from the READ at the pins to its header on out_data
+        self.queue_peak = 0
 
 
 class Reader:
@@ -437,6 +453,7 @@ class Reader:
 
     def __init__(self):
         self.reading = False
+        self.status = False               # the packet in progress comes from the status store
         self.region = 0
         self.issued = 0
         self.length_known = False
@@ -450,6 +467,9 @@ class Reader:
         self.grant_valid = False
         self.grant = 0
         self.pipe = [None, None, None]    # header length (or -1 for a payload word) in each read stage
+        self.status_pipe = [None, None, None]   # word of a status packet in each read stage
+        self.taken = 0                    # status packets read, modulo 2
+        self.posted_seen = [0] * SYNC_STAGES
 
 
 class OutputPath:
@@ -462,9 +482,7 @@ class OutputPath:
         self.rx = [deque() for _ in range(4)]
         self.st_ready = [False] * 4                    # receiver's st_ready flop
         self.writers = [Writer(), Writer()]
-        self.status_queue = 0
-        self.read_pending = False
-        self.status_dropped = 0
+        self.status = StatusPath()
         self.reader = Reader()
         self.read_seen = [[0] * SYNC_STAGES for _ in range(4)]    # core side, read pairs
         self.count_seen = [[0] * SYNC_STAGES for _ in range(4)]   # link side, packet counts
@@ -475,6 +493,7 @@ class OutputPath:
         self.low_max = [0] * 4
         self.holds = [[] for _ in range(4)]           # (cycle, low run, high run before it)
         self.link_read_pair = [0] * 4
+        self.link_taken = 0
 
     # CORE CLOCK
     def core_edge(self, cycle, pushes, read_requested):
@@ -487,30 +506,17 @@ class OutputPath:
         # Stream receivers and writers
         head_valid = [bool(q) for q in self.rx]
         head_eof = [bool(q) and q[0] == EOF_TAG for q in self.rx]
-        status_valid = self.status_queue > 0
         head_pop = [False] * 4
-        status_ready = False
+        writer_granted = [False, False]
         for half in (0, 1):
             planes = (half, half + 2)
             writer = self.writers[half]
-            popped, ready_out = self.writer_cycle(
+            popped, writer_granted[half] = self.writer_cycle(
                 writer, [head_valid[p] for p in planes], [head_eof[p] for p in planes],
-                status_valid if half == 0 else False,
                 [self.read_seen[p][-1] for p in planes], half)
             head_pop[half], head_pop[half + 2] = popped
-            if half == 0:
-                status_ready = ready_out
 
-        # Status queue, requests one cycle late
-        pop = status_valid and status_ready
-        remaining = self.status_queue - (1 if pop else 0)
-        if self.read_pending:
-            if remaining < STATUS_DEPTH:
-                remaining += 1
-            else:
-                self.status_dropped += 1
-        self.status_queue = remaining
-        self.read_pending = read_requested
+        self.status_edge(cycle, read_requested, writer_granted[0])
 
         # Receivers
         for p in range(4):
@@ -534,11 +540,38 @@ class OutputPath:
             queue.extend(pushes[p].get(cycle, ()))
             self.st_ready[p] = len(self.rx[p]) <= 1
 
-        # Read pointers from the link
+        # Read pointers and the status packets read, from the link
         for p in range(4):
             seen = self.read_seen[p]
             seen.pop()
             seen.insert(0, self.link_read_pair[p])
+        seen = self.status.taken_seen
+        seen.pop()
+        seen.insert(0, self.link_taken)
+
+    def status_edge(self, cycle, read_requested, writer_granted):
+        s = self.status
+        status_valid = bool(s.queue)
+        free = s.posted == s.taken_seen[-1]
+        load = status_valid and s.crc_index == CRC_WORDS + 1 and free
+        crc_word_taken = status_valid and s.crc_index < CRC_WORDS and not writer_granted
+
+        # Store, and the CRC of the head in writer 0's free cycles
+        if load:
+            s.store_request = s.queue.popleft()
+            s.posted ^= 1
+            s.crc_index = 0
+        elif crc_word_taken or s.crc_index == CRC_WORDS:
+            s.crc_index += 1
+
+        # Builder queue, requests one cycle late
+        if s.read_pending is not None:
+            if len(s.queue) < STATUS_DEPTH:
+                s.queue.append(s.read_pending)
+            else:
+                s.dropped += 1
+        s.queue_peak = max(s.queue_peak, len(s.queue))
+        s.read_pending = cycle if read_requested else None
 
     def track_ready(self, p, cycle, ready):
         if ready:
@@ -551,37 +584,28 @@ class OutputPath:
         else:
             self.low_run[p] += 1
 
-    def writer_cycle(self, w, word_valid, head_eof, status_valid, read_pair, half):
+    def writer_cycle(self, w, word_valid, head_eof, read_pair, half):
         state = w.state
         length = w.length
         old_state = list(state)
-        plane_open = [state[s] == SLOT_OPEN and not w.status_packet[s] for s in (0, 1)]
-        status_here = [status_valid, False]
         want = [False, False]
         blocked = [False, False]
         expire = [False, False]
         for s in (0, 1):
             able = word_valid[s] and not w.dropping[s]
-            open_or_payload = able and w.room[s] and not status_here[s] and (
-                state[s] == SLOT_IDLE or plane_open[s])
-            blocked[s] = able and not w.room[s] and (state[s] == SLOT_IDLE or plane_open[s])
+            takes_word = state[s] in (SLOT_IDLE, SLOT_OPEN)
+            blocked[s] = able and not w.room[s] and takes_word
             expire[s] = blocked[s] and w.blocked_cycles[s] == BLOCK_LIMIT - 1
-            want[s] = open_or_payload or state[s] in (SLOT_CRC, SLOT_HEADER)
-        want[0] = want[0] or (state[0] == SLOT_IDLE and status_valid and w.room[0]) or (
-            state[0] == SLOT_OPEN and w.status_packet[0])
-        preempt = plane_open[0] and status_valid
+            want[s] = (able and w.room[s] and takes_word) or state[s] in (SLOT_CRC, SLOT_HEADER)
 
         granted = want[0] or want[1]
         grant = (1 - w.last_slot) if (want[0] and want[1]) else (1 if want[1] else 0)
         g_state = state[grant]
         g_length = length[grant]
         act_open = granted and g_state == SLOT_IDLE
-        act_status_open = act_open and grant == 0 and status_valid
-        act_payload = granted and g_state == SLOT_OPEN and not w.status_packet[grant]
-        act_status_word = granted and g_state == SLOT_OPEN and w.status_packet[grant]
+        act_payload = granted and g_state == SLOT_OPEN
         act_crc = granted and g_state == SLOT_CRC
         act_header = granted and g_state == SLOT_HEADER
-        status_ready = act_status_word and g_length == 1
         payload_last = act_payload and (head_eof[grant] or g_length == MAX_PAYLOAD - 1)
 
         popped = [(act_payload and grant == s) or (w.dropping[s] and word_valid[s]) for s in (0, 1)]
@@ -601,11 +625,6 @@ class OutputPath:
         if act_open:
             state[grant] = SLOT_OPEN
             length[grant] = 0
-            w.status_packet[grant] = act_status_open
-        if act_status_word:
-            length[grant] = g_length + 1
-            if g_length & 1:
-                state[grant] = SLOT_CRC
         if act_payload:
             length[grant] = g_length + 1
             if payload_last:
@@ -614,7 +633,6 @@ class OutputPath:
             state[grant] = SLOT_HEADER
         if act_header:
             state[grant] = SLOT_IDLE
-            w.status_packet[grant] = False
             w.commit[grant] += (g_length + 3) >> 1
             w.lengths[grant].append(g_length)
         commit_pending = [act_header and grant == s for s in (0, 1)]
@@ -624,35 +642,45 @@ class OutputPath:
                 w.count[s] += 1
             if w.dropping[s] and word_valid[s] and head_eof[s]:
                 w.dropping[s] = False
-            w.blocked_cycles[s] = w.blocked_cycles[s] + 1 if blocked[s] and not expire[s] else 0
             if blocked[s]:
                 w.blocked_peak[s] = max(w.blocked_peak[s], w.blocked_cycles[s] + 1)
-            if expire[s] and not (s == 0 and preempt):
+            w.blocked_cycles[s] = w.blocked_cycles[s] + 1 if blocked[s] and not expire[s] else 0
+            if expire[s]:
                 w.overflow[s] += 1
                 w.dropping[s] = True
                 if old_state[s] == SLOT_OPEN:
                     state[s] = SLOT_IDLE
             w.room[s] = room_next[s]
-        if preempt:
-            state[0] = SLOT_CRC if length[0] else SLOT_IDLE
         w.commit_pending = commit_pending
-        return popped, status_ready
+        return popped, granted
 
     # LINK CLOCK
-    def link_edge(self, counts):
+    def link_edge(self, step_time, counts, posted):
         r = self.reader
         header_length = r.pipe[2]
         header_here = header_length is not None and header_length >= 0
         known_now = header_here or r.length_known
         length_now = header_length if header_here else r.length_q
         start = not r.reading and r.grant_valid
+        status_in_pipe = any(word is not None for word in r.status_pipe)
+        status_start = (not r.reading and not r.grant_valid and r.posted_seen[-1] != r.taken
+                        and not status_in_pipe)
         more = r.issued < 2 or (known_now and r.issued < length_now + 1)
         next_word = r.reading and more
         finish = r.reading and known_now and (
             r.issued == length_now + 1 or (next_word and r.issued + 1 == length_now + 1))
-        issue = start or next_word
+        issue = start or status_start or next_word
+        plane_issue = start or (next_word and not r.status)
         issue_region = r.grant if start else r.region
         pad = length_now & 1
+
+        # Status words at the last read stage go to the output stage at this edge.
+        # A READ is requested in the cycle after the edge that takes it at the pins.
+        status_word = r.status_pipe[2]
+        if status_word == 0:
+            self.status.delays.append(step_time - (self.status.store_request - 1) * CORE_STEPS)
+        if status_word == STATUS_WORDS - 1:
+            r.taken ^= 1
 
         # Arbiter on the registered counts
         waiting = r.waiting
@@ -664,20 +692,24 @@ class OutputPath:
         new_length = None
         if start:
             new_length = self.writers[r.grant & 1].lengths[r.grant >> 1].popleft()
+        if status_start:
+            new_length = STATUS_WORDS - 2
 
         for region in range(4):
             r.waiting[region] = self.count_seen[region][-1] - r.started[region]
         r.grant_valid = best is not None
         r.grant = best if best is not None else 0
 
-        if start:
+        if start or status_start:
             r.reading = True
-            r.region = issue_region
-            r.last_region = issue_region
+            r.status = status_start
             r.issued = 0
             r.length_known = False
+        if start:
+            r.region = issue_region
+            r.last_region = issue_region
             r.started[issue_region] += 1
-        else:
+        if not (start or status_start):
             if next_word:
                 r.issued += 1
             if header_here:
@@ -687,8 +719,8 @@ class OutputPath:
 
         for region in range(4):
             pointer_now = r.word_pointer[region]
-            pointer_next = pointer_now + (issue and issue_region == region) + (
-                finish and pad and r.region == region)
+            pointer_next = pointer_now + (plane_issue and issue_region == region) + (
+                finish and pad and not r.status and r.region == region)
             pair_next = r.read_pair[region]
             if r.read_pair[region] != pointer_now >> 1 and not r.pair_wait[region]:
                 pair_next += 1
@@ -698,12 +730,16 @@ class OutputPath:
 
         if header_here:
             r.length_q = header_length
-        r.pipe = [new_length if start else (-1 if issue else None), r.pipe[0], r.pipe[1]]
+        issued_word = 0 if status_start else (r.issued if next_word and r.status else None)
+        r.pipe = [new_length if (start or status_start) else (-1 if issue else None), r.pipe[0], r.pipe[1]]
+        r.status_pipe = [issued_word, r.status_pipe[0], r.status_pipe[1]]
 
         for region in range(4):
             seen = self.count_seen[region]
             seen.pop()
             seen.insert(0, counts[region])
+        r.posted_seen.pop()
+        r.posted_seen.insert(0, posted)
 
     def step(self, step_time, core_cycle, pushes, read_requested):
         """One 2.5 ns step. Values crossing are sampled before either clock updates."""
@@ -712,9 +748,11 @@ class OutputPath:
         if not (core or link):
             return
         self.link_read_pair = list(self.reader.read_pair)
+        self.link_taken = self.reader.taken
         counts = [self.writers[p & 1].count[p >> 1] for p in range(4)]
+        posted = self.status.posted
         if link:
-            self.link_edge(counts)
+            self.link_edge(step_time, counts, posted)
         if core:
             self.core_edge(core_cycle, pushes, read_requested)
 
@@ -726,6 +764,12 @@ def run_cycles(path, pushes, first, last, requests=frozenset()):
         for offset in range(1, CORE_STEPS):
             path.step(cycle * CORE_STEPS + offset, cycle, pushes, False)
     return path
+
+
+def status_busy(path):
+    """A status request is still queued, in the store or on its way to the store."""
+    status = path.status
+    return bool(status.queue) or status.read_pending is not None or status.posted != status.taken_seen[-1]
 
 
 def burst_starts(lines, blanking=LINE_BLANKING, fine_row=16, flush_step=2, coarse_step=11):
@@ -755,6 +799,7 @@ def burst_sweep(starts, lines=16, link_phase=0, window=400, flush_mode="proposed
     pushes = word_pushes(1024, lines, LINE_BLANKING, flush_mode)
     end = max(max(words) for words in pushes) + 3000
     baseline = run_cycles(OutputPath(link_phase), pushes, 0, end)
+    baseline_blocked = [baseline.writers[p & 1].blocked_peak[p >> 1] for p in range(4)]
 
     path = OutputPath(link_phase)
     cycle = 0
@@ -771,6 +816,10 @@ def burst_sweep(starts, lines=16, link_phase=0, window=400, flush_mode="proposed
         for writer in trial.writers:
             writer.blocked_peak = [0, 0]
         run_cycles(trial, pushes, start, start + window, frozenset(range(start, start + BURST)))
+        stop = start + window
+        while status_busy(trial) and stop < end:
+            run_cycles(trial, pushes, stop, stop + 100)
+            stop += 100
         results.append({
             "start": start,
             "link_phase": link_phase,
@@ -780,7 +829,10 @@ def burst_sweep(starts, lines=16, link_phase=0, window=400, flush_mode="proposed
             "gap": long_hold_gap(trial.holds[0], start),
             "overflow": [trial.writers[p & 1].overflow[p >> 1] for p in range(4)],
             "blocked": [trial.writers[p & 1].blocked_peak[p >> 1] for p in range(4)],
-            "status_dropped": trial.status_dropped,
+            "baseline_blocked": baseline_blocked,
+            "status_dropped": trial.status.dropped,
+            "status_unanswered": BURST - trial.status.dropped - len(trial.status.delays),
+            "status_delay": max(trial.status.delays, default=0),
         })
     return {"baseline": baseline, "results": results, "lines": lines}
 
@@ -789,6 +841,7 @@ def periodic_bursts(period, offsets, size=BURST, lines=16, link_phase=0, flush_m
     """Whole frames with `size` READs every `period` cycles, at evenly spaced offsets."""
     pushes = word_pushes(1024, lines, LINE_BLANKING, flush_mode)
     end = max(max(words) for words in pushes) + 3000
+    baseline = run_cycles(OutputPath(link_phase), pushes, 0, end)
     worst = None
     for index in range(offsets):
         offset = index * period // offsets
@@ -796,6 +849,7 @@ def periodic_bursts(period, offsets, size=BURST, lines=16, link_phase=0, flush_m
         for start in range(1000 + offset, end - 3000, period):
             requests.update(range(start, start + size))
         path = run_cycles(OutputPath(link_phase), pushes, 0, end, frozenset(requests))
+        status = path.status
         result = {
             "offset": offset,
             "queue_peak": list(path.queue_peak),
@@ -803,21 +857,50 @@ def periodic_bursts(period, offsets, size=BURST, lines=16, link_phase=0, flush_m
             "low_max": list(path.low_max),
             "blocked": [path.writers[p & 1].blocked_peak[p >> 1] for p in range(4)],
             "overflow": sum(sum(writer.overflow) for writer in path.writers),
+            "requests": len(requests),
+            "status_dropped": status.dropped,
+            "status_unanswered": len(requests) - status.dropped - len(status.delays),
+            "status_delay": max(status.delays, default=0),
+            "status_queue": status.queue_peak,
         }
         if worst is None:
             worst = dict(result)
         else:
             for key in ("queue_peak", "region_peak", "low_max", "blocked"):
                 worst[key] = [max(pair) for pair in zip(worst[key], result[key])]
-            worst["overflow"] += result["overflow"]
+            for key in ("overflow", "requests", "status_dropped", "status_unanswered"):
+                worst[key] += result[key]
+            for key in ("status_delay", "status_queue"):
+                worst[key] = max(worst[key], result[key])
+    worst["baseline_region"] = list(baseline.region_peak)
+    worst["baseline_blocked"] = [baseline.writers[p & 1].blocked_peak[p >> 1] for p in range(4)]
     return worst
 
 
-def format_periodic(worst, period, offsets, size):
-    return ("bursts of %d READs every %d cycles, %d offsets: plane queue peak %s of %d, st_ready longest low %s,"
-            " region high-water %s, longest wait for room %s of %d, packets dropped %d"
-            % (size, period, offsets, worst["queue_peak"], PLANE_QUEUE, worst["low_max"], worst["region_peak"],
-               worst["blocked"], BLOCK_LIMIT, worst["overflow"]))
+def periodic_targets_met(worst):
+    """No plane packet or status answer lost, and no plane waits longer for room than without READs."""
+    return (max(worst["queue_peak"]) <= PLANE_QUEUE and worst["overflow"] == 0
+            and worst["status_unanswered"] == 0
+            and all(b <= a for a, b in zip(worst["baseline_blocked"], worst["blocked"])))
+
+
+def format_periodic(worst, period, offsets, size, link_phase):
+    return ("bursts of %d READs every %d cycles, %d offsets, link phase %d: plane queue peak %s of %d,"
+            " st_ready longest low %s, region high-water %s, longest wait for room %s of %d,"
+            " packets dropped %d\n"
+            "without READs: region high-water %s, longest wait for room %s\n"
+            "status: %d requests, %d dropped, %d unanswered, queue peak %d of %d,"
+            " longest delay %s"
+            % (size, period, offsets, link_phase, worst["queue_peak"], PLANE_QUEUE, worst["low_max"],
+               worst["region_peak"], worst["blocked"], BLOCK_LIMIT, worst["overflow"],
+               worst["baseline_region"], worst["baseline_blocked"],
+               worst["requests"], worst["status_dropped"], worst["status_unanswered"], worst["status_queue"],
+               STATUS_DEPTH, format_delay(worst["status_delay"])))
+
+
+def format_delay(steps):
+    """A delay in 2.5 ns steps, in core cycles."""
+    return "%.1f core cycles" % (steps / CORE_STEPS)
 
 
 def burst_summary(sweeps):
@@ -838,6 +921,10 @@ def burst_summary(sweeps):
         "overflow": sum(sum(r["overflow"]) for r in results),
         "blocked": [max(r["blocked"][p] for r in results) for p in range(4)],
         "status_dropped": sum(r["status_dropped"] for r in results),
+        "status_unanswered": sum(r["status_unanswered"] for r in results),
+        "status_delay": max(r["status_delay"] for r in results),
+        "longer_waits": sum(any(b > a for a, b in zip(r["baseline_blocked"], r["blocked"])) for r in results),
+        "baseline_blocked": [baseline.writers[p & 1].blocked_peak[p >> 1] for p in range(4)],
         "baseline_queue": list(baseline.queue_peak),
         "baseline_region": list(baseline.region_peak),
         "baseline_low": list(baseline.low_max),
@@ -852,9 +939,9 @@ def format_burst(summary, lines):
         "status burst sweep: %d burst starts, %d plane lines, line blanking %d"
         % (summary["runs"], lines, LINE_BLANKING),
         "without a burst: plane queue peak %s, st_ready longest low %s, shortest high between holds %s,"
-        " region high-water %s"
+        " region high-water %s, longest wait for room %s"
         % (summary["baseline_queue"], summary["baseline_low"], summary["baseline_gap"],
-           summary["baseline_region"]),
+           summary["baseline_region"], summary["baseline_blocked"]),
         "with a burst: plane queue peak %s of %d words, margin %d"
         % (summary["queue_peak"], PLANE_QUEUE, PLANE_QUEUE - max(summary["queue_peak"])),
         "worst burst start cycle %d (link phase %d): plane 0 queue %d words, st_ready low %d cycles"
@@ -867,6 +954,8 @@ def format_burst(summary, lines):
         " packets dropped %d, status requests dropped %d"
         % (summary["region_peak"], REGION_WORDS, summary["blocked"], BLOCK_LIMIT, summary["overflow"],
            summary["status_dropped"]),
+        "status answers: %d unanswered, longest delay %s; runs with a longer wait for room than without a burst: %d"
+        % (summary["status_unanswered"], format_delay(summary["status_delay"]), summary["longer_waits"]),
     ]
     return "\n".join(text)
 
@@ -877,29 +966,36 @@ def main():
     parser.add_argument("--lines", type=int, default=32, help="plane lines (H/2)")
     parser.add_argument("--flush", choices=sorted(FLUSH_MODES), default="proposed")
     parser.add_argument("--status-burst", action="store_true",
-                        help="cycle model of the writers with four status packets swept over plane 0's phase")
+                        help="cycle model of the writers with four READs swept over plane 0's phase")
     parser.add_argument("--burst-period", type=int, default=0,
-                        help="cycle model with four status packets every so many cycles through the frame")
+                        help="cycle model with a burst of READs every so many cycles through the frame")
     parser.add_argument("--burst-size", type=int, default=BURST)
     parser.add_argument("--offsets", type=int, default=32)
+    parser.add_argument("--link-phase", type=int, default=0, choices=range(LINK_STEPS),
+                        help="link clock edge against the core clock, in 2.5 ns steps")
     args = parser.parse_args()
 
     if args.burst_period:
-        worst = periodic_bursts(args.burst_period, args.offsets, args.burst_size, flush_mode=args.flush)
-        print(format_periodic(worst, args.burst_period, args.offsets, args.burst_size))
-        return 0 if max(worst["queue_peak"]) <= PLANE_QUEUE and worst["overflow"] == 0 else 1
+        worst = periodic_bursts(args.burst_period, args.offsets, args.burst_size, link_phase=args.link_phase,
+                                flush_mode=args.flush)
+        print(format_periodic(worst, args.burst_period, args.offsets, args.burst_size, args.link_phase))
+        return 0 if periodic_targets_met(worst) else 1
 
     if args.status_burst:
         lines = 16
         starts = burst_starts(lines)
         first = burst_sweep(starts, lines, link_phase=0, flush_mode=args.flush)
-        ranked = sorted(first["results"], key=lambda r: (r["queue_peak"][0], r["low_max"][0]), reverse=True)
+        ranked = sorted(first["results"], key=lambda r: (max(r["blocked"]), r["status_delay"], r["queue_peak"][0]),
+                        reverse=True)
         again = sorted({r["start"] for r in ranked[:24]})
         sweeps = [first] + [burst_sweep(again, lines, link_phase=phase, flush_mode=args.flush)
                             for phase in (1, 2)]
         summary = burst_summary(sweeps)
         print(format_burst(summary, lines))
-        return 0 if max(summary["queue_peak"]) <= PLANE_QUEUE and summary["overflow"] == 0 else 1
+        met = (max(summary["queue_peak"]) <= PLANE_QUEUE and summary["overflow"] == 0
+               and summary["status_dropped"] == 0 and summary["status_unanswered"] == 0
+               and summary["longer_waits"] == 0)
+        return 0 if met else 1
 
     summary = run(args.phases, 1024, args.lines, LINE_BLANKING, args.flush)
     print(format_result(summary))

@@ -1,4 +1,4 @@
-// Link side reads of whole packets from the output buffer, with the read pointers sent back.
+// Link side reads of whole packets from the output buffer and the status store, with the read pointers sent back.
 module link_reader (
   input  logic             clk,
   input  logic             rst_n,
@@ -8,6 +8,15 @@ module link_reader (
   input  logic [3:0][5:0]  count,       // committed packets per region
   output logic [3:0][6:0]  read_gray,   // read position per region in word pairs, Gray
   output logic             link_ack,    // pointers zeroed after the last core reset
+
+  // STATUS STORE
+  input  logic             status_posted,     // packets posted, modulo 2, synchronized
+  output logic             status_taken,      // packets read, modulo 2
+  input  logic [7:0]       status_sequence,
+  input  logic [15:0]      status_frame,
+  input  logic [41:0]      status_entry,
+  input  logic [7:0]       status_flags,
+  input  logic [31:0]      status_crc,
 
   // BUFFER PORT B
   input  logic             hold,        // port B under test
@@ -31,6 +40,7 @@ module link_reader (
 
   // PACKET IN PROGRESS
   logic            reading;
+  logic            status;          // from the status store
   logic [1:0]      region;
   logic [5:0]      issued;          // words read after the header
   logic            length_known;
@@ -47,6 +57,9 @@ module link_reader (
   logic            half0;
   logic            half1;
   logic            half2;
+  logic            status0;
+  logic            status1;
+  logic            status2;
 
   // ARBITER
   logic            grant_valid;
@@ -63,12 +76,30 @@ module link_reader (
     .grant      (grant)
   );
 
+  // STATUS WORDS
+  // The store holds its packet until the link has read the CRC word, so its
+  // words are taken straight from the core side registers.
+  logic [63:0] status_word;
+
+  always_comb begin
+    if (header2) begin
+      status_word = {16'hA5C3, 4'd1, 4'd0, status_sequence, status_frame, 8'h00, 8'd2};
+    end else if (received == 6'd0) begin
+      status_word = {6'd0, status_entry[41:40], 16'd0, status_entry[39:0]};
+    end else if (received == 6'd1) begin
+      status_word = {56'd0, status_flags};
+    end else begin
+      status_word = {32'd0, status_crc};
+    end
+  end
+
   // HEADER AT THE DOUT REGISTER
   logic        header_here;
   logic [5:0]  length_now;
   logic        known_now;
 
-  assign word_data   = half2 ? {dout_q[3], dout_q[2]} : {dout_q[1], dout_q[0]};
+  assign word_data   = status2 ? status_word
+                       : half2 ? {dout_q[3], dout_q[2]} : {dout_q[1], dout_q[0]};
   assign word_valid  = valid2;
   assign word_last   = valid2 && !header2 && received == length_q;
   assign header_here = valid2 && header2;
@@ -79,23 +110,35 @@ module link_reader (
   // The two words after a header are read before its length arrives, since
   // every packet has at least a payload word and the CRC word.
   logic       credit;
+  logic       may_start;
   logic       start;
+  logic       status_waiting;
+  logic       status_start;
   logic       more;
   logic       next_word;
   logic       finish;
   logic       pad;
   logic [1:0] issue_region;
   logic       issue;
+  logic       plane_issue;
+  logic       status_issue;
   logic [1:0] settle;            // cycles since the pointers were zeroed
 
-  assign credit    = 3'(fill) + 3'(valid0) + 3'(valid1) + 3'(valid2) <= 3'd3;
-  assign start     = !reading && grant_valid && !core_down && link_ack && settle == 2'b00 && !hold
-                     && credit;
-  assign more      = issued < 6'd2 || (known_now && issued < length_now + 6'd1);
-  assign next_word = reading && !hold && credit && more;
-  assign finish    = reading && known_now
-                     && (issued == length_now + 6'd1 || (next_word && issued + 6'd1 == length_now + 6'd1));
-  assign issue     = start || next_word;
+  // A status packet starts only when no plane packet waits, and not while the
+  // words of the last one are still in the pipeline, since status_taken
+  // moves only with its CRC word.
+  assign credit         = 3'(fill) + 3'(valid0) + 3'(valid1) + 3'(valid2) <= 3'd3;
+  assign may_start      = !reading && !core_down && link_ack && settle == 2'b00 && !hold && credit;
+  assign start          = may_start && grant_valid;
+  assign status_waiting = status_posted != status_taken && !status0 && !status1 && !status2;
+  assign status_start   = may_start && !grant_valid && status_waiting;
+  assign more           = issued < 6'd2 || (known_now && issued < length_now + 6'd1);
+  assign next_word      = reading && !hold && credit && more;
+  assign finish         = reading && known_now
+                          && (issued == length_now + 6'd1 || (next_word && issued + 6'd1 == length_now + 6'd1));
+  assign issue          = start || status_start || next_word;
+  assign plane_issue    = start || (next_word && !status);
+  assign status_issue   = status_start || (next_word && status);
 
   // Packets start on even words, so an odd packet leaves one word unused behind it.
   logic [6:0] issue_offset;
@@ -125,6 +168,8 @@ module link_reader (
       pair_wait    <= '0;
       started      <= '0;
       reading      <= 1'b0;
+      status       <= 1'b0;
+      status_taken <= 1'b0;
       region       <= '0;
       issued       <= '0;
       length_known <= 1'b0;
@@ -136,11 +181,17 @@ module link_reader (
 
       if (start) begin
         reading               <= 1'b1;
+        status                <= 1'b0;
         region                <= grant;
         last_region           <= grant;
         issued                <= '0;
         length_known          <= 1'b0;
         started[grant]        <= started[grant] + 6'd1;
+      end else if (status_start) begin
+        reading               <= 1'b1;
+        status                <= 1'b1;
+        issued                <= '0;
+        length_known          <= 1'b0;
       end else begin
         if (next_word) begin
           issued <= issued + 6'd1;
@@ -162,8 +213,8 @@ module link_reader (
         logic [6:0] pair_next;
         pointer_now  = word_pointer[index];
         pointer_next = pointer_now
-                       + 8'(issue && issue_region == 2'(index))
-                       + 8'(finish && pad && region == 2'(index));
+                       + 8'(plane_issue && issue_region == 2'(index))
+                       + 8'(finish && pad && !status && region == 2'(index));
         pair_next    = read_pair[index];
         if (read_pair[index] != pointer_now[7:1] && !pair_wait[index]) begin
           pair_next = read_pair[index] + 7'd1;
@@ -174,12 +225,18 @@ module link_reader (
         read_gray[index]    <= binary_to_gray(pair_next);
       end
 
+      // The status store frees its packet once the CRC word has left the pipeline.
+      if (valid2 && status2 && word_last) begin
+        status_taken <= !status_taken;
+      end
+
       if (zero) begin
         word_pointer <= '0;
         read_pair    <= '0;
         read_gray    <= '0;
         pair_wait    <= '0;
         started      <= '0;
+        status_taken <= 1'b0;
         link_ack     <= 1'b1;
       end else if (core_down && reading) begin
         link_ack <= 1'b0;
@@ -201,21 +258,27 @@ module link_reader (
       half0    <= 1'b0;
       half1    <= 1'b0;
       half2    <= 1'b0;
+      status0  <= 1'b0;
+      status1  <= 1'b0;
+      status2  <= 1'b0;
       dout_q   <= '0;
       length_q <= '0;
       received <= '0;
     end else begin
       mem_addr <= {issue_region[1], issue_offset};
-      mem_read <= {issue && issue_region[0], issue && !issue_region[0]};
+      mem_read <= {plane_issue && issue_region[0], plane_issue && !issue_region[0]};
       valid0   <= issue;
-      header0  <= start;
+      header0  <= start || status_start;
       half0    <= issue_region[0];
+      status0  <= status_issue;
       valid1   <= valid0;
       header1  <= header0;
       half1    <= half0;
+      status1  <= status0;
       valid2   <= valid1;
       header2  <= header1;
       half2    <= half1;
+      status2  <= status1;
       dout_q   <= mem_dout;
 
       if (header_here) begin

@@ -39,6 +39,13 @@ module packet_buffer (
   logic            port_b_start;
   logic            port_b_done;
   logic [3:0]      port_b_fail;
+  logic            status_posted;
+  logic            status_taken;
+  logic [7:0]      status_sequence;
+  logic [15:0]     status_stored_frame;
+  logic [41:0]     status_entry;
+  logic [7:0]      status_flags;
+  logic [31:0]     status_crc;
 
   // CORE SIDE
 
@@ -111,67 +118,113 @@ module packet_buffer (
   logic [1:0][63:0] mem_data;
   logic [1:0]       drained;
   logic             port_a_hold;
+  logic             crc_word_valid;
+  logic [63:0]      crc_word_data;
+  logic             crc_word_first;
+  logic             crc_word_taken;
+  logic [31:0]      crc_value;
+  logic             crc_taken_unused;
+  logic [31:0]      crc_value_unused;
 
   pbuf_writer #(
     .HALF(0)
   ) u_writer0 (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .word_valid  ({head_valid[2], head_valid[0]}),
-    .word_data   ({head_data[2], head_data[0]}),
-    .word_pop    ({head_pop[2], head_pop[0]}),
-    .status_valid(status_valid),
-    .status_word0(status_word0),
-    .status_word1(status_word1),
-    .status_frame(status_frame),
-    .status_ready(status_ready),
-    .run         (run),
-    .link_down   (link_down),
-    .hold        (port_a_hold),
-    .read_pair   ({read_pair[2], read_pair[0]}),
-    .mem_write   (mem_write[0]),
-    .mem_addr    (mem_addr[0]),
-    .mem_data    (mem_data[0]),
-    .count_gray  ({count_gray[2], count_gray[0]}),
-    .frame_end   ({plane_frame_end[2], plane_frame_end[0]}),
-    .overflow    ({region_overflow[2], region_overflow[0]}),
-    .drained     (drained[0])
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .word_valid    ({head_valid[2], head_valid[0]}),
+    .word_data     ({head_data[2], head_data[0]}),
+    .word_pop      ({head_pop[2], head_pop[0]}),
+    .crc_word_valid(crc_word_valid),
+    .crc_word_data (crc_word_data),
+    .crc_word_first(crc_word_first),
+    .crc_word_taken(crc_word_taken),
+    .status_crc    (crc_value),
+    .run           (run),
+    .link_down     (link_down),
+    .hold          (port_a_hold),
+    .read_pair     ({read_pair[2], read_pair[0]}),
+    .mem_write     (mem_write[0]),
+    .mem_addr      (mem_addr[0]),
+    .mem_data      (mem_data[0]),
+    .count_gray    ({count_gray[2], count_gray[0]}),
+    .frame_end     ({plane_frame_end[2], plane_frame_end[0]}),
+    .overflow      ({region_overflow[2], region_overflow[0]}),
+    .drained       (drained[0])
   );
-
-  // Status packets go to plane 0's region only.
-  logic status_ready_unused;
 
   pbuf_writer #(
     .HALF(1)
   ) u_writer1 (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .word_valid  ({head_valid[3], head_valid[1]}),
-    .word_data   ({head_data[3], head_data[1]}),
-    .word_pop    ({head_pop[3], head_pop[1]}),
-    .status_valid(1'b0),
-    .status_word0(64'h0),
-    .status_word1(64'h0),
-    .status_frame(16'h0),
-    .status_ready(status_ready_unused),
-    .run         (run),
-    .link_down   (link_down),
-    .hold        (port_a_hold),
-    .read_pair   ({read_pair[3], read_pair[1]}),
-    .mem_write   (mem_write[1]),
-    .mem_addr    (mem_addr[1]),
-    .mem_data    (mem_data[1]),
-    .count_gray  ({count_gray[3], count_gray[1]}),
-    .frame_end   ({plane_frame_end[3], plane_frame_end[1]}),
-    .overflow    ({region_overflow[3], region_overflow[1]}),
-    .drained     (drained[1])
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .word_valid    ({head_valid[3], head_valid[1]}),
+    .word_data     ({head_data[3], head_data[1]}),
+    .word_pop      ({head_pop[3], head_pop[1]}),
+    .crc_word_valid(1'b0),
+    .crc_word_data (64'h0),
+    .crc_word_first(1'b0),
+    .crc_word_taken(crc_taken_unused),
+    .status_crc    (crc_value_unused),
+    .run           (run),
+    .link_down     (link_down),
+    .hold          (port_a_hold),
+    .read_pair     ({read_pair[3], read_pair[1]}),
+    .mem_write     (mem_write[1]),
+    .mem_addr      (mem_addr[1]),
+    .mem_data      (mem_data[1]),
+    .count_gray    ({count_gray[3], count_gray[1]}),
+    .frame_end     ({plane_frame_end[3], plane_frame_end[1]}),
+    .overflow      ({region_overflow[3], region_overflow[1]}),
+    .drained       (drained[1])
+  );
+
+  // STATUS STORE
+  // The link reads the stored packet straight from u_status. Only the two
+  // one-bit packet counts pass synchronizers, and the store is loaded again
+  // only after the link's count has come back.
+  logic status_taken_sync;
+  logic status_empty;
+
+  gray_sync #(
+    .WIDTH(1)
+  ) u_taken_sync (
+    .clk    (core_clk),
+    .rst_n  (core_rst_n),
+    .gray_in(status_taken),
+    .check  (run && !link_down),
+    .value  (status_taken_sync)
+  );
+
+  pbuf_status u_status (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .status_valid   (status_valid),
+    .status_word0   (status_word0),
+    .status_word1   (status_word1),
+    .status_frame   (status_frame),
+    .status_ready   (status_ready),
+    .crc_word_valid (crc_word_valid),
+    .crc_word_data  (crc_word_data),
+    .crc_word_first (crc_word_first),
+    .crc_word_taken (crc_word_taken),
+    .crc_value      (crc_value),
+    .run            (run),
+    .link_down      (link_down),
+    .taken          (status_taken_sync),
+    .posted         (status_posted),
+    .packet_sequence(status_sequence),
+    .packet_frame   (status_stored_frame),
+    .packet_entry   (status_entry),
+    .packet_status  (status_flags),
+    .packet_crc     (status_crc),
+    .empty          (status_empty)
   );
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       buffer_drained <= 1'b0;
     end else begin
-      buffer_drained <= drained == 2'b11;
+      buffer_drained <= drained == 2'b11 && status_empty;
     end
   end
 
@@ -375,6 +428,7 @@ module packet_buffer (
   logic            core_up_sync;
   logic            core_down;
   logic [3:0][5:0] count;
+  logic            status_posted_sync;
 
   sync_2ff u_sync_core_rst (
     .clk  (link_clk),
@@ -397,6 +451,16 @@ module packet_buffer (
     );
   end
 
+  gray_sync #(
+    .WIDTH(1)
+  ) u_posted_sync (
+    .clk    (link_clk),
+    .rst_n  (link_rst_n),
+    .gray_in(status_posted),
+    .check  (!core_down && link_ack),
+    .value  (status_posted_sync)
+  );
+
   // READER AND OUTPUT STAGE
   logic             port_b_hold;
   logic [3:0][31:0] b_dout_q;
@@ -406,21 +470,28 @@ module packet_buffer (
   logic [63:0]      word_data;
 
   link_reader u_reader (
-    .clk       (link_clk),
-    .rst_n     (link_rst_n),
-    .core_down (core_down),
-    .count     (count),
-    .read_gray (read_gray),
-    .link_ack  (link_ack),
-    .hold      (port_b_hold),
-    .mem_addr  (b_addr),
-    .mem_read  (b_read),
-    .mem_dout  (b_dout),
-    .dout_q    (b_dout_q),
-    .fill      (fill),
-    .word_valid(word_valid),
-    .word_last (word_last),
-    .word_data (word_data)
+    .clk            (link_clk),
+    .rst_n          (link_rst_n),
+    .core_down      (core_down),
+    .count          (count),
+    .read_gray      (read_gray),
+    .link_ack       (link_ack),
+    .status_posted  (status_posted_sync),
+    .status_taken   (status_taken),
+    .status_sequence(status_sequence),
+    .status_frame   (status_stored_frame),
+    .status_entry   (status_entry),
+    .status_flags   (status_flags),
+    .status_crc     (status_crc),
+    .hold           (port_b_hold),
+    .mem_addr       (b_addr),
+    .mem_read       (b_read),
+    .mem_dout       (b_dout),
+    .dout_q         (b_dout_q),
+    .fill           (fill),
+    .word_valid     (word_valid),
+    .word_last      (word_last),
+    .word_data      (word_data)
   );
 
   link_output u_output (

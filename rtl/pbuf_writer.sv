@@ -10,12 +10,12 @@ module pbuf_writer #(
   input  logic [1:0][63:0] word_data,
   output logic [1:0]       word_pop,
 
-  // STATUS PACKETS, SLOT 0 ONLY
-  input  logic             status_valid,
-  input  logic [63:0]      status_word0,
-  input  logic [63:0]      status_word1,
-  input  logic [15:0]      status_frame,
-  output logic             status_ready,
+  // STATUS PACKET WORDS, CRC ONLY
+  input  logic             crc_word_valid,
+  input  logic [63:0]      crc_word_data,
+  input  logic             crc_word_first,
+  output logic             crc_word_taken,
+  output logic [31:0]      status_crc,
 
   // LINK STATE
   input  logic             run,          // link up and both sides at the same pointers
@@ -47,7 +47,6 @@ module pbuf_writer #(
   logic [1:0][5:0]  length;           // payload words written
   logic [1:0][31:0] crc;
   logic [1:0][15:0] header_frame;
-  logic [1:0]       status_packet;    // slot 0 holds a status packet
 
   // REGION STATE
   logic [1:0][6:0]  commit;           // end of the committed packets, word pairs
@@ -63,11 +62,9 @@ module pbuf_writer #(
   logic             last_slot;
   logic             link_down_q;
 
-  function automatic logic [63:0] header_word(input logic status, input logic [1:0] plane,
-                                              input logic [7:0] sequence_value,
+  function automatic logic [63:0] header_word(input logic [1:0] plane, input logic [7:0] sequence_value,
                                               input logic [15:0] frame, input logic [5:0] payload);
-    return {16'hA5C3, 3'b000, status, status ? 2'd0 : plane, 2'b00, sequence_value, frame, 8'h00,
-            2'b00, payload};
+    return {16'hA5C3, 4'd0, plane, 2'b00, sequence_value, frame, 8'h00, 2'b00, payload};
   endfunction
 
   function automatic logic [5:0] binary_to_gray(input logic [5:0] binary);
@@ -76,39 +73,26 @@ module pbuf_writer #(
 
   // REQUESTS
   logic [1:0]       head_eof;
-  logic [1:0]       plane_packet_open;
+  logic [1:0]       takes_word;
   logic [1:0]       want_open;
   logic [1:0]       want_payload;
   logic [1:0]       want;
   logic [1:0]       blocked;
   logic [1:0]       expire;
-  logic             want_status_open;
-  logic             want_status_word;
-  logic             preempt;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_request
-    logic status_here;
-    assign status_here = (slot == 0) && status_valid;
-
     assign head_eof[slot]          = word_data[slot][63:60] == 4'hF;
-    assign plane_packet_open[slot] = slot_state[slot] == SLOT_OPEN && !status_packet[slot];
+    assign takes_word[slot]        = slot_state[slot] == SLOT_IDLE || slot_state[slot] == SLOT_OPEN;
     assign want_open[slot]         = slot_state[slot] == SLOT_IDLE && word_valid[slot]
-                                     && !dropping[slot] && room[slot] && !status_here;
-    assign want_payload[slot]      = plane_packet_open[slot] && word_valid[slot]
-                                     && !dropping[slot] && room[slot] && !status_here;
-    assign blocked[slot]           = word_valid[slot] && !dropping[slot] && !room[slot]
-                                     && (slot_state[slot] == SLOT_IDLE || plane_packet_open[slot]);
+                                     && !dropping[slot] && room[slot];
+    assign want_payload[slot]      = slot_state[slot] == SLOT_OPEN && word_valid[slot]
+                                     && !dropping[slot] && room[slot];
+    assign blocked[slot]           = word_valid[slot] && !dropping[slot] && !room[slot] && takes_word[slot];
     assign expire[slot]            = blocked[slot] && blocked_cycles[slot] == 4'd15;
+    assign want[slot]              = !hold && (want_open[slot] || want_payload[slot]
+                                               || slot_state[slot] == SLOT_CRC
+                                               || slot_state[slot] == SLOT_HEADER);
   end
-
-  assign want_status_open = slot_state[0] == SLOT_IDLE && status_valid && room[0];
-  assign want_status_word = slot_state[0] == SLOT_OPEN && status_packet[0];
-  assign preempt          = plane_packet_open[0] && status_valid && !hold;
-
-  assign want[0] = !hold && (want_open[0] || want_payload[0] || want_status_open || want_status_word
-                             || slot_state[0] == SLOT_CRC || slot_state[0] == SLOT_HEADER);
-  assign want[1] = !hold && (want_open[1] || want_payload[1]
-                             || slot_state[1] == SLOT_CRC || slot_state[1] == SLOT_HEADER);
 
   // GRANT
   // Both slots asking alternate, so neither plane waits more than one cycle.
@@ -118,44 +102,33 @@ module pbuf_writer #(
   assign granted = want[0] || want[1];
   assign grant   = (want[0] && want[1]) ? !last_slot : want[1];
 
+  // A status word uses only the CRC network, in a cycle that no slot takes.
+  assign crc_word_taken = crc_word_valid && !granted && !hold;
+
   logic [1:0] grant_state;
   logic [5:0] grant_length;
   logic       act_open;
-  logic       act_status_open;
   logic       act_payload;
-  logic       act_status_word;
   logic       act_crc;
   logic       act_header;
 
-  assign grant_state     = slot_state[grant];
-  assign grant_length    = length[grant];
-  assign act_open        = granted && grant_state == SLOT_IDLE;
-  assign act_status_open = act_open && grant == 1'b0 && status_valid;
-  assign act_payload     = granted && grant_state == SLOT_OPEN && !status_packet[grant];
-  assign act_status_word = granted && grant_state == SLOT_OPEN && status_packet[grant];
-  assign act_crc         = granted && grant_state == SLOT_CRC;
-  assign act_header      = granted && grant_state == SLOT_HEADER;
-
-  assign status_ready = act_status_word && grant_length == 6'd1;
+  assign grant_state  = slot_state[grant];
+  assign grant_length = length[grant];
+  assign act_open     = granted && grant_state == SLOT_IDLE;
+  assign act_payload  = granted && grant_state == SLOT_OPEN;
+  assign act_crc      = granted && grant_state == SLOT_CRC;
+  assign act_header   = granted && grant_state == SLOT_HEADER;
 
   // WORDS
   logic [1:0]  grant_plane;
-  logic [15:0] open_frame;
   logic [63:0] open_header;
-  logic [63:0] grant_word;
   logic [63:0] close_header;
   logic        payload_last;
 
   assign grant_plane  = 2'(HALF) + {grant, 1'b0};
-  assign open_frame   = act_status_open ? status_frame : frame_count[grant];
-  assign open_header  = header_word(act_status_open, grant_plane, sequence_number[grant], open_frame,
-                                    6'd0);
-  assign close_header = header_word(status_packet[grant], grant_plane, sequence_number[grant],
-                                    header_frame[grant], grant_length);
+  assign open_header  = header_word(grant_plane, sequence_number[grant], frame_count[grant], 6'd0);
+  assign close_header = header_word(grant_plane, sequence_number[grant], header_frame[grant], grant_length);
   assign payload_last = head_eof[grant] || grant_length == MAX_PAYLOAD - 6'd1;
-
-  assign grant_word = !status_packet[grant] ? word_data[grant]
-                      : grant_length[0] ? status_word1 : status_word0;
 
   // CRC NETWORK
   // The network takes its word from the write register, a cycle after the
@@ -164,6 +137,7 @@ module pbuf_writer #(
   // network's output directly.
   logic        crc_pending;        // word in the write register still to enter the CRC
   logic        crc_pending_slot;
+  logic        crc_pending_status;
   logic        crc_pending_open;   // header word, the CRC starts from all ones
   logic [31:0] crc_state;
   logic [31:0] crc_next;
@@ -171,7 +145,8 @@ module pbuf_writer #(
   logic [31:0] length_term;
   logic [63:0] crc_word;
 
-  assign crc_state = crc_pending_open ? 32'hFFFFFFFF : crc[crc_pending_slot];
+  assign crc_state = crc_pending_open ? 32'hFFFFFFFF
+                     : crc_pending_status ? status_crc : crc[crc_pending_slot];
 
   crc32_d64 u_crc (
     .state(crc_state),
@@ -184,7 +159,7 @@ module pbuf_writer #(
     .term  (length_term)
   );
 
-  assign crc_final = (crc_pending && crc_pending_slot == grant) ? crc_next : crc[grant];
+  assign crc_final = (crc_pending && !crc_pending_status && crc_pending_slot == grant) ? crc_next : crc[grant];
   assign crc_word  = {32'h0, ~(crc_final ^ length_term)};
 
   // WORD ADDRESS
@@ -209,8 +184,8 @@ module pbuf_writer #(
       slot_state      <= '0;
       length          <= '0;
       crc             <= '0;
+      status_crc      <= '0;
       header_frame    <= '0;
-      status_packet   <= '0;
       commit          <= '0;
       count           <= '0;
       count_gray      <= '0;
@@ -236,21 +211,17 @@ module pbuf_writer #(
 
       // GRANTED ACTION
       if (act_open) begin
-        slot_state[grant]    <= SLOT_OPEN;
-        length[grant]        <= '0;
-        header_frame[grant]  <= open_frame;
-        status_packet[grant] <= act_status_open;
+        slot_state[grant]   <= SLOT_OPEN;
+        length[grant]       <= '0;
+        header_frame[grant] <= frame_count[grant];
       end
 
-      if (crc_pending) begin
+      if (crc_pending && !crc_pending_status) begin
         crc[crc_pending_slot] <= crc_next;
       end
 
-      if (act_status_word) begin
-        length[grant] <= grant_length + 6'd1;
-        if (grant_length[0]) begin
-          slot_state[grant] <= SLOT_CRC;
-        end
+      if (crc_pending_status) begin
+        status_crc <= crc_next;
       end
 
       if (act_payload) begin
@@ -270,17 +241,16 @@ module pbuf_writer #(
       end
 
       if (act_header) begin
-        slot_state[grant]      <= SLOT_IDLE;
-        status_packet[grant]   <= 1'b0;
-        commit[grant]          <= commit[grant] + ((7'(grant_length) + 7'd3) >> 1);
-        commit_pending[grant]  <= 1'b1;
+        slot_state[grant]     <= SLOT_IDLE;
+        commit[grant]         <= commit[grant] + ((7'(grant_length) + 7'd3) >> 1);
+        commit_pending[grant] <= 1'b1;
       end
 
       // PER SLOT
       for (int slot = 0; slot < 2; slot++) begin
         sequence_number[slot] <= sequence_number[slot]
                                  + 8'(act_header && grant == 1'(slot))
-                                 + 8'(expire[slot] && !(slot == 0 && preempt));
+                                 + 8'(expire[slot]);
 
         if (commit_pending[slot]) begin
           commit_pending[slot] <= 1'b0;
@@ -306,7 +276,7 @@ module pbuf_writer #(
 
         // A dropped packet still takes its sequence number, so the receiver
         // sees the gap.
-        if (expire[slot] && !(slot == 0 && preempt)) begin
+        if (expire[slot]) begin
           overflow[slot]        <= 1'b1;
           dropping[slot]        <= 1'b1;
           if (slot_state[slot] == SLOT_OPEN) begin
@@ -323,16 +293,9 @@ module pbuf_writer #(
                           <= 8'd124);
       end
 
-      // STATUS PACKET WAITING
-      // Plane 0 closes its open packet, or gives it up when it holds no word yet.
-      if (preempt) begin
-        slot_state[0] <= (length[0] != 6'd0) ? SLOT_CRC : SLOT_IDLE;
-      end
-
       // LINK RESET
       if (link_down) begin
         slot_state     <= '0;
-        status_packet  <= '0;
         commit         <= '0;
         count          <= '0;
         count_gray     <= '0;
@@ -354,23 +317,27 @@ module pbuf_writer #(
       mem_write        <= 1'b0;
       mem_addr         <= '0;
       mem_data         <= '0;
-      crc_pending      <= 1'b0;
-      crc_pending_slot <= 1'b0;
-      crc_pending_open <= 1'b0;
+      crc_pending        <= 1'b0;
+      crc_pending_slot   <= 1'b0;
+      crc_pending_status <= 1'b0;
+      crc_pending_open   <= 1'b0;
     end else begin
-      mem_write        <= act_payload || act_status_word || act_crc || act_header;
-      mem_addr         <= {grant, act_header ? header_offset : next_offset};
-      crc_pending      <= act_open || act_payload || act_status_word;
-      crc_pending_slot <= grant;
-      crc_pending_open <= act_open;
+      mem_write          <= act_payload || act_crc || act_header;
+      mem_addr           <= {grant, act_header ? header_offset : next_offset};
+      crc_pending        <= act_open || act_payload || crc_word_taken;
+      crc_pending_slot   <= grant;
+      crc_pending_status <= crc_word_taken;
+      crc_pending_open   <= act_open || (crc_word_taken && crc_word_first);
       if (act_open) begin
         mem_data <= open_header;
       end else if (act_crc) begin
         mem_data <= crc_word;
       end else if (act_header) begin
         mem_data <= close_header;
+      end else if (crc_word_taken) begin
+        mem_data <= crc_word_data;
       end else begin
-        mem_data <= grant_word;
+        mem_data <= word_data[grant];
       end
     end
   end

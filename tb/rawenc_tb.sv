@@ -476,11 +476,12 @@ module rawenc_tb;
   int          packets_completed = 0;
   int          packets_aborted = 0;
   int          data_words = 0;
-  int          region_sequence [0:3];
-  bit          region_known [0:3];          // region_sequence holds the region's last number
-  bit          region_restart [0:3];        // a core reset came, the region starts again at 0
-  int          region_gaps [0:3];
-  bit          region_gap_allowed [0:3];    // a gap is counted, and judged at the end of the run
+  // Sequence numbers of regions 0 to 3, and at index 4 those of the status packets.
+  int          region_sequence [0:4];
+  bit          region_known [0:4];          // region_sequence holds the region's last number
+  bit          region_restart [0:4];        // a core reset came, the region starts again at 0
+  int          region_gaps [0:4];
+  bit          region_gap_allowed [0:4];    // a gap is counted, and judged at the end of the run
   logic [3:0]  overflow_seen = 4'd0;        // overflow bits in any STATUS word of the run
   bit          header_offered = 1'b0;
   realtime     header_offer_time = 0.0;
@@ -712,7 +713,7 @@ module rawenc_tb;
         end else begin
           if (last)
             fail("out_last is high on a header");
-          region = word[47:44] == 4'd1 ? 0 : int'(word[43:42]);
+          region = word[47:44] == 4'd1 ? 4 : int'(word[43:42]);
           sequence_number = word[39:32];
           check_sequence(region, sequence_number);
           if (word[47:44] == 4'd0)
@@ -1307,6 +1308,7 @@ module rawenc_tb;
       region_dropped[region] = 1'b0;
       region_data_frame[region] = -1;
     end
+    region_restart[4] = 1'b1;
     mark_all_lossy();
     make_expectations_optional();
     reset_register_model();
@@ -1321,6 +1323,8 @@ module rawenc_tb;
       region_dropped[region] = 1'b0;
       region_data_frame[region] = -1;
     end
+    region_known[4] = 1'b0;
+    region_restart[4] = 1'b0;
     mark_all_lossy();
     make_expectations_optional();
     resync_needed = 1'b1;
@@ -2176,6 +2180,11 @@ module rawenc_tb;
       plane_slot[region] = 0;
       plane_resync[region] = 1'b0;
     end
+    region_sequence[4] = 0;
+    region_known[4] = 1'b0;
+    region_restart[4] = 1'b1;
+    region_gaps[4] = 0;
+    region_gap_allowed[4] = 1'b0;
     status_packets = 0;
     toggle_words[0] = 0;
     toggle_words[1] = 0;
