@@ -6,8 +6,8 @@ cases through it. Each row gives the failing case, its severity, the fix
 now in the plan, and the test or run that covers it. Rows R1 to R13 come
 from the first review of the architecture, rows S1 to S7 from a second
 review of the plan, rows T1 to T5 from the review of the corrections
-after the first full pass, and rows T6 to T8 from the release run's
-sign-off.
+after the first full pass, rows T6 to T8 from the release run's
+sign-off, and rows U1 to U7 from the review of Release 1.0 as a hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -309,3 +309,47 @@ sign-off.
      - Top sign-off routing check, 0 violations at ``73b55dd`` and in the
        run of Release 1.0; the four tapers count in ``make clock-trunk`` (59
        in all in that run, best 39, listed).
+   * - U1
+     - Two VSS Metal1 rails of the partition pass just outside an SRAM halo
+       and had no via stack for 712 um and 189 um, because pdngen drops every
+       stack whose TopVia1 would reach into a halo. The partition's VSS drop
+       rose from 0.072% to 0.192% of its 0.2%.
+     - serious
+     - The partition's halos are 29 um while pdngen runs and 30 um again
+       after it. No point of a rail may lie further from a stack than the
+       strap pitch of its net (75.6 um in a partition, 60 um at the top).
+     - The floorplan checks of both levels in CI measure every rail; on the
+       Release 1.0 partition the check fails (712.16 um), on its tapcell
+       database with the new grid every rail is within 71.60 um, and the
+       Release 1.0 top passes (51.76 um).
+   * - U2
+     - The top's views gave ``core_clk`` a ``max_clock_tree_path`` below its
+       ``min_clock_tree_path`` (1.096 against 1.349 ns fast), and the
+       partition's views gave the reset pins 0.318 ns less recovery time than
+       the flat path.
+     - serious
+     - The views take their insertion from the level's own registers, read
+       their SPEF with sign-off's divider, and time every check arc again
+       with the SDC's derates as a table over the pin's transition.
+     - ``make handoff`` compares every view's insertion with sign-off's
+       register arrivals within 0.06 ns; it fails on the Release 1.0 views
+       and passes on views written again from the same databases.
+   * - U5
+     - Eight level 3 flip-flops (``access_last``, ``read_last`` and bits 8
+       and 9 of three tag registers) drove nothing, and the flow removed
+       them.
+     - minor
+     - ``lift_vertical`` keeps its row-edge flags only where they are used
+       (``ROW_EDGES``). The partition has 7,291 flip-flops at synthesis.
+     - Partition synthesis at ``84575fa``: 34,161 cells, 7,291 flip-flops;
+       the placement check in CI counts the chains.
+   * - U6
+     - Neither SDC limited transitions, so the library's 2.5 ns stood, and
+       two data pins in ``u_pbuf/u_writer0`` ended the release ECO at 2.37 ns.
+     - moderate
+     - ``set_max_transition`` 1.0 ns for data and 0.25 ns on clock paths in
+       both SDCs (the plan, *Timing budgets*).
+     - Sign-off's electrical check on the SDC's limits; ``make clock-slew``
+       reads the slew at every clock network pin of the flat chip in every
+       mode and corner. On Release 1.0 the worst pin is 0.225 ns (slow), and
+       with the limit set to 0.20 ns the check fails on 24 pins.
