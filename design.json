@@ -85,7 +85,7 @@
       "+test=flat",
       "+test=worst",
       "+test=small",
-      "+test=noise",
+      "+test=status_peak",
       "+test=wide"
     ],
     "timescale": "1ns/1ps"

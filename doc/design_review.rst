@@ -229,7 +229,8 @@ sign-off, and rows U1 to U7 from the review of Release 1.0 as a hand-off.
        run on RTL, and the top's netlist runs, which keep the partitions as
        RTL); it fired with ``st_ready`` held low. Open: the same
        model shows READs during a frame at the peak workload filling regions
-       2 and 3 (*Interface*, *Partition ports*).
+       2 and 3, which row U4 closes: status packets no longer share plane
+       0's region, and the bound is four READs in any 1,024 cycles.
    * - T3
      - EM at 1.25 times the peak-workload current read 1.36 of the limit on
        the easternmost partition TopMetal1 pins at the east taps, and 1.19

@@ -70,7 +70,8 @@ Configuration words
 A word with ``pix_valid`` and ``pix_type`` is a configuration word. It may
 arrive in any cycle, also inside a row. While a frame is coded, at most
 four READ words may arrive in any 1,024 consecutive cycles. Within this
-bound every READ is answered, within the delay given in *Status packets*.
+bound every READ is answered, and with ``out_ready`` high within the delay
+given in *Status packets*.
 Status packets take no buffer room, and link time only while no plane
 packet waits, so READs that come faster cost no image data, but some of
 their answers are dropped with CMD_ERROR.
@@ -236,7 +237,7 @@ Status packets
 ~~~~~~~~~~~~~~
 
 Status packets do not use the buffer. Requests wait in a status queue of
-four, and one packet at a time waits in a store of registers beside the
+five, and one packet at a time waits in a store of registers beside the
 buffer. Writer 0 passes the three words of the queue's head (header,
 payload words 0 and 1) through its CRC network in cycles in which it takes
 a word from neither of its planes, and the head moves into the store once
@@ -475,7 +476,7 @@ Requests that meet
 * Status and plane packets on the link: a status packet starts only when
   no committed plane packet waits and is sent whole, so it never splits a
   plane packet. Status packets keep the order of their requests, and the
-  order between status and plane packets is free. Up to four requests wait
+  order between status and plane packets is free. Up to five requests wait
   in the status queue and one packet in the store. A further request is
   dropped and sets CMD_ERROR.
 * A configuration word during a frame: writes are pending until the frame
@@ -505,15 +506,16 @@ Further rules
   unknown address already shows CMD_ERROR). The register value of a READ is
   the one at the decode of the READ.
 * A frame summary or MBIST result that meets a READ in one cycle is queued
-  first. With one entry free the READ is dropped with CMD_ERROR. A summary
-  that finds the queue full is dropped with CMD_ERROR itself. Four READs
-  in the last few cycles of a frame can do this, since a request stays in
-  the queue until writer 0 has run its CRC.
+  first. The queue holds four READs and a summary, so within the READ
+  bound neither is dropped. A request that finds the queue full is dropped
+  and sets CMD_ERROR.
 * A ``pix_sof`` inside a frame's word count counts as a word of that frame
   and sets FRAME_DROP. The words left over when the count ends are dropped.
 * Status requests wait in the queue while MBIST runs, from the drain wait
   until every MBIST done flag has fallen, and frames are refused for as
-  long. A packet already in the status store leaves in the drain wait.
+  long. A packet already in the status store leaves in the drain wait. A
+  READ that waits in the queue then, or arrives while MBIST runs, is
+  answered after MBIST, later than the delay in *Status packets*.
 * Sequence numbers restart at 0 only on a core reset. A link reset leaves a
   gap where it dropped committed packets or the stored status packet. Frame numbers count every
   end-of-frame word, written or dropped.

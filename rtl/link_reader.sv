@@ -151,10 +151,12 @@ module link_reader (
   // The packet in progress is whole in the buffer and is sent to its end.
   // Only then do the pointers return to zero and the link reports it.
   // The arbiter sees the zeroed counts two cycles later, so no packet starts
-  // before then.
+  // before then. A status packet's taken count steps when its CRC word
+  // reaches the last read stage, so the read stages must be empty too, or
+  // the count steps after the zeroing and the store is sent again.
   logic zero;
 
-  assign zero = (core_down || !link_ack) && !reading;
+  assign zero = (core_down || !link_ack) && !reading && !valid0 && !valid1 && !valid2;
 
   function automatic logic [6:0] binary_to_gray(input logic [6:0] binary);
     return binary ^ (binary >> 1);

@@ -23,7 +23,7 @@ module status_builder (
   input  logic        status_ready
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 5;
 
   typedef struct packed {
     logic [1:0]  kind;

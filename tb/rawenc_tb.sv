@@ -9,8 +9,8 @@ module rawenc_tb;
   localparam int PIXEL_DEPTH  = 65536;
   localparam int EXPECT_DEPTH = 262144;
   localparam int SLOTS        = 32;
-  localparam int QUEUE_DEPTH  = 64;
-  localparam int INSERTS      = 32;
+  localparam int QUEUE_DEPTH  = 512;
+  localparam int INSERTS      = 512;
   localparam int LINE_BLANK   = 32;
   localparam int FRAME_BLANK  = 8192;
   localparam int CONFIG_GAP   = 16;
@@ -20,6 +20,9 @@ module rawenc_tb;
   localparam real HELD_MARGIN_NS = 2000.0;   // how long before the MBIST result a held READ answer may leave
   localparam int  BURST_DELAY_A  = 140;      // READ bursts after the last word of a frame, see test_small
   localparam int  BURST_DELAY_B  = 150;
+  localparam int  READ_WINDOW    = 1024;     // at most four READs in any this many core cycles of a frame
+  localparam int  ANSWER_LIMIT   = 1024;     // core cycles from a READ to its answer's header on out_data
+  localparam int  REQUEST_DEPTH  = 1024;
 
   localparam logic [3:0] OP_WRITE = 4'd1;
   localparam logic [3:0] OP_READ  = 4'd2;
@@ -490,7 +493,6 @@ module rawenc_tb;
   int          late_packets = 0;
   bit          region_dropped [0:3];        // a gap since the region's last data packet
   int          region_data_frame [0:3];     // frame number of the region's last data packet, -1 for none
-  bit          plane0_full_packets = 1'b0;  // no status packet can close a plane 0 packet early
   logic [63:0] completed_header = 64'd0;
   realtime     completed_header_time = -1.0;
   int          toggle_count = 0;
@@ -649,8 +651,8 @@ module rawenc_tb;
       end
     end
 
-    // A plane packet is closed early only by its end-of-frame word or by a status packet in plane 0's region.
-    if (length < FULL_PACKET && !ended && (plane != 0 || plane0_full_packets))
+    // A plane packet is closed early only by its end-of-frame word.
+    if (length < FULL_PACKET && !ended)
       fail($sformatf("case %s plane %0d: packet %0d closed after %0d words without an end-of-frame word",
                      slot_name[slot], plane, packet_words[0][39:32], length));
   endfunction
@@ -783,6 +785,8 @@ module rawenc_tb;
     else if (parse_state == 0 && out_valid === 1'b1 && !header_offered) begin
       header_offered = 1'b1;
       header_offer_time = $realtime;
+      if (answer_timing && out_data[63:48] == 16'hA5C3 && out_data[47:44] == 4'd1)
+        note_answer_header();
     end
 
     if (in_reset) begin
@@ -860,6 +864,61 @@ module rawenc_tb;
     ready_run = 0;
     ready_mode = READY_RANDOM;
   endfunction
+
+  // READ ANSWER TIMES
+  // Every READ taken at the pins waits here for the header of its answer. The runs that arm this ask for no other
+  // status packet, so the answers come in the order of the READs.
+  bit          answer_timing = 1'b0;
+  realtime     request_time [0:REQUEST_DEPTH-1];
+  int          request_total = 0;
+  int          request_answered = 0;
+  int          request_late = 0;            // requests up to here have been reported late
+  real         answer_longest = 0.0;        // core cycles
+  real         answer_delay [0:REQUEST_DEPTH-1];
+  int          window_most = 0;             // most READs taken in any READ_WINDOW cycles
+
+  function automatic realtime request_at(input int index);
+    return request_time[index % REQUEST_DEPTH];
+  endfunction
+
+  // The header went onto out_data at the link edge half a cycle before the monitor samples it.
+  function automatic void note_answer_header();
+    real delay;
+    if (request_answered == request_total) begin
+      fail("status packet with no READ waiting for an answer");
+      return;
+    end
+    delay = ($realtime - link_period / 2.0 - request_at(request_answered)) / core_period;
+    answer_delay[request_answered % REQUEST_DEPTH] = delay;
+    if (delay > answer_longest)
+      answer_longest = delay;
+    if (delay > ANSWER_LIMIT && request_answered >= request_late)
+      fail($sformatf("answer to the READ at %0.1f ns came after %0.1f core cycles", request_at(request_answered), delay));
+    request_answered++;
+  endfunction
+
+  always @(posedge core_clk) begin
+    int in_window;
+    if (answer_timing && pix_valid === 1'b1 && pix_type === 1'b1 && pix_data[47:44] == OP_READ) begin
+      if (request_total - request_answered >= REQUEST_DEPTH)
+        fail("bench READ request table is full");
+      request_time[request_total % REQUEST_DEPTH] = $realtime;
+      request_total++;
+      in_window = 1;
+      while (in_window < request_total && in_window < REQUEST_DEPTH
+             && $realtime - request_at(request_total - 1 - in_window) < READ_WINDOW * core_period - 1.0)
+        in_window++;
+      if (in_window > window_most)
+        window_most = in_window;
+    end
+
+    // One link cycle of grace covers the monitor's sampling of the header.
+    if (answer_timing && request_answered < request_total && request_answered >= request_late
+        && $realtime - request_at(request_answered) > ANSWER_LIMIT * core_period + link_period) begin
+      fail($sformatf("READ at %0.1f ns not answered within %0d core cycles", request_at(request_answered), ANSWER_LIMIT));
+      request_late = request_answered + 1;
+    end
+  end
 
   // PIXEL BUS
   int          rows_driven;
@@ -1571,7 +1630,7 @@ module rawenc_tb;
     read_register(REG_STATUS);
     wait_quiet(5000);
 
-    // Seven READs on consecutive cycles. Up to four answers can wait, so some may be dropped, and CMD_ERROR
+    // Seven READs on consecutive cycles. Up to five answers can wait, so some may be dropped, and CMD_ERROR
     // must then be set.
     answered = status_packets;
     status_unknown = ST_CMD_ERROR;
@@ -2007,7 +2066,6 @@ module rawenc_tb;
       region_gap_allowed[region] = 1'b1;
     ready_mode = READY_HIGH;
     open_lossy = 1'b1;
-    plane0_full_packets = 1'b1;
     status_unknown = ST_OVERFLOW;
     peak_slot = slot_total;
     fork
@@ -2024,7 +2082,6 @@ module rawenc_tb;
     join
     wait_link_idle(200, 40000);
     note($sformatf("%0d data words sent after out_ready rose", data_words - stall_words));
-    plane0_full_packets = 1'b0;
     read_register(REG_STATUS);
     wait_quiet(20000);
     check_overflow_planes(peak_slot, last_read_value);
@@ -2128,6 +2185,157 @@ module rawenc_tb;
     add_read_burst(14, 20);
     run_frame("noise", 32'd0);
     wait_quiet(60000);
+    read_register(REG_STATUS);
+    wait_quiet(5000);
+  endtask
+
+  // READS AT THE BOUND
+  // Planned READs of the next frame, in cycles from its first word. place_reads puts each one ahead of the first
+  // pixel word at or after its cycle, but never sooner than read_window cycles after the READ four places before it.
+  localparam int PLAN_DEPTH = 512;
+  int     read_window = READ_WINDOW;
+  longint read_plan [0:PLAN_DEPTH-1];
+  int     read_plan_total = 0;
+
+  function automatic logic [7:0] read_address(input int index);
+    return 8'(index % 5);
+  endfunction
+
+  // Groups of four READs, a group every read_window cycles, the READs of a group spacing cycles apart.
+  function automatic void plan_reads(input longint first, input longint span, input int spacing);
+    for (longint start = first; start < first + span; start += read_window)
+      for (int index = 0; index < 4; index++) begin
+        if (read_plan_total >= PLAN_DEPTH) begin
+          fail("bench READ plan is full");
+          return;
+        end
+        read_plan[read_plan_total] = start + index * spacing;
+        read_plan_total++;
+      end
+  endfunction
+
+  // Follows the frame's bus cycles as drive_frame will drive them, with each insert taking a cycle of its own.
+  function automatic void place_reads(input int width, input int height);
+    longint cycle;
+    longint placed [0:PLAN_DEPTH-1];
+    longint earliest;
+    int     next;
+    bit     due;
+    cycle = 0;
+    next = 0;
+    for (int row = 0; row < height; row++) begin
+      if (row > 0)
+        cycle += LINE_BLANK;
+      for (int word = 0; word < width / 4; word++) begin
+        due = 1'b1;
+        while (due && next < read_plan_total) begin
+          earliest = read_plan[next];
+          if (next >= 4 && placed[next - 4] + read_window > earliest)
+            earliest = placed[next - 4] + read_window;
+          due = earliest <= cycle;
+          if (due) begin
+            expect_read(read_address(next), 1'b0);
+            add_insert(row, word, config_word(OP_READ, read_address(next), 32'd0));
+            placed[next] = cycle;
+            cycle++;
+            next++;
+          end
+        end
+        cycle++;
+      end
+    end
+    if (next != read_plan_total)
+      fail($sformatf("bench READ plan: %0d of %0d READs fit in the frame", next, read_plan_total));
+  endfunction
+
+  // Bursts of four back to back after the frame's last word, each as early as the bound allows, until every plane's
+  // end-of-frame word has left. A word handed to the bus server is taken at the pins one and a half cycles later.
+  task automatic flush_read_bursts(input int slot, input int least);
+    realtime earliest;
+    realtime allowed;
+    int      delay;
+    int      bursts;
+    int      base;
+    bursts = 0;
+    while (bursts < 16 && (bursts < least || !slot_complete(slot))) begin
+      earliest = $realtime;
+      for (int index = 0; index < 4; index++)
+        if (request_total + index >= 4) begin
+          allowed = request_at(request_total + index - 4) + (read_window - index) * core_period;
+          if (allowed > earliest)
+            earliest = allowed;
+        end
+      delay = 0;
+      while ($realtime + (delay + 1.5) * core_period < earliest - 1.0)
+        delay++;
+      if (delay > 0)
+        bus_idle(delay);
+      base = request_total;
+      for (int index = 0; index < 4; index++) begin
+        expect_read(read_address(base + index), 1'b0);
+        send_word(1'b1, 1'b0, 1'b0, config_word(OP_READ, read_address(base + index), 32'd0));
+      end
+      bus_idle(1);
+      bursts++;
+    end
+    bus_idle(CONFIG_GAP);
+  endtask
+
+  function automatic real longest_answer(input int first, input int last);
+    real longest;
+    longest = 0.0;
+    for (int index = first; index < last && index < request_answered; index++)
+      if (answer_delay[index % REQUEST_DEPTH] > longest)
+        longest = answer_delay[index % REQUEST_DEPTH];
+    return longest;
+  endfunction
+
+  // The peak frame with READs at the bound: bursts of four back to back from row 0 and from row 4 at another
+  // offset, four spread evenly over each window from row 8, and bursts through the flush. Plane 0's packets must
+  // stay whole, since status packets take no buffer room.
+  task automatic test_status_peak();
+    int row_cycles;
+    int slot;
+    int first_read;
+    int phase_end [0:3];
+
+    if (!$value$plusargs("read_window=%d", read_window))
+      read_window = READ_WINDOW;
+    if (read_window < 16)
+      fatal($sformatf("+read_window=%0d is below 16 cycles", read_window));
+    peek_case("peak");
+    row_cycles = case_config[0] / 4 + LINE_BLANK;
+    write_register(REG_WIDTH, case_config[0]);
+    write_register(REG_HEIGHT, case_config[1]);
+    write_register(REG_CONTROL, case_config[2]);
+    bus_idle(100);
+    ready_mode = READY_HIGH;
+    first_read = request_total;
+
+    // phases of the frame
+    read_plan_total = 0;
+    plan_reads(100, 4 * READ_WINDOW, 1);
+    phase_end[0] = first_read + read_plan_total;
+    plan_reads(4 * row_cycles + 700, 4 * READ_WINDOW, 1);
+    phase_end[1] = first_read + read_plan_total;
+    plan_reads(8 * row_cycles + 900, 7 * READ_WINDOW, read_window / 4);
+    phase_end[2] = first_read + read_plan_total;
+    place_reads(case_config[0], case_config[1]);
+    slot = slot_total;
+    run_frame("peak", 32'd0);
+    if (request_total != phase_end[2])
+      fail($sformatf("%0d READs taken in the frame, %0d placed", request_total - first_read, phase_end[2] - first_read));
+
+    flush_read_bursts(slot, 4);
+    phase_end[3] = request_total;
+    wait_quiet(60000);
+    note($sformatf("READs of the peak frame: %0d, at most %0d in any %0d cycles, %0d answered", phase_end[3] - first_read,
+                   window_most, READ_WINDOW, request_answered - first_read));
+    note($sformatf("longest answer in core cycles: %0.1f back to back from row 0, %0.1f from row 4, %0.1f spread, %0.1f in the flush",
+                   longest_answer(first_read, phase_end[0]), longest_answer(phase_end[0], phase_end[1]),
+                   longest_answer(phase_end[1], phase_end[2]), longest_answer(phase_end[2], phase_end[3])));
+    if (read_window >= READ_WINDOW && window_most > 4)
+      fail($sformatf("the bench sent %0d READs in %0d cycles", window_most, READ_WINDOW));
     read_register(REG_STATUS);
     wait_quiet(5000);
   endtask
@@ -2237,6 +2445,11 @@ module rawenc_tb;
       test_small();
     else if (test_name == "noise")
       test_noise();
+    else if (test_name == "status_peak") begin
+      answer_timing = 1'b1;
+      test_noise();
+      test_status_peak();
+    end
     else if (test_name == "wide")
       test_wide();
     else
