@@ -335,6 +335,26 @@ sign-off, and rows U1 to U7 from the review of Release 1.0 as a hand-off.
      - ``make handoff`` compares every view's insertion with sign-off's
        register arrivals within 0.06 ns; it fails on the Release 1.0 views
        and passes on views written again from the same databases.
+   * - U4
+     - At the peak workload, READs within the interface's bound of four in
+       any 128 cycles dropped plane packets (bursts every 512 cycles: 2 in 32
+       runs; every 128: 32 in 32), because each status packet took plane 0's
+       region and sequence, closed plane 0's open packet, and made the
+       arbiter serve region 0 first.
+     - serious
+     - Status packets wait in a store of their own beside the buffer and
+       cross as two one-bit Gray counts; the link starts one only when no
+       plane packet waits. The bound is four READs in any 1,024 cycles. A
+       review of the change found a duplicate or mixed status packet after a
+       core reset while the link was stalled (the link now zeroes only with
+       its read stages empty), a summary and four READs overfilling the
+       queue (five entries now), and answers held across MBIST (stated in
+       the interface).
+     - Region model at the peak (the interface, *Status packets*): no plane
+       packet lost and no longer wait than without READs at the bound and
+       at twice it; bench run ``status_peak`` with READs at the bound, which
+       fails at four in 128; ``reset_core`` with a status packet stalled
+       by ``out_ready`` across the reset.
    * - U5
      - Eight level 3 flip-flops (``access_last``, ``read_last`` and bits 8
        and 9 of three tag registers) drove nothing, and the flow removed

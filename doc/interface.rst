@@ -280,22 +280,22 @@ four every 1,024 cycles        0, 1, 2  0        1        0 of 14,316   618
 one every 256 cycles           0, 1, 2  0        1        0 of 14,310   335.5
 one burst of four (sweep)      0, 1, 2  0        1        0             619.5
 four every 512 cycles          0        0        1        0 of 9,540    644.2
-four every 128 cycles          0        0        1        18,199 of     738.2
+four every 128 cycles          0        0        1        17,939 of     922.2
                                                           38,160
-one in every cycle             0        0        1        37,375 of     738.2
-                                                          38,157
+one in every cycle             0        0        1        1,195,968 of  922.2
+                                                          1,221,024
 =============================  =======  =======  =======  ============  =======
 
 The one-cycle waits follow a commit, in the cycle in which the writer does
 not test the room, and occur without READs as well. READs add at most 2
 words to a region's high-water mark (113 of 128 words in region 3, 74 in
 region 0). The runs are ``python3 model/throughput.py --burst-period P
---burst-size S --offsets 32 --link-phase L`` and ``python3
-model/throughput.py --status-burst``, on the status store change based on
-``fca97f7``. Each exits with 1 if a plane packet or an answer that was not
-dropped is lost, or if a plane waits longer than in the same run without
-READs. Bursts every 512 cycles lose no answer either, so the bound has a
-margin of two in rate.
+--burst-size S --offsets 32 --link-phase L`` (without READs
+``--burst-period 1000000 --burst-size 0 --offsets 1``) and ``python3
+model/throughput.py --status-burst``, at ``8c73eea``. Each exits with 1 if
+a plane packet or an answer that was not dropped is lost, or if a plane
+waits longer than in the same run without READs. Bursts every 512 cycles
+lose no answer either, so the bound has a margin of two in rate.
 
 Partition ports
 ---------------

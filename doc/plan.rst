@@ -487,16 +487,16 @@ test, and its commit names that reason. Frozen with it are:
 From the freeze on, CI also runs sign-off's coverage at both levels, which
 needs 90% of lines and of branches.
 
-One change was made after the freeze, for review finding T1: the output
-stream's pin stage in ``rtl/link_output.sv`` (``be89a06``, made to elaborate
-in Icarus at ``c5480a9``), so that ``out_ready`` reaches only three
-flip-flops. A second moved the status packets out of plane 0's region into
-a store of their own (``rtl/pbuf_status.sv``, with changes to the writers
-and the link reader), because the region model showed READs at the
-interface's bound dropping plane packets at the peak workload (see *Region
-sizing*). A synthesis of the changed modules alone (Yosys and ABC on the
-typical library) puts the store at 468 cells and 118 flip-flops, the
-writer's status CRC at 31 more flip-flops, the link reader's status words
-at 280 cells and 5 flip-flops, and the two one-bit counts at 8 flip-flops,
-about 760 cells and 162 flip-flops in all. The top has not been
-synthesized with it. The partition's RTL is unchanged since the freeze.
+Three changes were made after the freeze. The first, for review finding
+T1, is the output stream's pin stage in ``rtl/link_output.sv``
+(``be89a06``, made to elaborate in Icarus at ``c5480a9``), so that
+``out_ready`` reaches only three flip-flops. The second, for review finding
+U4, moved the status packets out of plane 0's region into a store of their
+own (``rtl/pbuf_status.sv``, with changes to the writers and the link
+reader, ``f0df0ef`` and ``8c73eea``), because the region model showed READs
+at the interface's bound dropping plane packets at the peak workload (see
+*Region sizing*). The top's synthesis with it gives 23,847 cells and 3,661
+flip-flops against 23,220 and 3,468 before (``make top-synth`` at
+``f0df0ef``, its queue of four). The third, for finding U5, removed eight
+level 3 flip-flops that drove nothing (``84575fa``), which leaves the
+partition at 7,291 flip-flops.
