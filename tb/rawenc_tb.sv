@@ -16,6 +16,7 @@ module rawenc_tb;
   localparam int CONFIG_GAP   = 16;
   localparam int SHOWN_ERRORS = 20;
   localparam int MAX_ERRORS   = 200;
+  localparam int SENT_DEPTH   = 16;
 
   localparam real HELD_MARGIN_NS = 2000.0;   // how long before the MBIST result a held READ answer may leave
   localparam int  BURST_DELAY_A  = 140;      // READ bursts after the last word of a frame, see test_small
@@ -54,6 +55,7 @@ module rawenc_tb;
   localparam int TOGGLE_PHASE_WORDS = 300;    // words that each phase must carry
   localparam int STALL_LINK_CYCLES  = 4000;
   localparam int FULL_PACKET        = 62;
+  localparam int LINK_HELD_WORDS    = 6;      // pin stage, and the link queue with the reads in flight
 
   // CLOCKS
   real  core_period;
@@ -491,6 +493,13 @@ module rawenc_tb;
   realtime     core_reset_time = -1.0e9;
   int          sequence_restarts = 0;
   int          late_packets = 0;
+  int          words_moved = 0;
+  bit          limit_pending = 1'b0;        // the last core reset has not yet reached the link for sure
+  int          words_at_limit = -1;         // words moved by then, -1 before any core reset
+  logic [63:0] sent_header [0:SENT_DEPTH-1];  // the last status packets sent
+  logic [63:0] sent_first [0:SENT_DEPTH-1];
+  logic [63:0] sent_second [0:SENT_DEPTH-1];
+  int          sent_total = 0;
   bit          region_dropped [0:3];        // a gap since the region's last data packet
   int          region_data_frame [0:3];     // frame number of the region's last data packet, -1 for none
   logic [63:0] completed_header = 64'd0;
@@ -657,19 +666,27 @@ module rawenc_tb;
                      slot_name[slot], plane, packet_words[0][39:32], length));
   endfunction
 
-  // After a core reset a region starts again at 0. Only a packet that the link had offered before the reset
-  // reached it may still come with the next old number. A gap is an error unless the run allows gaps in the region.
+  function automatic realtime late_limit();
+    return core_reset_time + 4.0 * core_period + 6.0 * link_period;
+  endfunction
+
+  // After a core reset a region starts again at 0. Only a packet that the link had started before the reset
+  // reached it may still come with the next old number: its header was offered by then, or it was held behind
+  // out_ready in the pin stage and the link queue and is among the first words to move after that. A gap is an
+  // error unless the run allows gaps in the region.
   function automatic void check_sequence(input int region, input int sequence_number);
-    realtime late_limit;
-    bit      follows;
-    late_limit = core_reset_time + 4.0 * core_period + 6.0 * link_period;
+    bit follows;
+    bit offered_early;
+    bit held_early;
     follows = region_known[region] && sequence_number == (region_sequence[region] + 1) % 256;
+    offered_early = header_offered && header_offer_time <= late_limit();
+    held_early = words_at_limit >= 0 && words_moved - words_at_limit < LINK_HELD_WORDS;
     if (region_restart[region] && sequence_number == 0) begin
       region_restart[region] = 1'b0;
       sequence_restarts++;
     end else if (region_restart[region]) begin
       late_packets++;
-      if (!header_offered || header_offer_time > late_limit || (region_known[region] && !follows))
+      if (!(offered_early || held_early) || (region_known[region] && !follows))
         fail($sformatf("region %0d: sequence number %0d after the core reset at %0.1f ns, expected 0 (header offered at %0.1f ns)",
                        region, sequence_number, core_reset_time, header_offer_time));
     end else if (region_known[region] && !follows) begin
@@ -747,8 +764,13 @@ module rawenc_tb;
           fail("out_last is low on the CRC word");
         if (word[63:32] != 32'd0 || word[31:0] != ~parse_crc)
           fail($sformatf("CRC word %016h, expected %08h, header %016h", word, ~parse_crc, packet_words[0]));
-        else if (packet_words[0][47:44] == 4'd1)
+        else if (packet_words[0][47:44] == 4'd1) begin
+          sent_header[sent_total % SENT_DEPTH] = packet_words[0];
+          sent_first[sent_total % SENT_DEPTH] = packet_words[1];
+          sent_second[sent_total % SENT_DEPTH] = packet_words[2];
+          sent_total++;
           accept_status_packet();
+        end
         else
           accept_data_packet(packet_words[0][43:42], packet_words[0][31:16], parse_length, parse_header_time);
       end
@@ -789,12 +811,18 @@ module rawenc_tb;
         note_answer_header();
     end
 
+    if (limit_pending && $realtime >= late_limit()) begin
+      words_at_limit = words_moved;
+      limit_pending = 1'b0;
+    end
+
     if (in_reset) begin
       if (parse_state != 0)
         packets_aborted++;
       parse_state = 0;
     end else if (out_valid === 1'b1 && out_ready === 1'b1) begin
       accept_word(out_data, out_last);
+      words_moved++;
       if (ready_mode == READY_TOGGLE)
         toggle_words[toggle_phase]++;
     end
@@ -1362,6 +1390,8 @@ module rawenc_tb;
     core_resets++;
     configuration_lost = 1'b1;
     core_reset_time = $realtime;
+    limit_pending = 1'b1;
+    words_at_limit = -1;
     for (int region = 0; region < 4; region++) begin
       region_restart[region] = 1'b1;
       region_dropped[region] = 1'b0;
@@ -1801,6 +1831,118 @@ module rawenc_tb;
     end
   endtask
 
+  // Three READs on consecutive cycles with out_ready low, so that the first answer fills the pin stage and the
+  // link queue and the second is read in part. Some words are then let out, which moves the stop to a later
+  // packet, and out_ready stays low for STALL_NS. The core reset starts `lead` ns before out_ready rises again, or
+  // as the words are let out if that comes first. The link must finish the packet that it had started and send no
+  // packet twice, and the READ at the fifth edge after the reset must be answered as number 0. The READs after the
+  // reset name other registers than those before it, so that no two answers of a step are alike.
+  localparam real STALL_NS    = 400.0;
+  localparam real STALL_SETUP = 300.0;   // from the first answer on the pins until the next one is read in part
+
+  task automatic stalled_status_reset(input int released, input real lead);
+    realtime released_at;
+    real     reset_delay;
+    bit      in_packet;
+    int      completed;
+    int      first_sent;
+    int      errors;
+
+    errors = error_count;
+    first_sent = sent_total;
+    ready_mode = READY_LOW;
+    wait_link_idle(4, 100);
+    expect_read(REG_WIDTH, 1'b0);
+    send_word(1'b1, 1'b0, 1'b0, config_word(OP_READ, REG_WIDTH, 32'd0));
+    expect_read(REG_HEIGHT, 1'b0);
+    send_word(1'b1, 1'b0, 1'b0, config_word(OP_READ, REG_HEIGHT, 32'd0));
+    expect_read(REG_CONTROL, 1'b0);
+    send_word(1'b1, 1'b0, 1'b0, config_word(OP_READ, REG_CONTROL, 32'd0));
+    bus_idle(1);
+    for (int waited = 0; waited < 2000 && out_valid !== 1'b1; waited++)
+      @(negedge link_clk);
+    if (out_valid !== 1'b1)
+      fail("no answer on the pins with out_ready low");
+    #(STALL_SETUP);
+
+    // The words let out and the stall run beside the reset.
+    @(posedge link_clk);
+    released_at = $realtime;
+    reset_delay = released * link_period + STALL_NS - lead;
+    if (reset_delay < 0.0)
+      reset_delay = 0.0;
+    fork
+      begin
+        if (released > 0) begin
+          ready_mode = READY_HIGH;
+          repeat (released)
+            @(posedge link_clk);
+          ready_mode = READY_LOW;
+        end
+        #(released_at + released * link_period + STALL_NS - $realtime);
+        ready_mode = READY_HIGH;
+      end
+      begin
+        #(reset_delay);
+        in_packet = parse_state != 0 || header_offered;
+        completed = packets_completed;
+        pulse_core_reset(2);
+      end
+    join
+
+    wait_link_idle(20, 4000);
+    read_register(REG_FRAME_COUNT);
+    wait_quiet(4000);
+    if (in_packet && packets_completed == completed)
+      fail("the packet on the pins at the core reset was not finished");
+    for (int later = first_sent + 1; later < sent_total; later++)
+      for (int earlier = first_sent; earlier < later; earlier++)
+        if (later - earlier < SENT_DEPTH && sent_header[later % SENT_DEPTH] == sent_header[earlier % SENT_DEPTH]
+            && sent_first[later % SENT_DEPTH] == sent_first[earlier % SENT_DEPTH]
+            && sent_second[later % SENT_DEPTH] == sent_second[earlier % SENT_DEPTH])
+          fail($sformatf("status packet %016h sent twice", sent_header[later % SENT_DEPTH]));
+    if (error_count != errors)
+      note($sformatf("stalled status reset failed with %0d words let out and the reset %0.1f ns before out_ready rose",
+                     released, lead));
+    link_stretch = 0.9;
+  endtask
+
+  // The reset moves from the words let out through the stall, and the link clock's phase moves between steps. The
+  // steps are fine where the reset, seen at the link, ends around the link's read of the last word of the stopped
+  // packet, and a few resets start after out_ready has risen. The words let out before the stall leave the first or
+  // the second answer stopped, with or without its header moved.
+  task automatic stalled_status_sweep();
+    int  released [0:3];
+    real leads [0:31];
+    int  total;
+
+    released[0] = 4;
+    released[1] = 5;
+    released[2] = 0;
+    released[3] = 1;
+    total = 0;
+    for (real lead = STALL_NS + 20.0; lead > 205.0; lead -= 50.0) begin
+      leads[total] = lead;
+      total++;
+    end
+    for (real lead = 200.0; lead > 125.0; lead -= 5.3) begin
+      leads[total] = lead;
+      total++;
+    end
+    leads[total] = 80.0;
+    leads[total + 1] = 20.0;
+    leads[total + 2] = -30.0;
+    total += 3;
+
+    quiet_idle = 20;
+    verbose = 1'b0;
+    for (int step = 0; step < total; step++)
+      stalled_status_reset(released[step % 4], leads[step]);
+    quiet_idle = 100;
+    verbose = 1'b1;
+    note($sformatf("stalled status resets: %0d steps", total));
+  endtask
+
   task automatic test_reset_core();
     set_ready_random(60, 8);
     fork
@@ -1816,6 +1958,8 @@ module rawenc_tb;
       reset_in_flight(1'b1, 2, 16);
     join
     wait_link_idle(100, 4000);
+    stalled_status_sweep();
+    set_ready_random(60, 8);
     run_frame("small_a", 32'd0);
     wait_quiet(20000);
     read_register(REG_STATUS);
