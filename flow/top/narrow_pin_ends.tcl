@@ -159,7 +159,7 @@ foreach net [$block getNets] {
     set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
     set box [$iterm getBBox]
     set layer_rule [[$net getNonDefaultRule] getLayerRule $layer]
-    if {$layer_rule ne "NULL" && min([$box getDX], [$box getDY]) >= [$layer_rule getWidth]} {
+    if {$layer_rule ne "NULL" && min([$box dx], [$box dy]) >= [$layer_rule getWidth]} {
       continue
     }
     lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
