@@ -46,7 +46,7 @@ def top_stages():
             "flow/top/floorplan.tcl", "flow/top/pdn.tcl", "flow/top/cut_rails.tcl",
             "flow/scripts/scan_swap.tcl"]),
         ("place", ["3_*"], ["flow/top/place.tcl", "flow/scripts/scan_stitch.tcl"]),
-        ("cts", ["4_cts.*"], ["flow/top/cts.tcl", "flow/top/read_design.tcl"]),
+        ("cts", ["4_cts.*"], ["flow/top/cts.tcl", "flow/top/trunk_wires.tcl", "flow/top/read_design.tcl"]),
         ("route", ["5_1_*", "5_2_*", "route.guide"], [
             "flow/top/global_route.tcl", "flow/top/detail_route.tcl"]),
         ("eco", ["6_final_pre_eco*", "5_4_*"], [

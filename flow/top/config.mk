@@ -127,6 +127,16 @@ export TOP_CLOCK_PIN_OFFSET = 15
 export TOP_CLOCK_SPREAD = 40
 export TOP_CLOCK_TOLERANCE = 0.03
 export TOP_CLOCK_REGION = 800
+# The core_clk trunk to the partitions is drawn by trunk_wires.tcl as fixed
+# wires, since the router narrows a ruled net at every pin. Its Metal4 stubs
+# are as wide as the partition clock pin, and its buffers keep
+# TOP_TRUNK_PADDING um on each side free of other cells.
+export TOP_TRUNK_STUB_WIDTH = 0.8
+export TOP_TRUNK_PADDING = 2
+# Resistance (kohm/um) and capacitance (pF/um) of the trunk's Metal5 wires
+# in the extraction, for the clock tree stage's estimates.
+export TOP_TRUNK_RESISTANCE = 4.4e-4
+export TOP_TRUNK_CAPACITANCE = 0.8e-4
 # The output buffer's macros need about 1 ns of input hold at the slow corner,
 # so their clock pins lead the registers by that much.
 export TOP_SRAM_CLOCK_LEAD = 1.0

@@ -232,6 +232,20 @@ proc top_update {} {
   set_placement_padding -instances $trunk_buffers -left 2 -right 2
   detailed_placement
   estimate_parasitics -placement
+  trunk_estimate
+}
+
+# The placement estimate takes the drawn trunk for a plain clock wire, at
+# about five times the resistance that the extraction gives it. Its nets
+# are estimated again with the extraction's values per micron, and the
+# clock wire values of the platform are then restored.
+proc trunk_estimate {} {
+  set_wire_rc -clock -resistance $::env(TOP_TRUNK_RESISTANCE) -capacitance $::env(TOP_TRUNK_CAPACITANCE)
+  foreach net $::trunk_nets {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  sta::delays_invalid
 }
 
 # GEOMETRY
@@ -249,31 +263,235 @@ set hub_x [expr {([tcl::mathfunc::min {*}$plane_xs] + [tcl::mathfunc::max {*}$pl
 set hub_y [expr {([tcl::mathfunc::min {*}$plane_ys] + [tcl::mathfunc::max {*}$plane_ys]) / 2}]
 set pin_offset [expr {round($::env(TOP_CLOCK_PIN_OFFSET) * $dbu)}]
 
-# TRUNKS
-set hubs {}
-foreach clock $clocks {
-  lassign [centre [[$block findBTerm $clock] getBBox]] x y
-  set start_x [expr {$x + $pin_offset}]
-  dict set hubs $clock [top_line ${clock}_trunk [[$block findBTerm $clock] getNet] $start_x $y $hub_x $hub_y]
+# CORE CLOCK TRUNK
+# core_clk reaches the partitions through few cells, whose nets
+# trunk_wires.tcl draws as fixed wires at twice the minimum width, into the
+# cell pins as well: a root buffer beside the port, a repeater halfway to
+# the hub, one arm buffer at the hub for each arm, and a buffer below each
+# partition clock pin. Every arm is as long as the farthest partition buffer
+# is from the hub. The west and east arms run along the spine's middle row.
+# A partition pin near the hub gets an arm that runs out along the row below
+# and turns back on the next one, where its buffer sits. The top's own
+# branches leave the trunk through one tap buffer at the hub.
+set row_height [$::top_clock_buffer getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set trunk_padding [expr {round($::env(TOP_TRUNK_PADDING) * $dbu)}]
+foreach mpin [[$::top_clock_buffer findMTerm X] getMPins] {
+  foreach shape [$mpin getGeometry] {
+    if {[$shape xMax] - [$shape xMin] >= 700 && [$shape yMax] - [$shape yMin] >= 290} {
+      set x_offset [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    }
+  }
 }
 
-# PARTITION BRANCHES
-# Each branch ends in a buffer just outside the partition, in front of its
-# clock pin.
-set ::plane_branches {}
-foreach iterm $plane_pins {
-  set inst [$iterm getInst]
-  set name [$inst getName]
-  lassign [centre [$iterm getBBox]] x y
-  if {[$inst getOrient] eq "MX"} {
-    set end_y [expr {$y + $pin_offset}]
-  } else {
-    set end_y [expr {$y - $pin_offset}]
+proc trunk_row {x y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
+      return $row
+    }
   }
-  set net [top_line ${name}_clock [dict get $hubs core_clk] $hub_x $hub_y $x $end_y]
-  $iterm connect $net
-  dict set ::plane_branches $name [$inst getName]/[[$iterm getMTerm] getName]
+  utl::error FLW 980 "No row at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) for a clock trunk buffer."
 }
+
+# A Metal4 riser must keep clear of the supply via stacks under the
+# TopMetal1 straps, which sit on every rail it crosses.
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+
+proc strap_clear {x y1 y2} {
+  set margin [expr {round(1.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  foreach strap $::straps {
+    lassign $strap strap_x1 strap_y1 strap_x2 strap_y2
+    if {$strap_y1 <= max($y1, $y2) && $strap_y2 >= min($y1, $y2) &&
+        $x > $strap_x1 - $margin && $x < $strap_x2 + $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A trunk buffer at the first free site from x in the given direction: it
+# overlaps no other trunk buffer with its padding, its X riser to riser_y
+# (if any) clears the straps, and in the feed row it keeps off the
+# partition stubs. A flipped buffer has its A pin on the west side. It is
+# fixed, and placement blockages keep its padding free of other cells.
+set trunk_cells {}
+proc trunk_place {name x y direction riser_y flip} {
+  global block site_width trunk_padding x_offset trunk_cells stub_xs feed_row
+  set row [trunk_row $x $y]
+  set row_box [$row getBBox]
+  set master $::top_clock_buffer
+  set width [$master getWidth]
+  set riser_offset [expr {$flip ? $width - $x_offset : $x_offset}]
+  set origin [expr {[$row_box xMin] + round(double($x - [$row_box xMin]) / $site_width) * $site_width}]
+  while 1 {
+    set free 1
+    foreach cell $trunk_cells {
+      lassign $cell cell_y cell_x1 cell_x2
+      if {$cell_y == [$row_box yMin] && $origin - $trunk_padding < $cell_x2 && $origin + $width + $trunk_padding > $cell_x1} {
+        set free 0
+      }
+    }
+    if {$riser_y ne "" && ![strap_clear [expr {$origin + $riser_offset}] [$row_box yMin] $riser_y]} {
+      set free 0
+    }
+    if {$row eq $feed_row} {
+      foreach stub_x $stub_xs {
+        if {$stub_x > $origin - $trunk_padding && $stub_x < $origin + $width + $trunk_padding} {
+          set free 0
+        }
+      }
+    }
+    if {$free} {
+      break
+    }
+    incr origin [expr {$direction * $site_width}]
+  }
+  set inst [odb::dbInst_create $block $master clock_buffer_$name]
+  set orient [$row getOrient]
+  if {$flip} {
+    set orient [dict get {R0 MY MX R180} $orient]
+  }
+  $inst setOrient $orient
+  $inst setLocation $origin [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  odb::dbBlockage_create $block [expr {$origin - $trunk_padding}] [$row_box yMin] $origin [$row_box yMax]
+  odb::dbBlockage_create $block [expr {$origin + $width}] [$row_box yMin] [expr {$origin + $width + $trunk_padding}] [$row_box yMax]
+  lappend trunk_cells [list [$row_box yMin] $origin [expr {$origin + $width}]]
+  return $inst
+}
+
+proc trunk_connect {inst input_net} {
+  set net [odb::dbNet_create [ord::get_db_block] clock_trunk_[string range [$inst getName] [string length clock_buffer_] end]]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  return $net
+}
+
+proc pin_x {inst name} {
+  return [lindex [centre [[$inst findITerm $name] getBBox]] 0]
+}
+
+# ROWS
+# The spine row holds the west and east arms and their partition buffers,
+# the feed row above it the repeater's net and the hub buffers, and the two
+# rows below it the turning arm.
+set stub_xs $plane_xs
+set spine_y [expr {([tcl::mathfunc::min {*}$plane_ys] + [tcl::mathfunc::max {*}$plane_ys]) / 2}]
+set spine_row [trunk_row $hub_x $spine_y]
+set spine_centre [expr {[[$spine_row getBBox] yMin] + $row_height / 2}]
+set feed_centre [expr {$spine_centre + $row_height}]
+set feed_row [trunk_row $hub_x $feed_centre]
+set out_centre [expr {$spine_centre - $row_height}]
+set back_centre [expr {$spine_centre - 2 * $row_height}]
+
+# ARMS
+set reach [tcl::mathfunc::max {*}[lmap x $plane_xs {expr {abs($x - $hub_x)}}]]
+set arms {}
+foreach iterm $plane_pins {
+  set x [lindex [centre [$iterm getBBox]] 0]
+  if {abs($x - $hub_x) < $reach / 2} {
+    dict lappend arms centre $iterm
+  } elseif {$x < $hub_x} {
+    dict lappend arms west $iterm
+  } else {
+    dict lappend arms east $iterm
+  }
+}
+
+# BUFFERS
+set width [$::top_clock_buffer getWidth]
+set plane_buffers {}
+foreach arm [dict keys $arms] {
+  set row_centre [expr {$arm eq "centre" ? $back_centre : $spine_centre}]
+  foreach iterm [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} [dict get $arms $arm]] {
+    lassign [centre [$iterm getBBox]] x y
+    set towards [expr {$y > $row_centre ? $row_height : -$row_height}]
+    set inst [trunk_place [[$iterm getInst] getName]_clock [expr {$x - $x_offset}] $row_centre 1 \
+      [expr {$row_centre + $towards}] 0]
+    lappend plane_buffers [list $arm $inst $iterm]
+  }
+}
+
+set port [$block findBTerm core_clk]
+lassign [centre [$port getBBox]] port_x port_y
+set root [trunk_place core_clk_root [[$block getCoreArea] xMin] $port_y 1 $feed_centre 1]
+set repeater [trunk_place core_clk_repeater [expr {([pin_x $root X] + $hub_x) / 2}] $feed_centre 1 "" 1]
+set hub_buffers {}
+dict set hub_buffers west [trunk_place core_clk_west [expr {$hub_x - $x_offset - 2 * $width}] $feed_centre -1 $spine_centre 0]
+dict set hub_buffers east [trunk_place core_clk_east [expr {$hub_x + $width}] $feed_centre 1 $spine_centre 0]
+if {[dict exists $arms centre]} {
+  dict set hub_buffers centre [trunk_place core_clk_centre [expr {$hub_x + 2 * $width}] $feed_centre 1 $out_centre 0]
+}
+set tap [trunk_place core_clk_tap [expr {$hub_x - $x_offset - 4 * $width}] $feed_centre -1 "" 0]
+
+# NETS
+set root_net [trunk_connect $root [$port getNet]]
+set feed_net [trunk_connect $repeater $root_net]
+set arm_nets {}
+dict for {arm inst} $hub_buffers {
+  dict set arm_nets $arm [trunk_connect $inst $feed_net]
+}
+set ::plane_branches {}
+foreach item $plane_buffers {
+  lassign $item arm inst iterm
+  $iterm connect [trunk_connect $inst [dict get $arm_nets $arm]]
+  dict set ::plane_branches [[$iterm getInst] getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+set hubs [dict create core_clk [trunk_connect $tap $feed_net]]
+lappend ::top_clock_nets [dict get $hubs core_clk]
+
+# TURN
+# The turning arm goes out west along the row below the spine and returns
+# on the next row to its buffers, turning where its length matches the
+# longest straight arm.
+set ::trunk_turns {}
+if {[dict exists $arms centre]} {
+  set length 0
+  foreach item $plane_buffers {
+    lassign $item arm inst
+    if {$arm ne "centre"} {
+      set length [expr {max($length, abs([pin_x $inst A] - [pin_x [dict get $hub_buffers $arm] X]))}]
+    }
+  }
+  set start [pin_x [dict get $hub_buffers centre] X]
+  set ends [lmap item $plane_buffers {
+    lassign $item arm inst
+    if {$arm ne "centre"} continue
+    pin_x $inst A
+  }]
+  set turn_x [expr {round(($start + [tcl::mathfunc::max {*}$ends] - $length) / 2)}]
+  while {![strap_clear $turn_x $back_centre $out_centre]} {
+    incr turn_x $site_width
+  }
+  dict set ::trunk_turns [[dict get $arm_nets centre] getName] $turn_x
+}
+set ::trunk_extensions {}
+source $::env(TOP_DIR)/trunk_wires.tcl
+
+foreach net $trunk_nets {
+  set_dont_touch [get_nets [$net getName]]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set_dont_touch [get_cells [[$driver getInst] getName]]
+  }
+}
+
+# LINK CLOCK TRUNK
+# link_clk has no partition to reach and keeps a buffered line to the hub.
+lassign [centre [[$block findBTerm link_clk] getBBox]] x y
+dict set hubs link_clk [top_line link_clk_trunk [[$block findBTerm link_clk] getNet] \
+  [expr {$x + $pin_offset}] $y $hub_x $hub_y]
 
 # OUTPUT BUFFER BRANCHES
 # One branch for each clock runs to the middle of the 2 x 2 block of
@@ -400,33 +618,8 @@ proc top_register_pads {clock count} {
 }
 
 # PARTITION ARRIVALS
-# The branches that arrive early are padded until every partition's clock
-# pin is within the tolerance of the latest at the slow corner. The delay of
-# one pad is measured on the first round, and later rounds add as many as the
-# remaining gap needs.
-set step 0.0
-for {set round 0} {$round < 8} {incr round} {
-  set arrivals {}
-  dict for {name pin} $::plane_branches {
-    dict set arrivals $name [top_arrival core_clk $pin slow]
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set counts {}
-  dict for {name arrival} $arrivals {
-    if {$arrival < $latest - $tolerance} {
-      dict set counts $name [expr {$step > 0 ? max(1, round(($latest - $arrival) / $step)) : 1}]
-    }
-  }
-  if {![dict size $counts]} {
-    break
-  }
-  dict for {name count} $counts {
-    top_pads ${name}_clock $count
-  }
-  top_update
-  set name [lindex [dict keys $counts] 0]
-  set step [expr {([top_arrival core_clk [dict get $::plane_branches $name] slow] - [dict get $arrivals $name]) / [dict get $counts $name]}]
-}
+# These are estimates, which miss the turning arm. The trunk balance at the
+# end of the stage sets the arrivals on the trunk's extraction.
 dict for {name pin} $::plane_branches {
   utl::info FLW 962 [format "%s clock pin at %.3f ns slow, %.3f ns fast." $name \
     [top_arrival core_clk $pin slow] [top_arrival core_clk $pin fast]]
@@ -436,10 +629,10 @@ dict for {name pin} $::plane_branches {
 # A partition's own tree delays its registers by its internal latency, which
 # its timing views hold in every arc. The top's registers must be late by
 # about the same amount, or the paths into the partitions miss hold and those
-# out of them miss setup. The register branch or all four partition branches
-# are padded until the hold slack into the partitions' inputs at the fast
-# corner equals that from their outputs, which centres the top's registers in
-# the window.
+# out of them miss setup. The register branch is padded until the hold slack
+# into the partitions' inputs at the fast corner equals that from their
+# outputs, which centres the top's registers in the window. The trunk takes
+# no pads, so registers that are already too late are only reported.
 set ::plane_inputs {}
 set ::plane_outputs {}
 foreach iterm $plane_pins {
@@ -487,15 +680,13 @@ for {set round 0} {$round < 8} {incr round} {
   if {abs($shift) < $tolerance} {
     break
   }
-  set count [expr {$step > 0 ? max(1, round(abs($shift) / $step)) : 1}]
-  set before [top_offset fast]
-  if {$shift > 0} {
-    top_register_pads core_clk $count
-  } else {
-    dict for {name pin} $::plane_branches {
-      top_pads ${name}_clock $count
-    }
+  if {$shift < 0} {
+    utl::warn FLW 978 [format "Top registers are %.3f ns too late for the partition ports at the fast corner." [expr {-$shift}]]
+    break
   }
+  set count [expr {$step > 0 ? max(1, round($shift / $step)) : 1}]
+  set before [top_offset fast]
+  top_register_pads core_clk $count
   top_update
   set step [expr {abs([top_offset fast] - $before) / $count}]
 }
@@ -543,17 +734,16 @@ foreach clock $clocks {
   utl::info FLW 965 [format "Output buffer clock pins on %s lead the registers by %.3f ns slow." $clock $lead]
 }
 
-# TRUNK RULE
-# Every net from the clock ports to the partitions, the macros and the roots
-# of the register trees is routed at twice the minimum width and spacing,
-# the short nets between the delay buffers at the start of a branch too.
+# BRANCH RULE
+# Every clock net that the router draws, from the link_clk port and from the
+# core_clk tap to the macros and the roots of the register trees, is routed
+# at twice the minimum width and spacing, the short nets between the delay
+# buffers at the start of a branch too. The core_clk trunk is drawn already.
 create_ndr -name clock_trunk -spacing *2 -width *2
 foreach net $::top_clock_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-foreach clock $clocks {
-  assign_ndr -ndr clock_trunk -net [[[$block findBTerm $clock] getNet] getName]
-}
+assign_ndr -ndr clock_trunk -net [[[$block findBTerm link_clk] getNet] getName]
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean register arrival, so the SDC is read again
@@ -562,6 +752,7 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+trunk_estimate
 
 # TIMING REPAIR
 repair_timing_helper -setup
@@ -570,6 +761,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+trunk_estimate
 
 # REPORT
 set report_file $::env(REPORTS_DIR)/4_cts_timing.rpt
@@ -593,5 +785,75 @@ top_balance
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded >> $report_file
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+
+# TRUNK BALANCE
+# The arms are balanced last, on the trunk's extraction, which the estimate
+# can't do, as it sees neither the turn nor the loads along a wire. The
+# extraction holds the trunk alone and replaces every estimate, so nothing
+# is timed after it. An arm whose partition pins arrive early at the slow
+# corner gets a dead end past its last buffer, at first from the delay per
+# micron of the extraction's values, doubled for the arm buffer's and the
+# partition buffer's own share (the trial measured about 1.6 times), later
+# from what the last extension gave.
+proc trunk_extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/4_cts.trunk.spef
+  write_spef -nets [lmap net $::trunk_nets {$net getName}] $spef
+  read_spef $spef
+}
+
+proc arm_arrival {arm} {
+  set arrival 0.0
+  foreach item $::plane_buffers {
+    lassign $item item_arm inst iterm
+    if {$item_arm eq $arm} {
+      set arrival [expr {max($arrival, [top_arrival core_clk [[$iterm getInst] getName]/core_clk slow])}]
+    }
+  }
+  return $arrival
+}
+
+define_process_corner -ext_model_index 0 X
+set gains {}
+set last {}
+dict for {arm net} $arm_nets {
+  dict set gains $arm [expr {2 * $::env(TOP_TRUNK_RESISTANCE) * $::env(TOP_TRUNK_CAPACITANCE) * $reach / $dbu / $dbu}]
+}
+for {set round 0} {$round < 6} {incr round} {
+  trunk_extract
+  set arrivals {}
+  dict for {arm net} $arm_nets {
+    dict set arrivals $arm [arm_arrival $arm]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  utl::info FLW 979 "Arm arrivals at the slow corner: [dict map {arm arrival} $arrivals {format %.3f $arrival}]"
+  set changed 0
+  dict for {arm net} $arm_nets {
+    set name [$net getName]
+    set gap [expr {$latest - [dict get $arrivals $arm]}]
+    if {$gap < $::env(TOP_CLOCK_TOLERANCE) / 3} {
+      continue
+    }
+    if {$round > 0 && [dict exists $last $arm]} {
+      lassign [dict get $last $arm] length arrival
+      set added [expr {[dict get $::trunk_extensions $name] - $length}]
+      set gain [expr {$added > 0 ? ([dict get $arrivals $arm] - $arrival) / $added : 0}]
+      if {$gain > 0} {
+        dict set gains $arm $gain
+      }
+    }
+    set length [expr {[dict exists $::trunk_extensions $name] ? [dict get $::trunk_extensions $name] : 0}]
+    dict set last $arm [list $length [dict get $arrivals $arm]]
+    dict set ::trunk_extensions $name [expr {$length + round($gap / [dict get $gains $arm] / $site_width) * $site_width}]
+    set changed 1
+  }
+  if {!$changed} {
+    break
+  }
+  source $::env(TOP_DIR)/trunk_wires.tcl
+}
+dict for {name length} $::trunk_extensions {
+  utl::info FLW 981 [format "%s runs %.1f um past its last buffer." $name [expr {double($length) / $dbu}]]
+}
 
 write_db $::env(RESULTS_DIR)/4_cts.odb

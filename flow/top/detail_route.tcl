@@ -5,7 +5,15 @@ set ::clock_tree_built 1
 set top_input 5_1_grt.odb
 set top_parasitics none
 source $::env(TOP_DIR)/read_design.tcl
-if {![grt::have_routes]} {
+# The guides are counted in the database. With the drawn trunk's wires in
+# it, the global router's own query (grt::have_routes) finds no routes.
+set guided 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[llength [$net getGuides]]} {
+    incr guided
+  }
+}
+if {!$guided} {
   utl::error FLW 975 "5_1_grt.odb holds no global routes."
 }
 

@@ -247,8 +247,15 @@ set west_pitch [snap_down [expr {($west_top - $west_bottom) / ([llength $west_po
 set index 0
 foreach name $west_ports {
   set y [snap [expr {$west_bottom + $west_pitch * $index}] 0.42]
+  set size [list $pin_depth $pin_width]
+  if {$name eq "core_clk"} {
+    # The clock trunk leaves this pin at twice the minimum width along the
+    # middle of a row, clear of the supply vias on the rails.
+    set y [snap [expr {(floor($y / $row_height) + 0.5) * $row_height}] 0.42]
+    set size [list $pin_depth [expr {2 * $pin_width}]]
+  }
   place_pin -pin_name $name -layer $horizontal_layer \
-    -location [list [expr {$pin_depth / 2}] $y] -pin_size [list $pin_depth $pin_width]
+    -location [list [expr {$pin_depth / 2}] $y] -pin_size $size
   incr index
 }
 

@@ -24,7 +24,8 @@ set_global_routing_layer_adjustment TopMetal1 0.15
 # see a long top wire on a gate inside the partition, nor one that the
 # partition's own wiring adds to a top gate. A diode goes beside every
 # partition input, just outside the partition, and beside every gate that a
-# partition output drives.
+# partition output drives. The drawn clock trunk is left alone, as its
+# stubs are short and its buffers' drains sit on the same wires.
 set diode_master [$db findMaster $::env(TOP_DIODE_CELL)]
 foreach mterm [$diode_master getMTerms] {
   if {[$mterm getSigType] eq "SIGNAL"} {
@@ -50,7 +51,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
       continue
     }
     if {[$iterm isInputSignal]} {
