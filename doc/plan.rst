@@ -197,8 +197,9 @@ a sub-tree reached 0.23 ns at the slow corner in Release 1.0, which sets
 the limit just above. The trees are built to it at the slow corner, and
 ``make signoff`` reads the slew at every pin of the clock network, top and
 partitions together, in every mode and corner (``make clock-slew``). The
-partition's SDC drives ``core_clk`` from a ``sg13g2_buf_16``, as the top's
-trunk does.
+partition's ``core_clk`` pin drives one entry buffer, so that its edge meets
+the limit with the specification's ``sg13g2_buf_4`` as the driver (three
+tree roots on the pin's net gave 0.30 ns at the slow corner).
 
 Two loops are fixed at one cycle per coefficient a lane, because
 back-to-back coefficients of a band depend on them: the coder's context

@@ -97,6 +97,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(PLANE_DIR)/cts.tcl
 export POST_CTS_TCL = $(PLANE_DIR)/post_cts.tcl
+export PLANE_CLOCK_ENTRY_BUFFER = sg13g2_buf_16
 
 # Timing repair runs in post_cts.tcl, after the SDC is read again against
 # the built tree.

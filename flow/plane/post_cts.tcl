@@ -96,9 +96,30 @@ proc plane_clock_buffer {name x y input_net} {
   return $net
 }
 
+# CLOCK ENTRY
+# One buffer at the clock pin takes every load of the port's net, so that the
+# pin drives one input. With the specification's sg13g2_buf_4 as the driver,
+# the three tree roots on the pin's net gave it a 0.30 ns edge at the slow
+# corner, over the clock-path limit.
+set entry [odb::dbInst_create $block [$db findMaster $::env(PLANE_CLOCK_ENTRY_BUFFER)] clock_entry]
+set entry_net [odb::dbNet_create $block clock_entry]
+$entry_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $entry_net
+}
+foreach mterm [[$entry getMaster] getMTerms] {
+  switch [$mterm getIoType] {
+    INPUT  { [$entry findITerm [$mterm getName]] connect $port_net }
+    OUTPUT { [$entry findITerm [$mterm getName]] connect $entry_net }
+  }
+}
+$entry setLocation $trunk_x $trunk_start
+$entry setPlacementStatus PLACED
+
 # TRUNK
 set trunk_nets {}
-set net $port_net
+set net $entry_net
 set index 0
 foreach y $stops {
   set net [plane_clock_buffer trunk_$index $trunk_x $y $net]

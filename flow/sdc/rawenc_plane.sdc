@@ -42,8 +42,6 @@ if {$mode eq "shift"} {
 set inputs [all_inputs]
 set outputs [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
-# The top drives each partition's clock pin from a buf_16 just outside it.
-set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports core_clk]
 set_load 0.020 $outputs
 set_max_fanout 8 [current_design]
 
