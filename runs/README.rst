@@ -238,3 +238,30 @@ Runs
      - 0
      - 0 (router), 0 at the sign-off routing check, 0 in drc
      - 65.6% utilization
+   * - ``17_review_fixes``, partition at ``84575fa``
+     - partition
+     - GDS, whole sign-off: SIGNOFF FAIL on the sdc check only (buf_16 driver on ``core_clk``)
+     - +0.447
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 57.1% routed
+   * - ``17_review_fixes``, top trial at ``40fac09``
+     - top
+     - clock tree (global route in progress)
+     - -1.131 (link reset recovery)
+     - 
+     - +0.050
+     - 
+     - 
+     - 
+   * - ``17_review_fixes``, drawn trunk on Release 1.0's placement
+     - top
+     - clock tree; global route only with a reordered repair; detailed route stopped (DRT-1231)
+     - 
+     - 
+     - 
+     - 0 (reordered repair)
+     - trunk band 0 (KLayout main rules)
+     - 

@@ -18,8 +18,10 @@ checks, top 29 checks), and every own check passes except the clock
 trunk width: the router tapers the trunk to the plain width at 59 places
 near cell and partition clock pins. Three approaches have missed that
 target, so it stands in `signoff/pending` with its best figure and cause
-(*Open items*). The RTL is frozen (the plan, *RTL freeze*), with one change
-after freeze for review finding T1, the output stream's pin stage.
+(*Open items*). The RTL is frozen (the plan, *RTL freeze*), with changes
+after freeze for review findings T1, U4 and U5. Main is ahead of Release
+1.0 by the fixes of its review (*After Release 1.0*), which no whole run
+has built yet.
 
 ## Targets and results
 
@@ -76,6 +78,24 @@ signed off while the clock trunk width misses.
 The earlier Release 1.0 note named `48f538b`, whose top had been built
 against the partition before its rebuild; this release replaces it.
 
+## After Release 1.0
+
+Main carries the changes below, made for the review of Release 1.0 as a
+hand-off (rows U1 to U7 of `doc/design_review.rst`). No whole run has built
+them yet, so the table above still gives Release 1.0. Release 1.1 will rest
+on one `make signoff` from a clean checkout of them.
+
+| change | before (Release 1.0) | after, and the run that shows it |
+|---|---|---|
+| partition grid built with the SRAM halos 1 um narrower | two VSS rails 712 um and 189 um from a via stack; VSS drop 0.192% | every rail within 71.60 um of a stack and IR drop 0.099% in the partition rebuilt at `84575fa` (run record *Fixes of the Release 1.0 review*); the floorplan checks of both levels hold every rail to one strap pitch and fail on the Release 1.0 partition |
+| status packets in a store of their own, READ bound four in 1,024 cycles | bursts of four READs every 512 cycles dropped 2 plane packets in 32 runs at the peak | no plane packet lost and no longer wait than without READs at the bound and at twice it (region model at `8c73eea`, the interface, *Status packets*); bench run `status_peak` |
+| level 3 without its unused row-edge flags | 7,299 flip-flops synthesized, 8 removed by the flow | 7,291 at synthesis (`84575fa`) |
+| transition limits in both SDCs, clock slew measured at every clock pin | no limit (2.37 ns left at two pins) | 1.0 ns data, 0.25 ns clock; `make clock-slew` on Release 1.0: worst 0.225 ns, fails at a 0.20 ns limit |
+| views' clock insertion from the level's own registers, derated check arcs | top fast view max 1.096 ns below min 1.349 ns; reset recovery 0.318 ns optimistic | views written again from the Release 1.0 databases within 0.06 ns of sign-off; `make handoff` checks it and fails on the Release 1.0 views |
+| partition `core_clk` pin 0.8 um wide on Metal4, one entry buffer behind it | 0.2 um, a taper at every partition pin | pin from `84575fa`, entry buffer from `99c4026` |
+| clock trunk drawn as fixed wires (fourth approach) | 59 tapers | 0 tapers on a trial clock tree database, not yet routed through (`a3cfcf3`) |
+| locked `cells` goals at the planned sizes | 32,000 and 18,000 | 34,000 and 23,000 |
+
 ## Layout of the repository
 
 | folder | content |
@@ -122,7 +142,8 @@ checks are:
 
 | check | command | limit |
 |---|---|---|
-| flat timing across the hierarchy, every mode, slow and fast | `make flat-timing` | no negative slack |
+| flat timing across the hierarchy, every mode, slow, typical and fast | `make flat-timing` | no negative slack |
+| slew at every pin of the clock network, top and partitions, every mode and corner | `make clock-slew` (after `make flat-timing`) | the SDC's clock-path limit, 0.25 ns |
 | IR drop and EM at 1.25 times the peak-workload current, and the current of each tap | `make ir-em` | 2% per rail, top and partition added; 0.35 of `DCCURRENTDENSITY` |
 | clock trunk width | `make clock-trunk` | twice the layer's minimum width |
 | utilization | `make utilization` | 52% within one point at the floorplan |
@@ -130,8 +151,8 @@ checks are:
 | the bench's MBIST run on the final netlists of both levels together | `make mbist-netlist` | stuck cells named at both levels, clean run passes |
 | four-state simulation, no unknown control output after reset | `make four-state-rtl four-state-netlist` | none unknown |
 
-No clock-path slew is measured by an own script, because neither SDC limits
-clock-path slew.
+Both SDCs limit transitions to 1.0 ns for data and 0.25 ns on clock paths
+(the plan, *Timing budgets*).
 
 `make handoff` writes the hand-off views of the final databases to
 `build/handoff`: the top's GDS, LEF abstract (the L, with the notch free),
@@ -139,39 +160,39 @@ netlist, Liberty and SPEF of each corner and SDC of each mode, the
 partition's views, and the IR and EM report of `make ir-em`. `make images`
 draws the two routed levels into `runs/`. The integration notes
 (`doc/integration.rst`) say how the views are made and what the chip must
-provide.
+provide. `make handoff` fails if a view's clock insertion differs from
+sign-off's register arrivals by more than 0.06 ns (the integration notes,
+*Views*).
 
 ## Open items
 
-- Clock trunk width: 59 segments (85.9 um) at 0.2 um in this run, 58 of
-  them 2.5 um or shorter, where the router tapers a ruled net to the plain
-  width at cell pins and at every partition clock pin; the best figure is
-  39 (64.8 um) at `e00582d`. The trunk rule on every trunk net with two
-  free sites at each trunk buffer, wires rewritten with the rule after
-  routing (which broke spacing at 148 places), and the trunk drawn wide as
-  `FIXED` wires before a repair route (887 spacing violations that the
-  router did not lower) have been tried (run records *Release run*, *Trunk
-  notch at a taper* and *Clean rebuild*; this run's figure is in *Release
-  1.0 run*).
-- The partition's VSS drop at the workload is 0.192% of the 0.2% limit, at
-  one clock dummy load near the east edge (0.072% before the rebuild). Two
-  VSS rails, each next to an SRAM halo's edge, lost their via stacks to
-  TopMetal1, because pdngen drops a stack that reaches into a halo; the
-  dummy load sits on one of them, 700 um of Metal1 from its nearest via. A
-  grid built with the halos at 29 um during pdngen puts every rail within
-  72 um of a via, but it changes the partition's grid stage and was not put
-  into the flow (run record *Release 1.0 run*).
-- The top's ECO saw nets that the extraction of the pass before had left
-  open (95 in pass 2, 2 in pass 3), which made the core reset into
-  `u_plane1` read up to -3.2 ns; which nets they were was not examined. The
-  last pass read none, and sign-off passes.
-- Eight level 3 flip-flops drive nothing (`access_last`, `read_last` and
-  bits 8 and 9 of three tag registers). The flow removes them, so the
-  partition has 7,291 scan flip-flops against 7,299 synthesized.
-- READ words during a frame at the peak workload: the interface allows at
-  most four in any 128 cycles, which keeps plane 0's queue within 22 of 32
-  words, but the region model shows regions 2 and 3 filling and packets
-  dropped when bursts come every 512 cycles or faster.
+- Clock trunk width: 59 segments (85.9 um) at 0.2 um in the Release 1.0
+  run, 58 of them 2.5 um or shorter, where the router tapers a ruled net to
+  the plain width at cell pins and at every partition clock pin; the best
+  figure on a final database is 39 (64.8 um) at `e00582d`. Three
+  approaches missed (run records *Release run*, *Trunk notch at a taper* and
+  *Clean rebuild*). The fourth draws the trunk as fixed wires with its own
+  via stacks, so that the router connects none of its pins (`a3cfcf3`). On
+  a trial clock tree database it passes the trunk check with no taper, but
+  no trial has been routed through yet: the trial's detailed route stopped
+  on 14 pins of cells moved under supply via stacks (run record *Fixes of
+  the Release 1.0 review*).
+- The partition's rebuild at `84575fa` failed sign-off's sdc check only,
+  on the `sg13g2_buf_16` driver that `84575fa` gave `core_clk` against the
+  specification's `sg13g2_buf_4`. `99c4026` keeps `buf_4` and puts an
+  entry buffer at the pin; its partition rebuild had not ended when this
+  was written.
+- The top trial with the status store reads -1.131 ns after the tree, on
+  the link reset's recovery into `u_pbuf/u_reader/dout_q`, whose fan-out
+  tree of small buffers grew with the link reader's status registers. The
+  flow's later repair and ECO have not been seen on it.
+- The top's ECO of Release 1.0 timed nets that the extraction of the pass
+  before had left open (95 in pass 2, 2 in pass 3).
+- With `out_ready` held low, answers to READs wait as long as the link
+  does. The interface does not bound how late the pins may show a started
+  packet after a core reset, and the bench takes six words.
+- The views check's 0.06 ns tolerance rests on one run's measurement, and
+  the check reads the driver delay from sign-off's report text.
 - The partition's mutant survivors (registers without reset in lane 1's
   contexts, a queue entry overwritten only while the queue is full) are
   reached by no legal input; the top's survivors are listed in its
