@@ -555,14 +555,13 @@ Not checked
 * ``make handoff`` writes the LEF abstract with its obstructions drawn over
   the L only, so the notch is free (``flow/scripts/top_abstract.tcl``). The
   abstract carries no antenna data on the signal pins.
-* The fast Liberty view of the run gives ``core_clk`` a
-  ``max_clock_tree_path`` of 1.096 ns (rise), below its
-  ``min_clock_tree_path`` of 1.349 ns, and the typical view 1.588 ns below
-  1.962 ns, while sign-off puts the mean register arrival at 1.831 ns fast
-  (*Clocks*). The slow view gives 2.260 ns and 4.356 ns. Each view was
-  written in a session of its own corner. The cause was not found, and no
-  script checks the views' clock arcs against the database, so the chip
-  should take the fast insertion from the table under *Clocks*.
+* The views handed off with Release 1.0 gave ``core_clk`` a fast
+  ``max_clock_tree_path`` of 1.096 ns, below its ``min_clock_tree_path`` of
+  1.349 ns. ``write_timing_model`` took the max at a partition's clock pin
+  and the min at an SRAM clock pin. Views written now take both from the
+  level's own registers, and ``make handoff`` holds them to sign-off's
+  register arrivals (*Views*). The views of Release 1.0 fail that check and
+  should not be used.
 * Scan capture is neither simulated nor timed. The shift mode holds
   ``scan_en`` high, and no pattern or capture mode exists.
 * MBIST was simulated with the kit's behavioural SRAM core inside the
