@@ -193,7 +193,10 @@ sign-off's register arrivals by more than 0.06 ns (the integration notes,
   packet after a core reset, and the bench takes six words.
 - The views check's 0.06 ns tolerance rests on one run's measurement, and
   the check reads the driver delay from sign-off's report text.
-- The partition's mutant survivors (registers without reset in lane 1's
-  contexts, a queue entry overwritten only while the queue is full) are
-  reached by no legal input; the top's survivors are listed in its
-  sign-off.
+- The partition's mutants read 83.3% (25 of 30) against 85% since
+  `84575fa`, listed in `signoff/pending`. Survivor 27 (`out_low` of level 2
+  without reset) changes only an idle row buffer's pins, which sign-off sets
+  aside when its proof ends, and that proof now runs past its CPU limit.
+  The other survivors (registers without reset in lane 1's contexts, a queue
+  entry overwritten only while the queue is full) are reached by no legal
+  input; the top's survivors are listed in its sign-off.
