@@ -533,9 +533,11 @@ Not checked
   session, so no view carries more than its own corner. Flat timing
   across the hierarchy (``make flat-timing``), with every partition's own
   netlist and parasitics, passes at +0.396 ns setup (+0.411 ns on the core reset
-  into ``u_plane1``) and +0.051 ns hold. The top's ECO judges every check at a
-  partition pin 11% longer, because an earlier view was 0.318 ns more
-  optimistic than the flat path on that reset.
+  into ``u_plane1``) and +0.051 ns hold in the run of Release 1.0, whose ECO
+  judged every check at a partition pin 11% longer because its views were
+  0.318 ns more optimistic than the flat path on that reset. The views now
+  carry the derates in their check arcs and agree with the flat path within
+  about 0.02 ns, so the ECO applies no derate of its own.
 * Power, and from it every IR and EM current, is computed at the typical
   corner only (1.2 V, 25 C), with the SRAMs' typical Liberty power. The IR
   and EM figures are estimates for the slow corner at 125 C.

@@ -201,6 +201,15 @@ partition's ``core_clk`` pin drives one entry buffer, so that its edge meets
 the limit with the specification's ``sg13g2_buf_4`` as the driver (three
 tree roots on the pin's net gave 0.30 ns at the slow corner).
 
+The partition's views time their setup, hold, recovery and removal arcs
+with the SDC's 5% derates and over the pin's transition, since
+``write_timing_model`` drops the derates and the level above derates no
+check. Release 1.0's views lacked this and read the reset pins 0.318 ns more
+optimistic than the flat path, so its ECO judged every check at a partition
+pin 11% longer. With the new views the flat path and the views agree within
+about 0.02 ns on the reset of every partition, so the ECO applies no derate,
+and ``make flat-timing`` still judges the chip flat.
+
 Two loops are fixed at one cycle per coefficient a lane, because
 back-to-back coefficients of a band depend on them: the coder's context
 read, parameter choice and update, and each packer's read, shift and

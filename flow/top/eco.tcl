@@ -28,11 +28,6 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-# The partitions' Liberty views give their reset pins a recovery time about
-# 0.32 ns shorter than flat timing finds through a partition's own reset
-# tree, so the ECO judges every check at a partition pin 11% longer.
-set_timing_derate -cell_check -late 1.11 [get_lib_cells */$::env(TOP_PLANE_MASTER)]
-
 set report_file $::env(REPORTS_DIR)/5_4_eco.rpt
 file delete $report_file
 
@@ -149,42 +144,43 @@ proc eco_port_buffers {pass} {
   utl::info FLW 974 "Pass $pass: $count ports given a buffer."
 }
 
-proc eco_destroy_wires {names} {
-  set block [ord::get_db_block]
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
 # PASSES
 # Each pass reads the parasitics of the database before it (sign-off's own
 # extraction at first, the check session's after that), cuts what is near a
 # limit, repairs timing, routes the changed nets again and has the result
-# extracted in a session of its own. The last pass only reads.
+# extracted in a session of its own, until that extraction finds no net
+# open. The last pass only reads.
 remove_fillers
 set fraction $::env(TOP_ECO_LIMIT_FRACTION)
 set passes $::env(TOP_ECO_PASSES)
 for {set pass 1} {1} {incr pass} {
+  # The timer would take a net that the SPEF leaves out or only partly covers
+  # by its pins alone, as if it had no wire. A pass therefore never starts on
+  # such a net.
   set open_nets [eco_read_parasitics $spef_files]
+  if {[llength $open_nets]} {
+    set routed 0
+    foreach name $open_nets {
+      if {[[$block findNet $name] getWire] ne "NULL"} {
+        incr routed
+      }
+    }
+    utl::error FLW 997 [format "Pass %d: %d nets without full parasitics in %s, %d of them with wires: %s" \
+      $pass [llength $open_nets] [dict get $spef_files slow] $routed [lrange $open_nets 0 19]]
+  }
   set violators [concat [eco_violators slew $fraction] [eco_violators capacitance $fraction]]
   set clock_nets [eco_clock_slew_nets $::env(TOP_ECO_CLOCK_SLEW)]
   eco_report $report_file "Pass $pass, before its edits"
   set setup [eco_worst_slack max]
   set hold [eco_worst_slack min]
-  utl::info FLW 993 [format "Pass %d: %d open nets, %d pins near their limits, %d clock nets over the slew target, setup %.3f ns, hold %.3f ns." \
-    $pass [llength $open_nets] [llength $violators] [llength $clock_nets] $setup $hold]
+  utl::info FLW 993 [format "Pass %d: %d pins near their limits, %d clock nets over the slew target, setup %.3f ns, hold %.3f ns." \
+    $pass [llength $violators] [llength $clock_nets] $setup $hold]
   # A pass's own repairs can break timing elsewhere (a fanout split on the
   # reset tree did once), so a pass that sees negative slack repairs again.
-  if {$pass > 1 && ![llength $open_nets] && ![llength $violators] && ![llength $clock_nets] && $setup >= 0 && $hold >= 0} {
+  if {$pass > 1 && ![llength $violators] && ![llength $clock_nets] && $setup >= 0 && $hold >= 0} {
     break
   }
   if {$pass == $passes} {
-    if {[llength $open_nets]} {
-      utl::error FLW 996 "Nets still open after the ECO: $open_nets"
-    }
     utl::warn FLW 976 [format "Left after the ECO: %s %s, setup %.3f ns, hold %.3f ns" $violators $clock_nets $setup $hold]
     break
   }
@@ -297,11 +293,8 @@ for {set pass 1} {1} {incr pass} {
   check_placement -verbose
   utl::info FLW 994 "Pass $pass: [llength $changed] cells added or resized."
 
-  # WIRES OF CHANGED AND OPEN NETS
-  # The router can leave a net that it routed again open without a
-  # violation (the trunk of link_clk lost its Metal3 wire so), and the check
-  # session's extraction finds it.
-  set reroute $open_nets
+  # WIRES OF CHANGED NETS
+  set reroute {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
@@ -315,41 +308,9 @@ for {set pass 1} {1} {incr pass} {
   eco_destroy_wires $reroute
   utl::info FLW 995 "Pass $pass: [llength $reroute] nets to route again."
 
-  # ROUTING
+  # ROUTING AND EXTRACTION
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$pass.rpt
-  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-  set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
-  file delete $drc_report
-  detailed_route {*}$route_args
-
-  # Long nets that were routed again can break the antenna rules again, so
-  # repair and route are repeated until they pass.
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas -iterations 1
-    detailed_route {*}$route_args
-  }
-  if {[check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]} {
-    utl::error FLW 998 "Antenna violations remain after the ECO."
-  }
-  if {![design_is_routed]} {
-    utl::error FLW 999 "The ECO left unrouted nets."
-  }
-  if {![file exists $drc_report] || [file size $drc_report] > 0} {
-    utl::error FLW 989 "The router left violations in $drc_report."
-  }
-  global_connect
-  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
-
-  # CHECK SESSION
-  set check_out $::env(RESULTS_DIR)/5_4_eco_check_$pass
-  set ::env(ECO_CHECK_ODB) $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
-  set ::env(ECO_CHECK_OUT) $check_out
-  set ::env(ECO_CHECK_PASS) $pass
-  set ::env(ECO_CHECK_REPORT) $report_file
-  file delete $check_out.slow.spef $check_out.fast.spef
-  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(TOP_DIR)/eco_check.tcl \
-    > $::env(LOG_DIR)/5_4_eco_check_$pass.log 2>@1
-  set spef_files [dict create slow $check_out.slow.spef fast $check_out.fast.spef]
+  set spef_files [eco_route $pass $report_file]
 }
 
 foreach pass_files [glob -nocomplain $::env(RESULTS_DIR)/5_4_eco_check_*] {

@@ -40,6 +40,6 @@ set open_nets [eco_read_parasitics $spef_files]
 set fraction $::env(TOP_ECO_LIMIT_FRACTION)
 set violators [concat [eco_violators slew $fraction] [eco_violators capacitance $fraction]]
 set clock_nets [eco_clock_slew_nets $::env(TOP_ECO_CLOCK_SLEW)]
-eco_report $::env(ECO_CHECK_REPORT) "Pass $::env(ECO_CHECK_PASS), extracted after routing"
+eco_report $::env(ECO_CHECK_REPORT) $::env(ECO_CHECK_TITLE)
 utl::info FLW 978 "[llength $open_nets] open nets, [llength $violators] pins near their limits, [llength $clock_nets] clock nets over the slew target."
 file delete $nominal

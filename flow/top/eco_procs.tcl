@@ -50,6 +50,75 @@ proc eco_read_parasitics {spef_files} {
   return [eco_open_nets]
 }
 
+proc eco_destroy_wires {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# ROUTING AND EXTRACTION
+# The router also rewrites nets that it was not asked to route, and it can
+# drop one segment of a clock trunk with the non-default rule and count no
+# violation. In the first pass of the release run, 95 of the 692 trunk nets
+# lost one so, and each wire kept a lone point in its place. Their drivers
+# are then partly unannotated in the check session's extraction, and those
+# nets are routed again at once, so that no pass times them without
+# parasitics. Routing them again can break a few other trunks, so a pass
+# routes up to five times. The SPEF of each corner is returned.
+proc eco_route {pass report_file} {
+  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
+  set check_out $::env(RESULTS_DIR)/5_4_eco_check_$pass
+  set spef_files [dict create slow $check_out.slow.spef fast $check_out.fast.spef]
+  for {set route 1} {1} {incr route} {
+    file delete $drc_report
+    detailed_route {*}$route_args
+
+    # Long nets that were routed again can break the antenna rules again, so
+    # repair and route are repeated until they pass.
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+      repair_antennas -iterations 1
+      detailed_route {*}$route_args
+    }
+    if {[check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]} {
+      utl::error FLW 998 "Antenna violations remain after the ECO."
+    }
+    if {![design_is_routed]} {
+      utl::error FLW 999 "The ECO left unrouted nets."
+    }
+    if {![file exists $drc_report] || [file size $drc_report] > 0} {
+      utl::error FLW 989 "The router left violations in $drc_report."
+    }
+    global_connect
+    write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+
+    # CHECK SESSION
+    set ::env(ECO_CHECK_ODB) $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+    set ::env(ECO_CHECK_OUT) $check_out
+    set ::env(ECO_CHECK_TITLE) "Pass $pass, extracted after route $route"
+    set ::env(ECO_CHECK_REPORT) $report_file
+    set log $::env(LOG_DIR)/5_4_eco_check_${pass}_$route.log
+    file delete {*}[dict values $spef_files]
+    if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(TOP_DIR)/eco_check.tcl \
+           > $log 2>@1}]} {
+      utl::error FLW 956 "The check session of pass $pass failed, see $log."
+    }
+
+    set open_nets [eco_read_parasitics $spef_files]
+    if {![llength $open_nets]} {
+      return $spef_files
+    }
+    if {$route == 5} {
+      utl::error FLW 996 "Pass $pass: [llength $open_nets] nets still open after $route routes: $open_nets"
+    }
+    utl::warn FLW 947 "Pass $pass, route $route: [llength $open_nets] nets open in the extraction, routed again: $open_nets"
+    eco_destroy_wires $open_nets
+  }
+}
 
 # The mean of the pins' centres.
 proc eco_pins_centre {pins} {
