@@ -335,6 +335,17 @@ sign-off, and rows U1 to U7 from the review of Release 1.0 as a hand-off.
      - ``make handoff`` compares every view's insertion with sign-off's
        register arrivals within 0.06 ns; it fails on the Release 1.0 views
        and passes on views written again from the same databases.
+   * - U3
+     - Passes 2 and 3 of the release ECO timed 95 and 2 nets without
+       parasitics: the router had dropped one segment of 95 ruled trunk nets
+       while rewriting them, and the next pass's extraction left them open.
+     - moderate
+     - A pass routes the nets that its own extraction finds open again, up
+       to five routes, and stops with an error on any net that its SPEF
+       leaves out or covers in part.
+     - Trial of pass 1 from the release's pre-ECO database: 95, 18, 1 and 0
+       open nets over three routes; the error fires on that database and on
+       a SPEF with one net removed. Not yet through a whole ECO.
    * - U4
      - At the peak workload, READs within the interface's bound of four in
        any 128 cycles dropped plane packets (bursts every 512 cycles: 2 in 32
@@ -374,3 +385,12 @@ sign-off, and rows U1 to U7 from the review of Release 1.0 as a hand-off.
        reads the slew at every clock network pin of the flat chip in every
        mode and corner. On Release 1.0 the worst pin is 0.225 ns (slow), and
        with the limit set to 0.20 ns the check fails on 24 pins.
+   * - U7
+     - The clock trunk missed twice minimum width at 59 places, because the
+       router narrows a ruled net at every pin that it connects.
+     - moderate
+     - The trunk is drawn as fixed wires with its own via stacks into ten
+       buffers and onto 0.8 um partition clock pins, so the router connects
+       none of its pins.
+     - ``make clock-trunk``; on a trial clock tree database 0 tapers and no
+       DRC marker at the trunk. Open: not yet routed through.

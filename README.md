@@ -94,6 +94,7 @@ on one `make signoff` from a clean checkout of them.
 | views' clock insertion from the level's own registers, derated check arcs | top fast view max 1.096 ns below min 1.349 ns; reset recovery 0.318 ns optimistic | views written again from the Release 1.0 databases within 0.06 ns of sign-off; `make handoff` checks it and fails on the Release 1.0 views |
 | partition `core_clk` pin 0.8 um wide on Metal4, one entry buffer behind it | 0.2 um, a taper at every partition pin | pin from `84575fa`, entry buffer from `99c4026` |
 | clock trunk drawn as fixed wires (fourth approach) | 59 tapers | 0 tapers on a trial clock tree database, not yet routed through (`a3cfcf3`) |
+| ECO routes open nets again in the same pass and stops on a net without parasitics; no 11% derate | passes 2 and 3 timed 95 and 2 open trunk nets | a trial of pass 1 from the release database closed them in three routes (`a9f2eb4`); not yet through a whole ECO |
 | locked `cells` goals at the planned sizes | 32,000 and 18,000 | 34,000 and 23,000 |
 
 ## Layout of the repository
@@ -186,8 +187,8 @@ sign-off's register arrivals by more than 0.06 ns (the integration notes,
   the link reset's recovery into `u_pbuf/u_reader/dout_q`, whose fan-out
   tree of small buffers grew with the link reader's status registers. The
   flow's later repair and ECO have not been seen on it.
-- The top's ECO of Release 1.0 timed nets that the extraction of the pass
-  before had left open (95 in pass 2, 2 in pass 3).
+- The ECO fix for nets without parasitics has run only as a trial of
+  single passes, not through a whole ECO.
 - With `out_ready` held low, answers to READs wait as long as the link
   does. The interface does not bound how late the pins may show a started
   packet after a core reset, and the bench takes six words.
