@@ -126,10 +126,12 @@ It runs the model's self-test, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the partition flow
 through global placement with its constraint, macro, supply, floorplan and
 scan checks, the top's synthesis, and `signoff run --early` at both levels.
-A clean clone at `49a14b5` (`.ci/run` as CI runs it, with an empty HOME)
-passed all seven steps in 23 minutes, beside the release run's own checks,
-and one at `62e9972` in 20 minutes. Later commits change documents and run
-records only. `build/` should be a link to a folder outside the checkout.
+A clean clone at `e9c1b4c` (`.ci/run` as CI runs it, with an empty HOME)
+passed six of the seven steps in 30 minutes; the partition's mutants read
+83.3% against 85%, which three of four runs at that commit gave (one gave
+86.7%, when a survivor's proof ended in time), so the miss is listed in
+`signoff/pending` (*Open items*). Later commits change the top's ECO and
+clock trunk scripts, which CI does not run, and documents. `build/` should be a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
 
