@@ -128,7 +128,7 @@ through global placement with its constraint, macro, supply, floorplan and
 scan checks, the top's synthesis, and `signoff run --early` at both levels.
 A clean clone at `e9c1b4c` (`.ci/run` as CI runs it, with an empty HOME)
 passed six of the seven steps in 30 minutes; the partition's mutants read
-83.3% against 85%, which three of four runs at that commit gave (one gave
+83.3% against 85%, which three of four runs on that RTL gave (one gave
 86.7%, when a survivor's proof ended in time), so the miss is listed in
 `signoff/pending` (*Open items*). Later commits change the top's ECO and
 clock trunk scripts, which CI does not run, and documents. `build/` should be a link to a folder outside the checkout.
