@@ -113,12 +113,16 @@ early-top: | build
 # The top's own stages run in sequence. After the stage sync, a stage whose
 # database is missing is run, with every stage after it.
 TOP_RESULTS_DIR = build/top/results/ihp-sg13g2/rawenc_top/base
-top_stage = test -f $(TOP_RESULTS_DIR)/$(1) || \
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(1))
+# Each stage is recorded as soon as it ends, so that a run stopped part way
+# resumes from the last whole stage.
+top_stage = (test -f $(TOP_RESULTS_DIR)/$(1) || \
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(1))) && \
+	$(STAGES) record top base
 
 top-final: plane-final | build
 	$(STAGES) sync top base
 	$(MAKE) top-synth
+	$(STAGES) record top base
 	$(call top_stage,2_floorplan.odb,flow/top/floorplan.tcl)
 	$(call top_stage,2_pdn.odb,flow/top/pdn.tcl)
 	$(call top_stage,3_place.odb,flow/top/place.tcl)
@@ -126,6 +130,7 @@ top-final: plane-final | build
 	$(call top_stage,5_1_grt.odb,flow/top/global_route.tcl)
 	$(call top_stage,5_2_route.odb,flow/top/detail_route.tcl)
 	test -f $(TOP_RESULTS_DIR)/5_4_eco.odb || $(MAKE) top-eco
+	$(STAGES) record top base
 	$(call top_stage,6_final.odb,flow/top/finish.tcl)
 	test -f $(TOP_RESULTS_DIR)/6_final.gds || $(ORFS_TOP) do-gds
 	$(STAGES) record top base
@@ -170,10 +175,14 @@ ORFS_PLANE_FULL = $(ORFS_PLANE) FLOW_VARIANT=full
 STAGES = python3 flow/scripts/stages.py
 ECO_PARASITICS = build/plane/eco_parasitics
 
+# The flow's own steps, each recorded as soon as it ends.
+PLANE_STEPS = synth floorplan place cts route finish
+
 plane-route: | build
 	$(STAGES) sync plane full
-	$(ORFS_PLANE_FULL) finish
-	$(STAGES) record plane full
+	for step in $(PLANE_STEPS); do \
+	  $(ORFS_PLANE_FULL) $$step && $(STAGES) record plane full || exit 1; \
+	done
 
 # The ECO repairs the routed partition against sign-off's own extraction of
 # it, so sign-off's parasitics of the full variant come first.
