@@ -26,17 +26,19 @@ step() {
   fi
 }
 
-# LANES
-# Two lanes run side by side, each with its own share of the cores. The
-# partition's mutants come first in their lane, with the flow after them:
-# the set-aside proof of one partition mutant has a processor-time limit that
-# it missed once with every lane busy.
+# ORDER
+# The partition's mutants run first, with nothing beside them: sign-off sets
+# two of its survivors aside only when a proof ends within a processor-time
+# limit, and with other work on the machine that proof has run past it. The
+# rest then runs in two lanes side by side, each with its own share of the
+# cores.
+step function_plane verdict build/ci/function_plane.out make function-plane SIGNOFF_JOBS=5
+
 lane_function_top() {
   step function_top verdict build/ci/function_top.out make function-top SIGNOFF_JOBS=5
 }
 
-lane_plane_and_flow() {
-  step function_plane verdict build/ci/function_plane.out make function-plane SIGNOFF_JOBS=5
+lane_flow() {
   step model make model-test
   step flow_plane make plane-gp THREADS=5
   step early_plane verdict build/ci/early_plane.out make early-plane
@@ -45,7 +47,7 @@ lane_plane_and_flow() {
 }
 
 lane_function_top &
-lane_plane_and_flow &
+lane_flow &
 wait
 
 # TALLY

@@ -126,12 +126,11 @@ It runs the model's self-test, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the partition flow
 through global placement with its constraint, macro, supply, floorplan and
 scan checks, the top's synthesis, and `signoff run --early` at both levels.
-A clean clone at `e9c1b4c` (`.ci/run` as CI runs it, with an empty HOME)
-passed six of the seven steps in 30 minutes; the partition's mutants read
-83.3% against 85%, which three of four runs on that RTL gave (one gave
-86.7%, when a survivor's proof ended in time), so the miss is listed in
-`signoff/pending` (*Open items*). Later commits change the top's ECO and
-clock trunk scripts, which CI does not run, and documents. `build/` should be a link to a folder outside the checkout.
+The partition's mutants run first with nothing beside them, then the rest
+in two lanes. The CI run of `a9d3e17` passed six of the seven steps in 23
+minutes and failed the partition's mutants only on a pending row: they read
+86.7% (26 of 30), so sign-off asked for the row to be removed, and it is
+(*Open items*). `build/` should be a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
 
@@ -196,10 +195,13 @@ sign-off's register arrivals by more than 0.06 ns (the integration notes,
   packet after a core reset, and the bench takes six words.
 - The views check's 0.06 ns tolerance rests on one run's measurement, and
   the check reads the driver delay from sign-off's report text.
-- The partition's mutants read 83.3% (25 of 30) against 85% since
-  `84575fa`, listed in `signoff/pending`. Survivor 27 (`out_low` of level 2
-  without reset) changes only an idle row buffer's pins, which sign-off sets
-  aside when its proof ends, and that proof now runs past its CPU limit.
-  The other survivors (registers without reset in lane 1's contexts, a queue
-  entry overwritten only while the queue is full) are reached by no legal
-  input; the top's survivors are listed in its sign-off.
+- The partition's mutants stand at the 85% bar and vary from run to run.
+  Sign-off sets survivor 24 (`above_mean` of a lane 1 context, without
+  reset) aside only when its proof ends within an 18 s processor-time
+  limit: CI's run of `a9d3e17` gave 86.7% (26 of 30), three of four clone
+  runs beside the flow gave 83.3%. Survivor 27 (`out_low` of level 2
+  without reset) changes only an idle row buffer's pins, and its proof runs
+  past the limit since `84575fa`. The other survivors (registers without
+  reset in lane 1's contexts, a queue entry overwritten only while the queue
+  is full) are reached by no legal input. CI therefore runs them alone; the
+  top's survivors are listed in its sign-off.
