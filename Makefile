@@ -33,6 +33,7 @@ help:
 	@echo "make signoff            both levels to GDS, whole sign-off and own checks (hours)"
 	@echo "make handoff            hand-off views of both levels in build/handoff"
 	@echo "make images             layout pictures of the routed partition and top in runs/"
+	@echo "make worst-paths        worst three setup and hold paths of each mode and corner, from both sign-offs"
 
 build:
 	mkdir -p build
@@ -233,6 +234,15 @@ utilization:
 .PHONY: handoff
 handoff: | build
 	flow/scripts/handoff.sh
+
+# WORST PATHS
+# The three worst setup and hold paths of each mode and corner of a whole
+# sign-off run at both levels, for the run records.
+PATHS_PREFIX ?= runs/paths
+.PHONY: worst-paths
+worst-paths:
+	python3 scripts/worst_paths.py build/signoff/rawenc_plane >$(PATHS_PREFIX)_rawenc_plane.txt
+	python3 scripts/worst_paths.py build/signoff/rawenc_top >$(PATHS_PREFIX)_rawenc_top.txt
 
 # LAYOUT PICTURES
 # The GUI writes full colour, so each picture is cut to 64 colours to stay
