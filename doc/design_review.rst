@@ -394,3 +394,18 @@ sign-off, and rows U1 to U7 from the review of Release 1.0 as a hand-off.
        none of its pins.
      - ``make clock-trunk``; on a trial clock tree database 0 tapers and no
        DRC marker at the trunk. Open: not yet routed through.
+   * - U8
+     - After the tree, the link reader's path from ``status2`` to
+       ``word_pointer`` missed setup by 0.63 ns at the slow corner. The
+       header's length came out of ``word_data``, whose selects fan out to
+       64 bits, so it crossed the merge region twice (from the status store
+       side down to the DOUT registers and back) before the issue logic.
+     - serious
+     - The length field has selects of its own, registered copies of
+       ``valid2 && header2``, ``status2 && header2`` and ``half2 &&
+       header2`` beside the DOUT registers, and a status header's length is
+       the constant 2.
+     - Yosys equivalence proof against the previous module
+       (``runs/18_link_reader_equiv.sh``), which fails with the constant
+       changed to 3; the top's testbench; the top's slack after the tree in
+       the next top run.

@@ -509,4 +509,8 @@ at the interface's bound dropping plane packets at the peak workload (see
 flip-flops against 23,220 and 3,468 before (``make top-synth`` at
 ``f0df0ef``, its queue of four). The third, for finding U5, removed eight
 level 3 flip-flops that drove nothing (``84575fa``), which leaves the
-partition at 7,291 flip-flops.
+partition at 7,291 flip-flops. The fourth, for finding U8, gives the link
+reader's header length selects of its own, taken from the DOUT registers
+and a copy of each pipeline flag, in place of the ``word_data`` mux. The
+function is unchanged, and a Yosys equivalence proof against the previous
+module passes (``runs/18_link_reader_equiv.sh``).

@@ -60,6 +60,9 @@ module link_reader (
   logic            status0;
   logic            status1;
   logic            status2;
+  logic            header_valid2;   // valid2 and header2
+  logic            header_status2;  // status2 and header2
+  logic            header_half2;    // half2 and header2
 
   // ARBITER
   logic            grant_valid;
@@ -95,6 +98,7 @@ module link_reader (
 
   // HEADER AT THE DOUT REGISTER
   logic        header_here;
+  logic [5:0]  header_length;
   logic [5:0]  length_now;
   logic        known_now;
 
@@ -102,9 +106,15 @@ module link_reader (
                        : half2 ? {dout_q[3], dout_q[2]} : {dout_q[1], dout_q[0]};
   assign word_valid  = valid2;
   assign word_last   = valid2 && !header2 && received == length_q;
-  assign header_here = valid2 && header2;
-  assign length_now  = header_here ? word_data[5:0] : length_q;
-  assign known_now   = header_here || length_known;
+
+  // The length field comes from the DOUT registers through selects of its
+  // own, since the selects of word_data fan out to 64 bits and the issue
+  // logic needs the length in the same cycle. A status header's length
+  // field is always 2.
+  assign header_here   = header_valid2;
+  assign header_length = header_status2 ? 6'd2 : header_half2 ? dout_q[2][5:0] : dout_q[0][5:0];
+  assign length_now    = header_here ? header_length : length_q;
+  assign known_now     = header_here || length_known;
 
   // ISSUE
   // The two words after a header are read before its length arrives, since
@@ -249,42 +259,48 @@ module link_reader (
   // BUFFER READ
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mem_addr <= '0;
-      mem_read <= '0;
-      valid0   <= 1'b0;
-      valid1   <= 1'b0;
-      valid2   <= 1'b0;
-      header0  <= 1'b0;
-      header1  <= 1'b0;
-      header2  <= 1'b0;
-      half0    <= 1'b0;
-      half1    <= 1'b0;
-      half2    <= 1'b0;
-      status0  <= 1'b0;
-      status1  <= 1'b0;
-      status2  <= 1'b0;
-      dout_q   <= '0;
-      length_q <= '0;
-      received <= '0;
+      mem_addr       <= '0;
+      mem_read       <= '0;
+      valid0         <= 1'b0;
+      valid1         <= 1'b0;
+      valid2         <= 1'b0;
+      header0        <= 1'b0;
+      header1        <= 1'b0;
+      header2        <= 1'b0;
+      half0          <= 1'b0;
+      half1          <= 1'b0;
+      half2          <= 1'b0;
+      status0        <= 1'b0;
+      status1        <= 1'b0;
+      status2        <= 1'b0;
+      header_valid2  <= 1'b0;
+      header_status2 <= 1'b0;
+      header_half2   <= 1'b0;
+      dout_q         <= '0;
+      length_q       <= '0;
+      received       <= '0;
     end else begin
-      mem_addr <= {issue_region[1], issue_offset};
-      mem_read <= {plane_issue && issue_region[0], plane_issue && !issue_region[0]};
-      valid0   <= issue;
-      header0  <= start || status_start;
-      half0    <= issue_region[0];
-      status0  <= status_issue;
-      valid1   <= valid0;
-      header1  <= header0;
-      half1    <= half0;
-      status1  <= status0;
-      valid2   <= valid1;
-      header2  <= header1;
-      half2    <= half1;
-      status2  <= status1;
-      dout_q   <= mem_dout;
+      mem_addr       <= {issue_region[1], issue_offset};
+      mem_read       <= {plane_issue && issue_region[0], plane_issue && !issue_region[0]};
+      valid0         <= issue;
+      header0        <= start || status_start;
+      half0          <= issue_region[0];
+      status0        <= status_issue;
+      valid1         <= valid0;
+      header1        <= header0;
+      half1          <= half0;
+      status1        <= status0;
+      valid2         <= valid1;
+      header2        <= header1;
+      half2          <= half1;
+      status2        <= status1;
+      header_valid2  <= valid1 && header1;
+      header_status2 <= status1 && header1;
+      header_half2   <= half1 && header1;
+      dout_q         <= mem_dout;
 
       if (header_here) begin
-        length_q <= word_data[5:0];
+        length_q <= header_length;
         received <= '0;
       end else if (valid2) begin
         received <= received + 6'd1;
