@@ -73,6 +73,8 @@ export REMOVE_ABC_BUFFERS = 1
 export TOP_CORE_MARGIN = 4
 export TOP_CHANNEL = 40
 export TOP_SPINE = 120
+# Cells may stand this far, in um, ahead of the pins at the spine's tunnel.
+export TOP_TUNNEL_MARGIN = 50
 export TOP_EDGE = 40
 export TOP_OBUF_CHANNEL = 100
 export TOP_OBUF_GAP = 40

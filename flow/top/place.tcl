@@ -15,6 +15,56 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.15
 
+# SPINE TUNNEL
+# Where the spine runs between two partitions, one above the other, about
+# 350 nets cross it in 121 um on their way to the partitions' pin
+# corridors. Cells placed there took the tracks that those nets need, and
+# global routing then overflowed into the partitions. Global placement
+# keeps logic out of the spine from the partitions' west edge to
+# TOP_TUNNEL_MARGIN short of their pins. The blockage is taken away after
+# it, since the legalizer can't move a repair buffer on a crossing net far
+# enough to leave the tunnel.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set planes {}
+set tunnels {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TOP_PLANE_MASTER)} {
+    lappend planes $inst
+  }
+}
+foreach lower $planes {
+  foreach upper $planes {
+    set low [$lower getBBox]
+    set high [$upper getBBox]
+    if {[$low xMin] != [$high xMin] || [$low yMax] >= [$high yMin]} {
+      continue
+    }
+    set pin_x [$low xMax]
+    foreach inst [list $lower $upper] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          set pin_x [expr {min($pin_x, [[$iterm getBBox] xMin])}]
+        }
+      }
+    }
+    set x1 [$low xMin]
+    set x2 [expr {$pin_x - round($::env(TOP_TUNNEL_MARGIN) * $dbu)}]
+    set y1 [$low yMax]
+    set y2 [$high yMin]
+    if {$x2 <= $x1} {
+      utl::error FLW 949 "The pins of [$lower getName] and [$upper getName] leave no spine tunnel."
+    }
+    lappend tunnels [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    utl::info FLW 948 [format "Spine tunnel between %s and %s: x %.2f to %.2f um, y %.2f to %.2f um." \
+      [$lower getName] [$upper getName] [expr {double($x1) / $dbu}] [expr {double($x2) / $dbu}] \
+      [expr {double($y1) / $dbu}] [expr {double($y2) / $dbu}]]
+  }
+}
+if {[llength $tunnels] == 0} {
+  utl::error FLW 949 "No partition stands above another, so the spine has no tunnel."
+}
+
 # GLOBAL PLACEMENT
 # Timing-driven placement stays off, since its resizing trips over the scan
 # flops on this kit.
@@ -24,8 +74,6 @@ global_placement -density $::env(PLACE_DENSITY)
 # The registers on the pixel bus and on the output stream move next to their
 # pins and stay there. A second global placement then pulls the logic behind
 # them into place.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set depth [expr {round($::env(TOP_PORT_REGISTER_DEPTH) * $dbu)}]
 set port_registers {}
@@ -90,6 +138,9 @@ foreach inst $port_registers {
 }
 utl::info FLW 940 "[llength $port_registers] port registers fixed beside their pins."
 global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
+foreach blockage $tunnels {
+  odb::dbBlockage_destroy $blockage
+}
 
 # SCAN CHAINS
 # The top's own chains are stitched by flop position, before repair buffers
