@@ -100,8 +100,10 @@ proc plane_clock_buffer {name x y input_net} {
 # One buffer at the clock pin takes every load of the port's net, so that the
 # pin drives one input. With the specification's sg13g2_buf_4 as the driver,
 # the three tree roots on the pin's net gave it a 0.30 ns edge at the slow
-# corner, over the clock-path limit.
-set entry [odb::dbInst_create $block [$db findMaster $::env(PLANE_CLOCK_ENTRY_BUFFER)] clock_entry]
+# corner, over the clock-path limit. The buffer and its net need names of
+# their own, since the SPEF name map takes both, and sign-off then reads no
+# parasitics for the net.
+set entry [odb::dbInst_create $block [$db findMaster $::env(PLANE_CLOCK_ENTRY_BUFFER)] clock_entry_buffer]
 set entry_net [odb::dbNet_create $block clock_entry]
 $entry_net setSigType CLOCK
 foreach iterm [$port_net getITerms] {
