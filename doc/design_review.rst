@@ -395,17 +395,21 @@ sign-off, and rows U1 to U7 from the review of Release 1.0 as a hand-off.
      - ``make clock-trunk``; on a trial clock tree database 0 tapers and no
        DRC marker at the trunk. Open: not yet routed through.
    * - U8
-     - After the tree, the link reader's path from ``status2`` to
-       ``word_pointer`` missed setup by 0.63 ns at the slow corner. The
-       header's length came out of ``word_data``, whose selects fan out to
-       64 bits, so it crossed the merge region twice (from the status store
-       side down to the DOUT registers and back) before the issue logic.
+     - After the tree, two link reader paths missed setup at the slow
+       corner. From ``status2`` to ``word_pointer`` (0.63 ns short), the
+       header's length came out of ``word_data``, whose selects fan out to 64
+       bits, so it crossed the merge region twice before the issue logic.
+       From ``received`` to the pin stage's ``pin_word`` (0.94 ns short),
+       the status word was chosen by the DOUT stage's word count in the same
+       cycle that the word travels to the east pins.
      - serious
      - The length field has selects of its own, registered copies of
        ``valid2 && header2``, ``status2 && header2`` and ``half2 &&
        header2`` beside the DOUT registers, and a status header's length is
-       the constant 2.
-     - Yosys equivalence proof against the previous module
-       (``runs/18_link_reader_equiv.sh``), which fails with the constant
-       changed to 3; the top's testbench; the top's slack after the tree in
-       the next top run.
+       the constant 2. Each status word is chosen as it enters the DOUT
+       stage and held in a register there, loaded only by a status word.
+     - Yosys equivalence proof against the module before both changes, with
+       the status store's data held (``runs/18_link_reader_equiv.sh``),
+       which fails with a status word chosen a stage late or the length
+       constant changed; the top's testbench and mutants; the top's slack
+       after the tree in the next top run.

@@ -509,8 +509,11 @@ at the interface's bound dropping plane packets at the peak workload (see
 flip-flops against 23,220 and 3,468 before (``make top-synth`` at
 ``f0df0ef``, its queue of four). The third, for finding U5, removed eight
 level 3 flip-flops that drove nothing (``84575fa``), which leaves the
-partition at 7,291 flip-flops. The fourth, for finding U8, gives the link
-reader's header length selects of its own, taken from the DOUT registers
-and a copy of each pipeline flag, in place of the ``word_data`` mux. The
-function is unchanged, and a Yosys equivalence proof against the previous
-module passes (``runs/18_link_reader_equiv.sh``).
+partition at 7,291 flip-flops. The fourth, for finding U8, shortens two link
+reader paths (``rtl/link_reader.sv``). The header length has selects of its
+own, taken from the DOUT registers and a copy of each pipeline flag, in
+place of the ``word_data`` mux, and each status word is chosen as it
+enters the DOUT stage and held in a register there. A Yosys equivalence
+proof against the module before both changes passes with the status
+store's data held, as the store holds it while the link reads
+(``runs/18_link_reader_equiv.sh``).

@@ -81,18 +81,25 @@ module link_reader (
 
   // STATUS WORDS
   // The store holds its packet until the link has read the CRC word, so its
-  // words are taken straight from the core side registers.
+  // words are taken straight from the core side registers. Each word is
+  // chosen as it enters the DOUT stage and held there beside the buffer's
+  // words, since a choice by the word count in the DOUT stage left too
+  // little of the cycle for the path to the output pins.
+  logic [5:0]  received_next;
+  logic [63:0] status_next;
   logic [63:0] status_word;
 
+  assign received_next = header_valid2 ? 6'd0 : valid2 ? received + 6'd1 : received;
+
   always_comb begin
-    if (header2) begin
-      status_word = {16'hA5C3, 4'd1, 4'd0, status_sequence, status_frame, 8'h00, 8'd2};
-    end else if (received == 6'd0) begin
-      status_word = {6'd0, status_entry[41:40], 16'd0, status_entry[39:0]};
-    end else if (received == 6'd1) begin
-      status_word = {56'd0, status_flags};
+    if (header1) begin
+      status_next = {16'hA5C3, 4'd1, 4'd0, status_sequence, status_frame, 8'h00, 8'd2};
+    end else if (received_next == 6'd0) begin
+      status_next = {6'd0, status_entry[41:40], 16'd0, status_entry[39:0]};
+    end else if (received_next == 6'd1) begin
+      status_next = {56'd0, status_flags};
     end else begin
-      status_word = {32'd0, status_crc};
+      status_next = {32'd0, status_crc};
     end
   end
 
@@ -277,6 +284,7 @@ module link_reader (
       header_status2 <= 1'b0;
       header_half2   <= 1'b0;
       dout_q         <= '0;
+      status_word    <= '0;
       length_q       <= '0;
       received       <= '0;
     end else begin
@@ -299,12 +307,14 @@ module link_reader (
       header_half2   <= half1 && header1;
       dout_q         <= mem_dout;
 
+      if (status1) begin
+        status_word <= status_next;
+      end
+
       if (header_here) begin
         length_q <= header_length;
-        received <= '0;
-      end else if (valid2) begin
-        received <= received + 6'd1;
       end
+      received <= received_next;
     end
   end
 
