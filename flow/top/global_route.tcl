@@ -80,24 +80,35 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# REPAIR
+# Slew and capacitance are repaired once more ahead of the route, on the
+# placement's parasitics. A repair on the routes' parasitics reroutes each
+# net that it changes on its own, and near the clock hub, which the route
+# fills only after rip-up rounds, that reroute stopped with GRT-0232 at its
+# first change. Timing is repaired by the tree stage before and by the ECO
+# on the extraction after. The port registers are fixed, so they keep their
+# size: a larger one would overlap its neighbours, and the legalizer can't
+# move it.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+detailed_placement
+check_placement -verbose
+
 # GLOBAL ROUTE
 pin_access
 global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
-
-# REPAIR
-# Slew, capacitance and timing are repaired again with the routes' parasitics.
-# Setup reads worse here than after extraction, and repair at this stage is
-# slow, so it only mends real misses, without the margin of the tree stage.
-# Detailed placement then moves cells, so their nets are routed again.
-estimate_parasitics -global_routing
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design
-repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 # ANTENNAS
 # The top's own nets are repaired from the technology LEF's rules.
