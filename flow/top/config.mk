@@ -84,11 +84,15 @@ export TOP_PIN_LAYER_VERTICAL = Metal4
 export TOP_PIN_LAYER_HORIZONTAL = Metal3
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+# Cells whose pins the detailed router finds no access point for are moved
+# this many sites east before it runs again.
+export TOP_ACCESS_SHIFT = 5
+export TOP_ACCESS_ROUNDS = 4
 
 # SCAN
 # Chains 0 to 15 are the partitions'. The top's core_clk flops take chains 16
 # and 17, its link_clk flops chain 18. None may be longer than a partition
-# chain, 1,825 flops at 7,299 flops in four chains.
+# chain, 1,823 flops at 7,291 flops in four chains.
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out

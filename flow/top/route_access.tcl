@@ -1,0 +1,49 @@
+# PIN ACCESS
+# The router can find no access point, in its first iteration, for a pin
+# that lies within a micron of one of its worker boundaries (DRT-1231),
+# although its pin access step found one for every pin. The cells of such
+# pins are moved east, TOP_ACCESS_SHIFT sites in the first round and that
+# many more in each round after, and legalized, and the route is run again,
+# at most TOP_ACCESS_ROUNDS times. On one top database a shift of five
+# sites a round left 25, 5 and 1 such pins, the last on a clock buffer under
+# a supply via stack, which three shifts had not cleared.
+proc detailed_route_with_access {arguments} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set shift [expr {$::env(TOP_ACCESS_SHIFT) * [$site getWidth]}]
+  for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $round > $::env(TOP_ACCESS_ROUNDS)} {
+      error $message
+    }
+    set moved {}
+    foreach {line pin} $pins {
+      set name [file dirname $pin]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 936 "The router named $pin, whose cell is not in the design."
+      }
+      if {[lsearch -exact $moved $inst] >= 0 || [$inst isFixed]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $round * $shift}] $y
+      lappend moved $inst
+    }
+    if {[llength $moved] == 0} {
+      error $message
+    }
+    detailed_placement
+    check_placement
+    utl::info FLW 937 "Round $round: [expr {[llength $pins] / 2}] pins without access point, [llength $moved] cells moved east."
+  }
+}

@@ -19,7 +19,7 @@ trunk width: the router tapers the trunk to the plain width at 59 places
 near cell and partition clock pins. Three approaches have missed that
 target, so it stands in `signoff/pending` with its best figure and cause
 (*Open items*). The RTL is frozen (the plan, *RTL freeze*), with changes
-after freeze for review findings T1, U4 and U5. Main is ahead of Release
+after freeze for review findings T1, U4, U5 and U8. Main is ahead of Release
 1.0 by the fixes of its review (*After Release 1.0*), which no whole run
 has built yet.
 
@@ -81,7 +81,8 @@ against the partition before its rebuild; this release replaces it.
 ## After Release 1.0
 
 Main carries the changes below, made for the review of Release 1.0 as a
-hand-off (rows U1 to U7 of `doc/design_review.rst`). No whole run has built
+hand-off (rows U1 to U8 of `doc/design_review.rst`) and for the faults
+that the first top trials from synthesis showed. No whole run has built
 them yet, so the table above still gives Release 1.0. Release 1.1 will rest
 on one `make signoff` from a clean checkout of them.
 
@@ -96,6 +97,10 @@ on one `make signoff` from a clean checkout of them.
 | clock trunk drawn as fixed wires (fourth approach) | 59 tapers | 0 tapers on a trial clock tree database, not yet routed through (`a3cfcf3`) |
 | ECO routes open nets again in the same pass and stops on a net without parasitics; no 11% derate | passes 2 and 3 timed 95 and 2 open trunk nets | a trial of pass 1 from the release database closed them in three routes (`a9f2eb4`); not yet through a whole ECO |
 | locked `cells` goals at the planned sizes | 32,000 and 18,000 | 34,000 and 23,000 |
+| link reader: header length with selects of its own, status words held in a register at the DOUT stage (U8) | with the other changes above, the top's tree stage at -0.626 ns (`status2` to `word_pointer`), then -0.940 ns (`received` to `pin_word`) | tree stage at +0.191 ns setup, +0.163 ns and +0.050 ns hold in a top trial at `c5abfc3` against the partition views of `84575fa`; proven equivalent with the status data held (run record *Top trials from synthesis and the partition's clock entry*) |
+| spine tunnel between `u_plane2` and `u_plane3` kept free of logic in global placement | 1,448 cells in the tunnel's first 800 um, global route diverging into the partitions | 463 repair buffers there; global route with no overflow (same run record) |
+| electrical repair ahead of the top's global route | repair after the route stopped with GRT-0232 at the clock hub | route and repair pass; detailed routing of that trial stopped with DRT-1231 (*Open items*) |
+| partition clock entry buffer renamed `clock_entry_buffer` | buffer and net both `clock_entry`, so sign-off read no parasitics on the net | partition rebuilt from its tree stage for Release 1.1 |
 
 ## Layout of the repository
 
