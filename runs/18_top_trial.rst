@@ -107,3 +107,27 @@ name map gave both one index (``*42351``), and the extraction wrote the
 net's parasitics under the instance's index. The buffer is now
 ``clock_entry_buffer`` (``78a69c7``), and the partition was built again
 from its tree stage.
+
+Pins without access point
+-------------------------
+
+With the route of ``c5abfc3`` at no overflow, detailed routing stopped in
+its first iteration::
+
+    [INFO DRT-0166] Complete pin access.
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [ERROR DRT-1231] Pin u_pbuf/g_rx\[0\].u_rx/entry\[4\]$_DFFE_PN0P_/SCD does not have access point
+    ...
+    Error: detail_route.tcl, 23 DRT-1231
+
+Its pin access step had found access for every pin (``#stdCellPinNoAp =
+0``). The 26 pins lie 0.3 to 0.8 um west of the router's worker boundaries,
+which fall every 50.4 um (seven GCells), at x = 2,368.8, 2,419.2, 2,469.6,
+2,520.0, 2,570.4 and 2,620.8 um, for example, and four are on clock
+buffers under a supply via stack. The drawn trunk is not the cause: with
+its 523 wires destroyed, the same 25 pins failed. Moving the 26 cells two
+sites west left 13 failing, five sites east left 5. Detailed routing now
+moves the cells of such pins east and legalizes them before routing again,
+five sites more in each round (``4ccc57a``). A trial of the first version,
+five sites in every round, left 25, 5 and 1 pins over three rounds, the
+last on a ``sg13g2_buf_16`` under a supply via stack.
