@@ -123,9 +123,9 @@ its first iteration::
 Its pin access step had found access for every pin (``#stdCellPinNoAp =
 0``). The 26 pins lie 0.3 to 0.8 um west of the router's worker boundaries,
 which fall every 50.4 um (seven GCells), at x = 2,368.8, 2,419.2, 2,469.6,
-2,520.0, 2,570.4 and 2,620.8 um, for example, and four are on clock
-buffers under a supply via stack. The drawn trunk is not the cause: with
-its 523 wires destroyed, the same 25 pins failed. Moving the 26 cells two
+2,520.0, 2,570.4 and 2,620.8 um, for example. Nine of the cells sit under
+a supply via stack, four of them clock buffers. The drawn trunk is not the
+cause: with its 523 wires destroyed, 25 pins failed. Moving the 26 cells two
 sites west left 13 failing, five sites east left 5. Detailed routing now
 moves the cells of such pins east and legalizes them before routing again,
 five sites more in each round (``4ccc57a``). A trial of the first version,
