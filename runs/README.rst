@@ -265,3 +265,30 @@ Runs
      - 0 (reordered repair)
      - trunk band 0 (KLayout main rules)
      - 
+   * - ``18_top_trial`` at ``113b207``
+     - top
+     - global route, stopped (no convergence)
+     - -0.626 after the tree (link reader)
+     - 
+     - +0.051 (fast, after the tree)
+     - about 1,900 in the 25th rip-up round
+     - 
+     - 
+   * - ``18_top_trial`` at ``bd45fbe``
+     - top
+     - global route, stopped in the repair after it (GRT-0232)
+     - -0.940 after the tree (link reader)
+     - 
+     - +0.050 (fast, after the tree)
+     - 0 before the repair
+     - 
+     - 
+   * - ``18_top_trial`` at ``c5abfc3``
+     - top
+     - detailed route, stopped (DRT-1231)
+     - +0.191 after the tree, -0.602 at global route
+     - -16.05 at global route
+     - +0.050 after the tree, -0.258 at global route (fast)
+     - 0
+     - 
+     - 66% utilization
