@@ -181,18 +181,23 @@ sign-off's register arrivals by more than 0.06 ns (the integration notes,
   *Clean rebuild*). The fourth draws the trunk as fixed wires with its own
   via stacks, so that the router connects none of its pins (`a3cfcf3`). On
   a trial clock tree database it passes the trunk check with no taper, but
-  no trial has been routed through yet: the trial's detailed route stopped
-  on 14 pins of cells moved under supply via stacks (run record *Fixes of
-  the Release 1.0 review*).
+  no trial has been routed through yet. The top trials from synthesis
+  reached detailed routing once, which stopped on 26 pins without access
+  point at the router's worker boundaries (DRT-1231). Detailed routing now
+  moves those cells and routes again (`4ccc57a`); a trial of that step left
+  25, 5 and 1 pins over three rounds, and a whole detailed route with it
+  has not run (run record *Top trials from synthesis and the partition's
+  clock entry*).
 - The partition's rebuild at `84575fa` failed sign-off's sdc check only,
   on the `sg13g2_buf_16` driver that `84575fa` gave `core_clk` against the
   specification's `sg13g2_buf_4`. `99c4026` keeps `buf_4` and puts an
-  entry buffer at the pin; its partition rebuild had not ended when this
-  was written.
-- The top trial with the status store reads -1.131 ns after the tree, on
-  the link reset's recovery into `u_pbuf/u_reader/dout_q`, whose fan-out
-  tree of small buffers grew with the link reader's status registers. The
-  flow's later repair and ECO have not been seen on it.
+  entry buffer at the pin. Its rebuild then stopped at the ECO's parasitics
+  check, since the buffer and its net shared the name `clock_entry`; the
+  buffer is `clock_entry_buffer` since `78a69c7`.
+- With the electrical repair ahead of the top's global route, hold at that
+  stage reads -0.258 ns at the fast corner (scan path between
+  `u_pbuf/a_dout_q` flip-flops), which the ECO is left to mend; no ECO has
+  run on such a route yet.
 - The ECO fix for nets without parasitics has run only as a trial of
   single passes, not through a whole ECO.
 - With `out_ready` held low, answers to READs wait as long as the link
