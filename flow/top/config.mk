@@ -87,7 +87,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 # Cells whose pins the detailed router finds no access point for are moved
 # this many sites east before it runs again.
 export TOP_ACCESS_SHIFT = 5
-export TOP_ACCESS_ROUNDS = 4
+export TOP_ACCESS_ROUNDS = 30
 
 # SCAN
 # Chains 0 to 15 are the partitions'. The top's core_clk flops take chains 16

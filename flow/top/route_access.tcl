@@ -1,16 +1,19 @@
 # PIN ACCESS
 # The router can find no access point, in its first iteration, for a pin
 # that lies within a micron of one of its worker boundaries (DRT-1231),
-# although its pin access step found one for every pin. The cells of such
-# pins are moved east, TOP_ACCESS_SHIFT sites in the first round and that
-# many more in each round after, and legalized, and the route is run again,
-# at most TOP_ACCESS_ROUNDS times. On one top database a shift of five
-# sites a round left 25, 5 and 1 such pins, the last on a clock buffer under
-# a supply via stack, which three shifts had not cleared.
+# although its pin access step found one for every pin. Each run reports
+# the pins of one area only, and those of the next area show once the first
+# is clear. The cells of the pins are moved east,
+# TOP_ACCESS_SHIFT sites on their first move and that many more on each
+# move after, and legalized, and the route is run again, at most
+# TOP_ACCESS_ROUNDS times. On one top database the first area (x up to
+# 2,620 um) gave 25, 5, 1 and 1 such pins, the last a clock buffer under a
+# supply via stack, and the next (x 2,720 to 3,430 um) 20.
 proc detailed_route_with_access {arguments} {
   set block [ord::get_db_block]
   set site [[lindex [$block getRows] 0] getSite]
   set shift [expr {$::env(TOP_ACCESS_SHIFT) * [$site getWidth]}]
+  set moves {}
   for {set round 1} {1} {incr round} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$arguments} message]
@@ -35,8 +38,9 @@ proc detailed_route_with_access {arguments} {
       if {[lsearch -exact $moved $inst] >= 0 || [$inst isFixed]} {
         continue
       }
+      dict incr moves [$inst getName]
       lassign [$inst getLocation] x y
-      $inst setLocation [expr {$x + $round * $shift}] $y
+      $inst setLocation [expr {$x + [dict get $moves [$inst getName]] * $shift}] $y
       lappend moved $inst
     }
     if {[llength $moved] == 0} {
