@@ -85,9 +85,10 @@ export TOP_PIN_LAYER_HORIZONTAL = Metal3
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 # Cells whose pins the detailed router finds no access point for are moved
-# this many sites east before it runs again.
+# this many sites east, and as many more on each move after, before it runs
+# again. A cell moves at most TOP_ACCESS_ROUNDS times.
 export TOP_ACCESS_SHIFT = 5
-export TOP_ACCESS_ROUNDS = 30
+export TOP_ACCESS_ROUNDS = 4
 
 # SCAN
 # Chains 0 to 15 are the partitions'. The top's core_clk flops take chains 16
