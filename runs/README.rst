@@ -292,3 +292,12 @@ Runs
      - 0
      - 
      - 66% utilization
+   * - ``19_release_run``, partition at ``78a69c7``
+     - partition
+     - GDS, whole sign-off (SIGNOFF PASS, 30 checks)
+     - +0.548
+     - 0
+     - +0.048
+     - 0
+     - 0 (router and DRC)
+     - 873,267 cells

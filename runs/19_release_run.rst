@@ -1,0 +1,98 @@
+Release 1.1 run
+===============
+
+Release 1.1 rests on one ``make signoff RECORD=1`` in a clone of main
+placed beside the folder of the locked limits, so that sign-off's lock and
+record checks are judged, with ``build/`` linked to
+``/var/cache/rawenc-build3``. The stages are kept by content and recorded
+one by one, so the run resumes where it stopped. This record gives what the
+run has built so far.
+
+Partition
+---------
+
+The partition's stages through global routing had been built at
+``99c4026`` in the same build folder. Their inputs are unchanged since, so
+they were recorded and kept, and detailed routing, the finish stage, the
+ECO and the views ran at ``113b207``. The ECO stopped at sign-off's
+parasitics check on the clock entry's name (run record *Top trials from
+synthesis and the partition's clock entry*), and the partition was built
+again from its tree stage at ``78a69c7``. ``make signoff RECORD=1 THREADS=8
+SIGNOFF_JOBS=5`` at ``4ccc57a`` then kept every partition stage and signed
+it off beside the top's flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - Release 1.0
+     - Release 1.1 run
+   * - verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks (lock judged)
+   * - synthesis
+     - 34,340 cells, 7,299 flip-flops
+     - 34,161 cells, 7,291 flip-flops
+   * - setup, slow
+     - +0.372 ns
+     - +0.548 ns (``u_coder/u_lane1/u_code/out_select[1]`` to lane 1's packer)
+   * - hold, slow and fast
+     - +0.070 ns, +0.045 ns
+     - +0.152 ns, +0.048 ns
+   * - reset recovery and removal, slow
+     - 
+     - +0.962 ns, +0.962 ns
+   * - IR drop at the workload current
+     - 0.075% VDD, 0.192% VSS
+     - 0.0985% VDD (1.18 mV), 0.0825% VSS (0.99 mV)
+   * - power at the workload
+     - 38.84 mW
+     - 38.89 mW
+   * - routing, DRC, LVS, antennas
+     - clean
+     - 0 router violations, 0 DRC (main rules, 590 KLayout rules), LVS passed, 0 antenna nets
+   * - parasitics
+     - every net
+     - 0 of 42,587 loaded nets without parasitics
+   * - clocks
+     - 
+     - worst clock pin slew 67.8 ps (typical), port skew 0.173 ns (slow)
+   * - mutants
+     - 86.7%, control 85%
+     - 86.7% (26 of 30, one set aside), control 85%
+   * - coverage
+     - 99.7% lines, 96.7% branches
+     - 99.75% lines, 96.77% branches
+
+``runs/signoff.csv`` holds the partition's recorded figures of this run;
+its top rows are still Release 1.0's. ``runs/19_paths_rawenc_plane.txt``
+gives the three worst setup and hold paths of each mode and corner, written
+by ``scripts/worst_paths.py``. The views of this run agree with sign-off's
+register arrivals within 0.032 ns at every corner (``view_clocks.tcl`` on
+the partition alone, since ``make handoff`` needs the top). The partition
+picture in ``runs/`` is of this run's ``eco/6_final.odb``. Of the own
+checks, ``make scan-shift-plane`` (every partition chain) and ``make
+four-state-rtl`` passed in the same run.
+
+Top
+---
+
+The same run built the top from synthesis against these views. The tree
+stage ended at +0.191 ns setup and +0.157 ns hold at the slow corner and
++0.050 ns hold at the fast one. Global routing had no overflow, with setup
+at -0.743 ns and hold at -0.228 ns slow and -0.269 ns fast on the routes'
+estimate, which the ECO is left to mend. Detailed routing then stopped on
+pins without access point (run record *Top trials from synthesis and the
+partition's clock entry*): over four rounds of moves 25, 5, 1 and 1 such
+pins, then 20 further east, more rounds than ``4ccc57a`` allowed. The
+rounds now end on a cell's count of moves (``4689fa7``). That commit
+changed ``flow/top/config.mk``, an input of the top's synthesis, so the
+top was started again from synthesis.
+
+Not run yet
+-----------
+
+The top's detailed route with the new rounds, its ECO and finish, the top's
+sign-off, the own checks on the top (flat timing, clock slew, IR and EM at
+1.25 times, trunk width, scan shift, MBIST and four-state on the netlist,
+utilization), ``make handoff`` and the top's picture.
