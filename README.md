@@ -86,6 +86,12 @@ that the first top trials from synthesis showed. No whole run has built
 them yet, so the table above still gives Release 1.0. Release 1.1 will rest
 on one `make signoff` from a clean checkout of them.
 
+The `make signoff RECORD=1` of Release 1.1 has built and signed off the
+partition: SIGNOFF PASS with 30 checks, setup +0.548 ns, hold +0.048 ns
+fast and +0.152 ns slow, IR drop 0.0985% VDD and 0.0825% VSS, 38.89 mW,
+DRC 0 and LVS passed, with scan shift through every chain (run record
+*Release 1.1 run*). The top of that run has not reached its ECO yet.
+
 | change | before (Release 1.0) | after, and the run that shows it |
 |---|---|---|
 | partition grid built with the SRAM halos 1 um narrower | two VSS rails 712 um and 189 um from a via stack; VSS drop 0.192% | every rail within 71.60 um of a stack and IR drop 0.099% in the partition rebuilt at `84575fa` (run record *Fixes of the Release 1.0 review*); the floorplan checks of both levels hold every rail to one strap pitch and fail on the Release 1.0 partition |
