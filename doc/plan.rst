@@ -367,6 +367,13 @@ RTL.
   channel of about 100 um.
 * The spine, 120 um tall, joins both regions to the east edge, where the
   link side's pin stage sits next to the ``out_*`` pins.
+* Between ``u_plane2`` and ``u_plane3`` the spine is a tunnel of 121 um,
+  and every net between the merge region and their pin corridors crosses
+  it, about 306 at x = 3,800 um. Its two horizontal layers give about 390
+  tracks there (Metal3 at half and Metal5 at 85% of 288 tracks each after
+  the global router's reserve), so global placement keeps logic out of the
+  tunnel from the partitions' west edge to 50 um short of their pins, and
+  only repair buffers on the crossing nets stand in it.
 * Plain channels between partitions are 40 um at most.
 
 Routing layers
