@@ -171,7 +171,9 @@ Both SDCs limit transitions to 1.0 ns for data and 0.25 ns on clock paths
 `build/handoff`: the top's GDS, LEF abstract (the L, with the notch free),
 netlist, Liberty and SPEF of each corner and SDC of each mode, the
 partition's views, and the IR and EM report of `make ir-em`. `make images`
-draws the two routed levels into `runs/`. The integration notes
+draws the two routed levels into `runs/`, and `make worst-paths` writes the
+three worst setup and hold paths of each mode and corner of both sign-offs
+there. The integration notes
 (`doc/integration.rst`) say how the views are made and what the chip must
 provide. `make handoff` fails if a view's clock insertion differs from
 sign-off's register arrivals by more than 0.06 ns (the integration notes,
