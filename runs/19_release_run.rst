@@ -86,8 +86,14 @@ pins without access point (run record *Top trials from synthesis and the
 partition's clock entry*): over four rounds of moves 25, 5, 1 and 1 such
 pins, then 20 further east, more rounds than ``4ccc57a`` allowed. The
 rounds now end on a cell's count of moves (``4689fa7``). That commit
-changed ``flow/top/config.mk``, an input of the top's synthesis, so the
-top was started again from synthesis.
+changed ``flow/top/config.mk``, an input of the top's synthesis, and the
+stage sync then removed every top result, so the top was started again
+from synthesis at ``4689fa7``. It gave the same figures up to global
+routing. In detailed routing the rounds moved 25, 5, 1, 1, 20, 8, 1, 1,
+1, 1, 18 and 6 cells in the first twelve rounds, 88 in all, each area's
+pins showing once the area before was clear. An ``sg13g2_a22oi_1`` input
+0.78 um south of a boundary needed two moves east. Detailed routing had
+not passed its first iteration when this was written.
 
 Not run yet
 -----------
