@@ -192,10 +192,12 @@ sign-off's register arrivals by more than 0.06 ns (the integration notes,
   no trial has been routed through yet. The top trials from synthesis
   reached detailed routing once, which stopped on 26 pins without access
   point at the router's worker boundaries (DRT-1231). Detailed routing now
-  moves those cells and routes again (`4ccc57a`); a trial of that step left
-  25, 5 and 1 pins over three rounds, and a whole detailed route with it
-  has not run (run record *Top trials from synthesis and the partition's
-  clock entry*).
+  moves those cells and routes again (`4ccc57a`, `4689fa7`). In the
+  Release 1.1 run its first twelve rounds moved 88 cells, each router run
+  showing one more area's pins, and the detailed route had not passed its
+  first iteration when this was written (run records *Top trials from
+  synthesis and the partition's clock entry* and *Release 1.1 run*). The
+  cause in the router is not found.
 - The partition's rebuild at `84575fa` failed sign-off's sdc check only,
   on the `sg13g2_buf_16` driver that `84575fa` gave `core_clk` against the
   specification's `sg13g2_buf_4`. `99c4026` keeps `buf_4` and puts an
