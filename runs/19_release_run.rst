@@ -90,8 +90,11 @@ changed ``flow/top/config.mk``, an input of the top's synthesis, and the
 stage sync then removed every top result, so the top was started again
 from synthesis at ``4689fa7``. It gave the same figures up to global
 routing. In detailed routing the rounds moved 25, 5, 1, 1, 20, 8, 1, 1,
-1, 1, 18 and 6 cells in the first twelve rounds, 88 in all, each area's
-pins showing once the area before was clear. An ``sg13g2_a22oi_1`` input
+1, 1, 18, 6, 3, 23, 4, 3 and 1 cells in the first seventeen rounds, 122 in
+all, each area's pins showing once the area before was clear. A round took
+about 5 minutes at first and 10 by the seventeenth on 14 threads, since
+each repeats the pin access step and reaches further into the first
+iteration. An ``sg13g2_a22oi_1`` input
 0.78 um south of a boundary needed two moves east. Detailed routing had
 not passed its first iteration when this was written.
 

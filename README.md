@@ -193,8 +193,8 @@ sign-off's register arrivals by more than 0.06 ns (the integration notes,
   reached detailed routing once, which stopped on 26 pins without access
   point at the router's worker boundaries (DRT-1231). Detailed routing now
   moves those cells and routes again (`4ccc57a`, `4689fa7`). In the
-  Release 1.1 run its first twelve rounds moved 88 cells, each router run
-  showing one more area's pins, and the detailed route had not passed its
+  Release 1.1 run its first seventeen rounds moved 122 cells, each router
+  run showing one more area's pins, and the detailed route had not passed its
   first iteration when this was written (run records *Top trials from
   synthesis and the partition's clock entry* and *Release 1.1 run*). The
   cause in the router is not found.
