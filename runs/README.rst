@@ -301,3 +301,12 @@ Runs
      - 0
      - 0 (router and DRC)
      - 873,267 cells
+   * - ``19_release_run``, top at ``4689fa7``
+     - top
+     - detailed route, access rounds (17 rounds, 122 cells moved, first iteration not passed)
+     - +0.191 after the tree, -0.743 at global route
+     - 
+     - +0.050 after the tree, -0.269 at global route (fast)
+     - 0
+     - 
+     - 
