@@ -19,6 +19,8 @@ if {!$guided} {
 
 # DETAILED ROUTE
 source $::env(TOP_DIR)/route_access.tcl
+clear_worker_boundaries
+check_placement -verbose
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -drc_report_iter_step 5 -verbose 1]
