@@ -48,7 +48,7 @@ def top_stages():
         ("place", ["3_*"], ["flow/top/place.tcl", "flow/scripts/scan_stitch.tcl"]),
         ("cts", ["4_cts.*"], ["flow/top/cts.tcl", "flow/top/trunk_wires.tcl", "flow/top/read_design.tcl"]),
         ("route", ["5_1_*", "5_2_*", "route.guide"], [
-            "flow/top/global_route.tcl", "flow/top/detail_route.tcl", "flow/top/route_access.tcl"]),
+            "flow/top/global_route.tcl", "flow/top/detail_route.tcl"]),
         ("eco", ["6_final_pre_eco*", "5_4_*"], [
             "flow/top/finish.tcl", "flow/top/mend_tapers.tcl", "flow/top/eco.tcl", "flow/top/eco_procs.tcl",
             "flow/top/eco_check.tcl", "flow/scripts/eco_cut.tcl"]),

@@ -84,16 +84,6 @@ export TOP_PIN_LAYER_VERTICAL = Metal4
 export TOP_PIN_LAYER_HORIZONTAL = Metal3
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-# The detailed router's workers are this many global route cells square, and
-# cells with a pin across their boundaries are moved in up to this many
-# passes ahead of the detailed route.
-export TOP_WORKER_GCELLS = 7
-export TOP_BOUNDARY_PASSES = 12
-# Cells whose pins the detailed router still finds no access point for are moved
-# this many sites east, and as many more on each move after, before it runs
-# again. A cell moves at most TOP_ACCESS_ROUNDS times.
-export TOP_ACCESS_SHIFT = 5
-export TOP_ACCESS_ROUNDS = 4
 
 # SCAN
 # Chains 0 to 15 are the partitions'. The top's core_clk flops take chains 16

@@ -18,19 +18,16 @@ if {!$guided} {
 }
 
 # DETAILED ROUTE
-source $::env(TOP_DIR)/route_access.tcl
-clear_worker_boundaries
-check_placement -verbose
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -drc_report_iter_step 5 -verbose 1]
-detailed_route_with_access $route_arguments
+detailed_route {*}$route_arguments
 
 # ANTENNAS
 # A diode that the router's wiring still needs costs one more routing pass.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route_with_access $route_arguments
+  detailed_route {*}$route_arguments
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {

@@ -111,10 +111,29 @@ global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 
 # ANTENNAS
-# The top's own nets are repaired from the technology LEF's rules.
+# The top's own nets are repaired from the technology LEF's rules. The
+# repair turns the global routes into wires to measure them and leaves those
+# wires in the database, where the detailed router would take them for its
+# own routing, so every wire but the drawn clock trunk's is removed after
+# the check.
+set drawn {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set drawn [$net getName] 1
+  }
+}
 repair_antennas -iterations 5
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+set removed 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && ![dict exists $drawn [$net getName]]} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+utl::info FLW 905 "Wires of the antenna check removed from $removed nets, [dict size $drawn] drawn nets kept."
 global_connect
 
 # CLOCK RULE
