@@ -51,6 +51,9 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 function-plane: | build
 	signoff run signoff/rawenc_plane.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function-plane
 
+coverage-plane: | build
+	signoff run signoff/rawenc_plane.toml --only lock,design,coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage-plane
+
 function-top: | build
 	signoff run signoff/rawenc_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function-top
 

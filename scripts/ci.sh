@@ -27,15 +27,16 @@ step() {
 }
 
 # ORDER
-# The partition's mutants run first, with nothing beside them: sign-off sets
-# two of its survivors aside only when a proof ends within a processor-time
-# limit, and with other work on the machine that proof has run past it. The
-# rest then runs in two lanes side by side, each with its own share of the
-# cores.
-step function_plane verdict build/ci/function_plane.out make function-plane SIGNOFF_JOBS=5
+# The partition's mutants run first, on three jobs and with nothing beside
+# them. Sign-off sets survivor 24 aside only when its analysis ends within
+# an 18 s processor-time limit, and other work on the machine slows that
+# analysis past it. The partition's coverage and the rest then run in two
+# lanes side by side, each with its own share of the cores.
+step function_plane verdict build/ci/function_plane.out make function-plane FUNCTION_CHECKS=lock,design,bench,mutants SIGNOFF_JOBS=3
 
 lane_function_top() {
   step function_top verdict build/ci/function_top.out make function-top SIGNOFF_JOBS=5
+  step coverage_plane verdict build/ci/coverage_plane.out make coverage-plane SIGNOFF_JOBS=5
 }
 
 lane_flow() {
@@ -53,7 +54,7 @@ wait
 # TALLY
 passed=0
 failed=0
-for name in model function_top function_plane flow_plane early_plane synth_top early_top; do
+for name in model function_top function_plane coverage_plane flow_plane early_plane synth_top early_top; do
   read -r result seconds <"build/ci/$name.status" 2>/dev/null || result=missing
   if [ "$result" = pass ]; then
     passed=$((passed + 1))

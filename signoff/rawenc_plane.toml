@@ -1,10 +1,10 @@
 include = "signoff/rawenc_plane.limits.toml"
 design = "designs/rawenc_plane.json"
 
-# The mutants' set-aside analysis of survivor 24 needs about 14 s of CPU on
-# the build machine and ran out of its 18 s at patience 2 on a slower one
-# (25 of 30 caught against 26). At patience 4 it ended in time here.
-patience = 6
+# Patience scales the tools' time-outs, but not the 18 s processor-time
+# limit of the mutants' set-aside analysis, which survivor 24 needs about
+# 14 s of with nothing beside it.
+patience = 2
 
 # The routed run is the full variant, and the ECO on it the eco variant. The
 # ECO reads sign-off's own parasitics of the full variant (-D variant=full).
