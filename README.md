@@ -105,7 +105,8 @@ DRC 0 and LVS passed, with scan shift through every chain (run record
 | locked `cells` goals at the planned sizes | 32,000 and 18,000 | 34,000 and 23,000 |
 | link reader: header length with selects of its own, status words held in a register at the DOUT stage (U8) | with the other changes above, the top's tree stage at -0.626 ns (`status2` to `word_pointer`), then -0.940 ns (`received` to `pin_word`) | tree stage at +0.191 ns setup, +0.163 ns and +0.050 ns hold in a top trial at `c5abfc3` against the partition views of `84575fa`; proven equivalent with the status data held (run record *Top trials from synthesis and the partition's clock entry*) |
 | spine tunnel between `u_plane2` and `u_plane3` kept free of logic in global placement | 1,448 cells in the tunnel's first 800 um, global route diverging into the partitions | 463 repair buffers there; global route with no overflow (same run record) |
-| electrical repair ahead of the top's global route | repair after the route stopped with GRT-0232 at the clock hub | route and repair pass; detailed routing of that trial stopped with DRT-1231 (*Open items*) |
+| electrical repair ahead of the top's global route | repair after the route stopped with GRT-0232 at the clock hub | route and repair pass |
+| wires of the antenna check removed ahead of the detailed route | `repair_antennas` left wires made from the global routes on 29,114 nets, and the detailed router took them for its own: 3,872,942 violations after its first iteration and pins without access point (DRT-1231) where a pin crosses a worker boundary | 513 violations at 20% of the first iteration and no DRT-1231 on the same global route with those wires removed (run record *Release 1.1 run*) |
 | partition clock entry buffer renamed `clock_entry_buffer` | buffer and net both `clock_entry`, so sign-off read no parasitics on the net | partition rebuilt from its tree stage for Release 1.1 |
 
 ## Layout of the repository
@@ -137,11 +138,12 @@ It runs the model's self-test, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the partition flow
 through global placement with its constraint, macro, supply, floorplan and
 scan checks, the top's synthesis, and `signoff run --early` at both levels.
-The partition's mutants run first with nothing beside them, then the rest
-in two lanes. The CI run of `a9d3e17` passed six of the seven steps in 23
-minutes and failed the partition's mutants only on a pending row: they read
-86.7% (26 of 30), so sign-off asked for the row to be removed, and it is
-(*Open items*). `build/` should be a link to a folder outside the checkout.
+The partition's mutants run first, on three jobs with nothing beside them,
+then the rest in two lanes. The CI run of `e45542e` passed six of the seven
+steps in 32 minutes and failed the partition's mutants at 83.3% (25 of 30),
+since survivor 24's set-aside analysis ran past its processor-time limit
+with the partition's coverage beside it (*Open items*). `build/` should be
+a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
 
@@ -189,15 +191,11 @@ sign-off's register arrivals by more than 0.06 ns (the integration notes,
   *Clean rebuild*). The fourth draws the trunk as fixed wires with its own
   via stacks, so that the router connects none of its pins (`a3cfcf3`). On
   a trial clock tree database it passes the trunk check with no taper, but
-  no trial has been routed through yet. The top trials from synthesis
-  reached detailed routing once, which stopped on 26 pins without access
-  point at the router's worker boundaries (DRT-1231). Detailed routing now
-  moves those cells and routes again (`4ccc57a`, `4689fa7`). In the
-  Release 1.1 run its first seventeen rounds moved 122 cells, each router
-  run showing one more area's pins, and the detailed route had not passed its
-  first iteration when this was written (run records *Top trials from
-  synthesis and the partition's clock entry* and *Release 1.1 run*). The
-  cause in the router is not found.
+  no trial has been routed through yet. The top trials from synthesis and
+  the Release 1.1 run stopped in detailed routing, since the global route
+  stage left the antenna check's wires in the database (see the table
+  above); they are removed since `6acc015`, and the top is
+  being routed again.
 - The partition's rebuild at `84575fa` failed sign-off's sdc check only,
   on the `sg13g2_buf_16` driver that `84575fa` gave `core_clk` against the
   specification's `sg13g2_buf_4`. `99c4026` keeps `buf_4` and puts an
@@ -215,13 +213,15 @@ sign-off's register arrivals by more than 0.06 ns (the integration notes,
   packet after a core reset, and the bench takes six words.
 - The views check's 0.06 ns tolerance rests on one run's measurement, and
   the check reads the driver delay from sign-off's report text.
-- The partition's mutants stand at the 85% bar and vary from run to run.
-  Sign-off sets survivor 24 (`above_mean` of a lane 1 context, without
-  reset) aside only when its proof ends within an 18 s processor-time
-  limit: CI's run of `a9d3e17` gave 86.7% (26 of 30), three of four clone
-  runs beside the flow gave 83.3%. Survivor 27 (`out_low` of level 2
-  without reset) changes only an idle row buffer's pins, and its proof runs
-  past the limit since `84575fa`. The other survivors (registers without
-  reset in lane 1's contexts, a queue entry overwritten only while the queue
-  is full) are reached by no legal input. CI therefore runs them alone; the
-  top's survivors are listed in its sign-off.
+- The partition's mutants stand at the 85% bar and depend on the machine's
+  load. Sign-off sets survivor 24 (`above_mean` of a lane 1 context,
+  without reset) aside only when its analysis ends within 18 s of
+  processor time, a limit that `patience` does not scale. It took 13.7 s
+  and 15.5 s in two runs beside the top's flow (86.7%, 26 of 30), and ran
+  out beside a 12-thread detailed route (83.3%), as on CI at `e45542e`. CI therefore runs the partition's mutants first, on three
+  jobs, and its coverage later. Survivor 27 (`out_low` of level 2 without
+  reset) and the other survivors (registers without reset in lane 1's
+  contexts, a queue entry overwritten only while the queue is full) are,
+  by reasoning and not by proof, reached by no input that the interface
+  allows, and their proofs run past the limit. The top's survivors are
+  listed in its sign-off.
