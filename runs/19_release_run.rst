@@ -98,10 +98,83 @@ iteration. An ``sg13g2_a22oi_1`` input
 0.78 um south of a boundary needed two moves east. Detailed routing had
 not passed its first iteration when this was written.
 
+Detailed routing and the antenna check's wires
+----------------------------------------------
+
+The rounds did not converge. Each router run after the first began with
+the violations of the run before (14,746,877 at the start of round 20),
+so the access rounds were stopped. The 78 pins of the first rounds that
+could be looked up in the database all cross a worker boundary (a
+multiple of 50.4 um, seven global route cells, in x or y), against 3,458
+of the 102,778 pins in the design. Moving every cell with such a pin
+clear of the boundaries (``9638416``) took the first area's failing pins
+from 25 to 1, and the route from synthesis at ``9638416`` then passed its
+first iteration without DRT-1231, but with these figures::
+
+  [INFO DRT-0199]   Number of violations = 3872942.
+  Off Grid         28119      0  84335      0  24716   ...
+  [ERROR DRT-1231] Pin u_pbuf/g_rx\[0\].u_rx/_1179_/Y does not have access point
+
+against 11,692 after the first iteration in Release 1.0, and the second
+iteration, whose workers are offset, named new pins. The global route
+database held wires on 29,124 nets, where the tree stage's held 10 (the
+drawn trunk) and Release 1.0's global route none. A replay of the stage's
+commands on the tree database counted them::
+
+  WIRES global_route: 10
+  WIRES repair_antennas: 28835
+
+``repair_antennas`` turns the global routes into wires to measure them and
+leaves the wires in the database, where the detailed router takes them
+for routed wires of its own. Release 1.0's stage ran a timing repair and
+an incremental global route ahead of the same antenna commands, and its
+database held no such wires; why it differs was not looked into. With
+every wire but the drawn
+trunk's removed from the same database, the first iteration read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point of the first iteration
+     - Release 1.0
+     - wires left in
+     - wires removed
+   * - 20%
+     - 556
+     - 425,967
+     - 513
+   * - 60%
+     - 
+     - 1,906,584
+     - 4,186
+   * - 80%
+     - 4,851
+     - 2,934,419
+     - 
+   * - DRT-1231
+     - none
+     - in the first area and again in the second iteration
+     - none by 60%
+
+The global route stage now removes those wires after the antenna check
+(``6acc015``), and the cell moves and the access rounds are taken out.
+The run was started again from synthesis at ``25609e1``.
+
+Partition mutants
+-----------------
+
+The partition's sign-off in the run at ``9638416`` failed its mutants at
+83.3% (25 of 30), beside the top's 12-thread detailed route. Survivor 24's
+set-aside analysis stopped at its 18 s processor-time limit; it had taken
+13.7 s in the run at ``4ccc57a`` and 15.5 s in a run of the check beside
+an 8-thread route. The configuration's ``patience`` does not scale that
+limit (it read 18 s at patience 6 too). The release's partition figures
+above stand from the run at ``4ccc57a``.
+
 Not run yet
 -----------
 
-The top's detailed route with the new rounds, its ECO and finish, the top's
-sign-off, the own checks on the top (flat timing, clock slew, IR and EM at
-1.25 times, trunk width, scan shift, MBIST and four-state on the netlist,
-utilization), ``make handoff`` and the top's picture.
+The top's detailed route, its ECO and finish, the top's sign-off, the own
+checks on the top (flat timing, clock slew, IR and EM at 1.25 times, trunk
+width, scan shift, MBIST and four-state on the netlist, utilization),
+``make handoff`` and the top's picture.

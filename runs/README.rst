@@ -303,10 +303,19 @@ Runs
      - 873,267 cells
    * - ``19_release_run``, top at ``4689fa7``
      - top
-     - detailed route, access rounds (17 rounds, 122 cells moved, first iteration not passed)
+     - detailed route, access rounds stopped (20 rounds, 153 cells moved, no convergence)
      - +0.191 after the tree, -0.743 at global route
      - 
      - +0.050 after the tree, -0.269 at global route (fast)
+     - 0
+     - 
+     - 
+   * - ``19_release_run``, top at ``9638416``
+     - top
+     - detailed route, stopped after its first iteration (3,872,942 violations, the antenna check's wires on 29,114 nets)
+     - -0.743 at global route
+     - 
+     - -0.269 at global route (fast)
      - 0
      - 
      - 
