@@ -151,10 +151,14 @@ trunk's removed from the same database, the first iteration read:
      - 4,851
      - 2,934,419
      - 
+   * - end of the first iteration
+     - 11,692
+     - 3,872,942
+     - 14,208
    * - DRT-1231
      - none
      - in the first area and again in the second iteration
-     - none by 60%
+     - none
 
 The global route stage now removes those wires after the antenna check
 (``6acc015``), and the cell moves and the access rounds are taken out.

@@ -106,7 +106,7 @@ DRC 0 and LVS passed, with scan shift through every chain (run record
 | link reader: header length with selects of its own, status words held in a register at the DOUT stage (U8) | with the other changes above, the top's tree stage at -0.626 ns (`status2` to `word_pointer`), then -0.940 ns (`received` to `pin_word`) | tree stage at +0.191 ns setup, +0.163 ns and +0.050 ns hold in a top trial at `c5abfc3` against the partition views of `84575fa`; proven equivalent with the status data held (run record *Top trials from synthesis and the partition's clock entry*) |
 | spine tunnel between `u_plane2` and `u_plane3` kept free of logic in global placement | 1,448 cells in the tunnel's first 800 um, global route diverging into the partitions | 463 repair buffers there; global route with no overflow (same run record) |
 | electrical repair ahead of the top's global route | repair after the route stopped with GRT-0232 at the clock hub | route and repair pass |
-| wires of the antenna check removed ahead of the detailed route | `repair_antennas` left wires made from the global routes on 29,114 nets, and the detailed router took them for its own: 3,872,942 violations after its first iteration and pins without access point (DRT-1231) where a pin crosses a worker boundary | 513 violations at 20% of the first iteration and no DRT-1231 on the same global route with those wires removed (run record *Release 1.1 run*) |
+| wires of the antenna check removed ahead of the detailed route | `repair_antennas` left wires made from the global routes on 29,114 nets, and the detailed router took them for its own: 3,872,942 violations after its first iteration and pins without access point (DRT-1231) where a pin crosses a worker boundary | 14,208 violations after the first iteration (Release 1.0: 11,692) and no DRT-1231 on the same global route with those wires removed (run record *Release 1.1 run*) |
 | partition clock entry buffer renamed `clock_entry_buffer` | buffer and net both `clock_entry`, so sign-off read no parasitics on the net | partition rebuilt from its tree stage for Release 1.1 |
 
 ## Layout of the repository
