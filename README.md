@@ -142,8 +142,11 @@ The partition's mutants run first, on three jobs with nothing beside them,
 then the rest in two lanes. The CI run of `e45542e` passed six of the seven
 steps in 32 minutes and failed the partition's mutants at 83.3% (25 of 30),
 since survivor 24's set-aside analysis ran past its processor-time limit
-with the partition's coverage beside it (*Open items*). `build/` should be
-a link to a folder outside the checkout.
+with the partition's coverage beside it (*Open items*). With the new
+order, `.ci/run` in a clean clone of `c5a462e`, as root with an empty HOME
+and CI=true beside the top's 12-thread detailed route, passed all eight
+steps in 36 minutes (the partition's mutants 961 s, survivor 24 set
+aside). `build/` should be a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
 
