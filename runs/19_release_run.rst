@@ -162,7 +162,35 @@ trunk's removed from the same database, the first iteration read:
 
 The global route stage now removes those wires after the antenna check
 (``6acc015``), and the cell moves and the access rounds are taken out.
-The run was started again from synthesis at ``25609e1``.
+The run was started again from synthesis at ``25609e1``. Its global route
+gave the same figures as before (overflow 0, setup -0.743 ns, hold
+-0.228 ns slow and -0.269 ns fast) and removed the check's wires::
+
+  [INFO FLW-0905] Wires of the antenna check removed from 29114 nets, 10 drawn nets kept.
+
+Detailed routing then ran without DRT-1231. Its violations after each
+iteration were:
+
+=========  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===
+iteration  0       1      2      3    4    5    6    7    8    9
+=========  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===
+count      14,208  2,742  1,986  682  430  362  303  215  175  160
+=========  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===
+
+and 112 after iteration 10, where Release 1.0 had 16 after iteration 4.
+Iterations 8 to 10 each took 10 to 13 minutes with processor time
+close to the elapsed time, so one area of the die sets the pace. The
+report of iteration 10 puts the violations in two places:
+
+* Metal2 spacing and shorts at the clock hub in the spine (x 2,600 to
+  2,900 um, y 1,800 to 1,900 um), between top nets and the clock trunk's
+  pad nets.
+* Metal4 shorts with VSS and VDD over ``u_obuf2`` (x about 2,532 um, y 298
+  to 338 um), where two nets (``u_pbuf/u_march_b/state[6]`` and
+  ``u_pbuf/u_obuf0/net5783``) are routed on Metal4 between the SRAM's own
+  supply stripes. The SRAM blocks Metal1 to Metal4, so the global route
+  should not have led them over it on Metal4. This was not looked into
+  further.
 
 Partition mutants
 -----------------
@@ -178,7 +206,7 @@ above stand from the run at ``4ccc57a``.
 Not run yet
 -----------
 
-The top's detailed route, its ECO and finish, the top's sign-off, the own
+The end of the top's detailed route, its ECO and finish, the top's sign-off, the own
 checks on the top (flat timing, clock slew, IR and EM at 1.25 times, trunk
 width, scan shift, MBIST and four-state on the netlist, utilization),
 ``make handoff`` and the top's picture.

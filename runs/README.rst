@@ -319,3 +319,12 @@ Runs
      - 0
      - 
      - 
+   * - ``19_release_run``, top at ``25609e1``
+     - top
+     - detailed route, in progress (112 violations after iteration 10)
+     - -0.743 at global route
+     - 
+     - -0.269 at global route (fast)
+     - 0
+     - 112 (router, iteration 10)
+     - 
