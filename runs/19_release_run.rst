@@ -203,10 +203,43 @@ an 8-thread route. The configuration's ``patience`` does not scale that
 limit (it read 18 s at patience 6 too). The release's partition figures
 above stand from the run at ``4ccc57a``.
 
+The route went on to 0 violations after iteration 29 (57 after
+iteration 21, then 5 for five iterations, 1 and 0). Two antenna rounds
+followed (8 and then 3 nets, each routed again to 0 violations), and the
+stage ended at 21:15 with 0 violations, 0 antenna nets, 3.07 m of wire and
+243,771 vias. It took 4 h 41 min on 12 threads.
+
+Top ECO, first pass
+-------------------
+
+Before its edits, pass 1 read setup -0.599 ns and hold -0.107 ns on
+sign-off's extraction, and 415 pins near their limits::
+
+  [INFO FLW-0993] Pass 1: 415 pins near their limits, 7 clock nets over the slew target, setup -0.599 ns, hold -0.107 ns.
+  [INFO FLW-0974] Pass 1: 72 ports given a buffer.
+  [ERROR STA-0100] unsupported object type Port.
+
+It then stopped in ``eco_cut_nets``, where ``get_nets -of_objects`` was
+given a top port near its limit (OpenSTA takes pins there, not ports).
+Among the worst pins (``report_check_types`` at the slow corner on the
+same extraction, 306 over their limits):
+
+* a net of ``u_pbuf`` named ``crc_taken_unused`` by synthesis, 77 pins
+  driven by an ``sg13g2_inv_1`` from placement on, at 4.86 ns against
+  1.0 ns; the repairs at the tree and global route stages left it alone,
+  for a cause not found yet;
+* ``B_DOUT`` pins of the output buffer SRAMs, up to 0.33 pF against
+  0.06 pF (``u_obuf2`` ``B_DOUT[30]``).
+
+``flow/scripts/eco_cut.tcl`` is also an input of the partition's ECO and
+so of its views, which the top's synthesis reads, so a fix there would
+rebuild every top stage. The fix for ports belongs in the top's own ECO
+script.
+
 Not run yet
 -----------
 
-The end of the top's detailed route, its ECO and finish, the top's sign-off, the own
+The rest of the top's ECO and its finish, the top's sign-off, the own
 checks on the top (flat timing, clock slew, IR and EM at 1.25 times, trunk
 width, scan shift, MBIST and four-state on the netlist, utilization),
 ``make handoff`` and the top's picture.

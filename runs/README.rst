@@ -321,10 +321,10 @@ Runs
      - 
    * - ``19_release_run``, top at ``25609e1``
      - top
-     - detailed route, in progress (112 violations after iteration 10)
-     - -0.743 at global route
+     - ECO pass 1, stopped (STA-0100 on a port); detailed route 0 violations after iteration 29
+     - -0.599 before the ECO
      - 
-     - -0.269 at global route (fast)
+     - -0.107 before the ECO
      - 0
-     - 112 (router, iteration 10)
+     - 0 (router)
      - 

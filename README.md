@@ -90,10 +90,13 @@ The `make signoff RECORD=1` of Release 1.1 has built and signed off the
 partition: SIGNOFF PASS with 30 checks, setup +0.548 ns, hold +0.048 ns
 fast and +0.152 ns slow, IR drop 0.0985% VDD and 0.0825% VSS, 38.89 mW,
 DRC 0 and LVS passed, with scan shift through every chain (run record
-*Release 1.1 run*). The top of that run is in detailed routing, started
-again from synthesis at `25609e1` once the global route stage stopped
-leaving the antenna check's wires in the database: 112 violations after
-iteration 10, against 3,872,942 after the first iteration before.
+*Release 1.1 run*). The top of that run was started again from synthesis
+at `25609e1` once the global route stage stopped leaving the antenna
+check's wires in the database. Its detailed route ended with 0 violations
+and 0 antennas (3,872,942 after the first iteration before). The ECO's
+first pass then stopped on a top port among the pins near their limits
+(STA-0100), and it read setup -0.599 ns, hold -0.107 ns and a 77-pin net
+at 4.86 ns of slew that no repair had touched (*Open items*).
 
 | change | before (Release 1.0) | after, and the run that shows it |
 |---|---|---|
@@ -201,9 +204,13 @@ sign-off's register arrivals by more than 0.06 ns (the integration notes,
   the Release 1.1 run stopped in detailed routing, since the global route
   stage left the antenna check's wires in the database (see the table
   above); they are removed since `6acc015`, and the top is
-  being routed again. Its detailed route converges slowly, at the clock
-  hub (Metal2) and over `u_obuf2`, where two nets run on Metal4 between
-  the SRAM's supply stripes (run record *Release 1.1 run*).
+  being routed again. Its detailed route took 29 iterations to reach 0
+  violations, the last ones at the clock hub (Metal2) and over `u_obuf2`,
+  where two nets ran on Metal4 between the SRAM's supply stripes. The
+  ECO's first pass stopped with STA-0100 on a top port near its limit,
+  and the routed top holds a 77-pin net from an `sg13g2_inv_1` at 4.86 ns
+  of slew and SRAM `B_DOUT` loads up to 0.33 pF against 0.06 pF, which the
+  repairs ahead of the route did not mend (run record *Release 1.1 run*).
 - The partition's rebuild at `84575fa` failed sign-off's sdc check only,
   on the `sg13g2_buf_16` driver that `84575fa` gave `core_clk` against the
   specification's `sg13g2_buf_4`. `99c4026` keeps `buf_4` and puts an
