@@ -251,7 +251,16 @@ for {set pass 1} {1} {incr pass} {
     eco_scan_out_gates sg13g2_and2_2 $::env(TOP_ECO_SLEW_BUFFER) scan_en
   }
   eco_port_buffers $pass
-  eco_cut_nets $violators $pass $::env(TOP_ECO_SLEW_TARGET) $::env(TOP_ECO_SLEW_BUFFER)
+
+  # A port's net gets its buffer from eco_port_buffers just above, and
+  # eco_cut_nets takes pins only.
+  set pin_violators {}
+  foreach violator $violators {
+    if {[get_pins -quiet [lindex $violator 0]] ne ""} {
+      lappend pin_violators $violator
+    }
+  }
+  eco_cut_nets $pin_violators $pass $::env(TOP_ECO_SLEW_TARGET) $::env(TOP_ECO_SLEW_BUFFER)
 
   # The split roots are judged again, now with their new loads.
   eco_clock_buffers [eco_clock_slew_nets $::env(TOP_ECO_CLOCK_SLEW)] $pass
