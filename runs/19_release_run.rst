@@ -233,8 +233,15 @@ same extraction, 306 over their limits):
 
 ``flow/scripts/eco_cut.tcl`` is also an input of the partition's ECO and
 so of its views, which the top's synthesis reads, so a fix there would
-rebuild every top stage. The fix for ports belongs in the top's own ECO
-script.
+rebuild every top stage. The top's own ECO script now passes pins only to
+``eco_cut_nets`` (``88ec4ae``), since ``eco_port_buffers`` buffers the
+port nets in the same pass. Started again from the recorded route, pass 1
+got past that step and cut 114 nets, among them the two above::
+
+  [INFO FLW-0986] u_pbuf/crc_taken_unused: slew 4.862 against 1.000 at u_pbuf/u_writer1/_3699_/A2, 2 buffers.
+
+The ECO was stopped in its first pass, so it has not yet been run
+through.
 
 Not run yet
 -----------
