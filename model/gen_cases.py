@@ -99,6 +99,8 @@ def case_list():
         ("small_b", 64, 16, 0, lambda: constant_frame(64, 16, 4095)),
         ("small_c", 64, 16, 0, lambda: noise_frame(64, 16, 0x5EED0005)),
         ("wide", 1984, 32, 0, lambda: noise_frame(1984, 32, 0x5EED0006)),
+        ("slow", 1024, 16, 1, lambda: noise_frame(1024, 16, 0x5EED0007)),
+        ("held", 64, 32, 1, lambda: noise_frame(64, 32, 0x5EED0008)),
     ]
     for level in (1, 2, 3):
         width, height, build = widths.worst_case(level)
@@ -181,6 +183,8 @@ DESCRIPTIONS = {
     "small_b": "all 4095, minimum frame",
     "small_c": "uniform noise, minimum frame",
     "wide": "uniform noise, every level ends its lines in a partial segment, two level 3 lines",
+    "slow": "uniform 12-bit noise with ESCAPE set, more words than a slow link takes",
+    "held": "uniform 12-bit noise with ESCAPE set, three packets a plane",
     "worst_l1": "patches that drive every level 1 field and band to its derived limit",
     "worst_l2": "patches that drive every level 2 field and band to its derived limit",
     "worst_l3": "patches that drive every level 3 field and band to its derived limit",

@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
 `include "tests/models/sram_fault_pkg.sv"
+`include "tests/models/obuf_check_pkg.sv"
 
 // Top-level testbench of rawenc_top, matched word for word against the reference model's streams.
 module rawenc_tb;
@@ -50,6 +51,7 @@ module rawenc_tb;
   localparam int READY_LOW    = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_TOGGLE = 3;
+  localparam int READY_PATTERN = 4;
 
   localparam int TOGGLE_STRETCH     = 1024;   // link cycles between two phase changes of a toggling out_ready
   localparam int TOGGLE_PHASE_WORDS = 300;    // words that each phase must carry
@@ -176,7 +178,7 @@ module rawenc_tb;
       name = "workload";
     if (name == "mbist")
       limit_us = 2500.0;
-    else if (name == "workload" || name == "noise" || name == "worst")
+    else if (name == "workload" || name == "noise" || name == "worst" || name == "backpressure")
       limit_us = 2000.0;
     else
       limit_us = 1000.0;
@@ -507,6 +509,10 @@ module rawenc_tb;
   int          toggle_count = 0;
   bit          toggle_phase = 1'b0;
   int          toggle_words [0:1];          // words moved in each phase of a toggling out_ready
+  int          pattern_high = 0;            // out_ready high in the first pattern_high of every pattern_period cycles
+  int          pattern_period = 1;
+  int          pattern_count = 0;
+  int          region_packets [0:3];        // data packets received whole, per region
 
   function automatic void accept_status_packet();
     logic [63:0] first;
@@ -771,8 +777,10 @@ module rawenc_tb;
           sent_total++;
           accept_status_packet();
         end
-        else
+        else begin
+          region_packets[packet_words[0][43:42]]++;
           accept_data_packet(packet_words[0][43:42], packet_words[0][31:16], parse_length, parse_header_time);
+        end
       end
     endcase
   endfunction
@@ -851,6 +859,10 @@ module rawenc_tb;
         ready_level = 1'b1;
       READY_LOW:
         ready_level = 1'b0;
+      READY_PATTERN: begin
+        ready_level = pattern_count < pattern_high;
+        pattern_count = (pattern_count + 1) % pattern_period;
+      end
       READY_TOGGLE: begin
         // Repeating one level moves the high cycles to the other parity.
         toggle_count++;
@@ -884,6 +896,13 @@ module rawenc_tb;
     toggle_count = 0;
     toggle_phase = 1'b0;
     ready_mode = READY_TOGGLE;
+  endfunction
+
+  function automatic void set_ready_pattern(input int high, input int period);
+    pattern_high = high;
+    pattern_period = period;
+    pattern_count = 0;
+    ready_mode = READY_PATTERN;
   endfunction
 
   function automatic void set_ready_random(input int percent, input int max_run);
@@ -1386,6 +1405,13 @@ module rawenc_tb;
   endtask
 
   // RESETS
+  // The output buffer's SRAM models check every access against the committed words, and learn of the resets here.
+  always @(posedge core_rst_n)
+    obuf_check_pkg::core_reset_ended();
+
+  always @(posedge link_rst_n)
+    obuf_check_pkg::link_reset_ended();
+
   function automatic void note_core_reset();
     core_resets++;
     configuration_lost = 1'b1;
@@ -2139,6 +2165,109 @@ module rawenc_tb;
     note($sformatf("sequence gaps %0d %0d %0d %0d", region_gaps[0], region_gaps[1], region_gaps[2], region_gaps[3]));
   endtask
 
+  // SLOW AND HELD LINK
+  function automatic int plane_words(input int slot, input int plane);
+    int total;
+    total = 0;
+    for (int tag = 0; tag < 15; tag++)
+      total += slot_index[slot * 64 + plane * 16 + tag];
+    return total;
+  endfunction
+
+  task automatic wait_frame_coded();
+    while (core_cycle < last_word_cycle + FRAME_BLANK)
+      @(negedge core_clk);
+  endtask
+
+  // out_ready is low from before the frame until 8,192 cycles after its last word. Each plane's 160 words make
+  // three packets and a region holds two full ones, so every plane must deliver sequence numbers 0 and 1 whole and
+  // drop only the third. The same frame with out_ready high then shows a gap of exactly that one packet.
+  task automatic test_held_link();
+    int slot;
+    int packets [0:3];
+    int gaps [0:3];
+
+    for (int region = 0; region < 4; region++)
+      region_gap_allowed[region] = 1'b1;
+    pulse_both_resets(0.0);
+    ready_mode = READY_LOW;
+    open_lossy = 1'b1;
+    status_unknown = ST_OVERFLOW;
+    for (int region = 0; region < 4; region++)
+      packets[region] = region_packets[region];
+    slot = slot_total;
+    run_frame("held", 32'd0);
+    wait_frame_coded();
+    ready_mode = READY_HIGH;
+    wait_link_idle(200, 20000);
+    read_register(REG_STATUS);
+    wait_quiet(20000);
+
+    if (last_read_value[3:0] != 4'hF)
+      fail($sformatf("held link: STATUS %08h, every region should have dropped its third packet", last_read_value));
+    check_overflow_planes(slot, last_read_value);
+    for (int region = 0; region < 4; region++)
+      if (region_packets[region] - packets[region] != 2 || region_sequence[region] != 1
+          || plane_words(slot, region) != 2 * FULL_PACKET)
+        fail($sformatf("held link: region %0d delivered %0d packets with %0d words, the last numbered %0d, expected packets 0 and 1 whole",
+                       region, region_packets[region] - packets[region], plane_words(slot, region), region_sequence[region]));
+    model_status = last_read_value & ST_OVERFLOW;
+    status_unknown = 32'd0;
+    check_status_cleared(ST_OVERFLOW);
+
+    for (int region = 0; region < 4; region++) begin
+      packets[region] = region_packets[region];
+      gaps[region] = region_gaps[region];
+    end
+    run_frame("held", 32'd0);
+    wait_quiet(20000);
+    for (int region = 0; region < 4; region++)
+      if (region_gaps[region] - gaps[region] != 1 || region_sequence[region] != 2 + region_packets[region] - packets[region])
+        fail($sformatf("held link: region %0d ends the next frame at sequence number %0d after %0d packets and %0d gaps, expected one packet dropped",
+                       region, region_sequence[region], region_packets[region] - packets[region], region_gaps[region] - gaps[region]));
+  endtask
+
+  // out_ready high in the first 2 of every 10 link cycles from before an ESCAPE frame, so the link takes far fewer
+  // words than the planes code and the planes never stall. Every word that leaves must be right, and words may be
+  // lost only as whole packets, with the plane's overflow bit and a gap in its region's sequence numbers, which the
+  // next frame shows.
+  task automatic test_slow_link();
+    int         slot;
+    int         gaps [0:3];
+    logic [3:0] overflowed;
+
+    for (int region = 0; region < 4; region++)
+      region_gap_allowed[region] = 1'b1;
+    pulse_both_resets(0.0);
+    set_ready_pattern(2, 10);
+    open_lossy = 1'b1;
+    status_unknown = ST_OVERFLOW;
+    slot = slot_total;
+    run_frame("slow", 32'd0);
+    wait_frame_coded();
+    wait_link_idle(200, 40000);
+    read_register(REG_STATUS);
+    wait_quiet(20000);
+
+    check_overflow_planes(slot, last_read_value);
+    overflowed = last_read_value[3:0];
+    model_status = last_read_value & ST_OVERFLOW;
+    status_unknown = 32'd0;
+    check_status_cleared(ST_OVERFLOW);
+
+    for (int region = 0; region < 4; region++)
+      gaps[region] = region_gaps[region];
+    ready_mode = READY_HIGH;
+    run_frame("held", 32'd0);
+    wait_quiet(20000);
+    for (int region = 0; region < 4; region++)
+      if (region_gaps[region] - gaps[region] != int'(overflowed[region]))
+        fail($sformatf("slow link: region %0d shows %0d sequence gaps in the next frame, its overflow bit is %0d",
+                       region, region_gaps[region] - gaps[region], overflowed[region]));
+    note($sformatf("slow link: overflow bits %04b, %0d %0d %0d %0d words of the planes delivered", overflowed,
+                   plane_words(slot, 0), plane_words(slot, 1), plane_words(slot, 2), plane_words(slot, 3)));
+  endtask
+
   // A data packet leaving with at least ten words to go, from the given row of the frame being driven on.
   task automatic wait_in_packet(input int rows);
     bit found;
@@ -2500,6 +2629,9 @@ module rawenc_tb;
     if (!frames_finished() || status_waiting() != 0)
       request_report();
     check_gaps();
+    if (data_words > 0 && (obuf_check_pkg::writes == 0 || obuf_check_pkg::reads == 0))
+      fail($sformatf("the output buffer's models checked %0d writes and %0d reads of %0d data words",
+                     obuf_check_pkg::writes, obuf_check_pkg::reads, data_words));
     note($sformatf("run %s: %0d packets, %0d data words, %0d status packets, %0d cut by link resets, %0d restarts at 0, %0d finished after a core reset, %0d errors",
                    test_name, packets_completed, data_words, status_packets, packets_aborted, sequence_restarts, late_packets,
                    error_count));
@@ -2526,6 +2658,7 @@ module rawenc_tb;
       region_known[region] = 1'b0;
       region_restart[region] = 1'b1;
       region_gaps[region] = 0;
+      region_packets[region] = 0;
       region_gap_allowed[region] = 1'b0;
       region_dropped[region] = 1'b0;
       region_data_frame[region] = -1;
@@ -2580,6 +2713,8 @@ module rawenc_tb;
     else if (test_name == "backpressure") begin
       test_ready();
       test_backpressure();
+      test_held_link();
+      test_slow_link();
     end
     else if (test_name == "flat")
       test_flat();
