@@ -226,12 +226,19 @@ The link serves the region with the most committed packets waiting. Among
 equals it takes the next one after the region it served last, in plane
 order.
 
-When a plane's region has no free word, the writer stops taking that
-plane's words for up to 16 cycles. If the region is still full, the
+A writer takes a plane's next word only while the region has room for it
+and for the packet's CRC word, after the word that the writer writes in
+that cycle. A region therefore holds two full packets. Otherwise the
+writer refuses the word. Refusals count against the plane until its
+stream receiver has been empty for four cycles in a row, which shows that
+the plane's queue is empty, and the cycle after a commit, in which the
+writer does not test the room, does not count. At the 16th refusal the
 writer drops the open packet whole, sets the plane's overflow bit, and
 drops that plane's words up to and including its next end-of-frame word.
-The dropped packet still takes its sequence number, so the receiver sees
-the gap.
+A slow link can therefore hold a plane's words back for at most 16 cycles
+between two times that its queue is empty, whatever the pattern of
+``out_ready``. The dropped packet still takes its sequence number, so the
+receiver sees the gap.
 
 Status packets
 ~~~~~~~~~~~~~~
@@ -266,35 +273,34 @@ At the peak workload the region model's cycle model of the writers gives
 the figures below. Each run codes a 16-line frame with READs every so many
 cycles from cycle 1,000, at 32 evenly spaced offsets (one for a READ in
 every cycle), at each of the link clock phases named. The burst sweep is
-the one in *Partition ports*. A wait is the longest run of cycles in which
-a writer held a plane's word for want of room, of the 16 before a drop, and
-delays are in core cycles.
+the one in *Partition ports*. Words refused are the most refusals for room
+that counted against one plane (a drop comes at 16), and delays are in
+core cycles.
 
 =============================  =======  =======  =======  ============  =======
-READs                          link     plane    longest  answers       longest
-                               phases   packets  wait     dropped       delay
+READs                          link     plane    words    answers       longest
+                               phases   packets  refused  dropped       delay
                                         lost
 =============================  =======  =======  =======  ============  =======
-none                           0, 1, 2  0        1        (no request)
-four every 1,024 cycles        0, 1, 2  0        1        0 of 14,316   618
-one every 256 cycles           0, 1, 2  0        1        0 of 14,310   335.5
-one burst of four (sweep)      0, 1, 2  0        1        0             619.5
-four every 512 cycles          0        0        1        0 of 9,540    644.2
-four every 128 cycles          0        0        1        17,939 of     922.2
+none                           0, 1, 2  0        0        (no request)
+four every 1,024 cycles        0, 1, 2  0        0        0 of 14,316   618
+one every 256 cycles           0, 1, 2  0        0        0 of 14,310   335.5
+one burst of four (sweep)      0, 1, 2  0        0        0             619.5
+four every 512 cycles          0        0        0        0 of 9,540    644.2
+four every 128 cycles          0        0        0        17,939 of     922.2
                                                           38,160
-one in every cycle             0        0        1        1,195,968 of  922.2
+one in every cycle             0        0        0        1,195,968 of  922.2
                                                           1,221,024
 =============================  =======  =======  =======  ============  =======
 
-The one-cycle waits follow a commit, in the cycle in which the writer does
-not test the room, and occur without READs as well. READs add at most 2
-words to a region's high-water mark (113 of 128 words in region 3, 74 in
-region 0). The runs are ``python3 model/throughput.py --burst-period P
+No plane word is refused for room at the peak, with or without READs.
+READs add at most 2 words to a region's high-water mark (113 of 128 words
+in region 3, 74 in region 0). The runs are ``python3 model/throughput.py --burst-period P
 --burst-size S --offsets 32 --link-phase L`` (without READs
 ``--burst-period 1000000 --burst-size 0 --offsets 1``) and ``python3
-model/throughput.py --status-burst``, at ``8c73eea``. Each exits with 1 if
+model/throughput.py --status-burst``, at ``WRITERFIX``. Each exits with 1 if
 a plane packet or an answer that was not dropped is lost, or if a plane
-waits longer than in the same run without READs. Bursts every 512 cycles
+has more refusals than in the same run without READs. Bursts every 512 cycles
 lose no answer either, so the bound has a margin of two in rate.
 
 Partition ports
@@ -349,8 +355,8 @@ cause                                           planes  longest hold
 ==============================================  ======  ===============
 packet closed and opened, the writer's other    all     9 cycles
 plane served in turn
-region full for 16 cycles, then the open        all     18 cycles
-packet dropped
+16 refusals for room since the plane queue was  all     18 cycles
+empty, then the open packet dropped
 ==============================================  ======  ===============
 
 There is no minimum time high between holds, and short holds follow each
@@ -359,9 +365,8 @@ therefore sized for the rate at which the writer takes words, not for one
 hold. At the peak workload, with the minimum line blanking and
 ``out_ready`` high, a plane queue holds at most 7 of its 32 words and
 ``st_ready`` stays low for at most 9 cycles, with or without READs. No
-region fills at the peak (the highest mark is 113 of 128 words). A writer
-refuses a plane's word for want of room only in the cycle after it commits
-a packet of that plane, when it does not test the room.
+region fills at the peak (the highest mark is 113 of 128 words), and no
+word is refused for room.
 These figures come from the region model's cycle model of the writers
 (``python3 model/throughput.py --status-burst``). Its receivers, writers,
 status queue and store and link reader follow the RTL cycle for cycle,
@@ -370,6 +375,17 @@ tried a burst of four READs at 7,152 starts over a 16-line frame, at every
 cycle of one of plane 0's high rows, every second cycle of the flush and
 every 11th cycle elsewhere, and repeated the worst 24 at the two other
 link clock phases.
+
+A slow link adds refusals for room, at most 16 between two times that a
+plane queue is empty, and then the open packet is dropped. The same model
+with the link queue and pin stage of the link side
+(``python3 model/throughput.py --ready-sweep`` at ``WRITERFIX``) codes the
+peak workload
+under 211 ``out_ready`` patterns: high in the first ``k`` of every ``n``
+link cycles for every ``n`` from 2 to 20, high at random in 10% to 90% of
+cycles, and held low. A plane queue then holds at most 13 of its 32 words
+(high in 1 of every 2 cycles). With the link held low, every region
+commits two full packets before its first drop.
 
 The ``cfg_*`` inputs are static while a frame is coded. The top sends
 ``px_sof`` only to an idle plane, that is one that has sent its

@@ -98,8 +98,10 @@ Each plane has a region of 128 words. At the peak a plane writes
 2 x 18 / 60 x 64/62 = 0.62 words a core cycle during its rows, and the
 link serves the region with the most committed packets first. A packet of
 64 words takes 48 core cycles on the link. When a region is full the
-writer holds the plane's stream for up to 16 cycles, which the plane's
-32-word output queue absorbs, and then drops the open packet whole.
+writer refuses the plane's words. At the 16th refusal since the plane's
+32-word output queue was last seen empty it drops the open packet whole,
+so a slow link cannot overflow the queue, whatever the pattern of
+``out_ready``.
 
 Status packets take no region. They wait one at a time in a store of
 registers beside the buffer, writer 0 runs their CRC in cycles that it

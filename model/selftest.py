@@ -215,6 +215,24 @@ def check_status_burst():
     return None
 
 
+def check_slow_link():
+    for pattern in (("periodic", 2, 10), ("random", 30, 1)):
+        result = throughput.ready_run(pattern)
+        print("out_ready %s: plane queue peak %s, packets dropped %s"
+              % (pattern, result["queue_peak"], result["overflow"]))
+        if max(result["queue_peak"]) > throughput.PLANE_QUEUE:
+            return "plane queue reaches %d of %d words" % (max(result["queue_peak"]), throughput.PLANE_QUEUE)
+    return None
+
+
+def check_held_link():
+    result = throughput.ready_run(("held", 10 ** 9, 0))
+    print("out_ready held low: packets committed %s" % result["committed"])
+    if min(result["committed"]) < 2:
+        return "a region commits %d full packets, not two" % min(result["committed"])
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Self-test of the reference model.")
     parser.add_argument("--cases", default=gen_cases.CASES_DIR, help="case folder to check")
@@ -233,6 +251,8 @@ def main():
         ("committed cases equal a fresh generation", lambda: check_regeneration(root)),
         ("output regions at the peak workload, proposed flush pacing", check_throughput),
         ("plane queues with four status packets over one packet period", check_status_burst),
+        ("plane queues within their depth under a slow link", check_slow_link),
+        ("every region holds two full packets with the link held", check_held_link),
     ]
     passed = failed = 0
     for name, check in checks:

@@ -360,8 +360,10 @@ def format_result(summary):
 # data and the CRC are left out, since only counts decide when a word moves.
 
 SLOT_IDLE, SLOT_OPEN, SLOT_CRC, SLOT_HEADER = range(4)
-ROOM_LIMIT = 124       # words of a region, open packet included, for the next word
-BLOCK_LIMIT = 16       # cycles that a full region holds a plane before its packet is dropped
+ROOM_LIMIT = 125       # words of a region after this cycle's write, open packet included, for the next word
+BLOCK_LIMIT = 16       # cycles refused for room, since the plane queue was last empty, before a drop
+EMPTY_CYCLES = 4       # cycles in a row without a waiting word that show the plane queue empty
+LINK_QUEUE = 4
 RX_DEPTH = 4
 STATUS_DEPTH = 5
 STATUS_WORDS = 4       # header, two payload words and the CRC word
@@ -426,11 +428,15 @@ class Writer:
         self.commit_pending = [False, False]
         self.dropping = [False, False]
         self.blocked_cycles = [0, 0]
+        self.idle_cycles = [0, 0]
+        self.commit_skip = [False, False]
         self.room = [False, False]
         self.last_slot = 0
         self.lengths = [deque(), deque()]  # payload words of the committed packets
         self.overflow = [0, 0]
-        self.blocked_peak = [0, 0]        # longest run of cycles without room for a waiting word
+        self.blocked_peak = [0, 0]        # most refusals for room counted before the plane queue was empty
+        self.hold_peak = [0, 0]           # longest run of cycles without room for a waiting word
+        self.hold_run = [0, 0]
 
 
 class StatusPath:
@@ -449,7 +455,7 @@ class StatusPath:
 
 
 class Reader:
-    """link_reader and link_arbiter, with out_ready always high."""
+    """link_reader and link_arbiter, with the link queue and pin stage of link_output."""
 
     def __init__(self):
         self.reading = False
@@ -470,11 +476,17 @@ class Reader:
         self.status_pipe = [None, None, None]   # word of a status packet in each read stage
         self.taken = 0                    # status packets read, modulo 2
         self.posted_seen = [0] * SYNC_STAGES
+        self.fill = 0                     # link queue
+        self.pin_full = [False, False]
+        self.pin_read = 0
+        self.pin_write = 0
 
 
 class OutputPath:
-    def __init__(self, link_phase):
+    def __init__(self, link_phase, ready=None):
         self.link_phase = link_phase
+        self.ready_pattern = ready                     # out_ready of a link cycle, None for always high
+        self.link_cycle = 0
         self.queue = [deque() for _ in range(4)]     # partition output queue (tags)
         self.ready = [False] * 4                       # partition's st_ready port register
         self.st_valid = [False] * 4
@@ -595,7 +607,8 @@ class OutputPath:
             able = word_valid[s] and not w.dropping[s]
             takes_word = state[s] in (SLOT_IDLE, SLOT_OPEN)
             blocked[s] = able and not w.room[s] and takes_word
-            expire[s] = blocked[s] and w.blocked_cycles[s] == BLOCK_LIMIT - 1
+            refused = blocked[s] and not w.commit_skip[s]
+            expire[s] = refused and w.blocked_cycles[s] == BLOCK_LIMIT - 1
             want[s] = (able and w.room[s] and takes_word) or state[s] in (SLOT_CRC, SLOT_HEADER)
 
         granted = want[0] or want[1]
@@ -610,10 +623,11 @@ class OutputPath:
 
         popped = [(act_payload and grant == s) or (w.dropping[s] and word_valid[s]) for s in (0, 1)]
 
-        # Room uses the registers of this cycle.
+        # Room uses the registers of this cycle and the slot's write in it.
         room_next = []
         for s in (0, 1):
-            used = 2 * (w.commit[s] - read_pair[s]) + (length[s] if state[s] == SLOT_OPEN else 0)
+            written = length[s] + (act_payload and grant == s)
+            used = 2 * (w.commit[s] - read_pair[s]) + (written if state[s] == SLOT_OPEN else 0)
             room_next.append(not (act_header and grant == s) and used <= ROOM_LIMIT)
             plane = half + 2 * s
             open_words = 0 if state[s] == SLOT_IDLE else 1 + length[s] + (state[s] == SLOT_HEADER)
@@ -642,9 +656,18 @@ class OutputPath:
                 w.count[s] += 1
             if w.dropping[s] and word_valid[s] and head_eof[s]:
                 w.dropping[s] = False
-            if blocked[s]:
+            refused = blocked[s] and not w.commit_skip[s]
+            queue_empty = not word_valid[s] and w.idle_cycles[s] == EMPTY_CYCLES - 1
+            if refused:
                 w.blocked_peak[s] = max(w.blocked_peak[s], w.blocked_cycles[s] + 1)
-            w.blocked_cycles[s] = w.blocked_cycles[s] + 1 if blocked[s] and not expire[s] else 0
+            w.hold_run[s] = w.hold_run[s] + 1 if blocked[s] else 0
+            w.hold_peak[s] = max(w.hold_peak[s], w.hold_run[s])
+            if expire[s] or queue_empty:
+                w.blocked_cycles[s] = 0
+            elif refused:
+                w.blocked_cycles[s] += 1
+            w.idle_cycles[s] = 0 if word_valid[s] else min(w.idle_cycles[s] + 1, EMPTY_CYCLES - 1)
+            w.commit_skip[s] = act_header and grant == s
             if expire[s]:
                 w.overflow[s] += 1
                 w.dropping[s] = True
@@ -661,12 +684,13 @@ class OutputPath:
         header_here = header_length is not None and header_length >= 0
         known_now = header_here or r.length_known
         length_now = header_length if header_here else r.length_q
-        start = not r.reading and r.grant_valid
+        credit = r.fill + sum(word is not None for word in r.pipe) <= LINK_QUEUE - 1
+        start = not r.reading and r.grant_valid and credit
         status_in_pipe = any(word is not None for word in r.status_pipe)
         status_start = (not r.reading and not r.grant_valid and r.posted_seen[-1] != r.taken
-                        and not status_in_pipe)
+                        and not status_in_pipe and credit)
         more = r.issued < 2 or (known_now and r.issued < length_now + 1)
-        next_word = r.reading and more
+        next_word = r.reading and more and credit
         finish = r.reading and known_now and (
             r.issued == length_now + 1 or (next_word and r.issued + 1 == length_now + 1))
         issue = start or status_start or next_word
@@ -727,6 +751,28 @@ class OutputPath:
             r.pair_wait[region] = pair_next != r.read_pair[region]
             r.word_pointer[region] = pointer_next
             r.read_pair[region] = pair_next
+
+        # Link queue and pin stage
+        ready = True if self.ready_pattern is None else self.ready_pattern(self.link_cycle)
+        self.link_cycle += 1
+        taken = r.pin_full[r.pin_read] and ready
+        space = not r.pin_full[r.pin_write]
+        arriving = r.pipe[2] is not None
+        queued = r.fill != 0
+        load = space and (queued or arriving)
+        pop = space and queued
+        push = arriving and not (space and not queued)
+        r.fill += push - pop
+        if r.fill > LINK_QUEUE:
+            raise RuntimeError("link queue overflow at step %d" % step_time)
+        pin_full = list(r.pin_full)
+        if taken:
+            pin_full[r.pin_read] = False
+        if load:
+            pin_full[r.pin_write] = True
+        r.pin_full = pin_full
+        r.pin_write ^= load
+        r.pin_read ^= taken
 
         if header_here:
             r.length_q = header_length
@@ -878,7 +924,7 @@ def periodic_bursts(period, offsets, size=BURST, lines=16, link_phase=0, flush_m
 
 
 def periodic_targets_met(worst):
-    """No plane packet or status answer lost, and no plane waits longer for room than without READs."""
+    """No plane packet or status answer lost, and no plane has more refusals for room than without READs."""
     return (max(worst["queue_peak"]) <= PLANE_QUEUE and worst["overflow"] == 0
             and worst["status_unanswered"] == 0
             and all(b <= a for a, b in zip(worst["baseline_blocked"], worst["blocked"])))
@@ -886,9 +932,9 @@ def periodic_targets_met(worst):
 
 def format_periodic(worst, period, offsets, size, link_phase):
     return ("bursts of %d READs every %d cycles, %d offsets, link phase %d: plane queue peak %s of %d,"
-            " st_ready longest low %s, region high-water %s, longest wait for room %s of %d,"
+            " st_ready longest low %s, region high-water %s, refusals for room %s of %d,"
             " packets dropped %d\n"
-            "without READs: region high-water %s, longest wait for room %s\n"
+            "without READs: region high-water %s, refusals for room %s\n"
             "status: %d requests, %d dropped, %d unanswered, queue peak %d of %d,"
             " longest delay %s"
             % (size, period, offsets, link_phase, worst["queue_peak"], PLANE_QUEUE, worst["low_max"],
@@ -939,7 +985,7 @@ def format_burst(summary, lines):
         "status burst sweep: %d burst starts, %d plane lines, line blanking %d"
         % (summary["runs"], lines, LINE_BLANKING),
         "without a burst: plane queue peak %s, st_ready longest low %s, shortest high between holds %s,"
-        " region high-water %s, longest wait for room %s"
+        " region high-water %s, refusals for room %s"
         % (summary["baseline_queue"], summary["baseline_low"], summary["baseline_gap"],
            summary["baseline_region"], summary["baseline_blocked"]),
         "with a burst: plane queue peak %s of %d words, margin %d"
@@ -950,13 +996,68 @@ def format_burst(summary, lines):
         % (longest["low_max"][0], longest["start"], longest["queue_peak"][0]),
         "st_ready longest low by plane %s, shortest high after a plane 0 hold of 10 or more: %s"
         % (summary["low_max"], summary["gap_min"]),
-        "region high-water with a burst %s of %d, longest wait for room %s of %d cycles,"
+        "region high-water with a burst %s of %d, refusals for room %s of %d,"
         " packets dropped %d, status requests dropped %d"
         % (summary["region_peak"], REGION_WORDS, summary["blocked"], BLOCK_LIMIT, summary["overflow"],
            summary["status_dropped"]),
-        "status answers: %d unanswered, longest delay %s; runs with a longer wait for room than without a burst: %d"
+        "status answers: %d unanswered, longest delay %s; runs with more refusals for room than without a burst: %d"
         % (summary["status_unanswered"], format_delay(summary["status_delay"]), summary["longer_waits"]),
     ]
+    return "\n".join(text)
+
+
+def ready_run(pattern, lines=16, link_phase=0, flush_mode="proposed"):
+    """One frame at the peak workload with out_ready from a pattern of link cycles."""
+    kind, first, second = pattern
+    if kind == "periodic":
+        def ready(link_cycle):
+            return link_cycle % second < first
+    elif kind == "random":
+        import random
+        chooser = random.Random(second)
+
+        def ready(link_cycle):
+            return chooser.random() < first / 100
+    else:
+        def ready(link_cycle):
+            return link_cycle >= first
+    pushes = word_pushes(1024, lines, LINE_BLANKING, flush_mode)
+    end = max(max(words) for words in pushes) + 3000
+    path = run_cycles(OutputPath(link_phase, ready), pushes, 0, end)
+    return {
+        "pattern": pattern,
+        "queue_peak": list(path.queue_peak),
+        "region_peak": list(path.region_peak),
+        "overflow": [path.writers[p & 1].overflow[p >> 1] for p in range(4)],
+        "committed": [path.writers[p & 1].count[p >> 1] for p in range(4)],
+        "refused": [path.writers[p & 1].blocked_peak[p >> 1] for p in range(4)],
+        "hold": [path.writers[p & 1].hold_peak[p >> 1] for p in range(4)],
+    }
+
+
+def ready_patterns(longest_period=20, random_seeds=4):
+    """out_ready high in the first cycles of every period, random duty cycles, and one long hold."""
+    patterns = [("periodic", high, period) for period in range(2, longest_period + 1) for high in range(1, period)]
+    patterns += [("random", percent, seed) for percent in (10, 30, 50, 70, 90) for seed in range(random_seeds)]
+    patterns.append(("held", 10 ** 9, 0))
+    return patterns
+
+
+def format_ready(results):
+    worst = max(results, key=lambda r: max(r["queue_peak"]))
+    dropping = [r for r in results if sum(r["overflow"])]
+    held = [r for r in results if r["pattern"][0] == "held"]
+    text = [
+        "out_ready patterns: %d, plane queue peak %s of %d words at %s, margin %d"
+        % (len(results), worst["queue_peak"], PLANE_QUEUE, worst["pattern"],
+           PLANE_QUEUE - max(worst["queue_peak"])),
+        "patterns with packets dropped: %d, most refusals for room counted %s of %d, longest hold for room %s"
+        % (len(dropping), [max(r["refused"][p] for r in results) for p in range(4)], BLOCK_LIMIT,
+           [max(r["hold"][p] for r in results) for p in range(4)]),
+    ]
+    for r in held:
+        text.append("link held: packets committed %s, region high-water %s of %d, plane queue peak %s"
+                    % (r["committed"], r["region_peak"], REGION_WORDS, r["queue_peak"]))
     return "\n".join(text)
 
 
@@ -973,7 +1074,20 @@ def main():
     parser.add_argument("--offsets", type=int, default=32)
     parser.add_argument("--link-phase", type=int, default=0, choices=range(LINK_STEPS),
                         help="link clock edge against the core clock, in 2.5 ns steps")
+    parser.add_argument("--ready-sweep", action="store_true",
+                        help="cycle model at the peak workload under out_ready patterns of a slow link")
+    parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
+
+    if args.ready_sweep:
+        from multiprocessing import Pool
+        with Pool(args.jobs) as pool:
+            results = pool.map(ready_run, ready_patterns())
+        print(format_ready(results))
+        held = [r for r in results if r["pattern"][0] == "held"]
+        met = (all(max(r["queue_peak"]) <= PLANE_QUEUE for r in results)
+               and all(min(r["committed"]) >= 2 for r in held))
+        return 0 if met else 1
 
     if args.burst_period:
         worst = periodic_bursts(args.burst_period, args.offsets, args.burst_size, link_phase=args.link_phase,

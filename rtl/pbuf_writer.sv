@@ -56,8 +56,10 @@ module pbuf_writer #(
   logic [1:0][15:0] frame_count;
   logic [1:0]       between_frames;
   logic [1:0]       dropping;
-  logic [1:0][3:0]  blocked_cycles;
+  logic [1:0][3:0]  blocked_cycles;   // cycles refused for room since the plane queue was last empty
+  logic [1:0][1:0]  idle_cycles;      // cycles in a row without a waiting word, up to 3
   logic [1:0]       room;             // next word of the slot fits, CRC word included
+  logic [1:0]       commit_skip;      // room not tested in the cycle after a commit
 
   logic             last_slot;
   logic             link_down_q;
@@ -78,6 +80,8 @@ module pbuf_writer #(
   logic [1:0]       want_payload;
   logic [1:0]       want;
   logic [1:0]       blocked;
+  logic [1:0]       refused;
+  logic [1:0]       queue_empty;
   logic [1:0]       expire;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_request
@@ -88,7 +92,13 @@ module pbuf_writer #(
     assign want_payload[slot]      = slot_state[slot] == SLOT_OPEN && word_valid[slot]
                                      && !dropping[slot] && room[slot];
     assign blocked[slot]           = word_valid[slot] && !dropping[slot] && !room[slot] && takes_word[slot];
-    assign expire[slot]            = blocked[slot] && blocked_cycles[slot] == 4'd15;
+    assign refused[slot]           = blocked[slot] && !commit_skip[slot];
+    assign expire[slot]            = refused[slot] && blocked_cycles[slot] == 4'd15;
+
+    // The receiver raises st_ready whenever it is empty, and the plane's words
+    // arrive two cycles after that, so a receiver empty for four cycles in a
+    // row means that the plane queue was empty too.
+    assign queue_empty[slot]       = !word_valid[slot] && idle_cycles[slot] == 2'd3;
     assign want[slot]              = !hold && (want_open[slot] || want_payload[slot]
                                                || slot_state[slot] == SLOT_CRC
                                                || slot_state[slot] == SLOT_HEADER);
@@ -195,7 +205,9 @@ module pbuf_writer #(
       between_frames  <= '1;
       dropping        <= '0;
       blocked_cycles  <= '0;
+      idle_cycles     <= '0;
       room            <= '0;
+      commit_skip     <= '0;
       frame_end       <= '0;
       overflow        <= '0;
       last_slot       <= 1'b0;
@@ -268,10 +280,19 @@ module pbuf_writer #(
           end
         end
 
-        if (blocked[slot] && !expire[slot]) begin
-          blocked_cycles[slot] <= blocked_cycles[slot] + 4'd1;
-        end else begin
+        if (word_valid[slot]) begin
+          idle_cycles[slot] <= '0;
+        end else if (idle_cycles[slot] != 2'd3) begin
+          idle_cycles[slot] <= idle_cycles[slot] + 2'd1;
+        end
+
+        // The refusals add up until the plane queue has been seen empty, so
+        // a link that frees room in short steps cannot hold a plane for
+        // longer than its queue allows.
+        if (expire[slot] || queue_empty[slot]) begin
           blocked_cycles[slot] <= '0;
+        end else if (refused[slot]) begin
+          blocked_cycles[slot] <= blocked_cycles[slot] + 4'd1;
         end
 
         // A dropped packet still takes its sequence number, so the receiver
@@ -284,13 +305,15 @@ module pbuf_writer #(
           end
         end
 
-        // Room for the next payload word and the CRC word behind it. The
-        // margin of one word covers a word written in this cycle, and the
-        // cycle of a commit is skipped because the pointer moves then.
-        room[slot] <= run && !link_down && !(act_header && grant == 1'(slot))
-                      && ({(7'(commit[slot] - read_pair[slot])), 1'b0}
-                          + ((slot_state[slot] == SLOT_OPEN) ? {2'b00, length[slot]} : 8'd0)
-                          <= 8'd124);
+        // Room for the next payload word and the CRC word behind it, from
+        // the length after this cycle's write. The cycle of a commit is
+        // skipped because the pointer moves then.
+        commit_skip[slot] <= act_header && grant == 1'(slot);
+        room[slot]        <= run && !link_down && !(act_header && grant == 1'(slot))
+                             && ({(7'(commit[slot] - read_pair[slot])), 1'b0}
+                                 + ((slot_state[slot] == SLOT_OPEN) ? {2'b00, length[slot]} : 8'd0)
+                                 + 8'(act_payload && grant == 1'(slot))
+                                 <= 8'd125);
       end
 
       // LINK RESET
