@@ -189,7 +189,8 @@ Packing
 Each band packs its code bits, first bit first, into 60-bit payloads. A
 full payload leaves the partition as a 64-bit word with the tag in bits
 63:60 and the first bit of the payload in bit 59. At the end of the frame
-each band with bits left over emits them in a last word, padded with zeros,
-in tag order 0 to 9, and then the plane emits the end-of-frame word
-``{4'hF, 60'h0}``. The decoder knows every band's size, so it ignores the
-padding.
+each band with bits left over emits them in a last word, padded with
+zeros, behind its own last full word. The padded words keep tag order 0
+to 9 among themselves, and full words of later bands may come between
+them. The plane then emits the end-of-frame word ``{4'hF, 60'h0}``. The
+decoder knows every band's size, so it ignores the padding.

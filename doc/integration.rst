@@ -297,15 +297,19 @@ reset           minimum length                    what it does alone
 ``core_rst_n``  160 ns (16 cycles of each clock)  Takes effect 4 ``core_clk`` cycles after it falls
                                                   and ends 4 cycles after it rises. The partitions
                                                   and writers are reset, uncommitted data is lost,
-                                                  the link finishes the packet it has started and
-                                                  drops the rest. Pixel words before the fifth
-                                                  rising edge after the release are dropped, and
-                                                  coding starts at the next accepted ``pix_sof``.
+                                                  the link finishes each packet whose read it has
+                                                  started (at most three) and drops the rest. Pixel
+                                                  words before the fifth rising edge after the
+                                                  release are dropped, and coding starts at the
+                                                  next accepted ``pix_sof``.
 ``link_rst_n``  160 ns (16 cycles of each clock)  Takes effect 3 ``link_clk`` cycles after it falls
-                                                  and ends 3 cycles after it rises. ``out_valid`` is
-                                                  low through it. The core side drops its open and
-                                                  committed packets, and each plane's words up to its
-                                                  next end of frame.
+                                                  and ends 3 cycles after it rises. From the time it
+                                                  takes effect ``out_valid`` is low until a whole
+                                                  packet is ready. At power-up the output stream is
+                                                  undefined until a link reset has taken effect, and
+                                                  the serializer must ignore it until then. The core
+                                                  side drops its open and committed packets, and
+                                                  each plane's words up to its next end of frame.
 ==============  ================================  ==================================================
 
 In test mode each reset reaches its flip-flops straight from the pin, so
@@ -388,7 +392,8 @@ sequencer's rules.
    came 249.6 us after the buffer drained, and 250.4 us after the MBIST
    word in a second request between frames.
 #. The result leaves as a kind 3 status packet (*Interface*, *Output
-   stream*), and MBIST_RESULT (address 0x06) holds it until the next MBIST.
+   stream*), and MBIST_RESULT (address 0x06) holds it until the next MBIST
+   result.
 
 .. list-table::
    :header-rows: 1

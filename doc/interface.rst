@@ -62,7 +62,8 @@ The top counts words and rows from the WIDTH and HEIGHT registers. A
 ``pix_sol`` that is missing or out of place, or a pixel word outside a
 frame, sets FORMAT_ERROR and the count decides. A ``pix_sof`` that arrives
 while the previous frame is still being coded, or while MBIST runs, sets
-FRAME_DROP, and the words up to the next accepted ``pix_sof`` are dropped.
+FRAME_DROP, and the words up to the next accepted ``pix_sof`` are dropped
+without FORMAT_ERROR.
 
 Configuration words
 -------------------
@@ -118,10 +119,14 @@ read-only address sets CMD_ERROR. A read of an unknown address returns 0
 and sets CMD_ERROR. Writing ones to STATUS clears those bits.
 
 STATUS bits: 3:0 region overflow of planes 0 to 3, 4 FRAME_DROP, 5
-FORMAT_ERROR, 6 CMD_ERROR, 7 MBIST_TIMEOUT.
+FORMAT_ERROR, 6 CMD_ERROR, 7 MBIST_TIMEOUT. A drop for want of room (see
+*Output buffer and link*) sets the plane's overflow bit, also while the
+link is in reset or the writers wait after a core reset. The drops that a
+link reset starts set none.
 
 ESCAPE codes every coefficient as an escape (the peak workload). SUMMARY
-sends a frame summary status packet after each frame.
+sends a frame summary status packet after each frame that was coded with
+SUMMARY set.
 
 MBIST_RESULT bit ``4p + i`` is plane ``p``'s SRAM ``i`` (0 ``u_l1_rowbuf0``,
 1 ``u_l1_rowbuf1``, 2 ``u_l2_rowbuf``, 3 ``u_l3_rowbuf``), and bits 16 to
@@ -210,12 +215,13 @@ Output buffer and link
 The buffer holds four regions of 128 words, one for each plane. Region
 ``p`` lies in half ``p & 1`` (``u_obuf0`` and ``u_obuf1`` for half 0,
 ``u_obuf2`` and ``u_obuf3`` for half 1, low word first) at addresses
-``128 (p >> 1)`` to ``128 (p >> 1) + 127``. Two packet writers, one for
-each half, keep an open packet for each of their planes and share one CRC
-network. A writer reserves the header word, writes the payload, and then
-writes the CRC word and the header. Only then does it add one to the
-region's committed packet count, which crosses to ``link_clk`` in Gray
-code. The link reads the length from the header. It reads one word a
+``128 (p >> 1)`` to ``128 (p >> 1) + 127``. There is one packet writer
+for each half. Each writer keeps an open packet for each of its two
+planes, and the two share the writer's CRC network. A writer reserves the
+header word, writes the payload, and then writes the CRC word and the
+header. Only then does it add one to the region's committed packet count,
+which crosses to ``link_clk`` in Gray code. The link reads the length
+from the header. It reads one word a
 ``link_clk`` cycle, faster than ``core_clk`` can sample a pointer that
 moves a word at a time, so its read pointer crosses back in Gray code in
 units of two words, one step at most every other ``link_clk`` cycle. Every
@@ -298,7 +304,7 @@ READs add at most 2 words to a region's high-water mark (113 of 128 words
 in region 3, 74 in region 0). The runs are ``python3 model/throughput.py --burst-period P
 --burst-size S --offsets 32 --link-phase L`` (without READs
 ``--burst-period 1000000 --burst-size 0 --offsets 1``) and ``python3
-model/throughput.py --status-burst``, at ``WRITERFIX``. Each exits with 1 if
+model/throughput.py --status-burst``, at ``7d38043``. Each exits with 1 if
 a plane packet or an answer that was not dropped is lost, or if a plane
 has more refusals than in the same run without READs. Bursts every 512 cycles
 lose no answer either, so the bound has a margin of two in rate.
@@ -313,7 +319,8 @@ port is registered next to its pin.
 port                 dir    use
 ===================  =====  ================================================
 ``core_clk``         in     core clock
-``core_rst_n``       in     reset, active low, from a ``core_clk`` register
+``core_rst_n``       in     reset, active low, from a ``core_clk`` register,
+                            clears every flip-flop at once
 ``scan_en``          in     scan shift enable
 ``test_mode``        in     test mode
 ``scan_in[3:0]``     in     scan chain inputs
@@ -331,7 +338,9 @@ port                 dir    use
 ``st_data[63:0]``    out    stream word (tag in bits 63:60)
 ``st_valid``         out    stream word valid
 ``st_ready``         in     the top takes the word
-``bist_start``       in     run MBIST while high
+``bist_start``       in     start MBIST, held high until ``bist_done``. A
+                            run goes on to its end and stops early only at
+                            reset
 ``bist_done``        out    MBIST finished (until ``bist_start`` falls)
 ``bist_fail[3:0]``   out    fail per SRAM, valid with ``bist_done``
 ===================  =====  ================================================
@@ -379,7 +388,7 @@ link clock phases.
 A slow link adds refusals for room, at most 16 between two times that a
 plane queue is empty, and then the open packet is dropped. The same model
 with the link queue and pin stage of the link side
-(``python3 model/throughput.py --ready-sweep`` at ``WRITERFIX``) codes the
+(``python3 model/throughput.py --ready-sweep`` at ``7d38043``) codes the
 peak workload
 under 211 ``out_ready`` patterns: high in the first ``k`` of every ``n``
 link cycles for every ``n`` from 2 to 20, high at random in 10% to 90% of
@@ -391,7 +400,10 @@ The ``cfg_*`` inputs are static while a frame is coded. The top sends
 ``px_sof`` only to an idle plane, that is one that has sent its
 end-of-frame word. It pulses ``px_eof`` to all four planes in the cycle
 after the frame's last pixel word has been sent to planes 2 and 3, and the
-planes then start their flush passes together.
+planes then start their flush passes together. The row buffers belong to
+MBIST from the rise of ``bist_start`` until ``bist_done`` falls, so a fall
+of ``bist_start`` before ``bist_done`` and a ``px_sof`` in that time are
+forbidden.
 
 Port budgets of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -419,8 +431,10 @@ A core reset takes effect 4 ``core_clk`` cycles after ``core_rst_n`` falls
 and ends 4 cycles after it rises. The pixel bus drops every word presented
 before the fifth rising edge after ``core_rst_n`` rises. A link reset takes
 effect 3 ``link_clk`` cycles after ``link_rst_n`` falls and ends 3 cycles
-after it rises. ``out_valid`` is low through the link reset and until a
-whole packet is ready.
+after it rises. ``out_valid`` is low from the time the link reset takes
+effect until a whole packet is ready. At power-up ``out_valid``,
+``out_data`` and ``out_last`` are undefined until a link reset has taken
+effect, and the serializer must ignore them until then.
 
 Each side sees the other's reset as a flag through a two-flop synchronizer
 in its own clock, on both edges. The Gray counts and pointers pass two
@@ -428,13 +442,16 @@ more stages than the flag, so that the flag always arrives first, and a
 side ignores the other's counts while the flag is up.
 
 * A core reset alone: the writers, the status queue and store and the
-  partitions are reset and all uncommitted data is lost. The link finishes
-  the packet that it has started, which is whole in the buffer or in the
-  status store (whose packet registers have no reset), discards the
-  committed packets not yet started, sets its pointers and status count to
-  zero and reports idle. The writers and the status store start again, at
-  zero, once the link reports idle. The planes start with the next
-  accepted ``pix_sof``.
+  partitions are reset and all uncommitted data is lost. The link
+  finishes each packet whose read it has started. These are at most
+  three, because the pin stage and the link queue hold six words (for
+  example the CRC word of one packet, a whole status packet and the
+  header of the next). The packet that it is still reading is whole in
+  the buffer or in the status store (whose packet registers have no
+  reset). The link discards the committed packets not yet started, sets
+  its pointers and status count to zero and reports idle. The writers
+  and the status store start again, at zero, once the link reports idle.
+  The planes start with the next accepted ``pix_sof``.
 * A link reset alone: ``out_valid`` falls within the reset's 3 cycles and
   the link's pointers are zero. The core side drops the open and
   committed packets and the packet in the status store, sets its pointers
@@ -475,6 +492,11 @@ both sides still agree that it is empty, and the next packet is written at
 the current write pointer. The buffer's contents after MBIST are the March
 data, which nothing reads.
 
+A link reset while MBIST waits or runs does not end it. The drain wait
+goes on with its time-out, and the port B test of the output buffer runs
+from its start once the link has left reset, also where the reset cut it
+short. The result is then given as usual.
+
 Requests that meet
 ------------------
 
@@ -493,8 +515,11 @@ Requests that meet
   no committed plane packet waits and is sent whole, so it never splits a
   plane packet. Status packets keep the order of their requests, and the
   order between status and plane packets is free. Up to five requests wait
-  in the status queue and one packet in the store. A further request is
-  dropped and sets CMD_ERROR.
+  in the status queue, one packet in the store and one more in the link's
+  pin stage and queue, which the link has read whole. With ``out_ready``
+  low and only status packets in the link, seven requests that come far
+  enough apart to move on are taken, and the eighth is the first dropped.
+  A dropped request sets CMD_ERROR.
 * A configuration word during a frame: writes are pending until the frame
   ends, reads are answered as given in *Status packets*, and MBIST waits
   for the frame's end.
@@ -517,16 +542,18 @@ Further rules
   CMD_ERROR.
 * A STATUS flag that is set in the same cycle as a write of one to it stays
   set.
-* A status packet's STATUS word and frame number are taken when its request
-  enters the queue, so they include the request's own effect (a READ of an
-  unknown address already shows CMD_ERROR). The register value of a READ is
-  the one at the decode of the READ.
+* A status packet's STATUS word and frame number (the low 16 bits of
+  FRAME_COUNT) are taken when its request enters the queue, so they
+  include the request's own effect (a READ of an unknown address already
+  shows CMD_ERROR). The register value of a READ is the one at the decode
+  of the READ.
 * A frame summary or MBIST result that meets a READ in one cycle is queued
   first. The queue holds four READs and a summary, so within the READ
   bound neither is dropped. A request that finds the queue full is dropped
   and sets CMD_ERROR.
 * A ``pix_sof`` inside a frame's word count counts as a word of that frame
-  and sets FRAME_DROP. The words left over when the count ends are dropped.
+  and sets FRAME_DROP. The words left over when the count ends are dropped
+  without FORMAT_ERROR.
 * Status requests wait in the queue while MBIST runs, from the drain wait
   until every MBIST done flag has fallen, and frames are refused for as
   long. A packet already in the status store leaves in the drain wait. A

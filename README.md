@@ -224,8 +224,7 @@ sign-off's register arrivals by more than 0.06 ns (the integration notes,
 - The ECO fix for nets without parasitics has run only as a trial of
   single passes, not through a whole ECO.
 - With `out_ready` held low, answers to READs wait as long as the link
-  does. The interface does not bound how late the pins may show a started
-  packet after a core reset, and the bench takes six words.
+  does.
 - The views check's 0.06 ns tolerance rests on one run's measurement, and
   the check reads the driver delay from sign-off's report text.
 - The partition's mutants stand at the 85% bar and depend on the machine's
