@@ -7,7 +7,9 @@ now in the plan, and the test or run that covers it. Rows R1 to R13 come
 from the first review of the architecture, rows S1 to S7 from a second
 review of the plan, rows T1 to T5 from the review of the corrections
 after the first full pass, rows T6 to T8 from the release run's
-sign-off, and rows U1 to U7 from the review of Release 1.0 as a hand-off.
+sign-off, rows U1 to U7 from the review of Release 1.0 as a hand-off,
+and rows V1 to V4 from the cases that a slow and a held link gave the
+packet writer and from the review of its repair.
 
 .. list-table::
    :header-rows: 1
@@ -413,3 +415,54 @@ sign-off, and rows U1 to U7 from the review of Release 1.0 as a hand-off.
        which fails with a status word chosen a stage late or the length
        constant changed; the top's testbench and mutants; the top's slack
        after the tree in the next top run.
+   * - V1
+     - With ``out_ready`` high in 2 of every 10 ``link_clk`` cycles over an
+       ESCAPE frame, the writer's hold restarted at every word it took, so
+       it never dropped, yet took the plane's words at about 0.27 a cycle
+       against 0.62 coded. The partition's 32-word queue overflowed and
+       handed wrong words to the writer, which sent them under a good CRC.
+     - serious
+     - Refusals for room add up until the stream receiver sees the plane
+       queue empty (no word two cycles after ``st_ready`` was high), and the
+       16th drops the open packet. The cycle after a commit, in which the
+       room is not tested, does not count (``7d38043``, made exact in
+       ``NEXTFIX``).
+     - Bench run ``backpressure``, slow-link case (queue assertion and word
+       check fail before); region model ``--ready-sweep``: 214 ``out_ready``
+       patterns, plane queues at most 14 of 32 words (162 before); model
+       self-test.
+   * - V2
+     - With the link held, a region that had committed one full packet
+       dropped its second, because the room bound charged a one-word margin
+       also in cycles in which the slot wrote nothing (64 + 61 = 125 against
+       124).
+     - moderate
+     - The bound takes the length after the cycle's write, against 125, so
+       a region holds two full packets (``7d38043``).
+     - Bench run ``backpressure``, held-link case (planes 1 to 3 delivered
+       one packet before); region model self-test.
+   * - V3
+     - The interface claimed a same-address assertion at every SRAM, but
+       nothing checked the output buffer, whose kit model does not model a
+       collision of port A and port B.
+     - moderate
+     - The 256x32 SRAM model holds every functional port A write outside
+       the region's committed unread words and every port B read inside
+       them (``ef902ef``).
+     - Every bench run; fires at address 65 of ``u_obuf0`` to ``u_obuf3``
+       with the room bound raised to 130, and on port B with the reader's
+       pad word dropped.
+   * - V4
+     - The first form of the V1 repair cleared the refusals only when the
+       receiver had been empty for four cycles in a row. A short hold leaves
+       two words in the receiver and ``st_ready`` low, so the plane queue
+       emptied unseen and unrelated holds added up: with ``out_ready`` high
+       360 of every 400 cycles over a 4096 x 32 ESCAPE frame, plane 1 was
+       dropped after 37 of 159 packets, which the writer before the repair
+       delivered whole.
+     - moderate
+     - The receiver flags the queue empty when no word arrives two cycles
+       after ``st_ready`` was high (``NEXTFIX``).
+     - Region model self-test, ``out_ready`` high 45 of 50 cycles: planes 0
+       to 2 keep every packet (plane 1 dropped after 73 of 159 in the first
+       form); ``--ready-sweep`` with the periods 50, 100 and 400 added.

@@ -236,14 +236,16 @@ A writer takes a plane's next word only while the region has room for it
 and for the packet's CRC word, after the word that the writer writes in
 that cycle. A region therefore holds two full packets. Otherwise the
 writer refuses the word. Refusals count against the plane until its
-stream receiver has been empty for four cycles in a row, which shows that
-the plane's queue is empty, and the cycle after a commit, in which the
-writer does not test the room, does not count. At the 16th refusal the
+stream receiver sees the plane's queue empty, that is until no word
+arrives two cycles after ``st_ready`` was high. The cycle after a commit,
+in which the writer does not test the room, does not count. At the 16th
+refusal the
 writer drops the open packet whole, sets the plane's overflow bit, and
 drops that plane's words up to and including its next end-of-frame word.
 A slow link can therefore hold a plane's words back for at most 16 cycles
 between two times that its queue is empty, whatever the pattern of
-``out_ready``. The dropped packet still takes its sequence number, so the
+``out_ready``. This keeps the queue within its 32 words at the rate at
+which a plane codes, at most 0.62 words a cycle in its rows. The dropped packet still takes its sequence number, so the
 receiver sees the gap.
 
 Status packets
@@ -364,8 +366,8 @@ cause                                           planes  longest hold
 ==============================================  ======  ===============
 packet closed and opened, the writer's other    all     9 cycles
 plane served in turn
-16 refusals for room since the plane queue was  all     18 cycles
-empty, then the open packet dropped
+refusals for room, then at the 16th since the   all     21 cycles
+plane queue was empty the open packet dropped
 ==============================================  ======  ===============
 
 There is no minimum time high between holds, and short holds follow each
@@ -388,13 +390,14 @@ link clock phases.
 A slow link adds refusals for room, at most 16 between two times that a
 plane queue is empty, and then the open packet is dropped. The same model
 with the link queue and pin stage of the link side
-(``python3 model/throughput.py --ready-sweep`` at ``7d38043``) codes the
+(``python3 model/throughput.py --ready-sweep`` at ``NEXTFIX``) codes the
 peak workload
-under 211 ``out_ready`` patterns: high in the first ``k`` of every ``n``
-link cycles for every ``n`` from 2 to 20, high at random in 10% to 90% of
-cycles, and held low. A plane queue then holds at most 13 of its 32 words
-(high in 1 of every 2 cycles). With the link held low, every region
-commits two full packets before its first drop.
+under 214 ``out_ready`` patterns: high in the first ``k`` of every ``n``
+link cycles for every ``n`` from 2 to 20, and 45 of 50, 90 of 100 and 360
+of 400, high at random in 10% to 90% of cycles, and held low. A plane
+queue then holds at most 14 of its 32 words (high in 2 of every 3
+cycles), and ``st_ready`` stays low for at most 21 cycles. With the link
+held low, every region commits two full packets before its first drop.
 
 The ``cfg_*`` inputs are static while a frame is coded. The top sends
 ``px_sof`` only to an idle plane, that is one that has sent its

@@ -222,6 +222,12 @@ def check_slow_link():
               % (pattern, result["queue_peak"], result["overflow"]))
         if max(result["queue_peak"]) > throughput.PLANE_QUEUE:
             return "plane queue reaches %d of %d words" % (max(result["queue_peak"]), throughput.PLANE_QUEUE)
+
+    # A link at 90% keeps up with planes 0 to 2, whose short holds must not add up to a drop.
+    result = throughput.ready_run(("periodic", 45, 50))
+    print("out_ready high 45 of 50: packets dropped %s" % result["overflow"])
+    if any(result["overflow"][:3]):
+        return "planes 0 to 2 drop %s packets with out_ready high 45 of 50 cycles" % result["overflow"][:3]
     return None
 
 

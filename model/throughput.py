@@ -362,7 +362,6 @@ def format_result(summary):
 SLOT_IDLE, SLOT_OPEN, SLOT_CRC, SLOT_HEADER = range(4)
 ROOM_LIMIT = 125       # words of a region after this cycle's write, open packet included, for the next word
 BLOCK_LIMIT = 16       # cycles refused for room, since the plane queue was last empty, before a drop
-EMPTY_CYCLES = 4       # cycles in a row without a waiting word that show the plane queue empty
 LINK_QUEUE = 4
 RX_DEPTH = 4
 STATUS_DEPTH = 5
@@ -428,7 +427,6 @@ class Writer:
         self.commit_pending = [False, False]
         self.dropping = [False, False]
         self.blocked_cycles = [0, 0]
-        self.idle_cycles = [0, 0]
         self.commit_skip = [False, False]
         self.room = [False, False]
         self.last_slot = 0
@@ -493,6 +491,8 @@ class OutputPath:
         self.st_tag = [0] * 4
         self.rx = [deque() for _ in range(4)]
         self.st_ready = [False] * 4                    # receiver's st_ready flop
+        self.ready_history = [[False, False] for _ in range(4)]   # st_ready one and two cycles ago
+        self.source_empty = [False] * 4                # partition queue seen empty two cycles ago
         self.writers = [Writer(), Writer()]
         self.status = StatusPath()
         self.reader = Reader()
@@ -525,7 +525,7 @@ class OutputPath:
             writer = self.writers[half]
             popped, writer_granted[half] = self.writer_cycle(
                 writer, [head_valid[p] for p in planes], [head_eof[p] for p in planes],
-                [self.read_seen[p][-1] for p in planes], half)
+                [self.read_seen[p][-1] for p in planes], [self.source_empty[p] for p in planes], half)
             head_pop[half], head_pop[half + 2] = popped
 
         self.status_edge(cycle, read_requested, writer_granted[0])
@@ -541,6 +541,11 @@ class OutputPath:
                 raise RuntimeError("receiver %d overflow at cycle %d" % (p, cycle))
             ready_next = len(rx) <= 1
             self.track_ready(p, cycle, ready_next)
+
+        # A word missing two cycles after st_ready was high shows the queue empty.
+        for p in range(4):
+            self.source_empty[p] = self.ready_history[p][1] and not self.st_valid[p]
+            self.ready_history[p] = [self.st_ready[p], self.ready_history[p][0]]
 
         # Partitions
         for p in range(4):
@@ -596,7 +601,7 @@ class OutputPath:
         else:
             self.low_run[p] += 1
 
-    def writer_cycle(self, w, word_valid, head_eof, read_pair, half):
+    def writer_cycle(self, w, word_valid, head_eof, read_pair, queue_empty, half):
         state = w.state
         length = w.length
         old_state = list(state)
@@ -657,16 +662,14 @@ class OutputPath:
             if w.dropping[s] and word_valid[s] and head_eof[s]:
                 w.dropping[s] = False
             refused = blocked[s] and not w.commit_skip[s]
-            queue_empty = not word_valid[s] and w.idle_cycles[s] == EMPTY_CYCLES - 1
             if refused:
                 w.blocked_peak[s] = max(w.blocked_peak[s], w.blocked_cycles[s] + 1)
             w.hold_run[s] = w.hold_run[s] + 1 if blocked[s] else 0
             w.hold_peak[s] = max(w.hold_peak[s], w.hold_run[s])
-            if expire[s] or queue_empty:
+            if expire[s] or queue_empty[s]:
                 w.blocked_cycles[s] = 0
             elif refused:
                 w.blocked_cycles[s] += 1
-            w.idle_cycles[s] = 0 if word_valid[s] else min(w.idle_cycles[s] + 1, EMPTY_CYCLES - 1)
             w.commit_skip[s] = act_header and grant == s
             if expire[s]:
                 w.overflow[s] += 1
@@ -1032,12 +1035,14 @@ def ready_run(pattern, lines=16, link_phase=0, flush_mode="proposed"):
         "committed": [path.writers[p & 1].count[p >> 1] for p in range(4)],
         "refused": [path.writers[p & 1].blocked_peak[p >> 1] for p in range(4)],
         "hold": [path.writers[p & 1].hold_peak[p >> 1] for p in range(4)],
+        "low_max": list(path.low_max),
     }
 
 
 def ready_patterns(longest_period=20, random_seeds=4):
     """out_ready high in the first cycles of every period, random duty cycles, and one long hold."""
     patterns = [("periodic", high, period) for period in range(2, longest_period + 1) for high in range(1, period)]
+    patterns += [("periodic", 45, 50), ("periodic", 90, 100), ("periodic", 360, 400)]
     patterns += [("random", percent, seed) for percent in (10, 30, 50, 70, 90) for seed in range(random_seeds)]
     patterns.append(("held", 10 ** 9, 0))
     return patterns
@@ -1051,9 +1056,11 @@ def format_ready(results):
         "out_ready patterns: %d, plane queue peak %s of %d words at %s, margin %d"
         % (len(results), worst["queue_peak"], PLANE_QUEUE, worst["pattern"],
            PLANE_QUEUE - max(worst["queue_peak"])),
-        "patterns with packets dropped: %d, most refusals for room counted %s of %d, longest hold for room %s"
+        "patterns with packets dropped: %d, most refusals for room counted %s of %d, longest hold for room %s,"
+        " st_ready longest low %s"
         % (len(dropping), [max(r["refused"][p] for r in results) for p in range(4)], BLOCK_LIMIT,
-           [max(r["hold"][p] for r in results) for p in range(4)]),
+           [max(r["hold"][p] for r in results) for p in range(4)],
+           [max(r["low_max"][p] for r in results) for p in range(4)]),
     ]
     for r in held:
         text.append("link held: packets committed %s, region high-water %s of %d, plane queue peak %s"

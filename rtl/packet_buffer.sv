@@ -53,17 +53,19 @@ module packet_buffer (
   logic [3:0]       head_valid;
   logic [3:0][63:0] head_data;
   logic [3:0]       head_pop;
+  logic [3:0]       source_empty;
 
   for (genvar plane = 0; plane < 4; plane++) begin : g_rx
     pbuf_stream_rx u_rx (
-      .clk       (core_clk),
-      .rst_n     (core_rst_n),
-      .st_data   (st_data[64*plane +: 64]),
-      .st_valid  (st_valid[plane]),
-      .st_ready  (st_ready[plane]),
-      .head_valid(head_valid[plane]),
-      .head_data (head_data[plane]),
-      .head_pop  (head_pop[plane])
+      .clk         (core_clk),
+      .rst_n       (core_rst_n),
+      .st_data     (st_data[64*plane +: 64]),
+      .st_valid    (st_valid[plane]),
+      .st_ready    (st_ready[plane]),
+      .head_valid  (head_valid[plane]),
+      .head_data   (head_data[plane]),
+      .head_pop    (head_pop[plane]),
+      .source_empty(source_empty[plane])
     );
   end
 
@@ -134,6 +136,7 @@ module packet_buffer (
     .word_valid    ({head_valid[2], head_valid[0]}),
     .word_data     ({head_data[2], head_data[0]}),
     .word_pop      ({head_pop[2], head_pop[0]}),
+    .queue_empty   ({source_empty[2], source_empty[0]}),
     .crc_word_valid(crc_word_valid),
     .crc_word_data (crc_word_data),
     .crc_word_first(crc_word_first),
@@ -160,6 +163,7 @@ module packet_buffer (
     .word_valid    ({head_valid[3], head_valid[1]}),
     .word_data     ({head_data[3], head_data[1]}),
     .word_pop      ({head_pop[3], head_pop[1]}),
+    .queue_empty   ({source_empty[3], source_empty[1]}),
     .crc_word_valid(1'b0),
     .crc_word_data (64'h0),
     .crc_word_first(1'b0),

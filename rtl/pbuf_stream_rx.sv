@@ -11,7 +11,8 @@ module pbuf_stream_rx (
   // TO THE WRITER
   output logic        head_valid,
   output logic [63:0] head_data,
-  input  logic        head_pop
+  input  logic        head_pop,
+  output logic        source_empty   // the partition's queue was empty two cycles ago
 );
 
   // The partition registers st_ready at its pin and st_valid at its own, so
@@ -22,6 +23,7 @@ module pbuf_stream_rx (
   logic [1:0]       read_pointer;
   logic [2:0]       count;
   logic [2:0]       count_next;
+  logic [1:0]       ready_history;   // st_ready one and two cycles ago
 
   assign count_next = count + 3'(st_valid) - 3'(head_pop);
   assign head_valid = count != 3'd0;
@@ -34,6 +36,8 @@ module pbuf_stream_rx (
       read_pointer  <= '0;
       count         <= '0;
       st_ready      <= 1'b0;
+      ready_history <= '0;
+      source_empty  <= 1'b0;
     end else begin
       if (st_valid) begin
         entry[write_pointer] <= st_data;
@@ -44,6 +48,12 @@ module pbuf_stream_rx (
       end
       count    <= count_next;
       st_ready <= count_next <= 3'd1;
+
+      // The partition pops its queue in every cycle after one with st_ready
+      // high, unless the queue is empty, so a missing word two cycles after
+      // st_ready was high shows the queue empty.
+      ready_history <= {ready_history[0], st_ready};
+      source_empty  <= ready_history[1] && !st_valid;
     end
   end
 

@@ -9,6 +9,7 @@ module pbuf_writer #(
   input  logic [1:0]       word_valid,
   input  logic [1:0][63:0] word_data,
   output logic [1:0]       word_pop,
+  input  logic [1:0]       queue_empty,  // plane queue seen empty
 
   // STATUS PACKET WORDS, CRC ONLY
   input  logic             crc_word_valid,
@@ -57,7 +58,6 @@ module pbuf_writer #(
   logic [1:0]       between_frames;
   logic [1:0]       dropping;
   logic [1:0][3:0]  blocked_cycles;   // cycles refused for room since the plane queue was last empty
-  logic [1:0][1:0]  idle_cycles;      // cycles in a row without a waiting word, up to 3
   logic [1:0]       room;             // next word of the slot fits, CRC word included
   logic [1:0]       commit_skip;      // room not tested in the cycle after a commit
 
@@ -81,7 +81,6 @@ module pbuf_writer #(
   logic [1:0]       want;
   logic [1:0]       blocked;
   logic [1:0]       refused;
-  logic [1:0]       queue_empty;
   logic [1:0]       expire;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_request
@@ -94,14 +93,18 @@ module pbuf_writer #(
     assign blocked[slot]           = word_valid[slot] && !dropping[slot] && !room[slot] && takes_word[slot];
     assign refused[slot]           = blocked[slot] && !commit_skip[slot];
     assign expire[slot]            = refused[slot] && blocked_cycles[slot] == 4'd15;
-
-    // The receiver raises st_ready whenever it is empty, and the plane's words
-    // arrive two cycles after that, so a receiver empty for four cycles in a
-    // row means that the plane queue was empty too.
-    assign queue_empty[slot]       = !word_valid[slot] && idle_cycles[slot] == 2'd3;
     assign want[slot]              = !hold && (want_open[slot] || want_payload[slot]
                                                || slot_state[slot] == SLOT_CRC
                                                || slot_state[slot] == SLOT_HEADER);
+  end
+
+  // REGION FILL
+  // Committed words not yet read and the open packet, header not counted.
+  logic [1:0][7:0] region_used;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_used
+    assign region_used[slot] = {(7'(commit[slot] - read_pair[slot])), 1'b0}
+                               + ((slot_state[slot] == SLOT_OPEN) ? {2'b00, length[slot]} : 8'd0);
   end
 
   // GRANT
@@ -205,7 +208,6 @@ module pbuf_writer #(
       between_frames  <= '1;
       dropping        <= '0;
       blocked_cycles  <= '0;
-      idle_cycles     <= '0;
       room            <= '0;
       commit_skip     <= '0;
       frame_end       <= '0;
@@ -280,12 +282,6 @@ module pbuf_writer #(
           end
         end
 
-        if (word_valid[slot]) begin
-          idle_cycles[slot] <= '0;
-        end else if (idle_cycles[slot] != 2'd3) begin
-          idle_cycles[slot] <= idle_cycles[slot] + 2'd1;
-        end
-
         // The refusals add up until the plane queue has been seen empty, so
         // a link that frees room in short steps cannot hold a plane for
         // longer than its queue allows.
@@ -306,14 +302,13 @@ module pbuf_writer #(
         end
 
         // Room for the next payload word and the CRC word behind it, from
-        // the length after this cycle's write. The cycle of a commit is
-        // skipped because the pointer moves then.
+        // the length after this cycle's write. Both bounds come from
+        // registers, and the grant only chooses between them. The cycle of a
+        // commit is skipped because the pointer moves then.
         commit_skip[slot] <= act_header && grant == 1'(slot);
         room[slot]        <= run && !link_down && !(act_header && grant == 1'(slot))
-                             && ({(7'(commit[slot] - read_pair[slot])), 1'b0}
-                                 + ((slot_state[slot] == SLOT_OPEN) ? {2'b00, length[slot]} : 8'd0)
-                                 + 8'(act_payload && grant == 1'(slot))
-                                 <= 8'd125);
+                             && ((act_payload && grant == 1'(slot)) ? region_used[slot] <= 8'd124
+                                                                    : region_used[slot] <= 8'd125);
       end
 
       // LINK RESET

@@ -19,9 +19,9 @@ trunk width: the router tapers the trunk to the plain width at 59 places
 near cell and partition clock pins. Three approaches have missed that
 target, so it stands in `signoff/pending` with its best figure and cause
 (*Open items*). The RTL is frozen (the plan, *RTL freeze*), with changes
-after freeze for review findings T1, U4, U5 and U8. Main is ahead of Release
-1.0 by the fixes of its review (*After Release 1.0*), which no whole run
-has built yet.
+after freeze for review findings T1, U4, U5, U8, V1 and V2. Main is ahead
+of Release 1.0 by the fixes of its review and by the packet writer's
+repair (*After Release 1.0*), which no whole run has built yet.
 
 ## Targets and results
 
@@ -84,7 +84,10 @@ Main carries the changes below, made for the review of Release 1.0 as a
 hand-off (rows U1 to U8 of `doc/design_review.rst`) and for the faults
 that the first top trials from synthesis showed. No whole run has built
 them yet, so the table above still gives Release 1.0. Release 1.1 will rest
-on one `make signoff` from a clean checkout of them.
+on one `make signoff` from a clean checkout of them. The packet writer's
+repair (`7d38043`, rows V1 and V2) changes only the top's RTL, so the top
+is built again from synthesis; the partition is rebuilt from its
+committed files with the same inputs.
 
 The `make signoff RECORD=1` of Release 1.1 has built and signed off the
 partition: SIGNOFF PASS with 30 checks, setup +0.548 ns, hold +0.048 ns
@@ -114,6 +117,9 @@ at 4.86 ns of slew that no repair had touched (*Open items*).
 | electrical repair ahead of the top's global route | repair after the route stopped with GRT-0232 at the clock hub | route and repair pass |
 | wires of the antenna check removed ahead of the detailed route | `repair_antennas` left wires made from the global routes on 29,114 nets, and the detailed router took them for its own: 3,872,942 violations after its first iteration and pins without access point (DRT-1231) where a pin crosses a worker boundary | 14,208 violations after the first iteration (Release 1.0: 11,692) and no DRT-1231 on the same global route with those wires removed (run record *Release 1.1 run*) |
 | partition clock entry buffer renamed `clock_entry_buffer` | buffer and net both `clock_entry`, so sign-off read no parasitics on the net | partition rebuilt from its tree stage for Release 1.1 |
+| packet writer: refusals for room add up until the plane queue is seen empty (V1, V4) | `out_ready` high 2 of every 10 cycles overflowed `u_plane0`'s word queue, and a packet left with a wrong word under a good CRC | bench run `backpressure`, slow-link case: loss only as whole packets with the overflow bit and a gap; region model `--ready-sweep` at `NEXTFIX`: plane queues at most 14 of 32 words under 214 `out_ready` patterns (162 before) |
+| packet writer: room from the length after the cycle's write (V2) | with the link held, planes 1 to 3 dropped their second full packet | bench run `backpressure`, held-link case: every plane delivers sequence numbers 0 and 1 whole; region model: two full packets committed in every region (before: 2, 1, 1, 1) |
+| output buffer's same-address check in the 256x32 SRAM model (V3) | only the partitions' row buffers checked | every functional port A write outside, and port B read inside, the region's committed unread words, in every bench run; fires at address 65 of all four macros with the room bound raised to 130 |
 
 ## Layout of the repository
 
@@ -237,5 +243,9 @@ sign-off's register arrivals by more than 0.06 ns (the integration notes,
   reset) and the other survivors (registers without reset in lane 1's
   contexts, a queue entry overwritten only while the queue is full) are,
   by reasoning and not by proof, reached by no input that the interface
-  allows, and their proofs run past the limit. The top's survivors are
+  allows, and their proofs run past the limit. For the queue entry this
+  rests on the packet writer's refusal count since `7d38043`, which
+  drops a plane's open packet before a slow link can fill its queue, and
+  on the region model's sweep of 214 `out_ready` patterns (at most 14 of
+  32 words); a slow link did fill the queue before. The top's survivors are
   listed in its sign-off.
