@@ -426,7 +426,7 @@ packet writer and from the review of its repair.
        queue empty (no word two cycles after ``st_ready`` was high), and the
        16th drops the open packet. The cycle after a commit, in which the
        room is not tested, does not count (``7d38043``, made exact in
-       ``NEXTFIX``).
+       ``40841e0``).
      - Bench run ``backpressure``, slow-link case (queue assertion and word
        check fail before); region model ``--ready-sweep``: 214 ``out_ready``
        patterns, plane queues at most 14 of 32 words (162 before); model
@@ -462,7 +462,7 @@ packet writer and from the review of its repair.
        delivered whole.
      - moderate
      - The receiver flags the queue empty when no word arrives two cycles
-       after ``st_ready`` was high (``NEXTFIX``).
+       after ``st_ready`` was high (``40841e0``).
      - Region model self-test, ``out_ready`` high 45 of 50 cycles: planes 0
        to 2 keep every packet (plane 1 dropped after 73 of 159 in the first
        form); ``--ready-sweep`` with the periods 50, 100 and 400 added.

@@ -390,7 +390,7 @@ link clock phases.
 A slow link adds refusals for room, at most 16 between two times that a
 plane queue is empty, and then the open packet is dropped. The same model
 with the link queue and pin stage of the link side
-(``python3 model/throughput.py --ready-sweep`` at ``NEXTFIX``) codes the
+(``python3 model/throughput.py --ready-sweep`` at ``40841e0``) codes the
 peak workload
 under 214 ``out_ready`` patterns: high in the first ``k`` of every ``n``
 link cycles for every ``n`` from 2 to 20, and 45 of 50, 90 of 100 and 360

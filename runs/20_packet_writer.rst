@@ -4,9 +4,9 @@ Packet writer under a slow and a held link
 Two faults of the packet writer (``rtl/pbuf_writer.sv``) showed at the
 top's ports. Both were repaired in ``7d38043`` (review rows V1 and V2),
 and the repair's test for an empty plane queue was made exact in
-``NEXTFIX`` after its review (row V4). The output buffer's SRAM model
+``40841e0`` after its review (row V4). The output buffer's SRAM model
 gained the same-address check that the interface claims (``ef902ef``, row
-V3). The figures below come from the region model at ``NEXTFIX`` and from
+V3). The figures below come from the region model at ``40841e0`` and from
 the top's bench (``signoff run signoff/rawenc_top.toml --only
 design,bench``) before and after the repair.
 

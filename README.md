@@ -117,7 +117,7 @@ at 4.86 ns of slew that no repair had touched (*Open items*).
 | electrical repair ahead of the top's global route | repair after the route stopped with GRT-0232 at the clock hub | route and repair pass |
 | wires of the antenna check removed ahead of the detailed route | `repair_antennas` left wires made from the global routes on 29,114 nets, and the detailed router took them for its own: 3,872,942 violations after its first iteration and pins without access point (DRT-1231) where a pin crosses a worker boundary | 14,208 violations after the first iteration (Release 1.0: 11,692) and no DRT-1231 on the same global route with those wires removed (run record *Release 1.1 run*) |
 | partition clock entry buffer renamed `clock_entry_buffer` | buffer and net both `clock_entry`, so sign-off read no parasitics on the net | partition rebuilt from its tree stage for Release 1.1 |
-| packet writer: refusals for room add up until the plane queue is seen empty (V1, V4) | `out_ready` high 2 of every 10 cycles overflowed `u_plane0`'s word queue, and a packet left with a wrong word under a good CRC | bench run `backpressure`, slow-link case: loss only as whole packets with the overflow bit and a gap; region model `--ready-sweep` at `NEXTFIX`: plane queues at most 14 of 32 words under 214 `out_ready` patterns (162 before) |
+| packet writer: refusals for room add up until the plane queue is seen empty (V1, V4) | `out_ready` high 2 of every 10 cycles overflowed `u_plane0`'s word queue, and a packet left with a wrong word under a good CRC | bench run `backpressure`, slow-link case: loss only as whole packets with the overflow bit and a gap; region model `--ready-sweep` at `40841e0`: plane queues at most 14 of 32 words under 214 `out_ready` patterns (162 before) |
 | packet writer: room from the length after the cycle's write (V2) | with the link held, planes 1 to 3 dropped their second full packet | bench run `backpressure`, held-link case: every plane delivers sequence numbers 0 and 1 whole; region model: two full packets committed in every region (before: 2, 1, 1, 1) |
 | output buffer's same-address check in the 256x32 SRAM model (V3) | only the partitions' row buffers checked | every functional port A write outside, and port B read inside, the region's committed unread words, in every bench run; fires at address 65 of all four macros with the room bound raised to 130 |
 
