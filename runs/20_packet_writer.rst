@@ -127,7 +127,7 @@ failed::
     %Error: RM_IHPSG13_2P_256x32_c2_bm_bist.v:108: Assertion failed in rawenc_tb.dut.u_pbuf.u_obuf2.g_256.u_macro: u_obuf2 port A (core_clk) writes address 65, a committed word of region 1 that the link has not read
 
 With the link reader's pad word dropped (``pad`` held at 0), the ``small``
-run failed on a port B read of address 13 of region 0. On ``7d38043`` every
+run failed on a port B read of address 13 of region 0. On ``40841e0`` every
 run passes with the check, and the bench fails a run in which data moved
 but the models checked no write or no read.
 

@@ -231,6 +231,12 @@ sign-off's register arrivals by more than 0.06 ns (the integration notes,
   single passes, not through a whole ECO.
 - With `out_ready` held low, answers to READs wait as long as the link
   does.
+- That no `out_ready` pattern overflows a plane queue rests on reasoning
+  and on the region model's 214 patterns with the coder's own schedule
+  (at most 14 of 32 words), not on a proof. A search in an abstract model
+  of the writer, with the partner plane's backlog at 36 words, reached 36
+  words in a queue. The bench runs one slow pattern (2 of every 10
+  cycles).
 - The views check's 0.06 ns tolerance rests on one run's measurement, and
   the check reads the driver delay from sign-off's report text.
 - The partition's mutants stand at the 85% bar and depend on the machine's
