@@ -243,6 +243,42 @@ got past that step and cut 114 nets, among them the two above::
 The ECO was stopped in its first pass, so it has not yet been run
 through.
 
+Rebuild with the packet writer's repair
+---------------------------------------
+
+The build folders of the runs above were lost with their machine, and the
+packet writer's repair (run record *Packet writer under a slow and a held
+link*) changed the top's RTL. ``make signoff RECORD=1 THREADS=12
+SIGNOFF_JOBS=5`` therefore started again on an empty build folder, in a
+clone beside the folder of the locked limits: the partition's stages at
+``1f3cd9c`` (their inputs are those of ``78a69c7``), and from the views on
+at ``94c130c``. The top's flow ran at ``nice`` 5 beside the partition's
+sign-off, so that the mutants' set-aside analysis kept its processor time.
+
+The partition took 39 minutes from synthesis to its finish stage on 12
+threads, and 42 minutes for its ECO and views. Its sign-off gave SIGNOFF
+PASS with 30 checks in 30 minutes, with every figure equal to the run at
+``4ccc57a``: setup +0.548 ns, hold +0.048 ns fast and +0.152 ns slow, IR
+drop 0.0985%, 38.89 mW, mutants 86.7% (control 85%), coverage 99.75% of
+lines and 96.77% of branches, 34,161 cells and 7,291 flip-flops at
+synthesis, DRC 0 and LVS passed.
+
+The top took 17 minutes from synthesis to the end of global routing, with
+no overflow. On the routes' estimate setup reads -0.687 ns and hold
+-0.061 ns slow and -0.072 ns fast (-0.743 ns, -0.228 ns and -0.269 ns at
+``25609e1``). The antenna check's wires were removed from 28,951 nets
+before the detailed route, which started at 07:18.
+
+The 77-pin net ``crc_taken_unused`` of the earlier route is writer 1's
+``crc_word_taken``. Its ``crc_word_valid`` input is tied low in
+``packet_buffer``, and the hierarchical synthesis keeps the writer's logic,
+so the net is a logic constant that feeds the 64 selects of the write data
+(65 pins at placement in this run). OpenSTA gives its driver the logic
+value 0, which is the likely reason that the repairs leave it: they time
+no arc through it, while sign-off's check reads its slew. Removing it is a
+change of the RTL or the synthesis, which this rebuild does not make, so
+the ECO cuts it as before.
+
 Not run yet
 -----------
 

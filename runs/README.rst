@@ -328,3 +328,21 @@ Runs
      - 0
      - 0 (router)
      - 
+   * - ``19_release_run``, rebuild, partition at ``1f3cd9c`` and ``94c130c``
+     - partition
+     - GDS, whole sign-off (SIGNOFF PASS, 30 checks)
+     - +0.548
+     - 0
+     - +0.048
+     - 0
+     - 0 (router and DRC)
+     - 873,267 cells
+   * - ``19_release_run``, rebuild, top at ``94c130c`` (packet writer repaired)
+     - top
+     - global route; detailed route started
+     - -0.687 at global route
+     - 
+     - -0.072 at global route (fast), -0.061 (slow)
+     - 0
+     - 
+     - 

@@ -99,7 +99,12 @@ check's wires in the database. Its detailed route ended with 0 violations
 and 0 antennas (3,872,942 after the first iteration before). The ECO's
 first pass then stopped on a top port among the pins near their limits
 (STA-0100), and it read setup -0.599 ns, hold -0.107 ns and a 77-pin net
-at 4.86 ns of slew that no repair had touched (*Open items*).
+at 4.86 ns of slew that no repair had touched (*Open items*). That run's
+build was lost with its machine. The rebuild for the packet writer's
+repair (`94c130c`) signed the partition off again with the same figures,
+and its top reached global routing with no overflow, setup -0.687 ns and
+hold -0.072 ns; its detailed route is running (run record *Release 1.1
+run*, *Rebuild with the packet writer's repair*).
 
 | change | before (Release 1.0) | after, and the run that shows it |
 |---|---|---|
