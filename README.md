@@ -163,7 +163,10 @@ with the partition's coverage beside it (*Open items*). With the new
 order, `.ci/run` in a clean clone of `c5a462e`, as root with an empty HOME
 and CI=true beside the top's 12-thread detailed route, passed all eight
 steps in 36 minutes (the partition's mutants 961 s, survivor 24 set
-aside). `build/` should be a link to a folder outside the checkout.
+aside). The same check at `012d8b4`, with the packet writer's repair and
+the bench's new cases, passed all eight in 28 minutes beside the
+rebuild's detailed route (the partition's mutants 625 s, the top's
+function checks 971 s). `build/` should be a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
 
