@@ -267,7 +267,17 @@ The top took 17 minutes from synthesis to the end of global routing, with
 no overflow. On the routes' estimate setup reads -0.687 ns and hold
 -0.061 ns slow and -0.072 ns fast (-0.743 ns, -0.228 ns and -0.269 ns at
 ``25609e1``). The antenna check's wires were removed from 28,951 nets
-before the detailed route, which started at 07:18.
+before the detailed route, which started at 07:18. It reached 0
+violations after iteration 35, at 10:40:
+
+  13,634, 2,735, 2,073, 830, 679, 574, 399, 365, 335, 309, 293, 270, 182,
+  182, 176, 145, 140, 236, 153, 111, 52, 37 (four times), 90, 47, 47, 11
+  (four times), 2 (three times), 0
+
+From iteration 14 on each iteration took 3 to 5 minutes with its
+processor time about equal to its elapsed time, since only a few workers
+held violations. The antenna check then found 11 nets, which were repaired
+and routed again (167 violations after that route's first iteration).
 
 The 77-pin net ``crc_taken_unused`` of the earlier route is writer 1's
 ``crc_word_taken``. Its ``crc_word_valid`` input is tied low in
