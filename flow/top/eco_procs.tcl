@@ -60,6 +60,24 @@ proc eco_destroy_wires {names} {
   }
 }
 
+# The signal nets named in the router's violation report.
+proc eco_drc_nets {drc_report} {
+  set handle [open $drc_report]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 907 "$name, in $drc_report, is not in the database."
+    }
+    if {![$net isSpecial] && [lsearch -exact $nets $name] < 0} {
+      lappend nets $name
+    }
+  }
+  return $nets
+}
+
 # ROUTING AND EXTRACTION
 # The router also rewrites nets that it was not asked to route, and it can
 # drop one segment of a clock trunk with the non-default rule and count no
@@ -69,6 +87,10 @@ proc eco_destroy_wires {names} {
 # nets are routed again at once, so that no pass times them without
 # parasitics. Routing them again can break a few other trunks, so a pass
 # routes up to five times. The SPEF of each corner is returned.
+# Where the router leaves violations, the nets involved lose their wires and
+# get new guides before the next route. In pass 3 of the Release 1.1 rebuild
+# the router ended with four Metal5 shorts against the straps over u_obuf2,
+# after 60 iterations.
 proc eco_route {pass report_file} {
   set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
   set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
@@ -90,8 +112,20 @@ proc eco_route {pass report_file} {
     if {![design_is_routed]} {
       utl::error FLW 999 "The ECO left unrouted nets."
     }
-    if {![file exists $drc_report] || [file size $drc_report] > 0} {
-      utl::error FLW 989 "The router left violations in $drc_report."
+    if {![file exists $drc_report]} {
+      utl::error FLW 989 "The router wrote no violation report."
+    }
+    if {[file size $drc_report] > 0} {
+      set drc_nets [eco_drc_nets $drc_report]
+      if {$route == 5 || ![llength $drc_nets]} {
+        utl::error FLW 989 "The router left violations in $drc_report."
+      }
+      utl::warn FLW 906 "Pass $pass, route $route: violations left on [llength $drc_nets] nets, given new guides and routed again: $drc_nets"
+      file copy -force $drc_report $::env(REPORTS_DIR)/5_4_eco_drc_${pass}_$route.rpt
+      global_route -start_incremental
+      eco_destroy_wires $drc_nets
+      global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${pass}_$route.rpt
+      continue
     }
     global_connect
     write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
