@@ -289,6 +289,93 @@ no arc through it, while sign-off's check reads its slew. Removing it is a
 change of the RTL or the synthesis, which this rebuild does not make, so
 the ECO cuts it as before.
 
+Top ECO of the rebuild
+----------------------
+
+The detailed route and its antenna round were recorded, and ``make
+top-final THREADS=12`` at ``94c130c`` ran the ECO from that route in a
+later session (14:31). Each pass reads sign-off's extraction of the
+database before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - read before its edits (slow setup, hold slow and fast)
+     - edits
+     - routing
+   * - 1
+     - -0.473 ns (``u_pbuf/u_output/pin_word[52]``), -0.406 ns and
+       -0.283 ns (``u_reader/status_word[7]`` reset pin); 433 pins near
+       their limits, 6 clock nets over the slew target
+     - 72 port buffers, 19 gated scan outputs, 365 cells, 658 nets
+     - three routes: 112 and then 1 net open in the extraction, routed again
+   * - 2
+     - -1.412 ns at ``u_plane1/core_rst_n``, +0.194 ns and +0.037 ns; 69
+       pins, 1 clock net
+     - 33 cells, 57 nets
+     - one route
+   * - 3
+     - -0.293 ns (``u_pbuf/u_output/pin_word[1]``), +0.209 ns and
+       +0.059 ns; three ``B_DOUT`` nets of ``u_obuf2`` at 0.058 to 0.065 pF
+       against 0.064 pF, two fanouts of 9 and 10
+     - 8 cells, 13 nets
+     - stopped: four shorts left after 60 iterations
+
+The router's count in pass 3 went from 77 through 47, 33 and 9 to 4, and
+the ECO stopped at 17:22::
+
+  violation type: Short
+        srcs: net:u_pbuf/b_dout\[81\] net:VSS
+        bbox = (2518.4800, 355.9200) - (2518.6800, 357.9200) on Layer Metal5
+  [ERROR FLW-0989] The router left violations in .../5_4_eco_drc.rpt.
+
+All four shorts lie on Metal5 over ``u_obuf2`` (x 2,502 to 2,535 um, y 276
+to 378 um), where nets cross the SRAM against its supply straps. The nets
+are ``u_pbuf/b_dout[81]``, an A_DIN net of ``u_obuf0``, one of
+``u_march_a`` and a fanout net of ``u_march_b``, each with pins on both
+sides of the macro. A count of the port B ``DOUT`` loads on the pass 2
+database shows why so many nets cross there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - loads north of the macro
+     - loads south of the macro
+     - pin to load, median and worst
+   * - ``u_obuf0`` (MX, pins north)
+     - 32
+     - 0
+     - 39 um, 130 um
+   * - ``u_obuf1`` (MX, pins north)
+     - 32
+     - 0
+     - 43 um, 154 um
+   * - ``u_obuf2`` (R0, pins south)
+     - 23
+     - 9
+     - 176 um, 271 um
+   * - ``u_obuf3`` (R0, pins south)
+     - 8
+     - 24
+     - 33 um, 168 um
+
+The placer put 23 of ``u_obuf2``'s port B registers (``u_reader/dout_q``)
+north of the macro, away from its pins in the shared channel, so their
+nets run 137 um over the SRAM. That is also where the ``B_DOUT`` loads
+near the 0.064 pF limit come from. The top's placement does not hold the
+``DOUT`` registers in the channel, as the plan's floorplan intends, and no
+check measures it at the top. Mending it moves cells, so it is work for a
+rebuild from placement, which this run does not make.
+
+The ECO now sends the nets of any violation that a route leaves back
+through global and detailed routing, within the pass's five routes
+(``ae39664``). The parsing of the report and the incremental global route
+were run on the pass 2 database with this report: the four nets were
+found and their wires removed. The ECO was started again from the
+recorded route at ``ae39664`` (17:30), with the same thread count.
+
 Not run yet
 -----------
 

@@ -339,10 +339,19 @@ Runs
      - 873,267 cells
    * - ``19_release_run``, rebuild, top at ``94c130c`` (packet writer repaired)
      - top
-     - global route; detailed route started
-     - -0.687 at global route
+     - ECO pass 3, stopped on four Metal5 shorts over ``u_obuf2`` (FLW-0989); detailed route 0 violations after iteration 35
+     - -0.687 at global route, -0.473 before the ECO, -0.293 before pass 3
      - 
-     - -0.072 at global route (fast), -0.061 (slow)
+     - -0.072 at global route (fast), -0.406 before the ECO (slow), +0.059 before pass 3 (fast)
      - 0
+     - 0 (router, before the ECO)
+     - 
+   * - ``19_release_run``, rebuild, top ECO at ``ae39664``
+     - top
+     - ECO started again from the recorded route
+     - 
+     - 
+     - 
+     - 
      - 
      - 

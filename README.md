@@ -101,10 +101,14 @@ first pass then stopped on a top port among the pins near their limits
 (STA-0100), and it read setup -0.599 ns, hold -0.107 ns and a 77-pin net
 at 4.86 ns of slew that no repair had touched (*Open items*). That run's
 build was lost with its machine. The rebuild for the packet writer's
-repair (`94c130c`) signed the partition off again with the same figures,
-and its top reached global routing with no overflow, setup -0.687 ns and
-hold -0.072 ns; its detailed route is running (run record *Release 1.1
-run*, *Rebuild with the packet writer's repair*).
+repair (`94c130c`) signed the partition off again with the same figures.
+Its top reached global routing with no overflow, setup -0.687 ns and hold
+-0.072 ns, and its detailed route ended with 0 violations after 35
+iterations. The ECO then stopped in its third pass, on four Metal5 shorts
+over `u_obuf2` that the router left after 60 iterations (FLW-0989). The
+ECO now routes the nets of such violations again (`ae39664`) and runs
+again from the recorded route (run record *Release 1.1 run*, *Top ECO of
+the rebuild*).
 
 | change | before (Release 1.0) | after, and the run that shows it |
 |---|---|---|
@@ -125,6 +129,18 @@ run*, *Rebuild with the packet writer's repair*).
 | packet writer: refusals for room add up until the plane queue is seen empty (V1, V4) | `out_ready` high 2 of every 10 cycles overflowed `u_plane0`'s word queue, and a packet left with a wrong word under a good CRC | bench run `backpressure`, slow-link case: loss only as whole packets with the overflow bit and a gap; region model `--ready-sweep` at `40841e0`: plane queues at most 14 of 32 words under 214 `out_ready` patterns (162 before) |
 | packet writer: room from the length after the cycle's write (V2) | with the link held, planes 1 to 3 dropped their second full packet | bench run `backpressure`, held-link case: every plane delivers sequence numbers 0 and 1 whole; region model: two full packets committed in every region (before: 2, 1, 1, 1) |
 | output buffer's same-address check in the 256x32 SRAM model (V3) | only the partitions' row buffers checked | every functional port A write outside, and port B read inside, the region's committed unread words, in every bench run; fires at address 65 of all four macros with the room bound raised to 130 |
+
+## Scripts outside the flow
+
+These scripts were run once on a database of an earlier layout and are
+kept with the run records. Neither the build nor CI runs them.
+
+| script | what it did | commit at which it runs |
+|---|---|---|
+| `runs/15_fixed_trunk.tcl` | trunk drawn at the rule's width as fixed wires before a repair route (run record *Clean rebuild*) | `121085a` |
+| `runs/16_rail_vias.tcl`, `runs/16_pdn_halo.tcl` | rail to via distance, and the partition grid rebuilt with narrower SRAM halos (run record *Release 1.0 run*) | `62e9972` |
+| `runs/17_trunk_wires_trial.tcl`, `runs/17_trunk_band.py` | the drawn `core_clk` trunk on the placed top of Release 1.0 (run record *Fixes of the Release 1.0 review*) | `a3cfcf3` |
+| `runs/18_link_reader_equiv.sh` | equivalence of the link reader with the one of `1489d6a` (run record *Top trials from synthesis and the partition's clock entry*) | `b2e852f` |
 
 ## Layout of the repository
 
@@ -221,10 +237,16 @@ sign-off's register arrivals by more than 0.06 ns (the integration notes,
   being routed again. Its detailed route took 29 iterations to reach 0
   violations, the last ones at the clock hub (Metal2) and over `u_obuf2`,
   where two nets ran on Metal4 between the SRAM's supply stripes. The
-  ECO's first pass stopped with STA-0100 on a top port near its limit,
-  and the routed top holds a 77-pin net from an `sg13g2_inv_1` at 4.86 ns
-  of slew and SRAM `B_DOUT` loads up to 0.33 pF against 0.06 pF, which the
-  repairs ahead of the route did not mend (run record *Release 1.1 run*).
+  routed top holds a 77-pin net from an `sg13g2_inv_1` at 4.86 ns of slew
+  (writer 1's `crc_word_taken`, a logic constant that the repairs skip),
+  which the ECO cuts (run record *Release 1.1 run*).
+- The top's placement does not hold the output buffer's `DOUT` registers
+  in the channel that the SRAM pins face. In the rebuild, 23 of the 32
+  port B registers of `u_obuf2` lie north of the macro, a median 176 um
+  from their pins, so their nets cross the SRAM on Metal5 and TopMetal1.
+  This is where the `B_DOUT` loads near the 0.064 pF limit and the ECO's
+  Metal5 shorts of pass 3 came from (run record *Release 1.1 run*, *Top ECO
+  of the rebuild*). Mending it needs a rebuild of the top from placement.
 - The partition's rebuild at `84575fa` failed sign-off's sdc check only,
   on the `sg13g2_buf_16` driver that `84575fa` gave `core_clk` against the
   specification's `sg13g2_buf_4`. `99c4026` keeps `buf_4` and puts an
