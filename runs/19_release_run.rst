@@ -376,6 +376,16 @@ were run on the pass 2 database with this report: the four nets were
 found and their wires removed. The ECO was started again from the
 recorded route at ``ae39664`` (17:30), with the same thread count.
 
+The trunk check's script (``scripts/clock_trunk.sh``) was run on the
+finished route ahead of the ECO (``6_final_pre_eco.odb``)::
+
+  clock_trunk_core_clk_east                    Metal4        0.800    0.400    0.800      1  clock_spine 0.800/0.420
+  clock_trunk_u_plane3_clock                   Metal5        0.400    0.400    0.400      1  clock_spine 0.400/0.420
+  PASS clock_trunk every trunk segment from core_clk to u_plane*/core_clk is at least 2 times the minimum width
+
+The drawn trunk (``a3cfcf3``) thus comes through the route with no taper,
+against 59 in Release 1.0. The ECO's final database has not been measured.
+
 Not run yet
 -----------
 

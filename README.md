@@ -118,7 +118,7 @@ the rebuild*).
 | transition limits in both SDCs, clock slew measured at every clock pin | no limit (2.37 ns left at two pins) | 1.0 ns data, 0.25 ns clock; `make clock-slew` on Release 1.0: worst 0.225 ns, fails at a 0.20 ns limit |
 | views' clock insertion from the level's own registers, derated check arcs | top fast view max 1.096 ns below min 1.349 ns; reset recovery 0.318 ns optimistic | views written again from the Release 1.0 databases within 0.06 ns of sign-off; `make handoff` checks it and fails on the Release 1.0 views |
 | partition `core_clk` pin 0.8 um wide on Metal4, one entry buffer behind it | 0.2 um, a taper at every partition pin | pin from `84575fa`, entry buffer from `99c4026` |
-| clock trunk drawn as fixed wires (fourth approach) | 59 tapers | 0 tapers on a trial clock tree database, not yet routed through (`a3cfcf3`) |
+| clock trunk drawn as fixed wires (fourth approach) | 59 tapers | 0 tapers on a trial clock tree database (`a3cfcf3`), and on the rebuild's routed top before its ECO (`94c130c`) |
 | ECO routes open nets again in the same pass and stops on a net without parasitics; no 11% derate | passes 2 and 3 timed 95 and 2 open trunk nets | a trial of pass 1 from the release database closed them in three routes (`a9f2eb4`); not yet through a whole ECO |
 | locked `cells` goals at the planned sizes | 32,000 and 18,000 | 34,000 and 23,000 |
 | link reader: header length with selects of its own, status words held in a register at the DOUT stage (U8) | with the other changes above, the top's tree stage at -0.626 ns (`status2` to `word_pointer`), then -0.940 ns (`received` to `pin_word`) | tree stage at +0.191 ns setup, +0.163 ns and +0.050 ns hold in a top trial at `c5abfc3` against the partition views of `84575fa`; proven equivalent with the status data held (run record *Top trials from synthesis and the partition's clock entry*) |
@@ -228,13 +228,12 @@ sign-off's register arrivals by more than 0.06 ns (the integration notes,
   figure on a final database is 39 (64.8 um) at `e00582d`. Three
   approaches missed (run records *Release run*, *Trunk notch at a taper* and
   *Clean rebuild*). The fourth draws the trunk as fixed wires with its own
-  via stacks, so that the router connects none of its pins (`a3cfcf3`). On
-  a trial clock tree database it passes the trunk check with no taper, but
-  no trial has been routed through yet. The top trials from synthesis and
-  the Release 1.1 run stopped in detailed routing, since the global route
-  stage left the antenna check's wires in the database (see the table
-  above); they are removed since `6acc015`, and the top is
-  being routed again. Its detailed route took 29 iterations to reach 0
+  via stacks, so that the router connects none of its pins (`a3cfcf3`). The
+  trunk check's script passes on the rebuild's routed top with every
+  trunk segment at twice the minimum width or more (`6_final_pre_eco.odb`
+  at `94c130c`, run record *Release 1.1 run*). The final database after the
+  ECO has not been measured yet, so the row stays pending. An earlier route
+  of the top took 29 iterations to reach 0
   violations, the last ones at the clock hub (Metal2) and over `u_obuf2`,
   where two nets ran on Metal4 between the SRAM's supply stripes. The
   routed top holds a 77-pin net from an `sg13g2_inv_1` at 4.86 ns of slew
