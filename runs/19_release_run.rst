@@ -376,6 +376,28 @@ were run on the pass 2 database with this report: the four nets were
 found and their wires removed. The ECO was started again from the
 recorded route at ``ae39664`` (17:30), with the same thread count.
 
+Passes 1 and 2 repeated the first run's figures and edits exactly, and
+pass 3 again ended its route with the same four shorts. The new step then
+routed their nets again, without success::
+
+  [WARNING FLW-0906] Pass 3, route 1: violations left on 4 nets, given new guides and routed again: u_pbuf/u_march_a/_203_ u_pbuf/u_obuf0/net5677 {u_pbuf/b_dout\[81\]} net6408
+  [WARNING FLW-0906] Pass 3, route 2: violations left on 5 nets, given new guides and routed again: u_pbuf/u_march_a/_203_ u_pbuf/u_obuf0/net5677 {u_pbuf/b_dout\[81\]} net6408 u_pbuf/u_obuf0/net5681
+
+The second route went from 97 violations to 8 in about 50 iterations,
+with swings up to 284 on the way. Every one of these nets has pins on
+both sides of ``u_obuf2``: the ``u_march_a`` net runs from y 215 um to
+389 um, the ``u_obuf0`` nets come from buffers near y 684 um down to their
+``A_DIN`` pins at y 141 um, ``b_dout[81]`` goes to the pass 2 buffer
+north of the macro, and ``net6408`` is a fanout net from y 397 um to cells
+at y 215 to 227 um. New guides alone do not find room for them over the
+macro. The ECO of this run had not ended when this was written.
+
+The cure lies in the placement. The top's ``place.tcl`` moves the port
+registers next to their pins and fixes them before a second global
+placement. The registers on each 256x32's ``DOUT`` pins need the same
+treatment, so that the port B data and the logic behind it stay in the
+channel. That change rebuilds the top from placement.
+
 The trunk check's script (``scripts/clock_trunk.sh``) was run on the
 finished route ahead of the ECO (``6_final_pre_eco.odb``)::
 

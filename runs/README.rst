@@ -348,7 +348,7 @@ Runs
      - 
    * - ``19_release_run``, rebuild, top ECO at ``ae39664``
      - top
-     - ECO started again from the recorded route
+     - ECO pass 3: the same four shorts, and routes 1 and 2 of the violations' nets again left violations on them
      - 
      - 
      - 

@@ -106,9 +106,12 @@ Its top reached global routing with no overflow, setup -0.687 ns and hold
 -0.072 ns, and its detailed route ended with 0 violations after 35
 iterations. The ECO then stopped in its third pass, on four Metal5 shorts
 over `u_obuf2` that the router left after 60 iterations (FLW-0989). The
-ECO now routes the nets of such violations again (`ae39664`) and runs
-again from the recorded route (run record *Release 1.1 run*, *Top ECO of
-the rebuild*).
+ECO now routes the nets of such violations again (`ae39664`). Run again
+from the recorded route, it met the same shorts, and two more routes of
+their nets left violations on them, since each of these nets has pins on
+both sides of the macro (run record *Release 1.1 run*, *Top ECO of the
+rebuild*). The top needs its output buffer's `DOUT` registers held in the
+channel (*Open items*) and a rebuild from placement.
 
 | change | before (Release 1.0) | after, and the run that shows it |
 |---|---|---|
