@@ -398,6 +398,43 @@ placement. The registers on each 256x32's ``DOUT`` pins need the same
 treatment, so that the port B data and the logic behind it stay in the
 channel. That change rebuilds the top from placement.
 
+``runs/19_dout_registers.patch`` (against ``49d0644``, outside the flow)
+adds that step to ``flow/top/place.tcl``: each register on a 256x32
+``DOUT`` pin moves straight out from the pin, 4 um past the halo, and is
+fixed with the port registers before the second global placement. Run on
+the rebuild's ``2_pdn.odb``, it moved 256 registers. The port B loads and
+the placed timing (``estimate_parasitics -placement``, ideal clocks, slow
+corner) compare as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed top
+     - ``u_obuf2`` port B loads north of the macro
+     - pin to load, median and worst, ``u_obuf2``
+     - worst setup, ``link_clk``
+     - worst setup, ``core_clk``
+   * - rebuild at ``94c130c``
+     - 30 of 32
+     - 251 um, 275 um
+     - +0.019 ns (``u_output/pin_word[78]``)
+     - -0.089 ns (``u_status/entries[247]``)
+   * - with the patch
+     - 0 of 32
+     - 15.5 um, 19.2 um
+     - -0.215 ns (``u_output/pin_word[94]``)
+     - -0.013 ns (``u_status/entries[252]``)
+
+Every load of the four SRAMs lies within 23 um of its pin with the patch.
+The path from the port B registers through the link reader's select to
+the output pin stage on the east edge, however, loses 0.23 ns, since the
+registers that the placer had put north of ``u_obuf2`` were nearer the
+spine. That path already needed the ECO in this run (-0.473 ns before it),
+so the patch is not yet in the flow. The place stage's timing report
+stopped with STA-0574 on ``report_worst_slack -min >> $report`` in this
+trial session, which the recorded stage of the same script did not, and
+the trial wrote its database ahead of that report.
+
 The trunk check's script (``scripts/clock_trunk.sh``) was run on the
 finished route ahead of the ECO (``6_final_pre_eco.odb``)::
 
