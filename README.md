@@ -143,6 +143,7 @@ kept with the run records. Neither the build nor CI runs them.
 | `runs/15_fixed_trunk.tcl` | trunk drawn at the rule's width as fixed wires before a repair route (run record *Clean rebuild*) | `121085a` |
 | `runs/16_rail_vias.tcl`, `runs/16_pdn_halo.tcl` | rail to via distance, and the partition grid rebuilt with narrower SRAM halos (run record *Release 1.0 run*) | `62e9972` |
 | `runs/17_trunk_wires_trial.tcl`, `runs/17_trunk_band.py` | the drawn `core_clk` trunk on the placed top of Release 1.0 (run record *Fixes of the Release 1.0 review*) | `a3cfcf3` |
+| `runs/19_dout_registers.patch` | output buffer `DOUT` registers held beside their pins in the top's placement, a trial on the rebuild's grid database (run record *Release 1.1 run*) | applies to `49d0644` |
 | `runs/18_link_reader_equiv.sh` | equivalence of the link reader with the one of `1489d6a` (run record *Top trials from synthesis and the partition's clock entry*) | `b2e852f` |
 
 ## Layout of the repository
@@ -248,7 +249,11 @@ sign-off's register arrivals by more than 0.06 ns (the integration notes,
   from their pins, so their nets cross the SRAM on Metal5 and TopMetal1.
   This is where the `B_DOUT` loads near the 0.064 pF limit and the ECO's
   Metal5 shorts of pass 3 came from (run record *Release 1.1 run*, *Top ECO
-  of the rebuild*). Mending it needs a rebuild of the top from placement.
+  of the rebuild*). A trial that holds every such register beside its pin
+  (`runs/19_dout_registers.patch`) brings them to a median of 15.5 um, but
+  the placed setup of the link output path falls from +0.019 ns to
+  -0.215 ns, so it is not in the flow yet. Mending it needs a rebuild of
+  the top from placement.
 - The partition's rebuild at `84575fa` failed sign-off's sdc check only,
   on the `sg13g2_buf_16` driver that `84575fa` gave `core_clk` against the
   specification's `sg13g2_buf_4`. `99c4026` keeps `buf_4` and puts an
