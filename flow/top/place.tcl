@@ -131,6 +131,50 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
+# SRAM OUTPUT REGISTERS
+# Each output buffer DOUT pin feeds a register that moves straight out from
+# the pin, past the halo, into the channel that the pins face. Left to the
+# placer, 23 of u_obuf2's port B registers went to the far side of the
+# macro, and their nets crowded the Metal5 straps over it.
+set sram_depth [expr {round(($::env(TOP_MACRO_HALO) + 4) * $dbu)}]
+set sram_registers {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" ||
+        ![string match *_DOUT* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set gaps [list \
+      [list [expr {$x - [$box xMin]}] -1 0] \
+      [list [expr {[$box xMax] - $x}] 1 0] \
+      [list [expr {$y - [$box yMin]}] 0 -1] \
+      [list [expr {[$box yMax] - $y}] 0 1]]
+    lassign [lindex [lsort -integer -index 0 $gaps] 0] gap dx dy
+    set x [expr {$x + $dx * ($gap + $sram_depth)}]
+    set y [expr {$y + $dy * ($gap + $sram_depth)}]
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {[$load isInputSignal] && [[$register getMaster] isSequential]} {
+        $register setLocation $x $y
+        $register setPlacementStatus PLACED
+        lappend port_registers $register
+        lappend sram_registers $register
+      }
+    }
+  }
+}
+set sram_registers [lsort -unique $sram_registers]
+if {![llength $sram_registers]} {
+  utl::error FLW 908 "No register found on an SRAM DOUT pin."
+}
+utl::info FLW 909 "[llength $sram_registers] registers moved beside their SRAM DOUT pins."
+
 set port_registers [lsort -unique $port_registers]
 detailed_placement
 foreach inst $port_registers {
@@ -140,6 +184,75 @@ utl::info FLW 940 "[llength $port_registers] port registers fixed beside their p
 global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
 foreach blockage $tunnels {
   odb::dbBlockage_destroy $blockage
+}
+
+# READ SELECT REGISTERS
+# The link reader's selects of the DOUT registers fan out to 64 bits and
+# more along the channel. Global placement left their registers, and an
+# inverter that synthesis put on one of them, up to 700 um north of most
+# loads, beside the reader's control logic, and the fanout tree then took
+# 1.9 ns of the 7.5 ns link cycle. Each reader register with 64 loads or
+# more, and each inverter or buffer that it drives, moves to the median of
+# its own loads.
+proc leaf_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        lappend loads $inst
+      } elseif {[output_net $inst] ne ""} {
+        lappend nets [output_net $inst]
+      }
+    }
+  }
+  return $loads
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+proc move_to_loads {inst} {
+  set loads [leaf_loads [output_net $inst]]
+  set xs [lsort -integer [lmap load $loads {lindex [$load getLocation] 0}]]
+  set ys [lsort -integer [lmap load $loads {lindex [$load getLocation] 1}]]
+  set middle [expr {[llength $loads] / 2}]
+  $inst setLocation [lindex $xs $middle] [lindex $ys $middle]
+  $inst setPlacementStatus PLACED
+  utl::info FLW 904 [format "%s moved to the median of its %d loads, %.1f %.1f um." [$inst getName] \
+    [llength $loads] [expr {[lindex $xs $middle] / double($::dbu)}] [expr {[lindex $ys $middle] / double($::dbu)}]]
+}
+
+set select_registers 0
+foreach inst [$block getInsts] {
+  if {![string match u_pbuf/u_reader/* [$inst getName]] || ![[$inst getMaster] isSequential] ||
+      [output_net $inst] eq "" || [llength [leaf_loads [output_net $inst]]] < 64} {
+    continue
+  }
+  foreach iterm [[output_net $inst] getITerms] {
+    set cell [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]] &&
+        [output_net $cell] ne ""} {
+      move_to_loads $cell
+    }
+  }
+  move_to_loads $inst
+  incr select_registers
+}
+if {$select_registers == 0} {
+  utl::error FLW 913 "No link reader register drives 64 loads or more."
 }
 
 # SCAN CHAINS
