@@ -398,9 +398,8 @@ placement. The registers on each 256x32's ``DOUT`` pins need the same
 treatment, so that the port B data and the logic behind it stay in the
 channel. That change rebuilds the top from placement.
 
-``runs/19_dout_registers.patch`` (against ``49d0644``, outside the flow)
-adds that step to ``flow/top/place.tcl``: each register on a 256x32
-``DOUT`` pin moves straight out from the pin, 4 um past the halo, and is
+A patch against ``49d0644`` added that step to ``flow/top/place.tcl``:
+each register on a 256x32 ``DOUT`` pin moves straight out from the pin, 4 um past the halo, and is
 fixed with the port registers before the second global placement. Run on
 the rebuild's ``2_pdn.odb``, it moved 256 registers. The port B loads and
 the placed timing (``estimate_parasitics -placement``, ideal clocks, slow
@@ -430,7 +429,7 @@ The path from the port B registers through the link reader's select to
 the output pin stage on the east edge, however, loses 0.23 ns, since the
 registers that the placer had put north of ``u_obuf2`` were nearer the
 spine. That path already needed the ECO in this run (-0.473 ns before it),
-so the patch is not yet in the flow. The place stage's timing report
+so the patch was first kept outside the flow. The place stage's timing report
 stopped with STA-0574 on ``report_worst_slack -min >> $report`` in this
 trial session, which the recorded stage of the same script did not, and
 the trial wrote its database ahead of that report.
@@ -444,6 +443,108 @@ finished route ahead of the ECO (``6_final_pre_eco.odb``)::
 
 The drawn trunk (``a3cfcf3``) thus comes through the route with no taper,
 against 59 in Release 1.0. The ECO's final database has not been measured.
+
+Top rebuilt from placement
+--------------------------
+
+The patch's step went into ``flow/top/place.tcl`` at ``4a21f32``, with
+one more. The trial's worst ``link_clk`` path did not start at a ``DOUT``
+register but at ``u_reader/half2``, the select between the two halves of
+``word_data``. Global placement had left that register at (2,578 um,
+900 um), beside the reader's control logic, although the median of its
+128 loads lies at y 214 um in the channel, and an inverter of the select
+stood at (3,441 um, 900 um). The fanout tree therefore ran 860 um east,
+980 um back west and then south into the channel, and took 1.86 ns of the
+7.5 ns link cycle from the register's output to the select gate. The new
+step moves every link reader register with 64 loads or more, and each
+inverter or buffer that it drives, to the median of its own loads::
+
+  [INFO FLW-0909] 256 registers moved beside their SRAM DOUT pins.
+  [INFO FLW-0904] u_pbuf/u_reader/_1788_ moved to the median of its 58 loads, 2734.5 204.5 um.
+  [INFO FLW-0904] u_pbuf/u_reader/half2$_DFF_PN0_ moved to the median of its 128 loads, 2825.9 213.8 um.
+  [INFO FLW-0904] u_pbuf/u_reader/_1784_ moved to the median of its 22 loads, 3337.6 197.7 um.
+  [INFO FLW-0904] u_pbuf/u_reader/status2$_DFF_PN0_ moved to the median of its 109 loads, 2702.4 220.1 um.
+
+In a trial that moved the two registers alone, the inverter stayed in the
+north and the placement's setup repair ended at -1.041 ns. With the
+inverters moved too, it ended at -0.168 ns, and the recorded stage
+repeated that trial exactly. The setup repair's result varies a lot with
+small changes here: before it, the three placements stood at -2.833,
+-3.244 and -4.305 ns.
+
+``DOUT`` loads on the recorded ``3_place.odb`` (pin to register):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - loads
+     - median
+     - worst
+     - on the far side of the macro
+   * - ``u_obuf0`` (MX)
+     - 64
+     - 14.4 um
+     - 14.6 um
+     - 0
+   * - ``u_obuf1`` (MX)
+     - 64
+     - 14.4 um
+     - 14.6 um
+     - 0
+   * - ``u_obuf2`` (R0)
+     - 64
+     - 15.5 um
+     - 19.2 um
+     - 0
+   * - ``u_obuf3`` (R0)
+     - 64
+     - 19.0 um
+     - 23.0 um
+     - 0
+
+``make top-final THREADS=12`` in the clone at ``4a21f32`` kept the
+partition and the top's synthesis, floorplan and grid, and ran the top
+again from placement (22:48). Worst slack by stage, slow corner unless
+named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - rebuild at ``94c130c``
+     - at ``4a21f32``
+   * - placement, ideal clocks, setup
+     - +0.019 ns ``link_clk``, -0.089 ns ``core_clk``
+     - -0.182 ns ``link_clk`` (``pin_word[19]``), -0.013 ns ``core_clk``
+   * - clock tree, setup
+     - +0.052 ns
+     - +0.176 ns
+   * - clock tree, hold slow and fast
+     - +0.189 ns, +0.050 ns
+     - +0.162 ns, +0.051 ns
+   * - global route, setup
+     - -0.687 ns
+     - -2.005 ns
+   * - global route, hold slow and fast
+     - -0.061 ns, -0.072 ns
+     - -0.302 ns, -0.160 ns
+   * - global route overflow
+     - 0
+     - 0
+
+The two worst paths at global route (-2.01 and -1.98 ns) run from
+``u_reader/status_word[12]`` through an ``sg13g2_inv_1`` (1.07 ns) and an
+``sg13g2_a22oi_1`` (2.63 ns) whose nets were left unbuffered, so they are
+slew faults for the ECO's electrical repair. Behind them come
+``status_word[9]`` (-0.90 ns), ``half2`` to ``pin_word[6]`` (-0.83 ns,
+launched at 4.10 ns and captured at 3.63 ns) and writer 1's
+``sequence_number`` on ``core_clk`` (-0.54 ns, against -0.49 ns before).
+The hold misses are on ``a_dout_q`` at the fast corner (-0.16 ns), now
+that those registers sit at the SRAM pins, and on ``pin_word[129]``
+(-0.12 ns). The detailed route started at 23:06 with these figures,
+since the route of the rebuild at ``94c130c`` went into its ECO at
+-0.687 ns and the fault that stopped that ECO lies in the layout.
 
 Not run yet
 -----------

@@ -355,3 +355,12 @@ Runs
      - 
      - 
      - 
+   * - ``19_release_run``, rebuild, top from placement at ``4a21f32`` (``DOUT`` and select registers placed)
+     - top
+     - global route; detailed route running
+     - -0.182 placed (ideal clocks), +0.176 at the tree, -2.005 at global route
+     - 
+     - +0.051 at the tree (fast), -0.302 at global route (slow)
+     - 0
+     - 
+     - 

@@ -110,8 +110,9 @@ ECO now routes the nets of such violations again (`ae39664`). Run again
 from the recorded route, it met the same shorts, and two more routes of
 their nets left violations on them, since each of these nets has pins on
 both sides of the macro (run record *Release 1.1 run*, *Top ECO of the
-rebuild*). The top needs its output buffer's `DOUT` registers held in the
-channel (*Open items*) and a rebuild from placement.
+rebuild*). The top's placement now holds its output buffer's `DOUT` registers in
+the channel (`4a21f32`), and the top is being rebuilt from placement
+(*Open items*).
 
 | change | before (Release 1.0) | after, and the run that shows it |
 |---|---|---|
@@ -143,7 +144,6 @@ kept with the run records. Neither the build nor CI runs them.
 | `runs/15_fixed_trunk.tcl` | trunk drawn at the rule's width as fixed wires before a repair route (run record *Clean rebuild*) | `121085a` |
 | `runs/16_rail_vias.tcl`, `runs/16_pdn_halo.tcl` | rail to via distance, and the partition grid rebuilt with narrower SRAM halos (run record *Release 1.0 run*) | `62e9972` |
 | `runs/17_trunk_wires_trial.tcl`, `runs/17_trunk_band.py` | the drawn `core_clk` trunk on the placed top of Release 1.0 (run record *Fixes of the Release 1.0 review*) | `a3cfcf3` |
-| `runs/19_dout_registers.patch` | output buffer `DOUT` registers held beside their pins in the top's placement, a trial on the rebuild's grid database (run record *Release 1.1 run*) | applies to `49d0644` |
 | `runs/18_link_reader_equiv.sh` | equivalence of the link reader with the one of `1489d6a` (run record *Top trials from synthesis and the partition's clock entry*) | `b2e852f` |
 
 ## Layout of the repository
@@ -243,17 +243,17 @@ sign-off's register arrivals by more than 0.06 ns (the integration notes,
   routed top holds a 77-pin net from an `sg13g2_inv_1` at 4.86 ns of slew
   (writer 1's `crc_word_taken`, a logic constant that the repairs skip),
   which the ECO cuts (run record *Release 1.1 run*).
-- The top's placement does not hold the output buffer's `DOUT` registers
-  in the channel that the SRAM pins face. In the rebuild, 23 of the 32
-  port B registers of `u_obuf2` lie north of the macro, a median 176 um
-  from their pins, so their nets cross the SRAM on Metal5 and TopMetal1.
-  This is where the `B_DOUT` loads near the 0.064 pF limit and the ECO's
-  Metal5 shorts of pass 3 came from (run record *Release 1.1 run*, *Top ECO
-  of the rebuild*). A trial that holds every such register beside its pin
-  (`runs/19_dout_registers.patch`) brings them to a median of 15.5 um, but
-  the placed setup of the link output path falls from +0.019 ns to
-  -0.215 ns, so it is not in the flow yet. Mending it needs a rebuild of
-  the top from placement.
+- The top's placement holds every output buffer `DOUT` register beside
+  its pin since `4a21f32` (median 14.4 to 19.0 um, none on the far side of
+  a macro), and moves the link reader's select registers into the channel
+  with their loads. Before it, 23 of the 32 port B registers of `u_obuf2`
+  lay north of the macro, and their nets, crossing the SRAM on Metal5,
+  gave the `B_DOUT` loads near the 0.064 pF limit and the ECO's Metal5
+  shorts. The top rebuilt from placement reached global routing with no
+  overflow but setup -2.005 ns (two unbuffered `status_word` nets, then
+  -0.90 ns) and hold -0.302 ns, against -0.687 ns and -0.072 ns before
+  (run record *Release 1.1 run*, *Top rebuilt from placement*). Its
+  detailed route, ECO and sign-off are still to run.
 - The partition's rebuild at `84575fa` failed sign-off's sdc check only,
   on the `sg13g2_buf_16` driver that `84575fa` gave `core_clk` against the
   specification's `sg13g2_buf_4`. `99c4026` keeps `buf_4` and puts an
