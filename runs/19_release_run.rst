@@ -398,8 +398,8 @@ placement. The registers on each 256x32's ``DOUT`` pins need the same
 treatment, so that the port B data and the logic behind it stay in the
 channel. That change rebuilds the top from placement.
 
-A patch against ``49d0644`` added that step to ``flow/top/place.tcl``:
-each register on a 256x32 ``DOUT`` pin moves straight out from the pin, 4 um past the halo, and is
+``runs/19_dout_registers.patch`` (against ``49d0644``) adds that step to
+``flow/top/place.tcl``: each register on a 256x32 ``DOUT`` pin moves straight out from the pin, 4 um past the halo, and is
 fixed with the port registers before the second global placement. Run on
 the rebuild's ``2_pdn.odb``, it moved 256 registers. The port B loads and
 the placed timing (``estimate_parasitics -placement``, ideal clocks, slow

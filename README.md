@@ -144,6 +144,7 @@ kept with the run records. Neither the build nor CI runs them.
 | `runs/15_fixed_trunk.tcl` | trunk drawn at the rule's width as fixed wires before a repair route (run record *Clean rebuild*) | `121085a` |
 | `runs/16_rail_vias.tcl`, `runs/16_pdn_halo.tcl` | rail to via distance, and the partition grid rebuilt with narrower SRAM halos (run record *Release 1.0 run*) | `62e9972` |
 | `runs/17_trunk_wires_trial.tcl`, `runs/17_trunk_band.py` | the drawn `core_clk` trunk on the placed top of Release 1.0 (run record *Fixes of the Release 1.0 review*) | `a3cfcf3` |
+| `runs/19_dout_registers.patch` | output buffer `DOUT` registers held beside their pins in the top's placement, a trial on the rebuild's grid database (run record *Release 1.1 run*); the flow has the step since `4a21f32` | applies to `49d0644` |
 | `runs/18_link_reader_equiv.sh` | equivalence of the link reader with the one of `1489d6a` (run record *Top trials from synthesis and the partition's clock entry*) | `b2e852f` |
 
 ## Layout of the repository
