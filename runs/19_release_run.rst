@@ -546,6 +546,18 @@ that those registers sit at the SRAM pins, and on ``pin_word[129]``
 since the route of the rebuild at ``94c130c`` went into its ECO at
 -0.687 ns and the fault that stopped that ECO lies in the layout.
 
+The detailed route of this placement converged much faster than the
+rebuild's before it. It reached 0 violations after iteration 21 and took
+two antenna rounds (6 nets, then 1), each routed again to 0. It ran from
+22:57 to 00:33, 1 h 36 min on 12 threads, against 4 h 41 min for the
+route of ``25609e1``, and left 3.03 m of wire and 243,347 vias. The
+violations after each iteration were 13,116, 2,592, 2,009, 519, 389,
+302, 238, 211, 133, 95, 73, 73, 30, 28, 28, 28, 16, 16, 16, 13, 13 and 0.
+
+The ECO began at 00:40 from sign-off's extraction of this route::
+
+  [INFO FLW-0993] Pass 1: 517 pins near their limits, 4 clock nets over the slew target, setup -2.009 ns, hold -0.203 ns.
+
 Not run yet
 -----------
 

@@ -357,10 +357,10 @@ Runs
      - 
    * - ``19_release_run``, rebuild, top from placement at ``4a21f32`` (``DOUT`` and select registers placed)
      - top
-     - global route; detailed route running
-     - -0.182 placed (ideal clocks), +0.176 at the tree, -2.005 at global route
+     - detailed route 0 violations after iteration 21 (1 h 36 min); ECO running
+     - -0.182 placed (ideal clocks), +0.176 at the tree, -2.005 at global route, -2.009 before the ECO
      - 
-     - +0.051 at the tree (fast), -0.302 at global route (slow)
+     - +0.051 at the tree (fast), -0.302 at global route (slow), -0.203 before the ECO
      - 0
-     - 
+     - 0 (router, before the ECO)
      - 
