@@ -153,6 +153,22 @@ proc eco_port_buffers {pass} {
 remove_fillers
 set fraction $::env(TOP_ECO_LIMIT_FRACTION)
 set passes $::env(TOP_ECO_PASSES)
+
+# BEST PASS
+# A pass's edits can leave timing worse than they found it. In the rebuild
+# for Release 1.1, two gates sized up in pass 3 took pin_word[3] from
+# +0.001 ns to -0.275 ns once their nets were routed again. A routed pass is
+# judged by its violations and then by its negative slack, and the ECO's
+# output is the best of them.
+set output $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+set best_copy $::env(RESULTS_DIR)/5_4_eco_best.odb
+set best_pass 0
+set best_score {}
+proc eco_better {score best} {
+  lassign $score violations slack
+  lassign $best best_violations best_slack
+  return [expr {$violations < $best_violations || ($violations == $best_violations && $slack >= $best_slack)}]
+}
 for {set pass 1} {1} {incr pass} {
   # The timer would take a net that the SPEF leaves out or only partly covers
   # by its pins alone, as if it had no wire. A pass therefore never starts on
@@ -175,6 +191,15 @@ for {set pass 1} {1} {incr pass} {
   set hold [eco_worst_slack min]
   utl::info FLW 993 [format "Pass %d: %d pins near their limits, %d clock nets over the slew target, setup %.3f ns, hold %.3f ns." \
     $pass [llength $violators] [llength $clock_nets] $setup $hold]
+  if {$pass > 1} {
+    set over [concat [eco_violators slew 1.0] [eco_violators capacitance 1.0]]
+    set score [list [llength $over] [expr {min($setup, 0.0) + min($hold, 0.0)}]]
+    if {$best_pass == 0 || [eco_better $score $best_score]} {
+      file copy -force $output $best_copy
+      set best_pass [expr {$pass - 1}]
+      set best_score $score
+    }
+  }
   # A pass's own repairs can break timing elsewhere (a fanout split on the
   # reset tree did once), so a pass that sees negative slack repairs again.
   if {$pass > 1 && ![llength $violators] && ![llength $clock_nets] && $setup >= 0 && $hold >= 0} {
@@ -321,6 +346,16 @@ for {set pass 1} {1} {incr pass} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$pass.rpt
   set spef_files [eco_route $pass $report_file]
 }
+
+if {$best_pass == 0} {
+  utl::error FLW 915 "No pass of the ECO was routed and timed."
+}
+if {$best_pass != $pass - 1} {
+  file copy -force $best_copy $output
+  utl::warn FLW 916 [format "The ECO's output is the database of pass %d (%d pins over their limits, negative slack %.3f ns), since the passes after it left timing worse." \
+    $best_pass {*}$best_score]
+}
+file delete $best_copy
 
 foreach pass_files [glob -nocomplain $::env(RESULTS_DIR)/5_4_eco_check_*] {
   file delete $pass_files
