@@ -60,7 +60,7 @@ lib = { slow = "build/plane/views/rawenc_plane_slow.lib", typical = "build/plane
 # core_clk and link_clk meet only at the output buffer.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_pbuf.u_bist_ctrl.b_start", "u_pbuf.u_march_b.done", "u_pbuf.u_march_b.fail", "u_pbuf.u_reader.link_ack", "u_pbuf.u_reader.read_gray", "u_pbuf.u_writer0.count", "u_pbuf.u_writer0.count_gray", "u_pbuf.u_writer1.count", "u_pbuf.u_writer1.count_gray", "u_pbuf.u_status.posted", "u_pbuf.u_reader.status_taken"]
+from = ["u_pbuf.u_bist_ctrl.b_start", "u_pbuf.u_march_b.done", "u_pbuf.u_march_b.fail", "u_pbuf.u_reader.link_ack", "u_pbuf.u_reader.read_gray", "u_pbuf.u_writer0.count_gray", "u_pbuf.u_writer1.count_gray", "u_pbuf.u_status.posted", "u_pbuf.u_reader.status_taken"]
 reason = "Gray packet counts and read pointers, the status store's one-bit posted and taken counts, the port B MBIST start, done and fail levels and the link's acknowledge, each through a two-flop synchronizer of the receiving clock"
 
 [[crossing]]

@@ -29,7 +29,22 @@ if {$top_output eq "6_final"} {
 # FILL
 # Plain fill only. The kit's decap cells break rule M1.b.
 filler_placement $::env(FILL_CELLS)
+
+# SUPPLY PINS
+# global_connect skips cells marked do-not-touch, and the tree stage marks
+# the drawn trunk's buffers so, which left their supply pins on no net. The
+# mark is lifted while the pins are tied.
+set untouched {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend untouched $inst
+  }
+}
 global_connect
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
 check_placement
 
 # DATABASE, DEF AND NETLIST
