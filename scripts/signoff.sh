@@ -37,11 +37,14 @@ passed() {
 
 # LEVELS
 # The partition's sign-off runs beside the top's flow, which needs only the
-# partition's views, and the top's sign-off starts as soon as its flow ends.
+# partition's views. The top's LVS takes the partition as clean only once
+# the partition has signed off, so the top's sign-off waits for it.
 step plane_flow make plane-final
 if passed plane_flow; then
   step signoff_plane signoff_run rawenc_plane &
+  plane_signoff=$!
   step top_flow make top-final
+  wait "$plane_signoff"
 else
   echo "fail 0" >"$log_dir/signoff_plane.status"
   echo "fail 0" >"$log_dir/top_flow.status"
