@@ -558,6 +558,90 @@ The ECO began at 00:40 from sign-off's extraction of this route::
 
   [INFO FLW-0993] Pass 1: 517 pins near their limits, 4 clock nets over the slew target, setup -2.009 ns, hold -0.203 ns.
 
+The ECO ran from 00:40 to about 02:25 with 12 threads, and the finish and
+GDS followed. Sign-off's extraction, then the check session's, read before
+each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - pins near their limits
+     - setup
+     - hold
+     - edits
+   * - 1
+     - 517, and 4 clock nets over the slew target
+     - -2.009 ns
+     - -0.203 ns
+     - 72 port buffers, 19 slow stages, 439 cells added or resized, 771 nets routed again (then 101, 6 and 5 nets open in the extraction)
+   * - 2
+     - 56
+     - +0.051 ns
+     - +0.042 ns
+     - 24 cells, 44 nets
+   * - 3
+     - 2
+     - +0.001 ns
+     - +0.052 ns
+     - 4 cells, 6 nets
+   * - 4 (reads only)
+     - 0
+     - -0.275 ns (``u_output/pin_word[3]``)
+     - +0.052 ns
+     -
+
+Pass 1 closed the two unbuffered ``status_word`` nets and the link path,
+and every route of the ECO ended without a violation. Pass 3, however,
+made things worse. Its setup repair, with its 0.1 ns margin, saw
+``pin_word[3]`` at -0.086 ns on estimated wires and sized up two gates,
+and once their nets were routed again the extraction put the same
+endpoint at -0.275 ns. Since the last pass only reads, that became the
+ECO's output::
+
+  [WARNING FLW-0976] Left after the ECO:  , setup -0.275 ns, hold 0.052 ns
+
+From ``3454c0b`` the ECO keeps each routed pass's database while it is
+the best so far, judged by the pins over their limits and then by the
+sum of negative setup and hold slack, and its output is the best one
+(FLW 916 names it). On this route that is the database after pass 2 (or
+pass 1), with setup +0.001 ns or better by the check session's
+extraction. The ECO was started again at ``3454c0b`` from the recorded
+route in a second clone, with 12 threads.
+
+Sign-off of the rebuild at ``4a21f32``
+--------------------------------------
+
+``make signoff RECORD=1 THREADS=12 SIGNOFF_JOBS=5`` ran in the clone at
+``4a21f32`` from 02:29 on the recorded stages. The partition gave SIGNOFF
+PASS with 30 checks again (02:57). The top's sign-off read the ECO's
+output above, and its failures name three faults besides the setup miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - sign-off's line
+     - cause and fix
+   * - ``slack``
+     - setup -0.27476 ns in ``func`` and ``mbist``, ``half2`` to ``pin_word[3]``, 10 of 8,369 endpoints
+     - the ECO's last pass, as above; the ECO keeps its best pass from ``3454c0b``. The ECO's check session read the same figure, so its extraction agrees with sign-off's.
+   * - ``grid``, ``ir``
+     - 18 supply pins on no net; the current of ``clock_buffer_u_plane0_clock`` and 8 more can't be counted
+     - ``global_connect`` skips cells marked do-not-touch, which the tree stage gives the drawn trunk's nine buffers. The finish lifts the mark while it ties them (``eae1db4``): on this final database a plain ``global_connect`` left the 18 pins open, and the mended step left 0.
+   * - ``crossings``
+     - ``u_writer0.count`` and ``u_writer1.count`` match no crossing
+     - the writers' binary counts no longer cross, only their Gray copies; the names left the list (``eae1db4``)
+   * - ``lvs``
+     - the partition inside the top not shown clean
+     - the top's sign-off began with the partition's, since both flows were recorded, and its LVS ran before the partition had signed off. ``make signoff`` now starts the top's sign-off after the partition's (``6e7807f``).
+
+The other checks that had ended by 03:45 passed, among them equivalence,
+electrical, clocks, constraints, routing, bench (16 items), coverage,
+gate-level simulation and power. The ECO was started again at
+``eae1db4`` in a second clone at 03:00, since the finish is one of its
+inputs.
+
 Not run yet
 -----------
 

@@ -111,8 +111,17 @@ from the recorded route, it met the same shorts, and two more routes of
 their nets left violations on them, since each of these nets has pins on
 both sides of the macro (run record *Release 1.1 run*, *Top ECO of the
 rebuild*). The top's placement now holds its output buffer's `DOUT` registers in
-the channel (`4a21f32`), and the top is being rebuilt from placement
-(*Open items*).
+the channel (`4a21f32`). Rebuilt from placement, the top's detailed route
+reached 0 violations in 1 h 36 min, and its ECO ended every route clean
+and brought setup from -2.009 ns to +0.051 ns and then +0.001 ns in two
+passes. Its third pass left -0.275 ns, which became the output, so the
+top's sign-off at `4a21f32` failed on setup, and also on 18 supply pins
+of the drawn trunk's buffers, two stale crossing names and an LVS that
+ran before the partition's sign-off had ended. The partition signed off
+again (SIGNOFF PASS, 30 checks). Each of the four faults has a fix
+(`3454c0b`, `eae1db4`, `6e7807f`), and the top's ECO, finish and
+sign-off are to run again from the recorded route (run record *Release
+1.1 run*, *Sign-off of the rebuild at `4a21f32`*).
 
 | change | before (Release 1.0) | after, and the run that shows it |
 |---|---|---|
@@ -254,7 +263,8 @@ sign-off's register arrivals by more than 0.06 ns (the integration notes,
   overflow but setup -2.005 ns (two unbuffered `status_word` nets, then
   -0.90 ns) and hold -0.302 ns, against -0.687 ns and -0.072 ns before
   (run record *Release 1.1 run*, *Top rebuilt from placement*). Its
-  detailed route, ECO and sign-off are still to run.
+  detailed route reached 0 violations and its ECO ended clean, and the
+  ECO's figures are in the status above.
 - The partition's rebuild at `84575fa` failed sign-off's sdc check only,
   on the `sg13g2_buf_16` driver that `84575fa` gave `core_clk` against the
   specification's `sg13g2_buf_4`. `99c4026` keeps `buf_4` and puts an
