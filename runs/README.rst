@@ -357,10 +357,10 @@ Runs
      - 
    * - ``19_release_run``, rebuild, top from placement at ``4a21f32`` (``DOUT`` and select registers placed)
      - top
-     - detailed route 0 violations after iteration 21 (1 h 36 min); ECO running
-     - -0.182 placed (ideal clocks), +0.176 at the tree, -2.005 at global route, -2.009 before the ECO
-     - 
-     - +0.051 at the tree (fast), -0.302 at global route (slow), -0.203 before the ECO
+     - GDS and top sign-off, failed (setup, grid, ir, crossings, lvs); partition SIGNOFF PASS, 30 checks
+     - -0.182 placed (ideal clocks), +0.176 at the tree, -2.005 at global route, -2.009 before the ECO, +0.001 after pass 2, -0.275 at sign-off
+     - 1.872 ns over 10 endpoints at sign-off
+     - +0.051 at the tree (fast), -0.302 at global route (slow), -0.203 before the ECO, +0.052 after it (fast)
      - 0
-     - 0 (router, before the ECO)
+     - 0 (router, each ECO route)
      - 
