@@ -642,6 +642,10 @@ gate-level simulation and power. The ECO was started again at
 ``eae1db4`` in a second clone at 03:00, since the finish is one of its
 inputs.
 
+``make clock-trunk`` on this final database passed: every trunk segment
+from ``core_clk`` to the four partition pins is at least twice the
+minimum width, after the ECO as before it.
+
 Not run yet
 -----------
 
