@@ -245,8 +245,9 @@ sign-off's register arrivals by more than 0.06 ns (the integration notes,
   via stacks, so that the router connects none of its pins (`a3cfcf3`). The
   trunk check's script passes on the rebuild's routed top with every
   trunk segment at twice the minimum width or more (`6_final_pre_eco.odb`
-  at `94c130c`, run record *Release 1.1 run*). The final database after the
-  ECO has not been measured yet, so the row stays pending. An earlier route
+  at `94c130c`, run record *Release 1.1 run*), and on the final database
+  after the ECO of the top rebuilt at `4a21f32`. The row stays pending
+  until a whole `make signoff` passes it. An earlier route
   of the top took 29 iterations to reach 0
   violations, the last ones at the clock hub (Metal2) and over `u_obuf2`,
   where two nets ran on Metal4 between the SRAM's supply stripes. The
