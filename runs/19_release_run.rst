@@ -631,7 +631,7 @@ output above, and its failures name three faults besides the setup miss:
      - ``global_connect`` skips cells marked do-not-touch, which the tree stage gives the drawn trunk's nine buffers. The finish lifts the mark while it ties them (``eae1db4``): on this final database a plain ``global_connect`` left the 18 pins open, and the mended step left 0.
    * - ``crossings``
      - ``u_writer0.count`` and ``u_writer1.count`` match no crossing
-     - the writers' binary counts no longer cross, only their Gray copies; the names left the list (``eae1db4``)
+     - the writers' binary counts no longer cross, only their Gray copies; the names left the list (``eae1db4``), and ``signoff run --only crossings`` then passed 10 of 10 on the same final database
    * - ``lvs``
      - the partition inside the top not shown clean
      - the top's sign-off began with the partition's, since both flows were recorded, and its LVS ran before the partition had signed off. ``make signoff`` now starts the top's sign-off after the partition's (``6e7807f``).
