@@ -634,7 +634,7 @@ output above, and its failures name three faults besides the setup miss:
      - the writers' binary counts no longer cross, only their Gray copies; the names left the list (``eae1db4``), and ``signoff run --only crossings`` then passed 10 of 10 on the same final database
    * - ``lvs``
      - the partition inside the top not shown clean
-     - the top's sign-off began with the partition's, since both flows were recorded, and its LVS ran before the partition had signed off. ``make signoff`` now starts the top's sign-off after the partition's (``6e7807f``).
+     - the top's sign-off began with the partition's, since both flows were recorded, and its LVS ran before the partition had signed off. ``make signoff`` now starts the top's sign-off after the partition's (``6e7807f``). ``signoff run --only lvs`` on the same final database, with the partition signed off, then passed 11 of 11.
 
 The other checks that had ended by 03:45 passed, among them equivalence,
 electrical, clocks, constraints, routing, bench (16 items), coverage,
