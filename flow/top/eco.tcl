@@ -220,7 +220,11 @@ for {set pass 1} {1} {incr pass} {
   }
 
   # Global routing follows every edit from here on, so that each new or
-  # changed net gets guides.
+  # changed net gets guides. No call of the session names a congestion
+  # report. The router keeps that name as a pointer into the Tcl string of an
+  # earlier call, and from the second pass on it wrote the markers of the
+  # global route stage under whatever the freed string then held. In the
+  # rebuild at eae1db4, pass 3 stopped on that name (ODB-0269).
   global_route -start_incremental
   # CLOCK FANOUT
   # The tree builder gave the roots of a few region trees up to 32 sinks,
@@ -343,7 +347,7 @@ for {set pass 1} {1} {incr pass} {
   utl::info FLW 995 "Pass $pass: [llength $reroute] nets to route again."
 
   # ROUTING AND EXTRACTION
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$pass.rpt
+  global_route -end_incremental
   set spef_files [eco_route $pass $report_file]
 }
 

@@ -124,7 +124,7 @@ proc eco_route {pass report_file} {
       file copy -force $drc_report $::env(REPORTS_DIR)/5_4_eco_drc_${pass}_$route.rpt
       global_route -start_incremental
       eco_destroy_wires $drc_nets
-      global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${pass}_$route.rpt
+      global_route -end_incremental
       continue
     }
     global_connect
