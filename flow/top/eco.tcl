@@ -155,11 +155,10 @@ set fraction $::env(TOP_ECO_LIMIT_FRACTION)
 set passes $::env(TOP_ECO_PASSES)
 
 # BEST PASS
-# A pass's edits can leave timing worse than they found it. In the rebuild
-# for Release 1.1, two gates sized up in pass 3 took pin_word[3] from
-# +0.001 ns to -0.275 ns once their nets were routed again. A routed pass is
-# judged by its violations and then by its negative slack, and the ECO's
-# output is the best of them.
+# A pass's edits can leave timing worse than they found it: a gate sized up
+# for one path loads its driver more, and its nets are routed again. A
+# routed pass is judged by its violations and then by its negative slack,
+# and the ECO's output is the best of them.
 set output $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 set best_copy $::env(RESULTS_DIR)/5_4_eco_best.odb
 set best_pass 0
@@ -221,10 +220,9 @@ for {set pass 1} {1} {incr pass} {
 
   # Global routing follows every edit from here on, so that each new or
   # changed net gets guides. No call of the session names a congestion
-  # report. The router keeps that name as a pointer into the Tcl string of an
-  # earlier call, and from the second pass on it wrote the markers of the
-  # global route stage under whatever the freed string then held. In the
-  # rebuild at eae1db4, pass 3 stopped on that name (ODB-0269).
+  # report: the router keeps that name as a pointer into the Tcl string of
+  # the call that gave it, and a later call writes its markers under
+  # whatever the freed string holds by then.
   global_route -start_incremental
   # CLOCK FANOUT
   # The tree builder gave the roots of a few region trees up to 32 sinks,

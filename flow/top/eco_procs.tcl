@@ -81,16 +81,13 @@ proc eco_drc_nets {drc_report} {
 # ROUTING AND EXTRACTION
 # The router also rewrites nets that it was not asked to route, and it can
 # drop one segment of a clock trunk with the non-default rule and count no
-# violation. In the first pass of the release run, 95 of the 692 trunk nets
-# lost one so, and each wire kept a lone point in its place. Their drivers
-# are then partly unannotated in the check session's extraction, and those
-# nets are routed again at once, so that no pass times them without
-# parasitics. Routing them again can break a few other trunks, so a pass
-# routes up to five times. The SPEF of each corner is returned.
+# violation; the wire keeps a lone point in the segment's place. The
+# drivers of such nets are then partly unannotated in the check session's
+# extraction, and those nets are routed again at once, so that no pass
+# times them without parasitics. Routing them again can break a few other
+# trunks, so a pass routes up to five times. The SPEF of each corner is returned.
 # Where the router leaves violations, the nets involved lose their wires and
-# get new guides before the next route. In pass 3 of the Release 1.1 rebuild
-# the router ended with four Metal5 shorts against the straps over u_obuf2,
-# after 60 iterations.
+# get new guides before the next route.
 proc eco_route {pass report_file} {
   set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
   set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
