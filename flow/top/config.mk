@@ -132,7 +132,12 @@ export TOP_CLOCK_REGION = 800
 # The core_clk trunk to the partitions is drawn by trunk_wires.tcl as fixed
 # wires, since the router narrows a ruled net at every pin. Its Metal4 stubs
 # are as wide as the partition clock pin, and its buffers keep
-# TOP_TRUNK_PADDING um on each side free of other cells.
+# TOP_TRUNK_PADDING um on each side free of other cells. The feed from the
+# port to the hub, whose last segment drives the four hub buffers, has a
+# repeater at least every TOP_TRUNK_STEP um, and each arm has one halfway,
+# so that the drawn segments keep within the SDC's clock slew limit at the
+# slow corner.
+export TOP_TRUNK_STEP = 700
 export TOP_TRUNK_STUB_WIDTH = 0.8
 export TOP_TRUNK_PADDING = 2
 # Resistance (kohm/um) and capacitance (pF/um) of the trunk's Metal5 wires

@@ -266,13 +266,14 @@ set pin_offset [expr {round($::env(TOP_CLOCK_PIN_OFFSET) * $dbu)}]
 # CORE CLOCK TRUNK
 # core_clk reaches the partitions through few cells, whose nets
 # trunk_wires.tcl draws as fixed wires at twice the minimum width, into the
-# cell pins as well: a root buffer beside the port, a repeater halfway to
-# the hub, one arm buffer at the hub for each arm, and a buffer below each
+# cell pins as well: a root buffer beside the port, repeaters on the way to
+# the hub at least every TOP_TRUNK_STEP um, one arm buffer at the hub for
+# each arm, a repeater halfway along each arm, and a buffer below each
 # partition clock pin. Every arm is as long as the farthest partition buffer
 # is from the hub. The west and east arms run along the spine's middle row.
 # A partition pin near the hub gets an arm that runs out along the row below
-# and turns back on the next one, where its buffer sits. The top's own
-# branches leave the trunk through one tap buffer at the hub.
+# to its repeater and comes back on the next one, where its buffer sits. The
+# top's own branches leave the trunk through one tap buffer at the hub.
 set row_height [$::top_clock_buffer getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set trunk_padding [expr {round($::env(TOP_TRUNK_PADDING) * $dbu)}]
@@ -384,8 +385,8 @@ proc pin_x {inst name} {
 
 # ROWS
 # The spine row holds the west and east arms and their partition buffers,
-# the feed row above it the repeater's net and the hub buffers, and the two
-# rows below it the turning arm.
+# the feed row above it the feed's repeaters and the hub buffers, and the
+# two rows below it the turning arm.
 set stub_xs $plane_xs
 set spine_y [expr {([tcl::mathfunc::min {*}$plane_ys] + [tcl::mathfunc::max {*}$plane_ys]) / 2}]
 set spine_row [trunk_row $hub_x $spine_y]
@@ -423,10 +424,19 @@ foreach arm [dict keys $arms] {
   }
 }
 
+# The feed from the root to the hub is cut into equal segments of at most
+# TOP_TRUNK_STEP um, and at least two.
 set port [$block findBTerm core_clk]
 lassign [centre [$port getBBox]] port_x port_y
 set root [trunk_place core_clk_root [[$block getCoreArea] xMin] $port_y 1 $feed_centre 1]
-set repeater [trunk_place core_clk_repeater [expr {([pin_x $root X] + $hub_x) / 2}] $feed_centre 1 "" 1]
+set trunk_step [expr {$::env(TOP_TRUNK_STEP) * $dbu}]
+set feed_start [pin_x $root X]
+set feed_segments [expr {max(2, int(ceil(double($hub_x - $feed_start) / $trunk_step)))}]
+set repeaters {}
+for {set index 1} {$index < $feed_segments} {incr index} {
+  lappend repeaters [trunk_place core_clk_repeater_$index \
+    [expr {$feed_start + ($hub_x - $feed_start) * $index / $feed_segments - $width / 2}] $feed_centre 1 "" 1]
+}
 set hub_buffers {}
 dict set hub_buffers west [trunk_place core_clk_west [expr {$hub_x - $x_offset - 2 * $width}] $feed_centre -1 $spine_centre 0]
 dict set hub_buffers east [trunk_place core_clk_east [expr {$hub_x + $width}] $feed_centre 1 $spine_centre 0]
@@ -435,12 +445,64 @@ if {[dict exists $arms centre]} {
 }
 set tap [trunk_place core_clk_tap [expr {$hub_x - $x_offset - 4 * $width}] $feed_centre -1 "" 0]
 
+# ARM REPEATERS
+# A straight arm's repeater sits halfway along it in the spine row, with
+# its A pin towards the hub. The turning arm runs out west along the row
+# below the spine to its repeater, which sits where the arm's length
+# matches the longest straight arm's, and comes back on the next row to its
+# buffers.
+set arm_repeaters {}
+set length 0
+foreach item $plane_buffers {
+  lassign $item arm inst
+  if {$arm ne "centre"} {
+    set length [expr {max($length, abs([pin_x $inst A] - [pin_x [dict get $hub_buffers $arm] X]))}]
+  }
+}
+foreach arm {west east} {
+  if {![dict exists $arms $arm]} {
+    continue
+  }
+  set start [pin_x [dict get $hub_buffers $arm] X]
+  set ends [lmap item $plane_buffers {
+    lassign $item item_arm inst
+    if {$item_arm ne $arm} continue
+    pin_x $inst A
+  }]
+  set end [expr {$arm eq "west" ? [tcl::mathfunc::min {*}$ends] : [tcl::mathfunc::max {*}$ends]}]
+  dict set arm_repeaters $arm [trunk_place core_clk_${arm}_repeater [expr {($start + $end - $width) / 2}] \
+    $spine_centre 1 $spine_centre [expr {$arm eq "east"}]]
+}
+if {[dict exists $arms centre]} {
+  set start [pin_x [dict get $hub_buffers centre] X]
+  set ends [lmap item $plane_buffers {
+    lassign $item arm inst
+    if {$arm ne "centre"} continue
+    pin_x $inst A
+  }]
+  set turn_x [expr {round(($start + [tcl::mathfunc::max {*}$ends] - $length) / 2)}]
+  dict set arm_repeaters centre [trunk_place core_clk_centre_repeater [expr {$turn_x - $width / 2}] \
+    $out_centre 1 $back_centre 0]
+}
+foreach arm [dict keys $arm_repeaters] {
+  set half [expr {abs([pin_x [dict get $arm_repeaters $arm] A] - [pin_x [dict get $hub_buffers $arm] X]) / $dbu}]
+  utl::info FLW 983 [format "The %s arm's repeater is %.1f um from the hub." $arm $half]
+}
+
 # NETS
-set root_net [trunk_connect $root [$port getNet]]
-set feed_net [trunk_connect $repeater $root_net]
+# arm_nets holds each arm's last net, which drives the partition buffers.
+set feed_net [trunk_connect $root [$port getNet]]
+foreach repeater $repeaters {
+  set feed_net [trunk_connect $repeater $feed_net]
+}
 set arm_nets {}
 dict for {arm inst} $hub_buffers {
-  dict set arm_nets $arm [trunk_connect $inst $feed_net]
+  set lead_net [trunk_connect $inst $feed_net]
+  if {[dict exists $arm_repeaters $arm]} {
+    dict set arm_nets $arm [trunk_connect [dict get $arm_repeaters $arm] $lead_net]
+  } else {
+    dict set arm_nets $arm $lead_net
+  }
 }
 set ::plane_branches {}
 foreach item $plane_buffers {
@@ -451,31 +513,6 @@ foreach item $plane_buffers {
 set hubs [dict create core_clk [trunk_connect $tap $feed_net]]
 lappend ::top_clock_nets [dict get $hubs core_clk]
 
-# TURN
-# The turning arm goes out west along the row below the spine and returns
-# on the next row to its buffers, turning where its length matches the
-# longest straight arm.
-set ::trunk_turns {}
-if {[dict exists $arms centre]} {
-  set length 0
-  foreach item $plane_buffers {
-    lassign $item arm inst
-    if {$arm ne "centre"} {
-      set length [expr {max($length, abs([pin_x $inst A] - [pin_x [dict get $hub_buffers $arm] X]))}]
-    }
-  }
-  set start [pin_x [dict get $hub_buffers centre] X]
-  set ends [lmap item $plane_buffers {
-    lassign $item arm inst
-    if {$arm ne "centre"} continue
-    pin_x $inst A
-  }]
-  set turn_x [expr {round(($start + [tcl::mathfunc::max {*}$ends] - $length) / 2)}]
-  while {![strap_clear $turn_x $back_centre $out_centre]} {
-    incr turn_x $site_width
-  }
-  dict set ::trunk_turns [[dict get $arm_nets centre] getName] $turn_x
-}
 set ::trunk_extensions {}
 source $::env(TOP_DIR)/trunk_wires.tcl
 

@@ -152,9 +152,7 @@ proc centre {box} {
 # to its A pin. A partition's net rises from its buffer's X pin on Metal4
 # to the partition pin. Any other net rises from its driver on Metal4 to
 # the row of its loads, runs along that row on Metal5 and drops into each
-# load's A pin. A net with a turn (trunk_turns, net name to x) first runs
-# west along the row above its loads to the turn and comes back. A net with
-# an extension (trunk_extensions, net name to length) continues past its
+# load's A pin. A net with an extension (trunk_extensions, net name to length) continues past its
 # farthest load by that length, which balances its arm.
 set drawn 0
 foreach net $trunk_nets {
@@ -223,20 +221,8 @@ foreach net $trunk_nets {
     set line_y [lindex $row_centres 0]
     lassign [trunk_access $driver [lindex [centre [$driver getBBox]] 0]] x y
     trunk_stack $encoder $x $y $metal1 $metal4
-    if {[dict exists $::trunk_turns [$net getName]]} {
-      set turn_x [dict get $::trunk_turns [$net getName]]
-      set out_y [expr {$line_y + [[[$driver getInst] getMaster] getHeight]}]
-      trunk_segment $encoder $metal4 $x $y $x $out_y
-      trunk_stack $encoder $x $out_y $metal4 $metal5
-      trunk_segment $encoder $metal5 $x $out_y $turn_x $out_y
-      trunk_stack $encoder $turn_x $out_y $metal4 $metal5
-      trunk_segment $encoder $metal4 $turn_x $out_y $turn_x $line_y
-      trunk_stack $encoder $turn_x $line_y $metal4 $metal5
-      set x $turn_x
-    } else {
-      trunk_segment $encoder $metal4 $x $y $x $line_y
-      trunk_stack $encoder $x $line_y $metal4 $metal5
-    }
+    trunk_segment $encoder $metal4 $x $y $x $line_y
+    trunk_stack $encoder $x $line_y $metal4 $metal5
     set xs [list $x]
     foreach load $loads {
       lassign [trunk_access $load [lindex [centre [$load getBBox]] 0]] load_x load_y
