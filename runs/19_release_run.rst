@@ -646,10 +646,216 @@ inputs.
 from ``core_clk`` to the four partition pins is at least twice the
 minimum width, after the ECO as before it.
 
-Not run yet
------------
+Top ECO stopped on a freed file name
+------------------------------------
 
-The rest of the top's ECO and its finish, the top's sign-off, the own
-checks on the top (flat timing, clock slew, IR and EM at 1.25 times, trunk
-width, scan shift, MBIST and four-state on the netlist, utilization),
-``make handoff`` and the top's picture.
+``make signoff RECORD=1 THREADS=12 SIGNOFF_JOBS=5`` ran in a clone of
+``f6875d8`` from 04:53, on the stages recorded at ``4a21f32`` up to the
+detailed route. The partition gave SIGNOFF PASS with 30 checks at 05:24,
+with the same figures as before. The ECO's first three passes read
+exactly as in the run at ``4a21f32`` (517 pins, -2.009 ns and -0.203 ns;
+56 pins, +0.051 ns and +0.042 ns; 2 pins, +0.001 ns and +0.052 ns). After
+pass 3's edits its incremental global route stopped::
+
+  [INFO FLW-0995] Pass 3: 6 nets to route again.
+  [ERROR ODB-0269] Unable to open u_pbuf/u_status/sequence_number[2]$_DFFE_PN0P_/Q    0.3000    0.0262    0.2738 (MET) to write markers
+
+The file name is a line of the max slew report that the pass had just
+read. The clone's checkout also held a file of 105,349 bytes under a name
+of binary bytes, written at 06:18 in pass 2, and equal byte for byte to
+the global route stage's ``congestion.rpt``. The router keeps the
+congestion report's name as a pointer into the Tcl string of an earlier
+call, so from the second pass on it wrote the stage's congestion markers
+under whatever that freed string then held. In pass 3 the string held a
+slash, and the file could not be opened. The run at ``4a21f32`` passed
+the same point by chance, and its clone is gone, so whatever it wrote is
+not known. No report under the ECO's own names was written in either run.
+From ``e767731`` no incremental global route of the ECO names a congestion
+report.
+
+Scratch sign-off of the pass 2 database
+---------------------------------------
+
+The ECO had written its database after pass 2's route, which is also the
+output that the best-pass rule picks when pass 3 leaves timing worse, as
+at ``4a21f32``. While the ECO ran again, that database was taken through
+the finish and GDS in a scratch clone of ``e767731`` and signed off there
+with ``signoff run signoff/rawenc_top.toml -j 4``. All 30 checks that
+compare with the limits passed. Only ``record`` failed, since a run
+without ``--record`` compares its figures with ``runs/signoff.csv`` of
+Release 1.0 (setup 0.000519 ns against 0.43663 ns, 24,548 cells against
+23,220). The own checks on that database passed, except the clock slew.
+
+Clock slew at the drawn trunk
+-----------------------------
+
+``make clock-slew`` finds 57 pins over the SDC's 0.25 ns clock-path
+limit. They are the inputs of the eight buffers of the drawn ``core_clk``
+trunk, at the slow and typical corners in every mode and at three of them
+at the fast corner::
+
+  over: func slow_1p08V_125C clock_buffer_u_plane3_clock/A 0.3855 ns
+  FAIL clock_slew 57 clock pins over the limit
+
+The own checks of the stopped run read the final database of ``4a21f32``
+at 06:47 and found the same 57 pins. The drawn trunk (``a3cfcf3``) runs
+as fixed wires at twice the minimum width from the repeater at x = 1,398
+um to the hub at x = 2,730 to 2,805 um, and from the hub 1,815 um west to
+``u_plane0``'s entry buffer and 1,840 um east to those of ``u_plane2``
+and ``u_plane3``. Every buffer on it is already ``sg13g2_buf_16``, the
+kit's largest, so the fix is more repeaters along the drawn segments. That
+changes the tree stage, and the top is then built again from it (*Repeaters
+on the drawn trunk*).
+
+Sign-off at ``e767731``
+-----------------------
+
+``make signoff RECORD=1 THREADS=12 SIGNOFF_JOBS=5`` ran again in the
+clone at ``e767731`` from 07:55. The partition signed off again (SIGNOFF
+PASS, 30 checks, 08:20). The ECO's first three passes read as before, and
+pass 3's route and check went through. Pass 4 read setup -0.275 ns, so
+the ECO gave the database of pass 2 as its output::
+
+  [INFO FLW-0993] Pass 4: 0 pins near their limits, 0 clock nets over the slew target, setup -0.275 ns, hold 0.052 ns.
+  [WARNING FLW-0916] The ECO's output is the database of pass 2 (0 pins over their limits, negative slack 0.000 ns), since the passes after it left timing worse.
+
+The top then gave SIGNOFF PASS with 30 checks at 10:27: setup
++0.000519 ns (``u_reader/half2`` to ``u_output/pin_word[3]``), hold
++0.0515 ns fast and +0.2215 ns slow, 212.74 mW, 24,548 cells from
+synthesis, 565,619 um2 of cells and 3.0285 m of wire. Scan shift at both
+levels, MBIST and the four-state runs on the final netlists passed. The
+flat timing had started when the session's runs ended, so this run's own
+checks on the sign-off did not finish. The scratch sign-off above had
+taken the same pass 2 result through the same finish, and its own checks
+give the figures of that database: flat timing setup +0.0005 ns and hold
++0.0482 ns fast; IR drop at 1.25 times the peak current 1.5167% VDD and
+1.4360% VSS (top 1.3935% and 1.3329%, partition 0.1231% and 0.1031%); EM
+worst Metal1 0.841, TopMetal2 0.830 and TopMetal1 0.436 of the limit,
+partition pins 0.164; trunk width and utilization passed; clock slew
+failed on the 57 pins above. ``make handoff`` passed there too, with every
+view's clock insertion within 0.060 ns of sign-off.
+
+The machine was then replaced, and no database of this run is left.
+
+Repeaters on the drawn trunk
+----------------------------
+
+``c78d96e`` cuts the drawn ``core_clk`` trunk into shorter segments. The
+feed from the root to the hub gets a repeater at least every
+``TOP_TRUNK_STEP`` um (700 um, three repeaters, four segments of about
+690 um), and each arm gets one repeater halfway. The turning arm's
+repeater sits where the arm used to turn, in the row below the spine, so
+the arm runs out to it and comes back on the next row, and the drawn
+wires no longer need a turn. The arms are balanced as before, by a dead
+end past the last buffer.
+
+The tree stage was judged with ``runs/21_trunk_slew.tcl``, which reads the
+slew at every load pin of the trunk at the slow corner on the stage's own
+extraction of the trunk. It is an estimate, not a check: that extraction
+sees no neighbouring wires, and sign-off's extraction of the routed top
+reads about 2.3 times higher on the same pins. The machine had been
+replaced, so the placement of the new run at ``0ef9132`` (the stage inputs
+of ``e767731`` with comments changed in the ECO) was used for both trees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - worst trunk slew (ns)
+     - at
+     - setup / hold after the tree (ns)
+     - arm arrivals, slow (ns)
+   * - drawn trunk without repeaters (``0ef9132``)
+     - 0.177
+     - ``clock_buffer_u_plane1_clock/A``; hub buffers 0.150 to 0.152, ``u_plane3`` 0.167
+     - +0.176 / +0.051 fast
+     - 0.848, 0.853, 0.854
+   * - feed step 1,000 um, two feed repeaters (trial, 3 threads)
+     - 0.104
+     - hub buffers 0.102 to 0.104; ``u_plane3`` 0.077
+     - +0.176 / +0.051 fast
+     - 0.957, 0.965, 0.958
+   * - feed step 700 um, three feed repeaters (``c78d96e``, the run below)
+     - 0.084
+     - hub buffers 0.083 to 0.084; ``u_plane3`` 0.077
+     - +0.176 / +0.051 fast
+     - 1.031, 1.039, 1.033
+
+On sign-off's extraction the pins of the first row read up to 0.386 ns,
+2.3 times the stage's 0.167 ns at ``u_plane3``. The same ratio puts the
+hub buffers of the 1,000 um trial near 0.24 ns, too close to the 0.25 ns
+limit, so the step is 700 um. The partitions' clock pins now arrive about
+0.24 ns later at the slow corner (0.964 to 0.979 ns against 0.724 to
+0.741 ns), and the tree pads the top's registers to follow them by
+2.069 ns slow and 0.953 ns fast (2.148 ns and 0.979 ns before).
+
+Rebuild with the trunk repeaters
+--------------------------------
+
+The machine was replaced before this run, so nothing was kept. ``make
+signoff RECORD=1 THREADS=12 SIGNOFF_JOBS=5`` started in a clean clone of
+``0ef9132`` at 00:04. The partition's flow, ECO and views took 66 minutes,
+and its sign-off gave SIGNOFF PASS with 30 checks at about 01:36, with the
+figures of the runs before (setup +0.54771 ns, hold +0.048162 ns, IR drop
+0.0985% VDD and 0.0825% VSS, 38.888 mW, 34,161 cells). The top reached
+its detailed route at 01:23, with the tree stage of the first row of the
+table in *Repeaters on the drawn trunk*.
+
+The run was stopped there, and started again at ``c78d96e`` at 01:37 in
+the same clone. The partition's stages were kept, and its sign-off gave
+SIGNOFF PASS with 30 checks again at 02:02 (mutants 86.7%, 26 of 30, with
+survivor 24 set aside; coverage 99.75% of lines and 96.77% of branches).
+The top was built again from synthesis, since ``flow/top/config.mk`` is an
+input of it, and came to the same placement. Its tree stage is the last
+row of that table. Global routing ended without overflow (3.75 m),
+with setup -0.911 ns (``u_core_reset/stage_n[1]`` to an entry of a
+stream receiver) and hold -0.410 ns slow and -0.193 ns fast on the
+routes' estimate.
+
+The detailed route started at about 01:58. Its violations after each
+iteration were::
+
+  13,561, 3,385, 3,151, 1,711, 1,437, 1,280, 1,167, 1,099, 1,082, 1,073,
+  1,019, 947, 930, 916, 862, 787
+
+and iteration 16 was still running at 04:10.
+
+Against the route of the same placement without the repeaters (0 after
+iteration 21, run at ``4a21f32``), it stalled. The report of iteration 10
+puts 1,009 of its 1,019 violations within x 2,494 to 2,673 um and y 240
+to 376 um, over the east half of ``u_obuf2`` (x 2,056 to 2,759 um, y 242
+to 379 um): 380 Metal4 shorts against supply shapes, 109 Metal5 spacing
+and 62 Metal5 shorts against supply shapes, 53 Via4 cut spacing against
+supply vias, 179 TopMetal1 spacing and shorts between signal wires, and
+64 Metal4 spacing and shorts against the macro. The SRAM's Metal4 is its
+own supply stripes, 4.42 um wide every 17.7 um, and obstructions over
+333 um of its 703 um width, so few gaps are left for signal wires there.
+The nets involved run over the macro from the channel between the two
+rows of SRAMs (y 141 to 242 um) to logic just north of ``u_obuf2`` (y 390
+to 430 um): the output stage's repair buffers (``u_output/wire3124``,
+``wire3188``, ``wire3206``), the port B march controller, whose gates
+lie on both sides of the macro, the leaf net of a register tree with
+sinks on both sides, and the data inputs of ``u_obuf0`` and ``u_obuf2``
+driven from far north.
+
+The tree stage without the repeaters was made again from the same
+placement and compared with the run's, in a listing of every cell with
+its place: 108 of 31,591 lines differ, the six new trunk buffers, 86
+hold delay cells and a few gates, and none of the 1,009 cells in x 2,400
+to 2,800 um and y 150 to 450 um moved. The route over
+``u_obuf2`` therefore succeeds or stalls on small changes elsewhere.
+
+The signal wires of the Metal4 shorts run in those gaps, at x 2,627 um
+for example, against the macro's VDD stripe. A trial global route from
+the same tree stage, on 8 threads beside the run, set the global router's
+Metal4 capacity over the four output buffer SRAMs to nothing
+(``set_global_routing_region_adjustment``, adjustment 1.0). It gave the
+same resources, usage and wire length on every layer as the run, so that
+setting does not reach these gaps, and the trial was stopped. A second
+trial closes Metal4 over the four SRAMs to the top's signals with an
+obstruction, which both routers respect; the SRAMs' signal pins are all
+on Metal2. Its global route too equals the run's on every layer, so the
+global router already gives Metal4 over the macros no capacity, and the
+detailed router puts wires into the gaps only while it mends violations.
+Its detailed route started at 03:53 and read 13,219 violations after its
+first iteration.

@@ -364,3 +364,39 @@ Runs
      - 0
      - 0 (router, each ECO route)
      - 
+   * - ``19_release_run``, top ECO at ``eae1db4`` from the recorded route
+     - top
+     - ECO pass 3, stopped on ODB-0269 in its incremental global route; partition SIGNOFF PASS, 30 checks
+     - -2.009 before the ECO, +0.001 after pass 2
+     - 
+     - -0.203 before the ECO, +0.052 after pass 2 (fast)
+     - 0
+     - 0 (router, each ECO route)
+     - 
+   * - ``19_release_run``, ``make signoff`` at ``e767731`` from the recorded route
+     - top
+     - GDS, whole sign-off at both levels (SIGNOFF PASS, 30 checks each); own checks of the same pass 2 database in a scratch clone pass but clock slew (57 pins, worst 0.386 ns)
+     - +0.0005 at sign-off (ECO output: pass 2)
+     - 0
+     - +0.221 slow, +0.052 fast
+     - 0
+     - 0 (router and DRC)
+     - 565,619 cells
+   * - ``19_release_run``, tree stage with the trunk repeaters (``c78d96e``), on the placement of ``0ef9132``
+     - top
+     - tree stage; worst drawn-trunk slew on the stage's own extraction 0.084 ns (0.177 ns without the repeaters)
+     - +0.176 at the tree
+     - 
+     - +0.051 at the tree (fast)
+     - 
+     - 
+     - 
+   * - ``19_release_run``, rebuild from committed files at ``c78d96e``
+     - both
+     - partition SIGNOFF PASS, 30 checks; top detailed route, stalled over ``u_obuf2``
+     - partition +0.548; top +0.176 at the tree, -0.911 at global route
+     - 
+     - partition +0.048 fast; top -0.410 slow and -0.193 fast at global route
+     - 0
+     - 787 after iteration 15 of the detailed route (1,009 of 1,019 over ``u_obuf2`` after iteration 10)
+     - 

@@ -10,18 +10,19 @@ a CRC-32 to the serializer on a 133 MHz link clock. The die is an L of 5.56 by
 
 ![routed top: partitions, output buffer SRAMs, top cells, TopMetal1 and TopMetal2 grid, the ten supply taps and the clock trunks](runs/rawenc_top_routed.png)
 
-**Status: not signed off.** `make signoff RECORD=1` rebuilt both levels
-from committed files on a machine with no kept stage, started at `7c9336e`
-and resumed at `46a4574` from the top's ECO with the same stage inputs
-(run record *Release 1.0 run*). Both levels give SIGNOFF PASS (partition 29
-checks, top 29 checks), and every own check passes except the clock
-trunk width: the router tapers the trunk to the plain width at 59 places
-near cell and partition clock pins. Three approaches have missed that
-target, so it stands in `signoff/pending` with its best figure and cause
-(*Open items*). The RTL is frozen (the plan, *RTL freeze*), with changes
-after freeze for review findings T1, U4, U5, U8, V1 and V2. Main is ahead
-of Release 1.0 by the fixes of its review and by the packet writer's
-repair (*After Release 1.0*), which no whole run has built yet.
+**Status: not signed off.** No signed-off layout carries the packet
+writer's repair (`7d38043`, `40841e0`) yet. The last layout whose whole
+`make signoff` finished is Release 1.0 (`aaa1a8e`), and the table below
+is that run's. `make signoff` at `e767731` built both levels again with
+the repair and gave SIGNOFF PASS at each (partition 30 checks, top 30
+checks), but the own clock slew check failed: the inputs of the drawn
+`core_clk` trunk's buffers reached 0.386 ns against the SDC's 0.25 ns
+clock-path limit. `c78d96e` adds repeaters along that trunk. The rebuild
+with them signed the partition off again, and its top had not ended its
+detailed route when this was written (run record *Release 1.1 run*,
+*Repeaters on the drawn trunk* and *Rebuild with the trunk repeaters*).
+The RTL is frozen (the plan, *RTL freeze*), with changes after freeze for
+review findings T1, U4, U5, U8, V1 and V2.
 
 ## Targets and results
 
@@ -81,49 +82,14 @@ against the partition before its rebuild; this release replaces it.
 ## After Release 1.0
 
 Main carries the changes below, made for the review of Release 1.0 as a
-hand-off (rows U1 to U8 of `doc/design_review.rst`) and for the faults
-that the first top trials from synthesis showed. No whole run has built
-them yet, so the table above still gives Release 1.0. Release 1.1 will rest
-on one `make signoff` from a clean checkout of them. The packet writer's
-repair (`7d38043`, rows V1 and V2) changes only the top's RTL, so the top
-is built again from synthesis; the partition is rebuilt from its
-committed files with the same inputs.
+hand-off (rows U1 to U8 of the review table), for the packet writer (rows
+V1 to V4) and for the faults that the top's trials and rebuilds showed.
+No whole run with every check passing has built them yet, so the table
+above still gives Release 1.0. Release 1.1 will rest on one `make
+signoff` of them in which every level signs off and every own check
+passes.
 
-The `make signoff RECORD=1` of Release 1.1 has built and signed off the
-partition: SIGNOFF PASS with 30 checks, setup +0.548 ns, hold +0.048 ns
-fast and +0.152 ns slow, IR drop 0.0985% VDD and 0.0825% VSS, 38.89 mW,
-DRC 0 and LVS passed, with scan shift through every chain (run record
-*Release 1.1 run*). The top of that run was started again from synthesis
-at `25609e1` once the global route stage stopped leaving the antenna
-check's wires in the database. Its detailed route ended with 0 violations
-and 0 antennas (3,872,942 after the first iteration before). The ECO's
-first pass then stopped on a top port among the pins near their limits
-(STA-0100), and it read setup -0.599 ns, hold -0.107 ns and a 77-pin net
-at 4.86 ns of slew that no repair had touched (*Open items*). That run's
-build was lost with its machine. The rebuild for the packet writer's
-repair (`94c130c`) signed the partition off again with the same figures.
-Its top reached global routing with no overflow, setup -0.687 ns and hold
--0.072 ns, and its detailed route ended with 0 violations after 35
-iterations. The ECO then stopped in its third pass, on four Metal5 shorts
-over `u_obuf2` that the router left after 60 iterations (FLW-0989). The
-ECO now routes the nets of such violations again (`ae39664`). Run again
-from the recorded route, it met the same shorts, and two more routes of
-their nets left violations on them, since each of these nets has pins on
-both sides of the macro (run record *Release 1.1 run*, *Top ECO of the
-rebuild*). The top's placement now holds its output buffer's `DOUT` registers in
-the channel (`4a21f32`). Rebuilt from placement, the top's detailed route
-reached 0 violations in 1 h 36 min, and its ECO ended every route clean
-and brought setup from -2.009 ns to +0.051 ns and then +0.001 ns in two
-passes. Its third pass left -0.275 ns, which became the output, so the
-top's sign-off at `4a21f32` failed on setup, and also on 18 supply pins
-of the drawn trunk's buffers, two stale crossing names and an LVS that
-ran before the partition's sign-off had ended. The partition signed off
-again (SIGNOFF PASS, 30 checks). Each of the four faults has a fix
-(`3454c0b`, `eae1db4`, `6e7807f`), and the top's ECO, finish and
-sign-off are to run again from the recorded route (run record *Release
-1.1 run*, *Sign-off of the rebuild at `4a21f32`*).
-
-| change | before (Release 1.0) | after, and the run that shows it |
+| change | before | after, and the run that shows it |
 |---|---|---|
 | partition grid built with the SRAM halos 1 um narrower | two VSS rails 712 um and 189 um from a via stack; VSS drop 0.192% | every rail within 71.60 um of a stack and IR drop 0.099% in the partition rebuilt at `84575fa` (run record *Fixes of the Release 1.0 review*); the floorplan checks of both levels hold every rail to one strap pitch and fail on the Release 1.0 partition |
 | status packets in a store of their own, READ bound four in 1,024 cycles | bursts of four READs every 512 cycles dropped 2 plane packets in 32 runs at the peak | no plane packet lost and no longer wait than without READs at the bound and at twice it (region model at `8c73eea`, the interface, *Status packets*); bench run `status_peak` |
@@ -131,21 +97,27 @@ sign-off are to run again from the recorded route (run record *Release
 | transition limits in both SDCs, clock slew measured at every clock pin | no limit (2.37 ns left at two pins) | 1.0 ns data, 0.25 ns clock; `make clock-slew` on Release 1.0: worst 0.225 ns, fails at a 0.20 ns limit |
 | views' clock insertion from the level's own registers, derated check arcs | top fast view max 1.096 ns below min 1.349 ns; reset recovery 0.318 ns optimistic | views written again from the Release 1.0 databases within 0.06 ns of sign-off; `make handoff` checks it and fails on the Release 1.0 views |
 | partition `core_clk` pin 0.8 um wide on Metal4, one entry buffer behind it | 0.2 um, a taper at every partition pin | pin from `84575fa`, entry buffer from `99c4026` |
-| clock trunk drawn as fixed wires (fourth approach) | 59 tapers | 0 tapers on a trial clock tree database (`a3cfcf3`), and on the rebuild's routed top before its ECO (`94c130c`) |
-| ECO routes open nets again in the same pass and stops on a net without parasitics; no 11% derate | passes 2 and 3 timed 95 and 2 open trunk nets | a trial of pass 1 from the release database closed them in three routes (`a9f2eb4`); not yet through a whole ECO |
+| clock trunk drawn as fixed wires (fourth approach) | 59 tapers | 0 tapers on the final top of the run at `e767731` (`make clock-trunk` in a scratch clone of its ECO result) |
+| ECO routes open nets again in the same pass and stops on a net without parasitics; no 11% derate | passes 2 and 3 timed 95 and 2 open trunk nets | in the ECO of the run at `e767731`, pass 1 closed 101, 6 and 5 open nets in three more routes |
 | locked `cells` goals at the planned sizes | 32,000 and 18,000 | 34,000 and 23,000 |
 | link reader: header length with selects of its own, status words held in a register at the DOUT stage (U8) | with the other changes above, the top's tree stage at -0.626 ns (`status2` to `word_pointer`), then -0.940 ns (`received` to `pin_word`) | tree stage at +0.191 ns setup, +0.163 ns and +0.050 ns hold in a top trial at `c5abfc3` against the partition views of `84575fa`; proven equivalent with the status data held (run record *Top trials from synthesis and the partition's clock entry*) |
 | spine tunnel between `u_plane2` and `u_plane3` kept free of logic in global placement | 1,448 cells in the tunnel's first 800 um, global route diverging into the partitions | 463 repair buffers there; global route with no overflow (same run record) |
 | electrical repair ahead of the top's global route | repair after the route stopped with GRT-0232 at the clock hub | route and repair pass |
 | wires of the antenna check removed ahead of the detailed route | `repair_antennas` left wires made from the global routes on 29,114 nets, and the detailed router took them for its own: 3,872,942 violations after its first iteration and pins without access point (DRT-1231) where a pin crosses a worker boundary | 14,208 violations after the first iteration (Release 1.0: 11,692) and no DRT-1231 on the same global route with those wires removed (run record *Release 1.1 run*) |
-| partition clock entry buffer renamed `clock_entry_buffer` | buffer and net both `clock_entry`, so sign-off read no parasitics on the net | partition rebuilt from its tree stage for Release 1.1 |
+| partition clock entry buffer renamed `clock_entry_buffer` | buffer and net both `clock_entry`, so sign-off read no parasitics on the net | partition rebuilt from its tree stage |
 | packet writer: refusals for room add up until the plane queue is seen empty (V1, V4) | `out_ready` high 2 of every 10 cycles overflowed `u_plane0`'s word queue, and a packet left with a wrong word under a good CRC | bench run `backpressure`, slow-link case: loss only as whole packets with the overflow bit and a gap; region model `--ready-sweep` at `40841e0`: plane queues at most 14 of 32 words under 214 `out_ready` patterns (162 before) |
 | packet writer: room from the length after the cycle's write (V2) | with the link held, planes 1 to 3 dropped their second full packet | bench run `backpressure`, held-link case: every plane delivers sequence numbers 0 and 1 whole; region model: two full packets committed in every region (before: 2, 1, 1, 1) |
 | output buffer's same-address check in the 256x32 SRAM model (V3) | only the partitions' row buffers checked | every functional port A write outside, and port B read inside, the region's committed unread words, in every bench run; fires at address 65 of all four macros with the room bound raised to 130 |
+| output buffer `DOUT` registers held beside their SRAM pins in the top's placement (`4a21f32`) | 23 of `u_obuf2`'s 32 port B registers on the far side of the macro, at a median of 176 um; Metal5 shorts over it that stopped the ECO | median 14.4 to 19.0 um, worst 23.0 um, none on the far side; the detailed route reached 0 violations in 1 h 36 min against 4 h 41 min (run record *Release 1.1 run*, *Top rebuilt from placement*) |
+| ECO keeps its best routed pass (`3454c0b`) | pass 3 left -0.275 ns, which became the output | the database of pass 2 is the output (FLW 916), +0.0005 ns at the top's sign-off at `e767731` |
+| drawn trunk buffers tied to the supplies in the finish (`eae1db4`) | 18 supply pins on no net, `grid` and `ir` failed | 0 open; `grid` and `ir` pass at `e767731` |
+| top sign-off starts after the partition's (`6e7807f`) | the top's LVS ran before the partition was shown clean | LVS passes at `e767731` |
+| incremental global routes of the ECO name no congestion report (`e767731`) | the router wrote under a freed name from pass 2 on and stopped pass 3 on ODB-0269 | the ECO ends at `e767731` |
+| repeaters along the drawn `core_clk` trunk (`c78d96e`) | 1.3 mm and 1.8 mm drawn segments; at sign-off, 57 clock pins over 0.25 ns, worst 0.386 ns | segments of at most about 0.93 mm; on the tree stage's own extraction the worst trunk slew fell from 0.177 ns to 0.084 ns, with setup and hold after the tree unchanged; not yet through a route and sign-off (run record *Repeaters on the drawn trunk*) |
 
 ## Scripts outside the flow
 
-These scripts were run once on a database of an earlier layout and are
+These scripts ran on databases of trial or earlier layouts and are
 kept with the run records. Neither the build nor CI runs them.
 
 | script | what it did | commit at which it runs |
@@ -154,6 +126,7 @@ kept with the run records. Neither the build nor CI runs them.
 | `runs/16_rail_vias.tcl`, `runs/16_pdn_halo.tcl` | rail to via distance, and the partition grid rebuilt with narrower SRAM halos (run record *Release 1.0 run*) | `62e9972` |
 | `runs/17_trunk_wires_trial.tcl`, `runs/17_trunk_band.py` | the drawn `core_clk` trunk on the placed top of Release 1.0 (run record *Fixes of the Release 1.0 review*) | `a3cfcf3` |
 | `runs/19_dout_registers.patch` | output buffer `DOUT` registers held beside their pins in the top's placement, a trial on the rebuild's grid database (run record *Release 1.1 run*); the flow has the step since `4a21f32` | applies to `49d0644` |
+| `runs/21_trunk_slew.tcl` | slew at the drawn `core_clk` trunk's pins on the tree stage's own extraction, an estimate for the tree stage (run record *Release 1.1 run*, *Repeaters on the drawn trunk*) | `c78d96e`, on any `4_cts.odb` of the top |
 | `runs/18_link_reader_equiv.sh` | equivalence of the link reader with the one of `1489d6a` (run record *Top trials from synthesis and the partition's clock entry*) | `b2e852f` |
 
 ## Layout of the repository
@@ -228,56 +201,53 @@ netlist, Liberty and SPEF of each corner and SDC of each mode, the
 partition's views, and the IR and EM report of `make ir-em`. `make images`
 draws the two routed levels into `runs/`, and `make worst-paths` writes the
 three worst setup and hold paths of each mode and corner of both sign-offs
-there. The integration notes
-(`doc/integration.rst`) say how the views are made and what the chip must
-provide. `make handoff` fails if a view's clock insertion differs from
-sign-off's register arrivals by more than 0.06 ns (the integration notes,
-*Views*).
+there. The integration notes say how the views are made and what the
+chip must provide. `make handoff` fails if a view's clock insertion
+differs from sign-off's register arrivals by more than 0.06 ns (the
+integration notes, *Views*).
 
 ## Open items
 
-- Clock trunk width: 59 segments (85.9 um) at 0.2 um in the Release 1.0
-  run, 58 of them 2.5 um or shorter, where the router tapers a ruled net to
-  the plain width at cell pins and at every partition clock pin; the best
-  figure on a final database is 39 (64.8 um) at `e00582d`. Three
-  approaches missed (run records *Release run*, *Trunk notch at a taper* and
-  *Clean rebuild*). The fourth draws the trunk as fixed wires with its own
-  via stacks, so that the router connects none of its pins (`a3cfcf3`). The
-  trunk check's script passes on the rebuild's routed top with every
-  trunk segment at twice the minimum width or more (`6_final_pre_eco.odb`
-  at `94c130c`, run record *Release 1.1 run*), and on the final database
-  after the ECO of the top rebuilt at `4a21f32`. The row stays pending
-  until a whole `make signoff` passes it. An earlier route
-  of the top took 29 iterations to reach 0
-  violations, the last ones at the clock hub (Metal2) and over `u_obuf2`,
-  where two nets ran on Metal4 between the SRAM's supply stripes. The
-  routed top holds a 77-pin net from an `sg13g2_inv_1` at 4.86 ns of slew
-  (writer 1's `crc_word_taken`, a logic constant that the repairs skip),
-  which the ECO cuts (run record *Release 1.1 run*).
-- The top's placement holds every output buffer `DOUT` register beside
-  its pin since `4a21f32` (median 14.4 to 19.0 um, none on the far side of
-  a macro), and moves the link reader's select registers into the channel
-  with their loads. Before it, 23 of the 32 port B registers of `u_obuf2`
-  lay north of the macro, and their nets, crossing the SRAM on Metal5,
-  gave the `B_DOUT` loads near the 0.064 pF limit and the ECO's Metal5
-  shorts. The top rebuilt from placement reached global routing with no
-  overflow but setup -2.005 ns (two unbuffered `status_word` nets, then
-  -0.90 ns) and hold -0.302 ns, against -0.687 ns and -0.072 ns before
-  (run record *Release 1.1 run*, *Top rebuilt from placement*). Its
-  detailed route reached 0 violations and its ECO ended clean, and the
-  ECO's figures are in the status above.
-- The partition's rebuild at `84575fa` failed sign-off's sdc check only,
-  on the `sg13g2_buf_16` driver that `84575fa` gave `core_clk` against the
-  specification's `sg13g2_buf_4`. `99c4026` keeps `buf_4` and puts an
-  entry buffer at the pin. Its rebuild then stopped at the ECO's parasitics
-  check, since the buffer and its net shared the name `clock_entry`; the
-  buffer is `clock_entry_buffer` since `78a69c7`.
-- With the electrical repair ahead of the top's global route, hold at that
-  stage reads -0.258 ns at the fast corner (scan path between
-  `u_pbuf/a_dout_q` flip-flops), which the ECO is left to mend; no ECO has
-  run on such a route yet.
-- The ECO fix for nets without parasitics has run only as a trial of
-  single passes, not through a whole ECO.
+- Clock slew: in the run at `e767731`, `make clock-slew` found 57 pins
+  over the SDC's 0.25 ns clock-path limit, every one the input of one of
+  the eight buffers of the drawn `core_clk` trunk, worst 0.386 ns at
+  `clock_buffer_u_plane3_clock/A` at the slow corner. The drawn segments
+  ran 1.3 mm from the repeater to the hub and 1.8 mm from the hub to the
+  west and east partitions, between `sg13g2_buf_16` buffers, the kit's
+  largest. `c78d96e` adds three repeaters on the feed and one on each
+  arm, and the tree stage's own extraction reads the worst trunk slew at
+  0.084 ns against 0.177 ns before. Sign-off's extraction of the routed
+  top read 2.3 times the stage's figure on the same pins, which would put
+  the new trunk near 0.19 ns; that is an estimate until a routed top is
+  measured. The miss stands in `signoff/pending` until then (run record
+  *Release 1.1 run*, *Clock slew at the drawn trunk* and *Repeaters on
+  the drawn trunk*).
+- The top's detailed route converges slowly over the output buffer SRAM
+  `u_obuf2`. In the rebuild at `c78d96e` it had 787 violations after
+  iteration 15 (0 after iteration 21 in the rebuild at `4a21f32`). Of
+  the 1,019 after iteration 10, 1,009 lay within x 2,494 to 2,673 um and
+  y 240 to 376 um: signal wires crossing the macro from the channel
+  between the SRAM rows to the logic north of it, in the gaps between the
+  macro's own Metal4 supply stripes and against the top's Metal5 straps,
+  and signal against signal on TopMetal1. The tree stage differs from
+  that of `0ef9132` only by the trunk's buffers, 86 hold delay cells and
+  a few gates, none of them near the macro, so the route over the macro
+  passes or fails on small changes elsewhere (run record *Rebuild with
+  the trunk repeaters*).
+- Clock trunk width passed with the drawn trunk in the run at `e767731`,
+  after three approaches that left the router's tapers at cell and
+  partition clock pins (best 39 segments, 64.8 um, at `e00582d`; run
+  records *Release run*, *Trunk notch at a taper* and *Clean rebuild*).
+- In the run at `e767731` the top's setup slack was 0.5 ps, on the link
+  path from the reader's select (`half2`) to the output register
+  `pin_word[3]`, which crosses about 4.6 mm in the 7.5 ns cycle. A
+  repair pass that sizes up its gates made it worse once their nets were
+  routed again (run record *Release 1.1 run*, *Top rebuilt from
+  placement*). Setup repair at placement varied widely between runs
+  (-0.168 ns to -1.041 ns after repair).
+- The routed top holds a 77-pin net from an `sg13g2_inv_1` at 4.86 ns of
+  slew (writer 1's `crc_word_taken`, a logic constant that the repairs
+  skip), which the ECO cuts. Removing it is an RTL change.
 - With `out_ready` held low, answers to READs wait as long as the link
   does.
 - That no `out_ready` pattern overflows a plane queue rests on reasoning
@@ -293,9 +263,11 @@ sign-off's register arrivals by more than 0.06 ns (the integration notes,
   without reset) aside only when its analysis ends within 18 s of
   processor time, a limit that `patience` does not scale. It took 13.7 s
   and 15.5 s in two runs beside the top's flow (86.7%, 26 of 30), and ran
-  out beside a 12-thread detailed route (83.3%), as on CI at `e45542e`. CI therefore runs the partition's mutants first, on three
-  jobs, and its coverage later. Survivor 27 (`out_low` of level 2 without
-  reset) and the other survivors (registers without reset in lane 1's
+  out beside a 12-thread detailed route (83.3%), as on CI at `e45542e`.
+  It was set aside in the run at `e767731` (90.0%, 27 of 30) and in the
+  rebuild at `c78d96e` (86.7%, 26 of 30). CI therefore runs the
+  partition's mutants first, on three jobs, and its coverage later.
+  Survivor 27 (`out_low` of level 2 without reset) and the other survivors (registers without reset in lane 1's
   contexts, a queue entry overwritten only while the queue is full) are,
   by reasoning and not by proof, reached by no input that the interface
   allows, and their proofs run past the limit. For the queue entry this
