@@ -816,9 +816,12 @@ The detailed route started at about 01:58. Its violations after each
 iteration were::
 
   13,561, 3,385, 3,151, 1,711, 1,437, 1,280, 1,167, 1,099, 1,082, 1,073,
-  1,019, 947, 930, 916, 862, 787
+  1,019, 947, 930, 916, 862, 787, 631, 1,713
 
-and iteration 16 was still running at 04:10.
+so after iteration 17, at 04:51, it was moving away from 0 again. With
+the ECO, finish and sign-off taking about three hours after the route,
+the top could not be signed off in the session's time, and its stages
+from the detailed route on did not run.
 
 Against the route of the same placement without the repeaters (0 after
 iteration 21, run at ``4a21f32``), it stalled. The report of iteration 10
@@ -857,5 +860,25 @@ obstruction, which both routers respect; the SRAMs' signal pins are all
 on Metal2. Its global route too equals the run's on every layer, so the
 global router already gives Metal4 over the macros no capacity, and the
 detailed router puts wires into the gaps only while it mends violations.
-Its detailed route started at 03:53 and read 13,219 violations after its
-first iteration.
+Its detailed route, from 03:53, read::
+
+  13,219, 2,883, 2,403, 1,036, 844, 791, 698, 668
+
+against 1,099 after iteration 7 in the run. After iteration 5, 508 of
+its 791 violations still lay over ``u_obuf2``, but now 362 on TopMetal1,
+120 on Metal4 and 26 on Metal5: the crossings had moved up to TopMetal1
+and met each other there. It was stopped at 04:52. The patch is kept as
+``runs/21_sram_metal4_obstruction.patch`` (on ``flow/top/global_route.tcl``
+of ``c78d96e``) and is not in the flow.
+
+The crossings come from the placement. 54 nets have pins both in the
+channel south of ``u_obuf2`` (y 141 to 242 um) and within 100 um north of
+it, over the macro's width: 9 of the port B march controller, 8 of the
+output stage and 4 of ``u_obuf2``'s own logic among them, besides nets
+that pass over from farther away. The violations above show where such
+crossings run: in the gaps of the macro's Metal4 stripes, against the
+top's Metal5 straps (20 um apart) and their Via4 stacks, and on
+TopMetal1. Which of these nets each violation belongs to was not counted.
+Keeping those cells on one side of the macro at placement, as
+the ``DOUT`` registers are held beside their pins, is the fix that this
+points to; it is not made yet.

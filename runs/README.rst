@@ -398,5 +398,14 @@ Runs
      - 
      - partition +0.048 fast; top -0.410 slow and -0.193 fast at global route
      - 0
-     - 787 after iteration 15 of the detailed route (1,009 of 1,019 over ``u_obuf2`` after iteration 10)
+     - 787 after iteration 15 of the detailed route, 1,713 after iteration 17 (1,009 of 1,019 over ``u_obuf2`` after iteration 10); stopped unfinished
+     - 
+   * - ``19_release_run``, trial route at ``c78d96e`` with Metal4 closed over the output buffer SRAMs (``runs/21_sram_metal4_obstruction.patch``)
+     - top
+     - detailed route, stopped after iteration 7
+     - -0.911 at global route
+     - 
+     - -0.410 slow, -0.193 fast at global route
+     - 0
+     - 668 after iteration 7 (run: 1,099); over ``u_obuf2`` the violations moved to TopMetal1
      - 

@@ -18,9 +18,10 @@ the repair and gave SIGNOFF PASS at each (partition 30 checks, top 30
 checks), but the own clock slew check failed: the inputs of the drawn
 `core_clk` trunk's buffers reached 0.386 ns against the SDC's 0.25 ns
 clock-path limit. `c78d96e` adds repeaters along that trunk. The rebuild
-with them signed the partition off again, and its top had not ended its
-detailed route when this was written (run record *Release 1.1 run*,
-*Repeaters on the drawn trunk* and *Rebuild with the trunk repeaters*).
+with them signed the partition off again, but the top's detailed route
+did not converge over the output buffer SRAM `u_obuf2` (*Open items*;
+run record *Release 1.1 run*, *Repeaters on the drawn trunk* and
+*Rebuild with the trunk repeaters*).
 The RTL is frozen (the plan, *RTL freeze*), with changes after freeze for
 review findings T1, U4, U5, U8, V1 and V2.
 
@@ -126,6 +127,7 @@ kept with the run records. Neither the build nor CI runs them.
 | `runs/16_rail_vias.tcl`, `runs/16_pdn_halo.tcl` | rail to via distance, and the partition grid rebuilt with narrower SRAM halos (run record *Release 1.0 run*) | `62e9972` |
 | `runs/17_trunk_wires_trial.tcl`, `runs/17_trunk_band.py` | the drawn `core_clk` trunk on the placed top of Release 1.0 (run record *Fixes of the Release 1.0 review*) | `a3cfcf3` |
 | `runs/19_dout_registers.patch` | output buffer `DOUT` registers held beside their pins in the top's placement, a trial on the rebuild's grid database (run record *Release 1.1 run*); the flow has the step since `4a21f32` | applies to `49d0644` |
+| `runs/21_sram_metal4_obstruction.patch` | Metal4 closed to the top's signals over the output buffer SRAMs, a trial global and detailed route (run record *Release 1.1 run*, *Rebuild with the trunk repeaters*) | applies to `c78d96e` |
 | `runs/21_trunk_slew.tcl` | slew at the drawn `core_clk` trunk's pins on the tree stage's own extraction, an estimate for the tree stage (run record *Release 1.1 run*, *Repeaters on the drawn trunk*) | `c78d96e`, on any `4_cts.odb` of the top |
 | `runs/18_link_reader_equiv.sh` | equivalence of the link reader with the one of `1489d6a` (run record *Top trials from synthesis and the partition's clock entry*) | `b2e852f` |
 
@@ -232,8 +234,14 @@ integration notes, *Views*).
   and signal against signal on TopMetal1. The tree stage differs from
   that of `0ef9132` only by the trunk's buffers, 86 hold delay cells and
   a few gates, none of them near the macro, so the route over the macro
-  passes or fails on small changes elsewhere (run record *Rebuild with
-  the trunk repeaters*).
+  passes or fails on small changes elsewhere. The route moved away from 0
+  again (1,713 after iteration 17). With Metal4 closed over the SRAMs
+  in a trial, the crossings moved up to TopMetal1 and met each other
+  there. The cause is in the placement: 54 nets have pins both in the
+  channel south of `u_obuf2` and just north of it (the port B march
+  controller, the output stage, `u_obuf2`'s own logic). The fix it points
+  to is keeping those cells on one side of the macro at placement, not
+  made yet (run record *Rebuild with the trunk repeaters*).
 - Clock trunk width passed with the drawn trunk in the run at `e767731`,
   after three approaches that left the router's tapers at cell and
   partition clock pins (best 39 segments, 64.8 um, at `e00582d`; run
