@@ -879,6 +879,9 @@ that pass over from farther away. The violations above show where such
 crossings run: in the gaps of the macro's Metal4 stripes, against the
 top's Metal5 straps (20 um apart) and their Via4 stacks, and on
 TopMetal1. Which of these nets each violation belongs to was not counted.
-Keeping those cells on one side of the macro at placement, as
-the ``DOUT`` registers are held beside their pins, is the fix that this
-points to; it is not made yet.
+The pins of ``u_obuf2`` (R0) lie on its south edge and those of
+``u_obuf0`` (MX) on its north edge, so both face that channel, while the
+logic that drives them lies north of ``u_obuf2``. Keeping those cells on
+one side of the macro at placement, as the ``DOUT`` registers are held
+beside their pins, or turning the north row of SRAMs so that their pins
+face the logic, is the fix that this points to; neither is made yet.

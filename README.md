@@ -239,9 +239,12 @@ integration notes, *Views*).
   in a trial, the crossings moved up to TopMetal1 and met each other
   there. The cause is in the placement: 54 nets have pins both in the
   channel south of `u_obuf2` and just north of it (the port B march
-  controller, the output stage, `u_obuf2`'s own logic). The fix it points
-  to is keeping those cells on one side of the macro at placement, not
-  made yet (run record *Rebuild with the trunk repeaters*).
+  controller, the output stage, `u_obuf2`'s own logic), since the pins of
+  `u_obuf2` and `u_obuf0` both face the channel between the SRAM rows
+  while the logic that drives them lies north. The fix it points to is
+  keeping those cells on one side of the macro at placement, or turning
+  the north row of SRAMs to face the logic; neither is made yet (run
+  record *Rebuild with the trunk repeaters*).
 - Clock trunk width passed with the drawn trunk in the run at `e767731`,
   after three approaches that left the router's tapers at cell and
   partition clock pins (best 39 segments, 64.8 um, at `e00582d`; run
