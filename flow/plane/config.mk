@@ -117,6 +117,14 @@ export PLANE_SRAM_CLOCK_BUFFER = sg13g2_buf_16
 export PLANE_SRAM_CLOCK_STEP = 400
 export PLANE_SRAM_CLOCK_LEAD = 1.0
 
+# ROUTING
+# A diode beside every SRAM input pin, this far outside the macro's edge
+# (legalization moves it past the halo), and beside every gate that an SRAM
+# output drives.
+export PRE_GLOBAL_ROUTE_TCL = $(PLANE_DIR)/diodes.tcl
+export DIODE_CELL = sg13g2_antennanp
+export DIODE_OFFSET = 5
+
 # FILL
 # Plain fill only, widest first. The kit's decap cells break rule M1.b, and
 # the DRC run time grows with the number of fill cells.

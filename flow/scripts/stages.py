@@ -31,7 +31,8 @@ def plane_stages():
             "flow/plane/place_scan.tcl", "flow/plane/place_repair.tcl", "flow/plane/global_connect.tcl",
             "flow/plane/fastroute.tcl", "flow/scripts/scan_stitch.tcl"]),
         ("cts", ["4_*"], ["flow/plane/cts.tcl", "flow/plane/post_cts.tcl"]),
-        ("route", ["5_*", "route.guide", "updated_clks.sdc"], []),
+        ("route", ["5_*", "route.guide", "updated_clks.sdc"], [
+            "flow/plane/diodes.tcl", "flow/scripts/block_diodes.tcl"]),
         ("finish", ["6_*"], []),
     ]
 
@@ -48,7 +49,7 @@ def top_stages():
         ("place", ["3_*"], ["flow/top/place.tcl", "flow/scripts/scan_stitch.tcl"]),
         ("cts", ["4_cts.*"], ["flow/top/cts.tcl", "flow/top/trunk_wires.tcl", "flow/top/read_design.tcl"]),
         ("route", ["5_1_*", "5_2_*", "route.guide"], [
-            "flow/top/global_route.tcl", "flow/top/detail_route.tcl"]),
+            "flow/top/global_route.tcl", "flow/top/detail_route.tcl", "flow/scripts/block_diodes.tcl"]),
         ("eco", ["6_final_pre_eco*", "5_4_*"], [
             "flow/top/finish.tcl", "flow/top/mend_tapers.tcl", "flow/top/eco.tcl", "flow/top/eco_procs.tcl",
             "flow/top/eco_check.tcl", "flow/scripts/eco_cut.tcl"]),

@@ -151,10 +151,10 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.2
 
 # ROUTING
-# A diode beside every partition pin and every gate that a partition drives,
-# this far outside the partition's edge.
-export TOP_DIODE_CELL = sg13g2_antennanp
-export TOP_DIODE_OFFSET = 5
+# A diode beside every block input pin, this far outside the block's edge,
+# and beside every gate that a block drives.
+export DIODE_CELL = sg13g2_antennanp
+export DIODE_OFFSET = 5
 
 # FILL
 # Plain fill only, widest first. The kit's decap cells break rule M1.b.

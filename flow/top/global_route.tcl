@@ -19,63 +19,13 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.15
 
-# PARTITION ANTENNAS
-# The partition's abstract states no antenna values, so check_antennas can't
-# see a long top wire on a gate inside the partition, nor one that the
-# partition's own wiring adds to a top gate. A diode goes beside every
-# partition input, just outside the partition, and beside every gate that a
-# partition output drives. The drawn clock trunk is left alone, as its
-# stubs are short and its buffers' drains sit on the same wires.
-set diode_master [$db findMaster $::env(TOP_DIODE_CELL)]
-foreach mterm [$diode_master getMTerms] {
-  if {[$mterm getSigType] eq "SIGNAL"} {
-    set diode_pin [$mterm getName]
-  }
-}
-set diode_count 0
-
-proc top_diode {net x y} {
-  global block diode_master diode_pin diode_count
-  set inst [odb::dbInst_create $block $diode_master partition_antenna_$diode_count]
-  [$inst findITerm $diode_pin] connect $net
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  incr diode_count
-}
-
-set offset [expr {round($::env(TOP_DIODE_OFFSET) * $dbu)}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(TOP_PLANE_MASTER)} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      set pin [$iterm getBBox]
-      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-      if {[$pin yMin] <= [$box yMin]} {
-        set y [expr {[$box yMin] - $offset}]
-      } else {
-        set y [expr {[$box yMax] + $offset}]
-      }
-      top_diode $net $x $y
-    } else {
-      foreach load [$net getITerms] {
-        set load_inst [$load getInst]
-        if {$load_inst eq $inst || ![$load isInputSignal] || [[$load_inst getMaster] isBlock]} {
-          continue
-        }
-        lassign [$load_inst getLocation] x y
-        top_diode $net $x $y
-      }
-    }
-  }
-}
-utl::info FLW 970 "$diode_count antenna diodes beside the partitions' pins and the gates they drive."
+# BLOCK ANTENNAS
+# The partition's abstract states no antenna values, and the SRAM views only
+# part of their own wiring, so each block input and each gate that a block
+# drives gets a diode (block_diodes.tcl).
+source $::env(TOP_DIR)/../scripts/block_diodes.tcl
+set diode_count [block_diodes $::env(DIODE_CELL) $::env(DIODE_OFFSET) block_antenna]
+utl::info FLW 970 "$diode_count antenna diodes beside the blocks' input pins and the gates they drive."
 global_connect
 detailed_placement
 check_placement -verbose
