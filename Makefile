@@ -34,6 +34,7 @@ help:
 	@echo "make handoff            hand-off views of both levels in build/handoff"
 	@echo "make images             layout pictures of the routed partition and top in runs/"
 	@echo "make worst-paths        worst three setup and hold paths of each mode and corner, from both sign-offs"
+	@echo "make antenna-gds-plane  the kit's antenna rules on the partition's final GDS, macros included (also -top)"
 
 build:
 	mkdir -p build
@@ -229,6 +230,17 @@ clock-trunk:
 
 utilization:
 	scripts/utilization.sh
+
+# The kit's antenna rules on each level's final GDS, with the metal and gates
+# inside the macros, which sign-off's antenna check does not see.
+.PHONY: antenna-gds-plane antenna-gds-top
+ANTENNA_THREADS ?= 2
+
+antenna-gds-plane:
+	scripts/antenna_gds.sh plane --threads $(ANTENNA_THREADS)
+
+antenna-gds-top:
+	scripts/antenna_gds.sh top --threads $(ANTENNA_THREADS)
 
 # HAND-OFF
 # GDS, netlist, LEF, Liberty and SPEF of each corner and SDC of each mode of

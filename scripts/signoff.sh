@@ -43,16 +43,21 @@ step plane_flow make plane-final
 if passed plane_flow; then
   step signoff_plane signoff_run rawenc_plane &
   plane_signoff=$!
+  step antenna_gds_plane make antenna-gds-plane &
+  plane_antenna=$!
   step top_flow make top-final
-  wait "$plane_signoff"
+  wait "$plane_signoff" "$plane_antenna"
 else
   echo "fail 0" >"$log_dir/signoff_plane.status"
+  echo "fail 0" >"$log_dir/antenna_gds_plane.status"
   echo "fail 0" >"$log_dir/top_flow.status"
 fi
 if passed top_flow; then
   step signoff_top signoff_run rawenc_top &
+  step antenna_gds_top make antenna-gds-top &
 else
   echo "fail 0" >"$log_dir/signoff_top.status"
+  echo "fail 0" >"$log_dir/antenna_gds_top.status"
 fi
 
 # OWN CHECKS ON THE NETLISTS

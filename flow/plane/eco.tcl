@@ -136,6 +136,11 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 \
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 eco_report $report_file "After the repairs, new wires estimated"
 
+# A net that the cuts above gave to an SRAM input has no diode yet.
+source $::env(FLOW_SCRIPTS_DIR)/block_diodes.tcl
+set diode_count [block_diodes $::env(DIODE_CELL) $::env(DIODE_OFFSET) eco_sram_antenna]
+utl::info FLW 973 "$diode_count antenna diodes added beside SRAM inputs and the gates they drive."
+
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Every other cell is locked, so detailed placement moves only the changes.
 set changed {}

@@ -62,7 +62,7 @@ def plane_eco_stages():
     return [
         ("eco", ["6_*"], [
             "build/plane/results/ihp-sg13g2/rawenc_plane/full/" + RECORD,
-            "flow/plane/eco.tcl", "flow/plane/eco.sh", "flow/scripts/eco_cut.tcl"]),
+            "flow/plane/eco.tcl", "flow/plane/eco.sh", "flow/scripts/eco_cut.tcl", "flow/scripts/block_diodes.tcl"]),
     ]
 
 
