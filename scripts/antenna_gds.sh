@@ -37,9 +37,11 @@ while [ $# -gt 0 ]; do
   shift 2
 done
 
+# KLayout takes a relative report path from the GDS's folder.
 work=${ANTENNA_WORK:-build/checks/antenna_gds/$level}
 rm -rf "$work"
 mkdir -p "$work"
+work=$(realpath "$work")
 report=$work/report.txt
 
 fail() {
