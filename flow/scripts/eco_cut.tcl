@@ -163,6 +163,7 @@ proc eco_macro_pin_place {pin} {
 # the target fraction of the limit, with buffers of the given cell.
 proc eco_cut_nets {violators pass target buffer_cell} {
   set slew_nets {}
+  set macro_pins {}
   foreach violator $violators {
     lassign $violator pin_name limit slew check
     set pin [get_pins -quiet $pin_name]
@@ -170,6 +171,9 @@ proc eco_cut_nets {violators pass target buffer_cell} {
       set pin [get_ports $pin_name]
     }
     set net [get_full_name [get_nets -of_objects $pin]]
+    if {$check eq "slew" && $limit < 1.0} {
+      dict lappend macro_pins $net $pin_name
+    }
     if {![dict exists $slew_nets $net] || $slew / $limit > [lindex [dict get $slew_nets $net] 0] / [lindex [dict get $slew_nets $net] 1]} {
       dict set slew_nets $net [list $slew $limit $pin_name $check]
     }
@@ -185,9 +189,20 @@ proc eco_cut_nets {violators pass target buffer_cell} {
     set loads [get_pins -of_objects $net -filter "direction==input"]
     set pin [get_pins -quiet $pin_name]
     if {$check eq "slew" && $limit < 1.0 && $pin ne "" && [get_property $pin direction] eq "input"} {
-      # Beside the pin, outside its macro's edge.
+      # Beside the pin, outside its macro's edge. The buffer also takes the
+      # macro's other pins on the net that are near their limit (an SRAM's
+      # REN and MEN share a net), or they keep the weak driver and its load.
       set place [eco_macro_pin_place $pin]
-      set plan [list [list $place [list $pin]]]
+      set macro [get_full_name [get_cells -of_objects $pin]]
+      set near {}
+      foreach name [dict get $macro_pins $net_name] {
+        set other [get_pins -quiet $name]
+        if {$other ne "" && [get_property $other direction] eq "input" &&
+            [get_full_name [get_cells -of_objects $other]] eq $macro} {
+          lappend near $other
+        }
+      }
+      set plan [list [list $place $near]]
       set count 1
     } else {
       # A wire's slew grows with the square of its length, its capacitance
@@ -230,7 +245,8 @@ proc eco_cut_nets {violators pass target buffer_cell} {
       set previous_input [get_pins [[[$buffer getInst] findITerm A] getName]]
       incr index
     }
-    utl::info FLW 986 [format "%s: %s %.3f against %.3f at %s, %d buffers." $net_name $check $slew $limit $pin_name $count]
+    utl::info FLW 986 [format "%s: %s %.3f against %.3f at %s, %d buffers, %d loads moved." \
+      $net_name $check $slew $limit $pin_name $count [llength [lindex $plan 0 1]]]
     incr slew_count
   }
 }
