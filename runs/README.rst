@@ -409,3 +409,30 @@ Runs
      - 0
      - 668 after iteration 7 (run: 1,099); over ``u_obuf2`` the violations moved to TopMetal1
      - 
+   * - ``22_antenna_diodes``, partition at ``344dd39`` (``make plane-eco THREADS=6``)
+     - partition
+     - ECO and GDS; strict antenna deck: 2 nets over (246.3 and 209.7 on Metal2, into ``u_l3_rowbuf``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``22_antenna_diodes``, ``make signoff`` at ``743b9a7`` (diodes at every SRAM input)
+     - partition
+     - SIGNOFF FAIL, electrical (slew at ``B_REN`` and ``A_WEN`` of ``u_l2_rowbuf``); strict antenna deck 0 nets
+     - +0.527
+     - 
+     - +0.044
+     - 0
+     - 0
+     - 882,070 (cells)
+   * - ``22_antenna_diodes``, ECO again at ``0c6443c``
+     - partition
+     - SIGNOFF PASS, 31 checks; strict antenna deck 0 nets; scan shift passed
+     - +0.527
+     - 
+     - +0.044
+     - 0
+     - 0
+     - 882,090 (cells)

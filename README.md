@@ -22,6 +22,14 @@ with them signed the partition off again, but the top's detailed route
 did not converge over the output buffer SRAM `u_obuf2` (*Open items*;
 run record *Release 1.1 run*, *Repeaters on the drawn trunk* and
 *Rebuild with the trunk repeaters*).
+The partition's GDS at `344dd39` broke the kit's antenna rule at two
+inputs of the level 3 SRAM once the macro's own wiring is counted, which
+sign-off's antenna check does not see. Since `9eeea95` every SRAM input and
+every gate that an SRAM drives gets a diode before routing, and the own
+check `make antenna-gds-plane` (and `-top`) measures each final GDS with
+the macros' wiring. The partition rebuilt with them, its ECO at `0c6443c`, has no net over
+the limit in that check and gives SIGNOFF PASS with 31 checks (run record *Antennas through the
+SRAMs' own wiring*). No top GDS has been measured so.
 The RTL is frozen (the plan, *RTL freeze*), with changes after freeze for
 review findings T1, U4, U5, U8, V1 and V2.
 
@@ -47,14 +55,14 @@ The partition's stages, and the top's up to detailed routing, were built at
 | chip cells | about 73,000 estimated, 159,000 planned | 160,580 and 20 SRAMs | the two syntheses |
 | partition outline | 52% starting utilization | 1,799.52 um, 51.30% at the floorplan | `make utilization` |
 | partition IR drop, workload current | 0.2% | 0.075% VDD, 0.192% VSS (2.3 mV on a rail without vias, *Open items*) | partition sign-off |
-| partition DRC, LVS, antennas | clean | 0 DRC (main rules), LVS passed, antennas passed | partition sign-off |
+| partition DRC, LVS, antennas | clean | 0 DRC (main rules), LVS passed, antennas passed on the routed wires (the GDS was not measured with the SRAMs' own wiring) | partition sign-off |
 | scan chains | balanced within one flop, at most ceil(flops / 4); top chains no longer | partition 1,822 to 1,823 of at most 1,823; top 1,308, 1,309 and 851 | `make scan-shift-plane scan-shift-top` |
 | top routing | no violation, no overflow | global route overflow 0 (3.58 m); detailed route 0 violations, 0 antennas; ECO in four passes, each routed to 0 violations and 0 antennas | top flow |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top sign-off |
 | top setup, slow, 5% OCV | no negative slack | +0.437 ns in func and mbist (output pin stage), +20.5 ns in shift | same |
 | top hold, slow and fast | no negative slack | +0.181 ns slow, +0.052 ns fast, every mode | same |
 | output stream port paths | budgets of the specification | `out_ready` to a register +1.651 ns; register to `out_*` +1.199 ns setup, +0.124 ns hold | same |
-| top routing, DRC and LVS | clean | 0 routing violations, 0 DRC (main rules), LVS passed, 0 antennas | same |
+| top routing, DRC and LVS | clean | 0 routing violations, 0 DRC (main rules), LVS passed, 0 antennas on the routed wires (the GDS was not measured with the macros' own wiring) | same |
 | top power and IR drop, workload current | 1.4% | 208.7 mW; 1.11% VDD, 1.06% VSS | same |
 | static IR drop at 1.25 times peak current, both levels | 2% per rail | 1.48% VDD, 1.57% VSS (top 1.39% and 1.33%, partition 0.09% and 0.24%) | `make ir-em` |
 | EM at 1.25 times peak current | 0.35 of the LEF DC limit | passes: worst TopMetal2 0.825, Metal1 0.832, TopMetal1 0.422, partition pins 0.199 by the flat solves | same (run record *EM at the east taps and at the clock hub* for the model) |
@@ -114,6 +122,7 @@ passes.
 | drawn trunk buffers tied to the supplies in the finish (`eae1db4`) | 18 supply pins on no net, `grid` and `ir` failed | 0 open; `grid` and `ir` pass at `e767731` |
 | top sign-off starts after the partition's (`6e7807f`) | the top's LVS ran before the partition was shown clean | LVS passes at `e767731` |
 | incremental global routes of the ECO name no congestion report (`e767731`) | the router wrote under a freed name from pass 2 on and stopped pass 3 on ODB-0269 | the ECO ends at `e767731` |
+| a diode beside every SRAM input and every gate that an SRAM drives (`9eeea95`, also after the partition's ECO cuts from `743b9a7`); the ECO's buffer beside an SRAM pin takes the macro's other pins on the net near their limit (`0c6443c`) | partition GDS at `344dd39`: 2 nets over the kit's antenna limit of 200 with the SRAM's own wiring, 246.3 and 209.7 on Metal2, both into `u_l3_rowbuf` | partition routed at `743b9a7`, ECO at `0c6443c`: 0 nets over; SIGNOFF PASS, 31 checks, setup +0.527 ns, hold +0.044 ns; without `0c6443c` sign-off failed on the slew at `B_REN` and `A_WEN` of `u_l2_rowbuf` (0.640 and 0.629 ns against 0.595 ns) (run record *Antennas through the SRAMs' own wiring*); the top not yet measured |
 | repeaters along the drawn `core_clk` trunk (`c78d96e`) | 1.3 mm and 1.8 mm drawn segments; at sign-off, 57 clock pins over 0.25 ns, worst 0.386 ns | segments of at most about 0.93 mm; on the tree stage's own extraction the worst trunk slew fell from 0.177 ns to 0.084 ns, with setup and hold after the tree unchanged; not yet through a route and sign-off (run record *Repeaters on the drawn trunk*) |
 
 ## Scripts outside the flow
@@ -193,6 +202,7 @@ checks are:
 | scan shift through every chain of the final netlists | `make scan-shift-plane scan-shift-top` | every bit through |
 | the bench's MBIST run on the final netlists of both levels together | `make mbist-netlist` | stuck cells named at both levels, clean run passes |
 | four-state simulation, no unknown control output after reset | `make four-state-rtl four-state-netlist` | none unknown |
+| the kit's antenna rules on the final GDS with the macros' own wiring, a diffusion counted from the layer that joins it | `make antenna-gds-plane antenna-gds-top` | no net at the kit's ratio of 200 or over |
 
 Both SDCs limit transitions to 1.0 ns for data and 0.25 ns on clock paths
 (the plan, *Timing budgets*).
@@ -209,6 +219,14 @@ differs from sign-off's register arrivals by more than 0.06 ns (the
 integration notes, *Views*).
 
 ## Open items
+
+- Antennas: sign-off's antenna check reads `check_antennas` on the routed
+  wires, which weighs an SRAM input by the part of the macro's wiring that
+  its LEF states and a partition pin by nothing. The own check
+  `make antenna-gds-plane` (and `-top`) stands in for the rest. No top
+  GDS has been measured by it, and the top's ECO does not yet give a
+  diode to a net that its cuts give to an SRAM pin, as the partition's
+  ECO does.
 
 - Clock slew: in the run at `e767731`, `make clock-slew` found 57 pins
   over the SDC's 0.25 ns clock-path limit, every one the input of one of
