@@ -156,6 +156,15 @@ The top
 The top of the rebuild at ``743b9a7`` placed 2,033 diodes (FLW 970),
 beside the partitions' pins and the gates they drive as before and now
 beside the output buffer SRAMs' inputs and loads too. It was built against
-the partition of ``743b9a7``, not that of ``0c6443c``. TOP_ROUTE_STATUS
+the partition of ``743b9a7``, not that of ``0c6443c``. Its global route
+had no overflow (3.78 m), with setup at -1.447 ns and hold at -0.348 ns
+slow and -0.166 ns fast on the routes' estimate. The detailed route read
+13,245, 2,640, 2,148, 914, 786, 711, 623, 579, 550, 536, 444, 387, 363,
+363, 353, 299, 289 and 882 violations after iterations 0 to 17 (the
+rebuild at ``c78d96e``: 631, then 1,713, after iterations 16 and 17).
+After iteration 10, 309 of the 444 lay within x 2,500 to 2,750 um and y
+250 to 500 um, over ``u_obuf2``, where the route of ``c78d96e`` stalled
+too. The run was still in iteration 18 at 00:35 and is not recorded
+further, so no ECO, GDS or sign-off of the top followed.
 No top GDS has been measured by the strict deck, and the top's ECO does
 not run ``block_diodes.tcl`` after its cuts.

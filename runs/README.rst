@@ -436,3 +436,12 @@ Runs
      - 0
      - 0
      - 882,090 (cells)
+   * - ``22_antenna_diodes``, ``make signoff`` at ``743b9a7``
+     - top
+     - detailed route, unfinished (882 violations after iteration 17, most over ``u_obuf2``)
+     - -1.447 at global route
+     - 
+     - -0.348 slow, -0.166 fast at global route
+     - 0
+     - 289 after iteration 16, 882 after iteration 17
+     - 
