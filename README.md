@@ -180,7 +180,8 @@ steps in 36 minutes (the partition's mutants 961 s, survivor 24 set
 aside). The same check at `012d8b4`, with the packet writer's repair and
 the bench's new cases, passed all eight in 28 minutes beside the
 rebuild's detailed route (the partition's mutants 625 s, the top's
-function checks 971 s). `build/` should be a link to a folder outside the checkout.
+function checks 971 s). At `ef0a644` it passed all eight in a clean clone
+beside the top's detailed route. `build/` should be a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
 
@@ -253,7 +254,9 @@ integration notes, *Views*).
   that of `0ef9132` only by the trunk's buffers, 86 hold delay cells and
   a few gates, none of them near the macro, so the route over the macro
   passes or fails on small changes elsewhere. The route moved away from 0
-  again (1,713 after iteration 17). With Metal4 closed over the SRAMs
+  again (1,713 after iteration 17), and did so in the rebuild at `743b9a7`
+  too (289 after iteration 16, 882 after iteration 17, most over the same
+  macro; run record *Antennas through the SRAMs' own wiring*). With Metal4 closed over the SRAMs
   in a trial, the crossings moved up to TopMetal1 and met each other
   there. The cause is in the placement: 54 nets have pins both in the
   channel south of `u_obuf2` and just north of it (the port B march
