@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(TOP_DIR)/eco_procs.tcl
+source $::env(TOP_DIR)/../scripts/block_diodes.tcl
 
 # LIBRARIES AND DATABASE
 define_corners slow fast
@@ -303,6 +304,10 @@ for {set pass 1} {1} {incr pass} {
   eco_slow_stages $pass 0.5 $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_SLEW_BUFFER)
   repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
   eco_report $report_file "Pass $pass, after the repairs, new wires estimated"
+
+  # A net that the cuts and repairs above gave to a block input has no diode yet.
+  set diode_count [block_diodes $::env(DIODE_CELL) $::env(DIODE_OFFSET) eco_block_antenna_$pass]
+  utl::info FLW 917 "Pass $pass: $diode_count antenna diodes beside block inputs and the gates they drive."
 
   # PLACEMENT OF NEW AND RESIZED CELLS
   # Every other cell is locked, the clock trees' buffers among them, so that

@@ -55,6 +55,30 @@ foreach inst $held {
 detailed_placement
 check_placement -verbose
 
+# OUTPUT BUFFER CROSSINGS
+# The inner pair of output buffer SRAMs (R0, pins down) stands between the
+# buffer channel and the logic that feeds it. Over these macros Metal4 holds
+# their own supply stripes and obstructions and Metal5 the grid's straps,
+# so nets that crossed them met on TopMetal1 and in the gaps of the
+# stripes, and the detailed route did not converge there. Signals are kept
+# off Metal4 to TopMetal1 over the pair and go round it, through the gap
+# between the two and past their outer ends.
+set tech [ord::get_db_tech]
+set closed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(TOP_BUFFER_MASTER) || [$inst getOrient] ne "R0"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer {Metal4 Metal5 TopMetal1} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  incr closed
+}
+if {$closed != 2} {
+  utl::error FLW 914 "Expected two output buffer SRAMs in R0, found $closed."
+}
+
 # GLOBAL ROUTE
 pin_access
 global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
