@@ -367,6 +367,12 @@ RTL.
   the die's south edge: ``u_obuf0`` and ``u_obuf1`` in MX against the edge,
   ``u_obuf2`` and ``u_obuf3`` in R0 above them, all pins facing a shared
   channel of about 100 um.
+* Nets between that channel and the logic north of the block go round
+  ``u_obuf2`` and ``u_obuf3``: through the 40 um gap between them or past
+  their outer ends, where about 177 um is left on each side. Metal4 to
+  TopMetal1 over these two macros are closed to signals, because their own
+  supply stripes and the buffer grid's Metal5 straps leave a crossing net
+  only TopMetal1, and the detailed route did not converge there.
 * The spine, 120 um tall, joins both regions to the east edge, where the
   link side's pin stage sits next to the ``out_*`` pins.
 * Between ``u_plane2`` and ``u_plane3`` the spine is a tunnel of 121 um,
