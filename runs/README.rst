@@ -445,3 +445,30 @@ Runs
      - 0
      - 289 after iteration 16, 882 after iteration 17
      - 
+   * - ``23_top_route_round_buffers``, ``make signoff RECORD=1`` at ``0e48182``
+     - partition
+     - SIGNOFF PASS, 30 checks; strict antenna deck passed
+     - +0.527
+     - 
+     - +0.044
+     - 0
+     - 0
+     - 882,091 (cells)
+   * - ``23_top_route_round_buffers``, global route at ``85b8997``
+     - top
+     - global route
+     - -1.643
+     - -44.51
+     - -0.214 slow, -0.160 fast
+     - 0
+     - 
+     - 
+   * - ``23_top_route_round_buffers``, ``make top-final`` at ``85b8997``
+     - top
+     - detailed route, 0 violations after iteration 16 and 0 after the antenna repair; ECO stopped in pass 3 on FLW 998 (one net over check_antennas' limit after three diode rounds)
+     - -3.482 before the ECO, -0.012 after its second pass
+     - 
+     - -0.215 before the ECO, -0.032 after its second pass
+     - 0
+     - 0
+     - 

@@ -1,17 +1,17 @@
 name,figure,value
 rawenc_plane,bench_row_cycles,1024
-rawenc_plane,cell_area_um2,873267
+rawenc_plane,cell_area_um2,882091
 rawenc_plane,core_area_um2,3.18323e+06
 rawenc_plane,die_area_um2,3.23827e+06
 rawenc_plane,excepted_endpoints,0
 rawenc_plane,exceptions,4
-rawenc_plane,hold_slack_ns,0.048162
+rawenc_plane,hold_slack_ns,0.044017
 rawenc_plane,period_ns,10
-rawenc_plane,power_mw,38.8882
-rawenc_plane,setup_slack_ns,0.547715
+rawenc_plane,power_mw,38.9035
+rawenc_plane,setup_slack_ns,0.527235
 rawenc_plane,synth_cells,34161
 rawenc_plane,timed_endpoints,67992
-rawenc_plane,wire_length_um,2.46227e+06
+rawenc_plane,wire_length_um,2.47368e+06
 rawenc_top,bench_row_cycles,1024
 rawenc_top,cell_area_um2,495429
 rawenc_top,core_area_um2,2.10848e+07

@@ -11,25 +11,18 @@ a CRC-32 to the serializer on a 133 MHz link clock. The die is an L of 5.56 by
 ![routed top: partitions, output buffer SRAMs, top cells, TopMetal1 and TopMetal2 grid, the ten supply taps and the clock trunks](runs/rawenc_top_routed.png)
 
 **Status: not signed off.** No signed-off layout carries the packet
-writer's repair (`7d38043`, `40841e0`) yet. The last layout whose whole
-`make signoff` finished is Release 1.0 (`aaa1a8e`), and the table below
-is that run's. `make signoff` at `e767731` built both levels again with
-the repair and gave SIGNOFF PASS at each (partition 30 checks, top 30
-checks), but the own clock slew check failed: the inputs of the drawn
-`core_clk` trunk's buffers reached 0.386 ns against the SDC's 0.25 ns
-clock-path limit. `c78d96e` adds repeaters along that trunk. The rebuild
-with them signed the partition off again, but the top's detailed route
-did not converge over the output buffer SRAM `u_obuf2` (*Open items*;
-run record *Release 1.1 run*, *Repeaters on the drawn trunk* and
-*Rebuild with the trunk repeaters*).
-The partition's GDS at `344dd39` broke the kit's antenna rule at two
-inputs of the level 3 SRAM once the macro's own wiring is counted, which
-sign-off's antenna check does not see. Since `9eeea95` every SRAM input and
-every gate that an SRAM drives gets a diode before routing, and the own
-check `make antenna-gds-plane` (and `-top`) measures each final GDS with
-the macros' wiring. The partition rebuilt with them, its ECO at `0c6443c`, has no net over
-the limit in that check and gives SIGNOFF PASS with 31 checks (run record *Antennas through the
-SRAMs' own wiring*). No top GDS has been measured so.
+writer's repair (`7d38043`, `40841e0`), the repeaters on the drawn
+`core_clk` trunk (`c78d96e`) or the diodes at the hardened blocks' inputs
+(`9eeea95`, `743b9a7`, `0c6443c`, `85b8997`). The last layout whose whole
+`make signoff` finished is Release 1.0 (`aaa1a8e`). The table below is
+that run's, and its antenna figures cover the routed wires only, not the
+SRAMs' own wiring. In `make signoff RECORD=1` at `0e48182` the partition
+gives SIGNOFF PASS with 30 checks and no net over the limit in the strict
+antenna check (`make antenna-gds-plane`), and the top's detailed route
+ends with 0 violations. The top's ECO on the same route stopped on an
+antenna it could not repair (*Open items*), so the top has no GDS,
+sign-off or own checks at these commits (run record *Top route round the
+inner output buffer SRAMs*).
 The RTL is frozen (the plan, *RTL freeze*), with changes after freeze for
 review findings T1, U4, U5, U8, V1 and V2.
 
@@ -124,6 +117,8 @@ passes.
 | incremental global routes of the ECO name no congestion report (`e767731`) | the router wrote under a freed name from pass 2 on and stopped pass 3 on ODB-0269 | the ECO ends at `e767731` |
 | a diode beside every SRAM input and every gate that an SRAM drives (`9eeea95`, also after the partition's ECO cuts from `743b9a7`); the ECO's buffer beside an SRAM pin takes the macro's other pins on the net near their limit (`0c6443c`) | partition GDS at `344dd39`: 2 nets over the kit's antenna limit of 200 with the SRAM's own wiring, 246.3 and 209.7 on Metal2, both into `u_l3_rowbuf` | partition routed at `743b9a7`, ECO at `0c6443c`: 0 nets over; SIGNOFF PASS, 31 checks, setup +0.527 ns, hold +0.044 ns; without `0c6443c` sign-off failed on the slew at `B_REN` and `A_WEN` of `u_l2_rowbuf` (0.640 and 0.629 ns against 0.595 ns) (run record *Antennas through the SRAMs' own wiring*); the top not yet measured |
 | repeaters along the drawn `core_clk` trunk (`c78d96e`) | 1.3 mm and 1.8 mm drawn segments; at sign-off, 57 clock pins over 0.25 ns, worst 0.386 ns | segments of at most about 0.93 mm; on the tree stage's own extraction the worst trunk slew fell from 0.177 ns to 0.084 ns, with setup and hold after the tree unchanged; not yet through a route and sign-off (run record *Repeaters on the drawn trunk*) |
+| signals kept off Metal4 to TopMetal1 over the inner pair of output buffer SRAMs (`85b8997`) | the top's detailed route stalled over `u_obuf2`: at `743b9a7`, 289 violations after iteration 16 and 882 after iteration 17, most over that macro | 0 violations after iteration 16, none over the output buffer from iteration 5 on; global route without overflow (3.876 m against 3.78 m), setup at global route -1.643 ns against -1.447 ns (run record *Top route round the inner output buffer SRAMs*) |
+| the top's ECO gives a diode to each block input net that its repairs make (`85b8997`) | only the partition's ECO did | 70, 6 and 5 diodes in passes 1 to 3 of the same run; no top GDS measured yet |
 
 ## Scripts outside the flow
 
@@ -225,9 +220,7 @@ integration notes, *Views*).
   wires, which weighs an SRAM input by the part of the macro's wiring that
   its LEF states and a partition pin by nothing. The own check
   `make antenna-gds-plane` (and `-top`) stands in for the rest. No top
-  GDS has been measured by it, and the top's ECO does not yet give a
-  diode to a net that its cuts give to an SRAM pin, as the partition's
-  ECO does.
+  GDS has been measured by it.
 
 - Clock slew: in the run at `e767731`, `make clock-slew` found 57 pins
   over the SDC's 0.25 ns clock-path limit, every one the input of one of
@@ -243,29 +236,16 @@ integration notes, *Views*).
   measured. The miss stands in `signoff/pending` until then (run record
   *Release 1.1 run*, *Clock slew at the drawn trunk* and *Repeaters on
   the drawn trunk*).
-- The top's detailed route converges slowly over the output buffer SRAM
-  `u_obuf2`. In the rebuild at `c78d96e` it had 787 violations after
-  iteration 15 (0 after iteration 21 in the rebuild at `4a21f32`). Of
-  the 1,019 after iteration 10, 1,009 lay within x 2,494 to 2,673 um and
-  y 240 to 376 um: signal wires crossing the macro from the channel
-  between the SRAM rows to the logic north of it, in the gaps between the
-  macro's own Metal4 supply stripes and against the top's Metal5 straps,
-  and signal against signal on TopMetal1. The tree stage differs from
-  that of `0ef9132` only by the trunk's buffers, 86 hold delay cells and
-  a few gates, none of them near the macro, so the route over the macro
-  passes or fails on small changes elsewhere. The route moved away from 0
-  again (1,713 after iteration 17), and did so in the rebuild at `743b9a7`
-  too (289 after iteration 16, 882 after iteration 17, most over the same
-  macro; run record *Antennas through the SRAMs' own wiring*). With Metal4 closed over the SRAMs
-  in a trial, the crossings moved up to TopMetal1 and met each other
-  there. The cause is in the placement: 54 nets have pins both in the
-  channel south of `u_obuf2` and just north of it (the port B march
-  controller, the output stage, `u_obuf2`'s own logic), since the pins of
-  `u_obuf2` and `u_obuf0` both face the channel between the SRAM rows
-  while the logic that drives them lies north. The fix it points to is
-  keeping those cells on one side of the macro at placement, or turning
-  the north row of SRAMs to face the logic; neither is made yet (run
-  record *Rebuild with the trunk repeaters*).
+- Nets between the output buffer's channel and the logic north of it go
+  round `u_obuf2` and `u_obuf3`, so the repair ahead of the route, which
+  sees the placement's straight estimate, leaves their drivers too weak.
+  In `make top-final` at `85b8997` the ECO's first pass found 608 pins near
+  their limits and setup at -3.482 ns, and its third pass 15 pins and
+  -0.012 ns. That pass then stopped on FLW 998: one net that its own
+  repairs made stayed over `check_antennas`' limit (222.92 on Metal2
+  against 200) after three rounds of `repair_antennas`, each of which
+  added a diode. The cause is not yet found, and no top GDS followed (run
+  record *Top route round the inner output buffer SRAMs*).
 - Clock trunk width passed with the drawn trunk in the run at `e767731`,
   after three approaches that left the router's tapers at cell and
   partition clock pins (best 39 segments, 64.8 um, at `e00582d`; run
