@@ -191,9 +191,16 @@ file delete $drc_report
 detailed_route {*}$route_args
 
 # Long nets that were routed again can break the antenna rules again, so
-# repair and route are repeated until they pass.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas -iterations 1
+# repair and route are repeated until they pass. After the first round the
+# diodes go against the gates (gate_diodes.tcl says why).
+source $::env(FLOW_SCRIPTS_DIR)/gate_diodes.tcl
+set antenna_report $::env(REPORTS_DIR)/6_0_eco_antenna_round.log
+for {set round 0} {$round < 4 && [check_antennas -report_file $antenna_report]} {incr round} {
+  if {$round == 0} {
+    repair_antennas -iterations 1
+  } else {
+    gate_diodes $::env(DIODE_CELL) $antenna_report eco_gate_antenna_$round
+  }
   detailed_route {*}$route_args
 }
 if {[check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]} {

@@ -52,7 +52,7 @@ def top_stages():
             "flow/top/global_route.tcl", "flow/top/detail_route.tcl", "flow/scripts/block_diodes.tcl"]),
         ("eco", ["6_final_pre_eco*", "5_4_*"], [
             "flow/top/finish.tcl", "flow/top/mend_tapers.tcl", "flow/top/eco.tcl", "flow/top/eco_procs.tcl",
-            "flow/top/eco_check.tcl", "flow/scripts/eco_cut.tcl"]),
+            "flow/top/eco_check.tcl", "flow/scripts/eco_cut.tcl", "flow/scripts/gate_diodes.tcl"]),
         ("finish", ["6_final.*", "6_1_*"], ["flow/top/narrow_pin_ends.tcl"]),
     ]
 
@@ -62,7 +62,8 @@ def plane_eco_stages():
     return [
         ("eco", ["6_*"], [
             "build/plane/results/ihp-sg13g2/rawenc_plane/full/" + RECORD,
-            "flow/plane/eco.tcl", "flow/plane/eco.sh", "flow/scripts/eco_cut.tcl", "flow/scripts/block_diodes.tcl"]),
+            "flow/plane/eco.tcl", "flow/plane/eco.sh", "flow/scripts/eco_cut.tcl", "flow/scripts/block_diodes.tcl",
+            "flow/scripts/gate_diodes.tcl"]),
     ]
 
 

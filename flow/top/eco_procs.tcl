@@ -1,6 +1,7 @@
 # The limit checks, the places for new buffers and the cutting of long nets
 # are shared with the partition's ECO.
 source [file join [file dirname [info script]] .. scripts eco_cut.tcl]
+source [file join [file dirname [info script]] .. scripts gate_diodes.tcl]
 
 # PARASITICS
 # The SPEF's drivers whose nets it leaves out or only partly covers are
@@ -98,9 +99,15 @@ proc eco_route {pass report_file} {
     detailed_route {*}$route_args
 
     # Long nets that were routed again can break the antenna rules again, so
-    # repair and route are repeated until they pass.
-    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-      repair_antennas -iterations 1
+    # repair and route are repeated until they pass. After the first round
+    # the diodes go against the gates (gate_diodes.tcl says why).
+    set antenna_report $::env(REPORTS_DIR)/5_4_eco_antenna_round.log
+    for {set round 0} {$round < 4 && [check_antennas -report_file $antenna_report]} {incr round} {
+      if {$round == 0} {
+        repair_antennas -iterations 1
+      } else {
+        gate_diodes $::env(DIODE_CELL) $antenna_report eco_gate_antenna_${pass}_${route}_$round
+      }
       detailed_route {*}$route_args
     }
     if {[check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]} {
