@@ -36,17 +36,18 @@ passed() {
 }
 
 # LEVELS
-# The partition's sign-off runs beside the top's flow, which needs only the
-# partition's views. The top's LVS takes the partition as clean only once
-# the partition has signed off, so the top's sign-off waits for it.
+# The partition signs off before the top's flow starts. Sign-off sets a
+# mutant aside only when its analysis ends within a processor-time limit,
+# and the top's detailed route beside it has pushed an analysis past that
+# limit. The top's LVS also takes the partition as clean only once the
+# partition has signed off.
 step plane_flow make plane-final
 if passed plane_flow; then
-  step signoff_plane signoff_run rawenc_plane &
-  plane_signoff=$!
   step antenna_gds_plane make antenna-gds-plane &
   plane_antenna=$!
+  step signoff_plane signoff_run rawenc_plane
   step top_flow make top-final
-  wait "$plane_signoff" "$plane_antenna"
+  wait "$plane_antenna"
 else
   echo "fail 0" >"$log_dir/signoff_plane.status"
   echo "fail 0" >"$log_dir/antenna_gds_plane.status"
