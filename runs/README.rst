@@ -472,3 +472,30 @@ Runs
      - 0
      - 0
      - 
+   * - ``24_antenna_rounds``, trial on the routed partition at ``2b2eb9c``, Metal2 and Metal3 cumulative limit cut to 100
+     - partition
+     - nets over: 74, 3 after ``repair_antennas``; then 1 and 0 with ``gate_diodes.tcl``, and 1 and 0 with ``repair_antennas`` only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``24_antenna_rounds``, ``make signoff RECORD=1`` at ``2b2eb9c``
+     - partition
+     - SIGNOFF FAIL, mutants 83.3% (25 of 30), 29 checks passed; strict antenna deck passed
+     - +0.527
+     - 
+     - +0.044
+     - 0
+     - 0
+     - 882,091 (cells)
+   * - ``24_antenna_rounds``, ``make signoff RECORD=1`` at ``2b2eb9c``
+     - top
+     - detailed route, iteration 7 (107 violations, as at ``85b8997``) when recorded; no ECO, GDS or sign-off yet
+     - -1.643 at global route
+     - 
+     - -0.214 slow, -0.160 fast at global route
+     - 0
+     - 107 after iteration 7
+     - 

@@ -12,17 +12,20 @@ a CRC-32 to the serializer on a 133 MHz link clock. The die is an L of 5.56 by
 
 **Status: not signed off.** No signed-off layout carries the packet
 writer's repair (`7d38043`, `40841e0`), the repeaters on the drawn
-`core_clk` trunk (`c78d96e`) or the diodes at the hardened blocks' inputs
-(`9eeea95`, `743b9a7`, `0c6443c`, `85b8997`). The last layout whose whole
-`make signoff` finished is Release 1.0 (`aaa1a8e`). The table below is
-that run's, and its antenna figures cover the routed wires only, not the
-SRAMs' own wiring. In `make signoff RECORD=1` at `0e48182` the partition
-gives SIGNOFF PASS with 30 checks and no net over the limit in the strict
-antenna check (`make antenna-gds-plane`), and the top's detailed route
-ends with 0 violations. The top's ECO on the same route stopped on an
-antenna it could not repair (*Open items*), so the top has no GDS,
-sign-off or own checks at these commits (run record *Top route round the
-inner output buffer SRAMs*).
+`core_clk` trunk (`c78d96e`), the diodes at the hardened blocks' inputs
+(`9eeea95`, `743b9a7`, `0c6443c`, `85b8997`) or the ECOs' antenna rounds
+against the gates (`2b2eb9c`). The last layout whose whole `make signoff`
+finished is Release 1.0 (`aaa1a8e`). The table below is that run's, and
+its antenna figures cover the routed wires only, not the SRAMs' own
+wiring. The rebuild at `85b8997` stopped in the top's ECO on an antenna
+that its diodes did not reach, and `2b2eb9c` changes the ECOs' later
+antenna rounds for the cause that was found. In `make
+signoff RECORD=1` at `2b2eb9c` the partition passed the strict antenna
+check and every sign-off check but `mutants` (83.3%, 25 of 30, run beside
+the top's detailed route). The top had reached iteration 7 of its
+detailed route, with the same counts as at `85b8997`, when this status
+was last changed, so its ECO, GDS, sign-off and own checks have not run
+at `2b2eb9c` (run record *Antenna rounds of the ECOs*).
 The RTL is frozen (the plan, *RTL freeze*), with changes after freeze for
 review findings T1, U4, U5, U8, V1 and V2.
 
@@ -119,6 +122,7 @@ passes.
 | repeaters along the drawn `core_clk` trunk (`c78d96e`) | 1.3 mm and 1.8 mm drawn segments; at sign-off, 57 clock pins over 0.25 ns, worst 0.386 ns | segments of at most about 0.93 mm; on the tree stage's own extraction the worst trunk slew fell from 0.177 ns to 0.084 ns, with setup and hold after the tree unchanged; not yet through a route and sign-off (run record *Repeaters on the drawn trunk*) |
 | signals kept off Metal4 to TopMetal1 over the inner pair of output buffer SRAMs (`85b8997`) | the top's detailed route stalled over `u_obuf2`: at `743b9a7`, 289 violations after iteration 16 and 882 after iteration 17, most over that macro | 0 violations after iteration 16, none over the output buffer from iteration 5 on; global route without overflow (3.876 m against 3.78 m), setup at global route -1.643 ns against -1.447 ns (run record *Top route round the inner output buffer SRAMs*) |
 | the top's ECO gives a diode to each block input net that its repairs make (`85b8997`) | only the partition's ECO did | 70, 6 and 5 diodes in passes 1 to 3 of the same run; no top GDS measured yet |
+| the ECOs' antenna rounds after the first put a diode in the gate pin's column in a row next to the gate (`2b2eb9c`) | the top's ECO at `85b8997` stopped on FLW 998, one net at the same ratio after three rounds of `repair_antennas`; in a trial on the partition, its diodes lay beside another pin of the net, up to 513 um from the gate, joined to it only above the layer over its limit | on the routed partition with the Metal2 and Metal3 cumulative limit cut to 100, 3 nets over after the first round, then 1 and 0 with the new rounds and also with `repair_antennas` only, so that trial does not show the stall (run record *Antenna rounds of the ECOs*); not yet run in the top's ECO |
 
 ## Scripts outside the flow
 
@@ -133,6 +137,7 @@ kept with the run records. Neither the build nor CI runs them.
 | `runs/19_dout_registers.patch` | output buffer `DOUT` registers held beside their pins in the top's placement, a trial on the rebuild's grid database (run record *Release 1.1 run*); the flow has the step since `4a21f32` | applies to `49d0644` |
 | `runs/21_sram_metal4_obstruction.patch` | Metal4 closed to the top's signals over the output buffer SRAMs, a trial global and detailed route (run record *Release 1.1 run*, *Rebuild with the trunk repeaters*) | applies to `c78d96e` |
 | `runs/21_trunk_slew.tcl` | slew at the drawn `core_clk` trunk's pins on the tree stage's own extraction, an estimate for the tree stage (run record *Release 1.1 run*, *Repeaters on the drawn trunk*) | `c78d96e`, on any `4_cts.odb` of the top |
+| `runs/24_antenna_rounds.tcl` | antenna rounds on the routed partition with the Metal2 and Metal3 cumulative limit cut in memory, by `repair_antennas` alone or with `gate_diodes.tcl` (run record *Antenna rounds of the ECOs*) | from the commit that adds it, on the partition's `5_2_route.odb` |
 | `runs/18_link_reader_equiv.sh` | equivalence of the link reader with the one of `1489d6a` (run record *Top trials from synthesis and the partition's clock entry*) | `b2e852f` |
 
 ## Layout of the repository
@@ -241,11 +246,12 @@ integration notes, *Views*).
   sees the placement's straight estimate, leaves their drivers too weak.
   In `make top-final` at `85b8997` the ECO's first pass found 608 pins near
   their limits and setup at -3.482 ns, and its third pass 15 pins and
-  -0.012 ns. That pass then stopped on FLW 998: one net that its own
-  repairs made stayed over `check_antennas`' limit (222.92 on Metal2
-  against 200) after three rounds of `repair_antennas`, each of which
-  added a diode. The cause is not yet found, and no top GDS followed (run
-  record *Top route round the inner output buffer SRAMs*).
+  -0.012 ns (run record *Top route round the inner output buffer SRAMs*).
+- The ECOs' antenna rounds after the first put their diodes against the
+  gates (`2b2eb9c`, run record *Antenna rounds of the ECOs*), because the
+  diodes of `repair_antennas` joined the gate above the layer over its
+  limit. The top's ECO, which stopped on FLW 998 at `85b8997`, has not
+  yet run with it.
 - Clock trunk width passed with the drawn trunk in the run at `e767731`,
   after three approaches that left the router's tapers at cell and
   partition clock pins (best 39 segments, 64.8 um, at `e00582d`; run
@@ -277,7 +283,10 @@ integration notes, *Views*).
   and 15.5 s in two runs beside the top's flow (86.7%, 26 of 30), and ran
   out beside a 12-thread detailed route (83.3%), as on CI at `e45542e`.
   It was set aside in the run at `e767731` (90.0%, 27 of 30) and in the
-  rebuild at `c78d96e` (86.7%, 26 of 30). CI therefore runs the
+  rebuild at `c78d96e` (86.7%, 26 of 30). In `make signoff` at `2b2eb9c`,
+  beside the top's 12-thread detailed route, it was not set aside again
+  (83.3%, 25 of 30), so `make signoff` now finishes the partition's
+  sign-off before the top's flow starts (`75898b8`). CI runs the
   partition's mutants first, on three jobs, and its coverage later.
   Survivor 27 (`out_low` of level 2 without reset) and the other survivors (registers without reset in lane 1's
   contexts, a queue entry overwritten only while the queue is full) are,
