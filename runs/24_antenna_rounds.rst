@@ -68,26 +68,42 @@ first round. Nets over after each round:
    * - round
      - limit 100, ``repair_antennas`` only
      - limit 100, ``gate_diodes.tcl`` after the first round
+     - limit 60, ``repair_antennas`` only
+     - limit 60, ``gate_diodes.tcl`` after the first round
    * - start
      - 74
      - 74
-   * - 1 (``repair_antennas``, 113 diodes at limit 100)
-     - 3
-     - 3
+     - 296
+     - 296
+   * - 1 (``repair_antennas``)
+     - 3 (113 diodes)
+     - 3 (113 diodes)
+     - 36 (497 diodes)
+     - 36 (497 diodes)
    * - 2
      - 1 (6 diodes)
      - 1 (4 diodes)
+     - 5 (57 diodes)
+     - 4 (41 diodes)
    * - 3
      - 0 (1 diode)
      - 0 (1 diode)
+     - 1 (8 diodes)
+     - 0 (5 diodes)
+   * - 4
+     - 
+     - 
+     - 0 (1 diode)
+     - 
 
 At limit 100, the second round's four diodes from ``gate_diodes.tcl`` lay
 4.1 to 11.5 um from their gate pins. ``net1893`` stayed over at another of
 its gates (``context_magnitude[5]`` register, ``D``), since the net was
 routed again, and the third round's diode, 12.0 um from that pin, brought
 it under. ``repair_antennas`` also brought the three nets under in two
-more rounds there, so this trial does not show the stall of the top's
-ECO, where one net stayed at the same ratio through three rounds. The
+more rounds there. At limit 60 the new rounds ended one round sooner,
+with fewer diodes. Neither limit shows the stall of the top's ECO, where
+one net stayed at the same ratio through three rounds. The
 stall was reproduced only on a small routed test layout outside the
 project (commit message of ``2b2eb9c``), where the three diodes that
 ``repair_antennas`` gave one gate, one to four rows away, joined it
@@ -111,12 +127,16 @@ above. ``75898b8`` makes the top's flow wait for the partition's
 sign-off. The top's global route repeated that of ``85b8997`` exactly
 (3.876 m, setup -1.643 ns, hold -0.214 ns slow and -0.160 ns fast), and
 its detailed route gave the same violation counts after each iteration
-(13,892, 2,293, 1,711, 365, 215, 175, 168, 107 after iteration 7).
+(13,892, 2,293, 1,711, 365, 215, 175, 168, 107 after iteration 7, and 0
+after iteration 16). ``check_antennas`` then found 8 nets over, and
+``repair_antennas`` inserted 10 diodes (8 at ``85b8997``); the route after
+them read 257 and 59 violations in its first two iterations and was still
+running when this record was last changed.
 
 Not run
 -------
 
-When this record was written the top was still in its detailed route,
+When this record was last changed the top was still in its route stage,
 so its ECO had not reached an antenna round, and the fix has not been seen
 on ``net7681`` or on any other net of the top. The top's finish, GDS,
 sign-off and strict antenna check, and the own checks that read the

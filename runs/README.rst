@@ -472,9 +472,9 @@ Runs
      - 0
      - 0
      - 
-   * - ``24_antenna_rounds``, trial on the routed partition at ``2b2eb9c``, Metal2 and Metal3 cumulative limit cut to 100
+   * - ``24_antenna_rounds``, trial on the routed partition at ``2b2eb9c``, Metal2 and Metal3 cumulative limit cut to 100 and to 60
      - partition
-     - nets over: 74, 3 after ``repair_antennas``; then 1 and 0 with ``gate_diodes.tcl``, and 1 and 0 with ``repair_antennas`` only
+     - nets over at 100: 74, 3 after ``repair_antennas``; then 1 and 0 with ``gate_diodes.tcl``, and 1 and 0 with ``repair_antennas`` only. At 60: 296, 36; then 4 and 0, against 5, 1 and 0
      - 
      - 
      - 
@@ -492,10 +492,10 @@ Runs
      - 882,091 (cells)
    * - ``24_antenna_rounds``, ``make signoff RECORD=1`` at ``2b2eb9c``
      - top
-     - detailed route, iteration 7 (107 violations, as at ``85b8997``) when recorded; no ECO, GDS or sign-off yet
+     - detailed route, 0 violations after iteration 16 (as at ``85b8997``), then 10 antenna diodes and a further route still running when recorded; no ECO, GDS or sign-off yet
      - -1.643 at global route
      - 
      - -0.214 slow, -0.160 fast at global route
      - 0
-     - 107 after iteration 7
+     - 0 after iteration 16, 59 after the diodes' second iteration
      - 

@@ -22,10 +22,11 @@ that its diodes did not reach, and `2b2eb9c` changes the ECOs' later
 antenna rounds for the cause that was found. In `make
 signoff RECORD=1` at `2b2eb9c` the partition passed the strict antenna
 check and every sign-off check but `mutants` (83.3%, 25 of 30, run beside
-the top's detailed route). The top had reached iteration 7 of its
-detailed route, with the same counts as at `85b8997`, when this status
-was last changed, so its ECO, GDS, sign-off and own checks have not run
-at `2b2eb9c` (run record *Antenna rounds of the ECOs*).
+the top's detailed route). The top's detailed route reached 0 violations
+after iteration 16, with the same counts as at `85b8997`, and was routing
+its antenna diodes when this status was last changed, so its ECO, GDS,
+sign-off and own checks have not run at `2b2eb9c` (run record *Antenna
+rounds of the ECOs*).
 The RTL is frozen (the plan, *RTL freeze*), with changes after freeze for
 review findings T1, U4, U5, U8, V1 and V2.
 
@@ -122,7 +123,7 @@ passes.
 | repeaters along the drawn `core_clk` trunk (`c78d96e`) | 1.3 mm and 1.8 mm drawn segments; at sign-off, 57 clock pins over 0.25 ns, worst 0.386 ns | segments of at most about 0.93 mm; on the tree stage's own extraction the worst trunk slew fell from 0.177 ns to 0.084 ns, with setup and hold after the tree unchanged; not yet through a route and sign-off (run record *Repeaters on the drawn trunk*) |
 | signals kept off Metal4 to TopMetal1 over the inner pair of output buffer SRAMs (`85b8997`) | the top's detailed route stalled over `u_obuf2`: at `743b9a7`, 289 violations after iteration 16 and 882 after iteration 17, most over that macro | 0 violations after iteration 16, none over the output buffer from iteration 5 on; global route without overflow (3.876 m against 3.78 m), setup at global route -1.643 ns against -1.447 ns (run record *Top route round the inner output buffer SRAMs*) |
 | the top's ECO gives a diode to each block input net that its repairs make (`85b8997`) | only the partition's ECO did | 70, 6 and 5 diodes in passes 1 to 3 of the same run; no top GDS measured yet |
-| the ECOs' antenna rounds after the first put a diode in the gate pin's column in a row next to the gate (`2b2eb9c`) | the top's ECO at `85b8997` stopped on FLW 998, one net at the same ratio after three rounds of `repair_antennas`; in a trial on the partition, its diodes lay beside another pin of the net, up to 513 um from the gate, joined to it only above the layer over its limit | on the routed partition with the Metal2 and Metal3 cumulative limit cut to 100, 3 nets over after the first round, then 1 and 0 with the new rounds and also with `repair_antennas` only, so that trial does not show the stall (run record *Antenna rounds of the ECOs*); not yet run in the top's ECO |
+| the ECOs' antenna rounds after the first put a diode in the gate pin's column in a row next to the gate (`2b2eb9c`) | the top's ECO at `85b8997` stopped on FLW 998, one net at the same ratio after three rounds of `repair_antennas`; in a trial on the partition, its diodes lay beside another pin of the net, up to 513 um from the gate, joined to it only above the layer over its limit | on the routed partition with the Metal2 and Metal3 cumulative limit cut to 100, 3 nets over after the first round, then 1 and 0 with the new rounds and also with `repair_antennas` only; with the limit at 60, 36 nets, then 4 and 0 against 5, 1 and 0; neither shows the stall (run record *Antenna rounds of the ECOs*); not yet run in the top's ECO |
 
 ## Scripts outside the flow
 
