@@ -129,15 +129,16 @@ sign-off. The top's global route repeated that of ``85b8997`` exactly
 its detailed route gave the same violation counts after each iteration
 (13,892, 2,293, 1,711, 365, 215, 175, 168, 107 after iteration 7, and 0
 after iteration 16). ``check_antennas`` then found 8 nets over, and
-``repair_antennas`` inserted 10 diodes (8 at ``85b8997``); the route after
-them read 257 and 59 violations in its first two iterations and was still
-running when this record was last changed.
+``repair_antennas`` inserted 10 diodes (8 at ``85b8997``). The route after
+them read 257, 59, 50, 32, 32 and 0 violations, and then 0 antenna
+violations, so the top's route stage is recorded. The ECO had started when
+this record was last changed.
 
 Not run
 -------
 
-When this record was last changed the top was still in its route stage,
-so its ECO had not reached an antenna round, and the fix has not been seen
+When this record was last changed the top's ECO had not reached an
+antenna round, and the fix has not been seen
 on ``net7681`` or on any other net of the top. The top's finish, GDS,
 sign-off and strict antenna check, and the own checks that read the
 final databases of both levels, have not run at ``2b2eb9c``.

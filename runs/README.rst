@@ -492,10 +492,10 @@ Runs
      - 882,091 (cells)
    * - ``24_antenna_rounds``, ``make signoff RECORD=1`` at ``2b2eb9c``
      - top
-     - detailed route, 0 violations after iteration 16 (as at ``85b8997``), then 10 antenna diodes and a further route still running when recorded; no ECO, GDS or sign-off yet
+     - detailed route, 0 violations after iteration 16 (as at ``85b8997``), 10 antenna diodes, then 0 violations and 0 antennas; ECO started, no GDS or sign-off yet
      - -1.643 at global route
      - 
      - -0.214 slow, -0.160 fast at global route
      - 0
-     - 0 after iteration 16, 59 after the diodes' second iteration
+     - 0
      - 

@@ -23,10 +23,10 @@ antenna rounds for the cause that was found. In `make
 signoff RECORD=1` at `2b2eb9c` the partition passed the strict antenna
 check and every sign-off check but `mutants` (83.3%, 25 of 30, run beside
 the top's detailed route). The top's detailed route reached 0 violations
-after iteration 16, with the same counts as at `85b8997`, and was routing
-its antenna diodes when this status was last changed, so its ECO, GDS,
-sign-off and own checks have not run at `2b2eb9c` (run record *Antenna
-rounds of the ECOs*).
+after iteration 16, with the same counts as at `85b8997`, and 0 again
+after 10 antenna diodes. Its ECO had just started when this status was
+last changed, so the top's GDS, sign-off and own checks have not run at
+`2b2eb9c` (run record *Antenna rounds of the ECOs*).
 The RTL is frozen (the plan, *RTL freeze*), with changes after freeze for
 review findings T1, U4, U5, U8, V1 and V2.
 
